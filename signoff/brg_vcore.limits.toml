@@ -128,3 +128,9 @@ max = 0
 [[goal]]
 figure = "bench_wuxga2_underflows"
 max = 0
+
+# outline fixed at RTL freeze: 52% starting utilization at 1.6:1,
+# die 1974.72 x 1247.40 um
+[[goal]]
+figure = "die_area_um2"
+max = 2463300
