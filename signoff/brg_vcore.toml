@@ -34,30 +34,54 @@ modes = ["func"]
 from = ["rst_link_n", "rst_dsi_n", "rst_ring_n"]
 reason = "asynchronous reset ports, asserted at once and released through a synchronizer of each clock"
 
-# rate buffer and record queue pointers; every synchronizer below also takes
-# the synchronous clear of its end of the crossing pair (xing_reset)
+# rate buffer and record queue pointers; each synchronizer takes the
+# synchronous clear of its own end of the link and DSI crossing pair
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rb_write.wr_ptr_gray", "u_rb_read.rel_gray", "u_rec_fifo.wr_gray", "u_rec_fifo.rd_gray"]
-gated_by = ["u_xing_link_dsi_at_dsi.clr", "u_xing_link_dsi_at_link.clr", "u_xing_link_ring_at_link.clr",
-            "u_xing_link_ring_at_ring.clr", "u_xing_dsi_ring_at_dsi.clr", "u_xing_dsi_ring_at_ring.clr"]
-reason = "Gray pointers from registers; the release pointer moves one word a link clock, so one bit changes at a time"
+from = ["u_rb_write.wr_ptr_gray", "u_rec_fifo.wr_gray"]
+gated_by = ["u_xing_link_dsi_at_link.clr"]
+reason = "Gray write pointers into the link clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rb_read.rel_gray", "u_rec_fifo.rd_gray"]
+gated_by = ["u_xing_link_dsi_at_dsi.clr"]
+reason = "Gray release and read pointers into the DSI byte clock; the release pointer moves one word a link clock, so one bit changes at a time"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_rec_fifo.entry"]
 reason = "record queue words, read only below the synchronized write pointer"
 
-# handshakes: request and acknowledge toggles, and the words they hold
+# handshakes: a request is synchronized at the destination and its
+# acknowledge at the source, each with the clear of that end
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link_cfg_xfer.req_toggle", "u_link_cfg_xfer.ack_toggle", "u_dsi_cfg_xfer.req_toggle", "u_dsi_cfg_xfer.ack_toggle",
-        "u_link_snap_xfer.req_toggle", "u_link_snap_xfer.ack_toggle", "u_dsi_snap_xfer.req_toggle", "u_dsi_snap_xfer.ack_toggle",
-        "u_link_clear_xfer.req_toggle", "u_link_clear_xfer.ack_toggle", "u_dsi_clear_xfer.req_toggle", "u_dsi_clear_xfer.ack_toggle"]
+from = ["u_link_cfg_xfer.req_toggle", "u_link_snap_xfer.ack_toggle", "u_link_clear_xfer.req_toggle"]
 stages = 3
-gated_by = ["u_xing_link_dsi_at_dsi.clr", "u_xing_link_dsi_at_link.clr", "u_xing_link_ring_at_link.clr",
-            "u_xing_link_ring_at_ring.clr", "u_xing_dsi_ring_at_dsi.clr", "u_xing_dsi_ring_at_ring.clr"]
-reason = "request and acknowledge toggles of the handshakes, each through three stages"
+gated_by = ["u_xing_link_ring_at_link.clr"]
+reason = "handshake toggles into the link clock, each through three stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_cfg_xfer.ack_toggle", "u_link_snap_xfer.req_toggle", "u_link_clear_xfer.ack_toggle"]
+stages = 3
+gated_by = ["u_xing_link_ring_at_ring.clr"]
+reason = "handshake toggles from the link clock into the ring clock, each through three stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dsi_cfg_xfer.req_toggle", "u_dsi_snap_xfer.ack_toggle", "u_dsi_clear_xfer.req_toggle"]
+stages = 3
+gated_by = ["u_xing_dsi_ring_at_dsi.clr"]
+reason = "handshake toggles into the DSI byte clock, each through three stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dsi_cfg_xfer.ack_toggle", "u_dsi_snap_xfer.req_toggle", "u_dsi_clear_xfer.ack_toggle"]
+stages = 3
+gated_by = ["u_xing_dsi_ring_at_ring.clr"]
+reason = "handshake toggles from the DSI byte clock into the ring clock, each through three stages"
 
 [[crossing]]
 scheme = "qualified"
@@ -69,8 +93,7 @@ reason = "held words, stable from the request until the acknowledge returns; cap
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_raster.locked", "u_raster.hold_full"]
-gated_by = ["u_xing_link_dsi_at_dsi.clr", "u_xing_link_dsi_at_link.clr", "u_xing_link_ring_at_link.clr",
-            "u_xing_link_ring_at_ring.clr", "u_xing_dsi_ring_at_dsi.clr", "u_xing_dsi_ring_at_ring.clr"]
+gated_by = ["u_xing_link_ring_at_ring.clr"]
 reason = "registered levels for the STATE and APPLY registers"
 
 # scan ports in functional mode, where scan_en holds them off the logic; the
