@@ -83,7 +83,6 @@ cts: $(B)/4_cts.odb
 route: $(B)/5_route.odb
 final: $(B)/6_final.odb
 gds: $(B)/6_final.gds
-views: $(foreach corner,slow typical fast,$(B)/views/$(DESIGN)_$(corner).lib)
 
 # synthesis
 $(B)/stamps/1_synth.sha: FORCE
@@ -171,15 +170,53 @@ $(B)/6_final.gds: $(B)/stamps/6_final_gds.sha
 	$(KLAYOUT_PYTHON) flow/gds.py $(B)/6_final.def $@ $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS)) \
 	  $(addprefix --gds ,$(GDS_FILES)) --map $(LAYER_MAP) --allow-empty '$(GDS_EMPTY_CELLS)'
 
-# timing views, one corner a session
-$(B)/stamps/6_final_views.sha: $(B)/6_final.odb FORCE
-	@$(STAMP) $@ $(B)/6_final.odb $(B)/6_final.spef flow/views.tcl $(FLOW_INPUTS)
+# hand-off views from the final database, each in a layout session of its own
+VIEWS := $(B)/views
+VIEW_CORNERS := slow typical fast
+VIEW_RC := rcmax rcnom rcmin
+VIEW_MODES := func shift
+PHY_VIEWS := $(foreach phy,dphy_rx edp_tx,$(foreach kind,v lef lib,$(VIEWS)/$(phy).$(kind)))
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .v _fill.v .lef $(VIEW_CORNERS:%=_%.lib) $(VIEW_RC:%=_%.spef) \
+  $(VIEW_MODES:%=_%.sdc)) $(PHY_VIEWS) $(VIEWS)/pin_order.txt
+views: $(VIEW_FILES)
 
-$(B)/views/$(DESIGN)_%.lib: $(B)/stamps/6_final_views.sha
-	@mkdir -p $(B)/logs
-	@echo "views: $*"
-	@VIEW_CORNER=$* STAGE_INPUT=6_final $(LAYOUT) -log $(B)/logs/views_$*.log flow/views.tcl \
-	  > $(B)/logs/views_$*.out 2>&1 || { tail -n 30 $(B)/logs/views_$*.out; exit 1; }
+# run a view step: log name, step, then variables of the step
+define view_step
+	@mkdir -p $(VIEWS) $(B)/logs
+	@echo "views: $(1)"
+	@VIEW_STEP=$(2) $(3) STAGE_INPUT=6_final $(LAYOUT) -log $(B)/logs/views_$(1).log flow/views.tcl \
+	  > $(B)/logs/views_$(1).out 2>&1 || { tail -n 30 $(B)/logs/views_$(1).out; exit 1; }
+endef
+
+$(B)/stamps/6_final_views.sha: $(B)/6_final.odb FORCE
+	@$(STAMP) $@ $(B)/6_final.odb flow/views.tcl $(RCX_RULES) $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) $(FLOW_INPUTS)
+
+$(addprefix $(VIEWS)/$(DESIGN),.v _fill.v .lef) &: $(B)/stamps/6_final_views.sha
+	$(call view_step,abstract,abstract)
+
+$(VIEW_RC:%=$(VIEWS)/$(DESIGN)_%.spef) &: $(B)/stamps/6_final_views.sha
+	$(call view_step,parasitics,parasitics)
+
+$(VIEWS)/$(DESIGN)_func.sdc: $(B)/stamps/6_final_views.sha $(VIEW_RC:%=$(VIEWS)/$(DESIGN)_%.spef)
+	$(call view_step,func,constraints,VIEW_MODE=func VIEW_SDC=$(abspath $(SDC_FUNC)))
+
+$(VIEWS)/$(DESIGN)_shift.sdc: $(B)/stamps/6_final_views.sha $(VIEW_RC:%=$(VIEWS)/$(DESIGN)_%.spef)
+	$(call view_step,shift,constraints,VIEW_MODE=shift VIEW_SDC=$(SDC_SHIFT))
+
+$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib): $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_func.sdc
+	$(call view_step,$*,liberty,VIEW_CORNER=$*)
+
+$(VIEWS)/$(DESIGN).gds: $(B)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(PHY_VIEWS): $(VIEWS)/%: views/%
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/pin_order.txt: $(B)/6_final.def $(VIEWS)/dphy_rx.lef $(VIEWS)/edp_tx.lef scripts/check_pin_order.py
+	$(PYTHON) scripts/check_pin_order.py $< --dphy $(VIEWS)/dphy_rx.lef --edp $(VIEWS)/edp_tx.lef | tee $@.tmp
+	@mv $@.tmp $@
 
 # checks of the placed design and of the checks themselves
 SIGNOFF_CONFIG := signoff/brg_vcore.toml
