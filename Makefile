@@ -218,6 +218,13 @@ $(VIEWS)/pin_order.txt: $(B)/6_final.def $(VIEWS)/dphy_rx.lef $(VIEWS)/edp_tx.le
 	$(PYTHON) scripts/check_pin_order.py $< --dphy $(VIEWS)/dphy_rx.lef --edp $(VIEWS)/edp_tx.lef | tee $@.tmp
 	@mv $@.tmp $@
 
+# read the views back; every broken copy of the folder must fail
+.PHONY: check-views
+check-views: views
+	$(KLAYOUT_PYTHON) scripts/check_views.py $(VIEWS) --outline $(OUTLINE) --liberty "$(LIB_SLOW)" --map $(LAYER_MAP)
+	$(KLAYOUT_PYTHON) tests/cases/views_variants.py $(VIEWS) $(B)/checks/views --outline $(OUTLINE) \
+	  --liberty "$(LIB_SLOW)" --map $(LAYER_MAP)
+
 # checks of the placed design and of the checks themselves
 SIGNOFF_CONFIG := signoff/brg_vcore.toml
 CHECK_DIR := $(B)/checks
@@ -267,5 +274,5 @@ signoff-own: $(B)/6_final.odb
 	$(PYTHON) scripts/check_trunks.py $(B)/6_final.def | tee $(B)/reports/trunks.txt
 	$(MAKE) scan-shift fourstate
 
-signoff: gds views signoff-own
+signoff: gds views check-views signoff-own
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(THREADS) --out build/signoff/brg_vcore
