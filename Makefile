@@ -176,6 +176,12 @@ VIEW_CORNERS := slow typical fast
 VIEW_RC := rcmax rcnom rcmin
 VIEW_MODES := func shift
 PHY_VIEWS := $(foreach phy,dphy_rx edp_tx,$(foreach kind,v lef lib,$(VIEWS)/$(phy).$(kind)))
+# timing views take the Liberty that sign-off times with, the platform's standard cells and the kit's SRAM;
+# the layout stages read the kit's own standard-cell copy, which is slower on some arcs
+VIEW_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(lastword $(LIB_SLOW))
+VIEW_LIB_TYPICAL := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(lastword $(LIB_TYPICAL))
+VIEW_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(lastword $(LIB_FAST))
+VIEW_LIBS := LIB_SLOW="$(VIEW_LIB_SLOW)" LIB_TYPICAL="$(VIEW_LIB_TYPICAL)" LIB_FAST="$(VIEW_LIB_FAST)"
 VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .v _fill.v .lef $(VIEW_CORNERS:%=_%.lib) $(VIEW_RC:%=_%.spef) \
   $(VIEW_MODES:%=_%.sdc)) $(PHY_VIEWS) $(VIEWS)/pin_order.txt
 views: $(VIEW_FILES)
@@ -184,12 +190,13 @@ views: $(VIEW_FILES)
 define view_step
 	@mkdir -p $(VIEWS) $(B)/logs
 	@echo "views: $(1)"
-	@VIEW_STEP=$(2) $(3) STAGE_INPUT=6_final $(LAYOUT) -log $(B)/logs/views_$(1).log flow/views.tcl \
+	@VIEW_STEP=$(2) $(3) $(VIEW_LIBS) STAGE_INPUT=6_final $(LAYOUT) -log $(B)/logs/views_$(1).log flow/views.tcl \
 	  > $(B)/logs/views_$(1).out 2>&1 || { tail -n 30 $(B)/logs/views_$(1).out; exit 1; }
 endef
 
 $(B)/stamps/6_final_views.sha: $(B)/6_final.odb FORCE
-	@$(STAMP) $@ $(B)/6_final.odb flow/views.tcl $(RCX_RULES) $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) $(FLOW_INPUTS)
+	@$(STAMP) $@ $(B)/6_final.odb flow/views.tcl $(RCX_RULES) $(VIEW_LIB_SLOW) $(VIEW_LIB_TYPICAL) $(VIEW_LIB_FAST) \
+	  $(FLOW_INPUTS)
 
 $(addprefix $(VIEWS)/$(DESIGN),.v _fill.v .lef) &: $(B)/stamps/6_final_views.sha
 	$(call view_step,abstract,abstract)
@@ -221,9 +228,9 @@ $(VIEWS)/pin_order.txt: $(B)/6_final.def $(VIEWS)/dphy_rx.lef $(VIEWS)/edp_tx.le
 # read the views back; every broken copy of the folder must fail
 .PHONY: check-views
 check-views: views
-	$(KLAYOUT_PYTHON) scripts/check_views.py $(VIEWS) --outline $(OUTLINE) --liberty "$(LIB_SLOW)" --map $(LAYER_MAP)
+	$(KLAYOUT_PYTHON) scripts/check_views.py $(VIEWS) --outline $(OUTLINE) --liberty "$(VIEW_LIB_SLOW)" --map $(LAYER_MAP)
 	$(KLAYOUT_PYTHON) tests/cases/views_variants.py $(VIEWS) $(B)/checks/views --outline $(OUTLINE) \
-	  --liberty "$(LIB_SLOW)" --map $(LAYER_MAP)
+	  --liberty "$(VIEW_LIB_SLOW)" --map $(LAYER_MAP)
 
 # checks of the placed design and of the checks themselves
 SIGNOFF_CONFIG := signoff/brg_vcore.toml

@@ -121,7 +121,7 @@ if {$step eq "liberty"} {
   set text [read_text $raw]
   file delete $raw
 
-  set libraries [lmap lib $::env(LIB_[string toupper $corner]) {file tail $lib}]
+  set libraries $::env(LIB_[string toupper $corner])
   set record [list "$design timing model, corner $corner, from $::env(STAGE_INPUT) with ${design}_$rc.spef" \
                 "libraries [join $libraries {, }]" \
                 "constraints ${design}_func.sdc without port drivers and loads; derates and uncertainties applied:" \
@@ -129,7 +129,7 @@ if {$step eq "liberty"} {
                 "port setup and hold arcs carry no clock uncertainty; minimum_period includes the setup uncertainty" \
                 "exceptions with -through or -to are not in the model"]
   set block "/*\n[comment_lines { *} $record]\n */\n"
-  set summary "$corner, late cell and net derates, early derates and uncertainties as in the comment above"
+  set summary "corner $corner, built with the derates and uncertainties listed at the head of this file"
   if {[regsub {\n} $text "\n$block" text] != 1 || [regsub {comment : "";} $text "comment : \"$summary\";" text] != 1} {
     fail "liberty: unexpected head of the written model"
   }
