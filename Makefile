@@ -221,8 +221,8 @@ $(PHY_VIEWS): $(VIEWS)/%: views/%
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/pin_order.txt: $(B)/6_final.def $(VIEWS)/dphy_rx.lef $(VIEWS)/edp_tx.lef scripts/check_pin_order.py
-	$(PYTHON) scripts/check_pin_order.py $< --dphy $(VIEWS)/dphy_rx.lef --edp $(VIEWS)/edp_tx.lef | tee $@.tmp
+$(VIEWS)/pin_order.txt: $(B)/6_final.odb $(VIEWS)/dphy_rx.lef $(VIEWS)/edp_tx.lef scripts/check_pin_order.py
+	$(PYTHON) scripts/check_pin_order.py $(B)/6_final.def --dphy $(VIEWS)/dphy_rx.lef --edp $(VIEWS)/edp_tx.lef | tee $@.tmp
 	@mv $@.tmp $@
 
 # read the views back; every broken copy of the folder must fail

@@ -2,6 +2,9 @@ source [file join [file dirname [info script]] common.tcl]
 
 # one step a session; a timing view has only its own corner loaded, so that no view takes another corner's delays
 set step $::env(VIEW_STEP)
+if {$step ni {parasitics constraints liberty abstract}} {
+  fail "views: unknown step $step"
+}
 set views_dir $build_dir/views
 file mkdir $views_dir
 set ::clock_tree_built 1
