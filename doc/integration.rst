@@ -352,6 +352,11 @@ setup uncertainty       lclk 0.22 ns, dsi_byteclk 0.40 ns, rclk 1.2 ns
 hold uncertainty        0.05 ns on every clock
 ======================  ===========================================================
 
+The models describe the functional mode. ``scan_en`` and ``test_mode`` are
+held at 0 and have no arcs, and the reset ports carry only their 7.4 ns bound,
+as setup arcs. Scan shift is timed at the chip on the netlist with the SPEF
+and ``brg_vcore_shift.sdc``.
+
 The port setup and hold arcs of the models carry no clock uncertainty, and
 the ``minimum_period`` of each clock includes its setup uncertainty, so the
 chip applies its own uncertainty at the ports. Exceptions with ``-through`` or
@@ -377,8 +382,9 @@ missing or empty view, on a LEF or GDS outline other than the frozen die, on
 pins or straps that differ between the LEF and the GDS, on a model or SPEF
 that names another corner, and on an SDC that holds anything other than SDC
 commands or does not load without a warning in OpenSTA on the final netlist
-with the slow Liberty. Ten broken copies of the folder in ``tests/cases/``
-show each of these failures.
+with the slow Liberty. A script in ``tests/cases/`` makes ten broken copies of
+the folder, one for each of these failures, and ``make check-views`` requires
+every one of them to fail.
 
 All views are built by the Makefile from the repository and the installed
 tools. The README states whether the block is signed off and lists every open
