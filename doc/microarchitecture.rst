@@ -80,6 +80,7 @@ Wrapper ports
    module evt_count #(parameter int N = 4) (
      input  logic           clk,
      input  logic           rst_n,
+     input  logic           scan_en,      // test enable of the counter gates
      input  logic [N-1:0]   event_pulse,  // one pulse per event
      input  logic [N-1:0]   clear,        // one pulse per clear request
      output logic [N*8-1:0] count,        // saturating, counter i in [8i+7:8i]
@@ -233,6 +234,7 @@ whether the row has a record.
    module lane_enc (
      input  logic        clk,
      input  logic        rst_n,
+     input  logic        scan_en,      // test enable of the stage gates
      input  logic        lane_en,
      input  logic [31:0] sym_data,     // symbol 0 (first) in [7:0]
      input  logic [3:0]  sym_k,        // control symbol
@@ -286,3 +288,52 @@ window) are clocked through ``icg`` with ``scan_en`` as test enable. Every
 flop has an asynchronous reset from its domain's ``rst_sync`` output, except
 the capture flops and data words of the record queue, whose contents are
 qualified by pointers.
+
+Registers that hold for long stretches are gated too. Each of these gates is
+enabled in every clock in which the register's ungated next value can differ
+from its present one, so the gated design has the ungated design's state and
+outputs in every clock.
+
+==========  ================================================  ==================================================
+unit        registers                                         gate enable
+==========  ================================================  ==================================================
+lane_enc    L6 word, K flags and lane enable                  ``lane_en``, or the L6 lane enable
+lane_enc    L7 word, running disparity and ``edp_en``         the L6 lane enable, or ``edp_en``
+lane_merge  the two bytes of each lane                        the lane's ``lane_valid`` now or in the last clock
+lane_merge  byte count                                        as lane 0's bytes
+evt_count   each counter                                      its event or its clear
+ring_node   CTRL, timing, M/N, watermark, TU, MISC, VC        any register write
+ring_node   each counter copy                                 its clearing write or its snapshot load
+ring_node   STATUS, IRQ_ENABLE, ``sts_ecc_err``, ``sts_irq``  a status event, or a write to STATUS or IRQ_ENABLE
+ring_node   clocks since reset                                until the count reaches 40
+==========  ================================================  ==================================================
+
+An unused lane (``lane_en`` low, in one- and two-lane modes and while the link
+is off) loads D10.2 without a K flag into L6. D10.2 is balanced and has the
+same code from either disparity, so L7 loads 0x2AA four times and keeps its
+running disparity. One clock after ``lane_en`` falls both stages therefore
+hold the values that they would load. When ``lane_en`` rises, the L6 gate
+opens in that clock and the L7 gate one clock later, which is when their
+inputs first differ from the held values, so a lane that comes back into use
+starts from the disparity that the ungated design has at that symbol.
+
+The LFSR of every lane stays on the free clock. The LFSR of an unused lane
+steps on every clock and is seeded only at SR sequences while the lane is in
+use. A lane that comes into use at a load in idle mode or at the BS of the
+last active line scrambles with that free-running state until the next SR,
+and a held LFSR would give other symbols there. Only after the link has been
+off or has sent a training pattern does an SR sequence come before the first
+scrambled symbol of every lane.
+
+The merged bytes of a lane without a word are zero, so after one such clock
+they stay zero, and the lane's valid of the last clock keeps its gate open
+for that clock. The byte count is zero whenever lane 0 has no word. The
+settings registers keep their address decode behind the gate, so a write
+changes only the addressed register.
+
+Each of these gates is also open while its domain's reset is asserted. The
+flops reset asynchronously all the same, but a simulation that starts with
+the reset already low sees no reset edge and applies the reset values only on
+a clock edge. Each of the four units was proved equal at its ports, from
+reset, to its ungated form by a sequential equivalence check, and a form of
+``lane_enc`` with the LFSR behind the L6 gate failed that check.

@@ -232,6 +232,7 @@ module brg_vcore #(
   lane_merge u_lane_merge (
     .clk          (dsi_byteclk),
     .rst_n        (rst_dsi_sync_n),
+    .scan_en      (scan_en),
     .lane_data    (lane_data),
     .lane_valid   (lane_valid),
     .lane_started (lane_started),
@@ -472,6 +473,7 @@ module brg_vcore #(
   lane_enc u_lane_enc0 (
     .clk          (lclk),
     .rst_n        (rst_link_sync_n),
+    .scan_en      (scan_en),
     .lane_en      (lane_en[0]),
     .sym_data     (sym_data[0]),
     .sym_k        (sym_k[0]),
@@ -484,6 +486,7 @@ module brg_vcore #(
   lane_enc u_lane_enc1 (
     .clk          (lclk),
     .rst_n        (rst_link_sync_n),
+    .scan_en      (scan_en),
     .lane_en      (lane_en[1]),
     .sym_data     (sym_data[1]),
     .sym_k        (sym_k[1]),
@@ -496,6 +499,7 @@ module brg_vcore #(
   lane_enc u_lane_enc2 (
     .clk          (lclk),
     .rst_n        (rst_link_sync_n),
+    .scan_en      (scan_en),
     .lane_en      (lane_en[2]),
     .sym_data     (sym_data[2]),
     .sym_k        (sym_k[2]),
@@ -508,6 +512,7 @@ module brg_vcore #(
   lane_enc u_lane_enc3 (
     .clk          (lclk),
     .rst_n        (rst_link_sync_n),
+    .scan_en      (scan_en),
     .lane_en      (lane_en[3]),
     .sym_data     (sym_data[3]),
     .sym_k        (sym_k[3]),
@@ -535,6 +540,7 @@ module brg_vcore #(
   ) u_dsi_events (
     .clk         (dsi_byteclk),
     .rst_n       (rst_dsi_sync_n),
+    .scan_en     (scan_en),
     .event_pulse ({ev_overflow, ev_crc_error, ev_ecc_double, ev_ecc_single}),
     .clear       (dsi_clear),
     .count       (dsi_count),
@@ -548,6 +554,7 @@ module brg_vcore #(
   ) u_link_events (
     .clk         (lclk),
     .rst_n       (rst_link_sync_n),
+    .scan_en     (scan_en),
     .event_pulse ({ev_frame, ev_missing, ev_underflow}),
     .clear       (link_clear),
     .count       (link_count),
@@ -709,6 +716,7 @@ module brg_vcore #(
   ring_node u_ring_node (
     .clk              (rclk),
     .rst_n            (rst_ring_sync_n),
+    .scan_en          (scan_en),
     .ring_in_data     (ring_in_data),
     .ring_in_valid    (ring_in_valid),
     .ring_out_data    (ring_out_data),

@@ -4,6 +4,7 @@ module evt_count #(
 ) (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
   input  logic [N-1:0]   event_pulse,
   input  logic [N-1:0]   clear,
   output logic [N*8-1:0] count,
@@ -14,6 +15,8 @@ module evt_count #(
   for (genvar i = 0; i < N; i++) begin : g_counter
     logic [7:0] value;
     logic       hold;
+    logic       active;
+    logic       count_clk;
 
     // the last counter may wrap instead of saturating
     if (WRAP_LAST && i == N - 1) begin : g_wrap
@@ -22,7 +25,18 @@ module evt_count #(
       assign hold = &value;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // a counter moves only on its event or clear; the gate also opens in reset, so
+    // that a simulation which starts with the reset already low loads zero on an edge
+    assign active = event_pulse[i] | clear[i] | !rst_n;
+
+    icg u_count_gate (
+      .clk     (clk),
+      .en      (active),
+      .test_en (scan_en),
+      .gclk    (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
         value <= '0;
       end else if (clear[i]) begin

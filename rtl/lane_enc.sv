@@ -1,6 +1,7 @@
 module lane_enc (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        lane_en,
   input  logic [31:0] sym_data,
   input  logic [3:0]  sym_k,
@@ -138,15 +139,37 @@ module lane_enc (
   logic [31:0] l6_data;
   logic [3:0]  l6_k;
   logic        l6_en;
+  logic        l6_active;
+  logic        l6_clk;
 
+  // the lfsr runs on the free clock, because a lane that comes into use without
+  // an SR sequence scrambles with the state that it reached while unused
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lfsr <= LFSR_SEED;
+    end else begin
+      lfsr <= lfsr_at[4];
+    end
+  end
+
+  // an unused lane holds D10.2 here, so its clock stops one clock after the lane ends;
+  // the gates also open in reset, so that a simulation which starts with the reset
+  // already low still loads the reset values on a clock edge
+  assign l6_active = lane_en | l6_en | !rst_n;
+
+  icg u_l6_gate (
+    .clk     (clk),
+    .en      (l6_active),
+    .test_en (scan_en),
+    .gclk    (l6_clk)
+  );
+
+  always_ff @(posedge l6_clk or negedge rst_n) begin
+    if (!rst_n) begin
       l6_data <= {4{D10_2}};
       l6_k <= '0;
       l6_en <= 1'b0;
     end else begin
-      lfsr <= lfsr_at[4];
       l6_data <= lane_en ? scrambled : {4{D10_2}};
       l6_k <= lane_en ? sym_k : 4'd0;
       l6_en <= lane_en;
@@ -169,7 +192,21 @@ module lane_enc (
 
   assign rd_at[0] = rd;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // D10.2 is balanced and codes alike from either disparity, so an idle lane
+  // keeps its disparity and output word with this clock stopped
+  logic l7_active;
+  logic l7_clk;
+
+  assign l7_active = l6_en | edp_en | !rst_n;
+
+  icg u_l7_gate (
+    .clk     (clk),
+    .en      (l7_active),
+    .test_en (scan_en),
+    .gclk    (l7_clk)
+  );
+
+  always_ff @(posedge l7_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd <= 1'b0;
       edp_sym <= {4{D10_2_CODE}};

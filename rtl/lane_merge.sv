@@ -1,6 +1,7 @@
 module lane_merge (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // aligned lanes, lane k in [16k+15:16k]
   input  logic [63:0] lane_data,
@@ -78,14 +79,61 @@ module lane_merge (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mrg_valid <= 1'b0;
-      mrg_data <= '0;
-      mrg_bytes <= '0;
       mrg_end <= 1'b0;
     end else begin
       mrg_valid <= take & ~abort & (lead_bytes != 4'd0);
-      mrg_data <= word;
-      mrg_bytes <= lead_bytes;
       mrg_end <= lane_flush & all_started;
+    end
+  end
+
+  // a lane without a word loads zeros, so its bytes stop after one clock of zeros;
+  // the byte count is zero without lane 0 and goes with lane 0. The gates also open
+  // in reset, so that a simulation which starts with the reset already low loads
+  // the reset values on a clock edge
+  logic [3:0] lane_held;
+  logic [3:0] lane_active;
+  logic [3:0] lane_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_held <= '0;
+    end else begin
+      lane_held <= lane_valid;
+    end
+  end
+
+  assign lane_active = lane_valid | lane_held | {4{!rst_n}};
+
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    icg u_lane_gate (
+      .clk     (clk),
+      .en      (lane_active[l]),
+      .test_en (scan_en),
+      .gclk    (lane_clk[l])
+    );
+
+    logic [7:0] early_byte;
+    logic [7:0] late_byte;
+
+    always_ff @(posedge lane_clk[l] or negedge rst_n) begin
+      if (!rst_n) begin
+        early_byte <= '0;
+        late_byte <= '0;
+      end else begin
+        early_byte <= word[8*l +: 8];
+        late_byte <= word[8*l+32 +: 8];
+      end
+    end
+
+    assign mrg_data[8*l +: 8] = early_byte;
+    assign mrg_data[8*l+32 +: 8] = late_byte;
+  end
+
+  always_ff @(posedge lane_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      mrg_bytes <= '0;
+    end else begin
+      mrg_bytes <= lead_bytes;
     end
   end
 

@@ -3,6 +3,7 @@ module ring_node
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // register ring
   input  logic [7:0]  ring_in_data,
@@ -135,8 +136,21 @@ module ring_node
   link_cfg_t  cfg;
   logic       dsi_enable;
   logic [1:0] dsi_vc;
+  logic       settings_active;
+  logic       settings_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // every gate of the node also opens in reset, so that a simulation which starts
+  // with the reset already low loads the reset values on a clock edge
+  assign settings_active = write_strobe || !rst_n;
+
+  icg u_settings_gate (
+    .clk     (clk),
+    .en      (settings_active),
+    .test_en (scan_en),
+    .gclk    (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg <= '0;
       cfg.misc0 <= MISC0_RESET;
@@ -297,7 +311,19 @@ module ring_node
   assign count_load = {{3{link_snap_valid}}, {4{dsi_snap_valid}}} & ~count_skip;
 
   for (genvar i = 0; i < 7; i++) begin : g_count_copy
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic copy_active;
+    logic copy_clk;
+
+    assign copy_active = count_write[i] | count_load[i] | !rst_n;
+
+    icg u_copy_gate (
+      .clk     (clk),
+      .en      (copy_active),
+      .test_en (scan_en),
+      .gclk    (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk or negedge rst_n) begin
       if (!rst_n) begin
         count_copy[i] <= '0;
       end else if (count_write[i]) begin
@@ -326,8 +352,22 @@ module ring_node
   assign status_next = (status & ~status_clear) | status_set;
   assign irq_enable_next = (write_strobe && address == ADDR_IRQ_ENABLE) ? write_data[5:0] : irq_enable;
 
+  // the flags follow STATUS and IRQ_ENABLE, so all four hold unless a flag is
+  // set or one of the two registers is written
+  logic flag_active;
+  logic flag_clk;
+
+  assign flag_active = (|status_set) || (write_strobe && (address == ADDR_STATUS || address == ADDR_IRQ_ENABLE)) || !rst_n;
+
+  icg u_flag_gate (
+    .clk     (clk),
+    .en      (flag_active),
+    .test_en (scan_en),
+    .gclk    (flag_clk)
+  );
+
   // the flags leave on the clock edge that sets STATUS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
       status <= '0;
       irq_enable <= '0;
@@ -351,10 +391,20 @@ module ring_node
 
   logic [5:0] since_reset;
   logic       far_state_valid;
+  logic       since_active;
+  logic       since_clk;
 
   assign far_state_valid = since_reset == OWN_CLEAR_CLOCKS;
+  assign since_active = !far_state_valid || !rst_n;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  icg u_since_gate (
+    .clk     (clk),
+    .en      (since_active),
+    .test_en (scan_en),
+    .gclk    (since_clk)
+  );
+
+  always_ff @(posedge since_clk or negedge rst_n) begin
     if (!rst_n) begin
       since_reset <= '0;
     end else if (!far_state_valid) begin
