@@ -249,6 +249,18 @@ check-variants: $(B)/3_2_place.odb
 	$(PYTHON) tests/cases/layout_variants.py $(B)/3_2_place.def $(B)/scan_chains.tsv $(CHECK_DIR)/layout
 	$(PYTHON) tests/cases/trunk_variants.py tests/cases/trunks_small.def $(CHECK_DIR)/trunks
 
+# share of registers behind a clock gate, per unit, and its faulty copies
+GATING_NETLIST ?= $(B)/6_final.v
+
+.PHONY: gating-report gating-variants
+gating-report:
+	@mkdir -p $(B)/reports
+	$(PYTHON) scripts/gating_report.py $(GATING_NETLIST) --liberty $(firstword $(LIB_SLOW)) \
+	  --output $(B)/reports/gating.rst
+
+gating-variants:
+	$(PYTHON) tests/cases/gating_variants.py $(GATING_NETLIST) $(firstword $(LIB_SLOW)) $(CHECK_DIR)/gating
+
 # continuous integration, the README's test command
 .PHONY: ci ci-bench ci-early
 ci-bench:

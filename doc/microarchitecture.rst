@@ -337,3 +337,24 @@ the reset already low sees no reset edge and applies the reset values only on
 a clock edge. Each of the four units was proved equal at its ports, from
 reset, to its ungated form by a sequential equivalence check, and a form of
 ``lane_enc`` with the LFSR behind the L6 gate failed that check.
+
+``make gating-report`` counts, for every unit of a gate-level netlist, the
+registers whose clock pin traces back through buffers and inverters to a
+clock gate, and fails when a unit that ``scripts/gating_report.py`` lists
+falls below its minimum share (80% for the units above, 75% for the lane
+aligners). It reads ``6_final.v`` of the layout by default and takes
+``GATING_NETLIST`` for another netlist. The shares below come from the
+synthesized netlist (``1_synth.v``) of the RTL before and after these gates.
+The routed netlist of the frozen layout, which predates them, gives the same
+figures as the synthesized one before.
+
+=================  =============  ============  ===========  ============  ===========
+unit               registers      gated before  gated after  share before  share after
+=================  =============  ============  ===========  ============  ===========
+u_lane_enc0 to 3   95 each        0             79 each      0%            83.2%
+u_lane_merge       73, then 77    0             68           0%            88.3%
+u_dsi_events       36             0             32           0%            88.9%
+u_link_events      26             0             24           0%            92.3%
+u_ring_node        354            0             305          0%            86.2%
+all units          5518, 5522     2789          3534         50.5%         64.0%
+=================  =============  ============  ===========  ============  ===========
