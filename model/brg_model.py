@@ -440,6 +440,61 @@ def tu_symbols(data, counts):
     return symbols
 
 
+def window_clock(stage_bytes, lanes, level, phase, count, read_bytes=4):
+    """One link clock of the staging window: bytes read, new level and phase, and
+    whether the lane mapper lacks bytes. Reads come in units of read_bytes, at most
+    16 bytes a clock, and never overfill the window."""
+    group = 3 * lanes
+    total = phase + count
+    groups = 2 if total >= 6 else 1 if total >= 3 else 0
+    phase_next = total - 3 * groups
+    consume = group * groups
+    if count == 0:
+        need = 0
+    elif total - 1 >= 3:
+        need = 2 * group - 2 + (total - 4)
+    else:
+        need = group - 2 + (total - 1)
+    # four lanes consume 12 or 24 bytes a clock, so the window keeps enough for the next two clocks
+    keep = 6 + 4 * phase_next if lanes == 4 else 0
+    read = min(16, (stage_bytes + consume - level) // read_bytes * read_bytes)
+    short = level + read < max(need, consume + keep)
+    return read, max(level + read - consume, 0), phase_next, short
+
+
+def window_unit(stage_bytes, lanes, level, phase, valid, read_bytes=4):
+    """One transfer unit of valid data symbols per lane; returns level, phase and the short clocks."""
+    short = []
+    for clock in range(16):
+        count = max(0, min(4, valid - 4 * clock))
+        _, level, phase, lacking = window_clock(stage_bytes, lanes, level, phase, count, read_bytes)
+        if lacking:
+            short.append(clock)
+    return level, phase, short
+
+
+def window_shortfalls(stage_bytes, lanes, read_bytes=4):
+    """Every unit length after every reachable window state from a row start,
+    with the buffer always ready; returns the (level, phase, valid) that run short."""
+    level, phase = 0, 0
+    states = set()
+    for _ in range(4):
+        _, level, phase, _ = window_clock(stage_bytes, lanes, level, phase, 0, read_bytes)
+        states.add((level, phase))
+    pending = list(states)
+    shortfalls = []
+    while pending:
+        level, phase = pending.pop()
+        for valid in range(1, 65):
+            state_next = window_unit(stage_bytes, lanes, level, phase, valid, read_bytes)
+            if state_next[2]:
+                shortfalls.append((level, phase, valid))
+            elif state_next[:2] not in states:
+                states.add(state_next[:2])
+                pending.append(state_next[:2])
+    return shortfalls
+
+
 def line_slack(config):
     """Symbols between the last data symbol of a line and its BS, less the BE sequence."""
     active_symbols = int(4 * config.h_active / config.pixel_rate()) - 4

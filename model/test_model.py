@@ -94,6 +94,13 @@ class LinkTest(unittest.TestCase):
         self.assertEqual(sum(steps) * 540 + pacer.accumulator, 540 * 4 * 154)
         self.assertLessEqual(max(steps), 6)
 
+    def test_staging_window(self):
+        for lanes in (1, 2, 4):
+            for stage_bytes in range(24, 49):
+                self.assertEqual(model.window_shortfalls(stage_bytes, lanes), [])
+        self.assertIn((16, 0, 11), model.window_shortfalls(24, 4, read_bytes=16))
+        self.assertEqual(model.window_shortfalls(28, 4, read_bytes=16), [])
+
     def test_tu_counts(self):
         counts = model.tu_counts(int(17.5 * 1024), 1440)
         self.assertEqual(sum(counts), 1440)

@@ -341,9 +341,9 @@ module brg_vcore #(
     .empty  (rec_empty)
   );
 
-  logic         b_en;
-  logic [8:0]   b_addr;
-  logic [255:0] b_dout;
+  logic [3:0]      b_en;
+  logic [3:0][8:0] b_addr;
+  logic [255:0]    b_dout;
 
   rb_mem u_rb_mem (
     .a_clk  (dsi_byteclk),
@@ -365,12 +365,14 @@ module brg_vcore #(
   logic [13:0]  line_words;
   logic         line_start;
   logic         line_use;
-  logic         word_read;
-  logic         word_skip;
-  logic         word_ready;
+  logic [2:0]   read_columns;
+  logic [2:0]   skip_columns;
+  logic [2:0]   ready_columns;
+  logic         ready_end;
   logic         line_done;
   logic [255:0] cap_data;
-  logic         cap_bank;
+  logic [3:0]   cap_bank;
+  logic [1:0]   cap_first;
 
   rb_read u_rb_read (
     .clk            (lclk),
@@ -393,12 +395,14 @@ module brg_vcore #(
     .line_words     (line_words),
     .line_start     (line_start),
     .line_use       (line_use),
-    .word_read      (word_read),
-    .word_skip      (word_skip),
-    .word_ready     (word_ready),
+    .read_columns   (read_columns),
+    .skip_columns   (skip_columns),
+    .ready_columns  (ready_columns),
+    .ready_end      (ready_end),
     .line_done      (line_done),
     .cap_data       (cap_data),
-    .cap_bank       (cap_bank)
+    .cap_bank       (cap_bank),
+    .cap_first      (cap_first)
   );
 
   // raster and packer
@@ -447,26 +451,28 @@ module brg_vcore #(
   tu_pack #(
     .STAGE_BYTES (STAGE_BYTES)
   ) u_tu_pack (
-    .clk          (lclk),
-    .rst_n        (rst_link_sync_n),
-    .scan_en      (scan_en),
-    .cfg          (link_cfg),
-    .cmd          (link_cmd),
-    .line_syms    (line_syms),
-    .underflow    (link_underflow),
-    .line_start   (line_start),
-    .line_use     (line_use),
-    .word_read    (word_read),
-    .word_skip    (word_skip),
-    .word_ready   (word_ready),
-    .line_done    (line_done),
-    .cap_data     (cap_data),
-    .cap_bank     (cap_bank),
-    .sym_data     (sym_data),
-    .sym_k        (sym_k),
-    .sym_scramble (sym_scramble),
-    .sym_seed     (sym_seed),
-    .lane_en      (lane_en)
+    .clk           (lclk),
+    .rst_n         (rst_link_sync_n),
+    .scan_en       (scan_en),
+    .cfg           (link_cfg),
+    .cmd           (link_cmd),
+    .line_syms     (line_syms),
+    .underflow     (link_underflow),
+    .line_start    (line_start),
+    .line_use      (line_use),
+    .read_columns  (read_columns),
+    .skip_columns  (skip_columns),
+    .ready_columns (ready_columns),
+    .ready_end     (ready_end),
+    .line_done     (line_done),
+    .cap_data      (cap_data),
+    .cap_bank      (cap_bank),
+    .cap_first     (cap_first),
+    .sym_data      (sym_data),
+    .sym_k         (sym_k),
+    .sym_scramble  (sym_scramble),
+    .sym_seed      (sym_seed),
+    .lane_en       (lane_en)
   );
 
   // lane encoders

@@ -1,22 +1,28 @@
 module rb_mem (
-  input  logic         a_clk,
-  input  logic         a_en,
-  input  logic [8:0]   a_addr,
-  input  logic [127:0] a_din,
-  input  logic         b_clk,
-  input  logic         b_en,
-  input  logic [8:0]   b_addr,
-  output logic [255:0] b_dout
+  input  logic            a_clk,
+  input  logic            a_en,
+  input  logic [8:0]      a_addr,
+  input  logic [127:0]    a_din,
+  input  logic            b_clk,
+  input  logic [3:0]      b_en,
+  input  logic [3:0][8:0] b_addr,
+  output logic [255:0]    b_dout
 );
 
-  logic [1:0] a_sel;
-  logic [1:0] b_sel;
+  logic [1:0]      a_sel;
+  logic [1:0][3:0] b_sel;
 
   // bank select, only the addressed bank is enabled
   assign a_sel[0] = a_en & ~a_addr[8];
   assign a_sel[1] = a_en & a_addr[8];
-  assign b_sel[0] = b_en & ~b_addr[8];
-  assign b_sel[1] = b_en & b_addr[8];
+
+  // each read column has its own address, so a read may start at any column
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      b_sel[0][j] = b_en[j] & ~b_addr[j][8];
+      b_sel[1][j] = b_en[j] & b_addr[j][8];
+    end
+  end
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_bank0_m0 (
     .A_CLK       (a_clk),
@@ -37,10 +43,10 @@ module rb_mem (
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
     .B_CLK       (b_clk),
-    .B_MEN       (b_sel[0]),
+    .B_MEN       (b_sel[0][0]),
     .B_WEN       (1'b0),
     .B_REN       (1'b1),
-    .B_ADDR      (b_addr[7:0]),
+    .B_ADDR      (b_addr[0][7:0]),
     .B_DIN       (32'd0),
     .B_DLY       (1'b1),
     .B_DOUT      (b_dout[31:0]),
@@ -74,10 +80,10 @@ module rb_mem (
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
     .B_CLK       (b_clk),
-    .B_MEN       (b_sel[0]),
+    .B_MEN       (b_sel[0][1]),
     .B_WEN       (1'b0),
     .B_REN       (1'b1),
-    .B_ADDR      (b_addr[7:0]),
+    .B_ADDR      (b_addr[1][7:0]),
     .B_DIN       (32'd0),
     .B_DLY       (1'b1),
     .B_DOUT      (b_dout[63:32]),
@@ -111,10 +117,10 @@ module rb_mem (
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
     .B_CLK       (b_clk),
-    .B_MEN       (b_sel[0]),
+    .B_MEN       (b_sel[0][2]),
     .B_WEN       (1'b0),
     .B_REN       (1'b1),
-    .B_ADDR      (b_addr[7:0]),
+    .B_ADDR      (b_addr[2][7:0]),
     .B_DIN       (32'd0),
     .B_DLY       (1'b1),
     .B_DOUT      (b_dout[95:64]),
@@ -148,10 +154,10 @@ module rb_mem (
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
     .B_CLK       (b_clk),
-    .B_MEN       (b_sel[0]),
+    .B_MEN       (b_sel[0][3]),
     .B_WEN       (1'b0),
     .B_REN       (1'b1),
-    .B_ADDR      (b_addr[7:0]),
+    .B_ADDR      (b_addr[3][7:0]),
     .B_DIN       (32'd0),
     .B_DLY       (1'b1),
     .B_DOUT      (b_dout[127:96]),
@@ -185,10 +191,10 @@ module rb_mem (
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
     .B_CLK       (b_clk),
-    .B_MEN       (b_sel[1]),
+    .B_MEN       (b_sel[1][0]),
     .B_WEN       (1'b0),
     .B_REN       (1'b1),
-    .B_ADDR      (b_addr[7:0]),
+    .B_ADDR      (b_addr[0][7:0]),
     .B_DIN       (32'd0),
     .B_DLY       (1'b1),
     .B_DOUT      (b_dout[159:128]),
@@ -222,10 +228,10 @@ module rb_mem (
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
     .B_CLK       (b_clk),
-    .B_MEN       (b_sel[1]),
+    .B_MEN       (b_sel[1][1]),
     .B_WEN       (1'b0),
     .B_REN       (1'b1),
-    .B_ADDR      (b_addr[7:0]),
+    .B_ADDR      (b_addr[1][7:0]),
     .B_DIN       (32'd0),
     .B_DLY       (1'b1),
     .B_DOUT      (b_dout[191:160]),
@@ -259,10 +265,10 @@ module rb_mem (
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
     .B_CLK       (b_clk),
-    .B_MEN       (b_sel[1]),
+    .B_MEN       (b_sel[1][2]),
     .B_WEN       (1'b0),
     .B_REN       (1'b1),
-    .B_ADDR      (b_addr[7:0]),
+    .B_ADDR      (b_addr[2][7:0]),
     .B_DIN       (32'd0),
     .B_DLY       (1'b1),
     .B_DOUT      (b_dout[223:192]),
@@ -296,10 +302,10 @@ module rb_mem (
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
     .B_CLK       (b_clk),
-    .B_MEN       (b_sel[1]),
+    .B_MEN       (b_sel[1][3]),
     .B_WEN       (1'b0),
     .B_REN       (1'b1),
-    .B_ADDR      (b_addr[7:0]),
+    .B_ADDR      (b_addr[3][7:0]),
     .B_DIN       (32'd0),
     .B_DLY       (1'b1),
     .B_DOUT      (b_dout[255:224]),

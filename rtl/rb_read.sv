@@ -10,10 +10,10 @@ module rb_read
   input  logic [9:0]     wr_ptr_gray,     // from rb_write, dsi_byteclk
   output logic [9:0]     rel_ptr_gray,
 
-  // rb_mem port B
-  output logic           b_en,
-  output logic [8:0]     b_addr,
-  input  logic [255:0]   b_dout,
+  // rb_mem port B, one address per column
+  output logic [3:0]      b_en,
+  output logic [3:0][8:0] b_addr,
+  input  logic [255:0]    b_dout,
 
   // rec_fifo read side
   input  line_rec_t      rec_rdata,
@@ -28,24 +28,29 @@ module rb_read
   input  logic           rec_use,         // pop the head and keep its address for the next row
   input  logic [13:0]    line_words,      // words of one line
 
-  // reads, from the packer
+  // reads of 4-byte columns, from the packer
   input  logic           line_start,
   input  logic           line_use,
-  input  logic           word_read,       // read the word at the read address
-  input  logic           word_skip,       // pass the word at the read address, it is sent as zeros
-  output logic           word_ready,      // a written word of the line is at the read address
+  input  logic [2:0]     read_columns,    // read this many columns from the read address
+  input  logic [2:0]     skip_columns,    // pass this many columns, they are sent as zeros
+  output logic [2:0]     ready_columns,   // written columns of the line from the read address, at most 4
+  output logic           ready_end,       // the ready columns end the line
   output logic           line_done,       // every word of the line is passed
   output logic [255:0]   cap_data,        // capture flops, bank 1 in [255:128]
-  output logic           cap_bank         // bank of the last read word
+  output logic [3:0]     cap_bank,        // bank of each column of the last read
+  output logic [1:0]     cap_first        // column of the first bytes of the last read
 );
 
   logic [9:0]   wr_gray_sync;
   logic [9:0]   wr_bin_d;
   logic [9:0]   wr_bin;
   logic [9:0]   rd_addr;
+  logic [9:0]   rd_next;
+  logic [1:0]   rd_column;
   logic [9:0]   line_addr;
   logic [13:0]  words_left;
-  logic         ready_q;
+  logic         ready_one_q;
+  logic         ready_two_q;
   logic         done_q;
   logic [9:0]   rel_bin;
   logic [9:0]   rel_next;
@@ -53,22 +58,27 @@ module rb_read
   logic         rel_step;
   logic [9:0]   diff_hold;
   logic [9:0]   diff_line;
+  logic [9:0]   ahead_hold;
+  logic [9:0]   ahead_line;
   logic [9:0]   diff_rel_rd;
   logic [9:0]   diff_rel_wr;
-  logic         avail_hold;
-  logic         avail_next;
-  logic         avail_line;
+  logic [2:0]   avail;
+  logic [1:0]   avail_line;
+  logic [2:0]   columns;
   logic         take;
-  logic         start_ready;
-  logic         b_en_q;
-  logic [8:0]   b_addr_q;
-  logic         read_d1;
-  logic         bank_d1;
-  logic         cap_bank_q;
-  logic         cap_clk_lo;
-  logic         cap_clk_hi;
-  logic [127:0] cap_lo;
-  logic [127:0] cap_hi;
+  logic         carry;
+  logic [2:0]   column_sum;
+  logic [3:0][1:0] column_step;
+  logic [3:0]   column_read;
+  logic [3:0]   b_en_q;
+  logic [3:0][8:0] b_addr_q;
+  logic [1:0]   first_l1;
+  logic [3:0]   read_d1;
+  logic [3:0]   bank_d1;
+  logic [1:0]   first_d1;
+  logic [3:0]   cap_bank_q;
+  logic [1:0]   cap_first_q;
+  logic [1:0][3:0] cap_clk;
   line_rec_t    head_q;
   logic         head_valid_q;
   logic [9:0]   head_fill_q;
@@ -104,46 +114,76 @@ module rb_read
   // words available: a distance from 1 to 512 is ahead, a larger one is behind after skipped words
   assign diff_hold = wr_bin - rd_addr;
   assign diff_line = wr_bin - line_addr;
-  assign avail_hold = diff_hold[9] ? (diff_hold[8:0] == '0) : (diff_hold[8:0] != '0);
-  assign avail_next = diff_hold[9] ? (diff_hold[8:0] == '0) : (diff_hold[8:1] != '0);
-  assign avail_line = diff_line[9] ? (diff_line[8:0] == '0) : (diff_line[8:0] != '0);
+  assign ahead_hold = diff_hold - 10'd1;
+  assign ahead_line = diff_line - 10'd1;
+  assign avail[0] = !ahead_hold[9];
+  assign avail[1] = !ahead_hold[9] && (ahead_hold[8:0] >= 9'd1);
+  assign avail[2] = !ahead_hold[9] && (ahead_hold[8:0] >= 9'd2);
+  assign avail_line[0] = !ahead_line[9];
+  assign avail_line[1] = !ahead_line[9] && (ahead_line[8:0] >= 9'd1);
 
-  // read address and line word count
-  assign take = (word_read || word_skip) && !done_q;
-  assign start_ready = line_use && (line_words != '0) && avail_line;
+  // read position in columns, and the words of the line not yet passed
+  assign columns = read_columns | skip_columns;
+  assign take = (columns != '0) && !done_q;
+  assign column_sum = {1'b0, rd_column} + columns;
+  assign carry = column_sum[2];
+  assign rd_next = rd_addr + 10'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_addr <= '0;
+      rd_column <= '0;
       words_left <= '0;
-      ready_q <= 1'b0;
+      ready_one_q <= 1'b0;
+      ready_two_q <= 1'b0;
       done_q <= 1'b1;
     end else if (clr) begin
       rd_addr <= '0;
+      rd_column <= '0;
       words_left <= '0;
-      ready_q <= 1'b0;
+      ready_one_q <= 1'b0;
+      ready_two_q <= 1'b0;
       done_q <= 1'b1;
     end else if (line_start) begin
+      rd_column <= '0;
       if (line_use) begin
         rd_addr <= line_addr;
         words_left <= line_words;
       end else begin
         words_left <= '0;
       end
-      ready_q <= start_ready;
+      ready_one_q <= line_use && (line_words != '0) && avail_line[0];
+      ready_two_q <= line_use && (line_words > 14'd1) && avail_line[1];
       done_q <= !line_use || (line_words == '0);
-    end else if (take) begin
-      rd_addr <= rd_addr + 10'd1;
+    end else if (take && carry) begin
+      rd_addr <= rd_next;
+      rd_column <= column_sum[1:0];
       words_left <= words_left - 14'd1;
-      ready_q <= avail_next && (words_left[13:1] != '0);
-      done_q <= (words_left[13:1] == '0);
+      ready_one_q <= avail[1] && (words_left > 14'd1);
+      ready_two_q <= avail[2] && (words_left > 14'd2);
+      done_q <= (words_left == 14'd1);
     end else begin
-      ready_q <= avail_hold && (words_left != '0);
+      if (take) begin
+        rd_column <= column_sum[1:0];
+      end
+      ready_one_q <= avail[0] && (words_left != '0);
+      ready_two_q <= avail[1] && (words_left > 14'd1);
       done_q <= (words_left == '0);
     end
   end
 
-  assign word_ready = ready_q;
+  // a read that runs into the next word needs that word written and inside the line
+  always_comb begin
+    if (ready_two_q) begin
+      ready_columns = 3'd4;
+    end else if (ready_one_q) begin
+      ready_columns = 3'd4 - {1'b0, rd_column};
+    end else begin
+      ready_columns = '0;
+    end
+  end
+
+  assign ready_end = ready_one_q && (words_left == 14'd1);
   assign line_done = done_q;
 
   // release pointer, one word a clock and never past the written words
@@ -167,15 +207,29 @@ module rb_read
 
   assign rel_ptr_gray = rel_gray;
 
+  // columns of this read, from the read column on and wrapping into the next word
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      column_step[j] = 2'(j) - rd_column;
+      column_read[j] = !done_q && ({1'b0, column_step[j]} < read_columns);
+    end
+  end
+
   // port B, L1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      b_en_q <= 1'b0;
+      b_en_q <= '0;
       b_addr_q <= '0;
+      first_l1 <= '0;
     end else begin
-      b_en_q <= word_read && take && !clr;
-      if (word_read && take) begin
-        b_addr_q <= rd_addr[8:0];
+      for (int j = 0; j < 4; j++) begin
+        b_en_q[j] <= column_read[j] && !clr;
+        if (column_read[j]) begin
+          b_addr_q[j] <= (2'(j) < rd_column) ? rd_next[8:0] : rd_addr[8:0];
+        end
+      end
+      if (column_read != '0) begin
+        first_l1 <= rd_column;
       end
     end
   end
@@ -185,43 +239,48 @@ module rb_read
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_d1 <= 1'b0;
-      bank_d1 <= 1'b0;
-      cap_bank_q <= 1'b0;
+      read_d1 <= '0;
+      bank_d1 <= '0;
+      first_d1 <= '0;
+      cap_bank_q <= '0;
+      cap_first_q <= '0;
     end else begin
       read_d1 <= b_en_q;
-      bank_d1 <= b_addr_q[8];
-      if (read_d1) begin
-        cap_bank_q <= bank_d1;
+      first_d1 <= first_l1;
+      for (int j = 0; j < 4; j++) begin
+        bank_d1[j] <= b_addr_q[j][8];
+        if (read_d1[j]) begin
+          cap_bank_q[j] <= bank_d1[j];
+        end
+      end
+      if (read_d1 != '0) begin
+        cap_first_q <= first_d1;
       end
     end
   end
 
-  // capture flops at the macro pins, L2
-  icg u_cap_gate_lo (
-    .clk     (clk),
-    .en      (read_d1 && !bank_d1),
-    .test_en (scan_en),
-    .gclk    (cap_clk_lo)
-  );
+  // capture flops at the macro pins, L2, one group per macro
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar j = 0; j < 4; j++) begin : g_column
+      icg u_cap_gate (
+        .clk     (clk),
+        .en      (read_d1[j] && (bank_d1[j] == 1'(b))),
+        .test_en (scan_en),
+        .gclk    (cap_clk[b][j])
+      );
 
-  icg u_cap_gate_hi (
-    .clk     (clk),
-    .en      (read_d1 && bank_d1),
-    .test_en (scan_en),
-    .gclk    (cap_clk_hi)
-  );
+      logic [31:0] capture;
 
-  always_ff @(posedge cap_clk_lo) begin
-    cap_lo <= b_dout[127:0];
+      always_ff @(posedge cap_clk[b][j]) begin
+        capture <= b_dout[128*b + 32*j +: 32];
+      end
+
+      assign cap_data[128*b + 32*j +: 32] = capture;
+    end
   end
 
-  always_ff @(posedge cap_clk_hi) begin
-    cap_hi <= b_dout[255:128];
-  end
-
-  assign cap_data = {cap_hi, cap_lo};
   assign cap_bank = cap_bank_q;
+  assign cap_first = cap_first_q;
 
   // record head
   assign rec_pop = (rec_drop || rec_use) && !clr;

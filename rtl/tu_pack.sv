@@ -18,12 +18,14 @@ module tu_pack
   // reads, to rb_read
   output logic                 line_start,
   output logic                 line_use,
-  output logic                 word_read,
-  output logic                 word_skip,
-  input  logic                 word_ready,
+  output logic [2:0]           read_columns,
+  output logic [2:0]           skip_columns,
+  input  logic [2:0]           ready_columns,
+  input  logic                 ready_end,
   input  logic                 line_done,
   input  logic [255:0]         cap_data,
-  input  logic                 cap_bank,
+  input  logic [3:0]           cap_bank,
+  input  logic [1:0]           cap_first,
 
   // lane encoders, lane N in [N]
   output logic [3:0][31:0]     sym_data,
@@ -33,8 +35,7 @@ module tu_pack
   output logic [3:0]           lane_en
 );
 
-  // four-lane runs need 28 bytes of window beside the arriving word, so a smaller setting is raised
-  localparam int WINDOW = (STAGE_BYTES < 28) ? 28 : STAGE_BYTES;
+  localparam int WINDOW = STAGE_BYTES;
   localparam int VIEW = WINDOW + 24;
 
   localparam logic [7:0] K28_0 = 8'h1C;
@@ -104,15 +105,21 @@ module tu_pack
   logic [5:0]         need;
   logic [5:0]         keep;
   logic [2:0]         last;
-  logic               room;
+  logic [4:0]         space;
+  logic [2:0]         room;
+  logic [2:0]         real_columns;
+  logic [6:0]         fill;
+  logic               short;
   logic               take_real;
   logic               take_zero;
+  logic [2:0]         take_columns;
   logic [17:0]        rem_eff;
   logic [18:0]        tu_diff;
   logic [10:0]        frac_sum;
   logic               underflow_q;
 
   logic [15:0][7:0]   word_in;
+  logic [3:0]         rot_amount;
   logic [15:0][7:0]   rot_d;
   logic [15:0][7:0]   rot;
   logic               rot_clk;
@@ -190,14 +197,22 @@ module tu_pack
     end
   end
 
-  assign room = ({1'b0, level} + 7'd16) <= (7'(WINDOW) + {1'b0, consume});
-  assign take_real = !cmd.row_start && room && word_ready;
-  assign take_zero = !cmd.row_start && !take_real && ((level < need) || ({1'b0, level} < ({1'b0, consume} + {1'b0, keep})));
+  // columns read this clock, as many as the window has room for after the consumed groups
+  assign space = 5'((7'(WINDOW) + {1'b0, consume} - {1'b0, level}) >> 2);
+  assign room = (space[4:2] != '0) ? 3'd4 : {1'b0, space[1:0]};
+  assign real_columns = (ready_columns < room) ? ready_columns : room;
+  assign fill = {1'b0, level} + {2'b0, real_columns, 2'b0};
+
+  // a shortfall is passed as zero columns, which the buffer skips; the last columns of a line need no reserve
+  assign short = (fill < {1'b0, need}) || ((fill < ({1'b0, consume} + {1'b0, keep})) && !ready_end);
+  assign take_real = !cmd.row_start && !short && (real_columns != '0);
+  assign take_zero = !cmd.row_start && short;
+  assign take_columns = take_real ? real_columns : (take_zero ? room : '0);
 
   assign line_start = cmd.row_start;
   assign line_use = cmd.row_use;
-  assign word_read = take_real;
-  assign word_skip = take_zero && !line_done;
+  assign read_columns = take_real ? real_columns : '0;
+  assign skip_columns = (take_zero && !line_done) ? room : '0;
 
   always_comb begin
     frame_d.kind = cmd.kind;
@@ -209,7 +224,7 @@ module tu_pack
     frame_d.slot_data = slot_data;
     frame_d.slot_fs = slot_fs;
     frame_d.slot_fe = slot_fe;
-    move_d.word = take_real || take_zero;
+    move_d.word = (take_columns != '0);
     move_d.zero = take_zero;
     move_d.level = level;
     move_d.phase = phase;
@@ -247,11 +262,7 @@ module tu_pack
         rem <= line_syms;
       end else begin
         phase <= phase_next;
-        if (take_real || take_zero) begin
-          level <= level + 6'd16 - consume;
-        end else begin
-          level <= level - consume;
-        end
+        level <= level + {1'b0, take_columns, 2'b0} - consume;
       end
 
       if (cmd.kind == CMD_BE) begin
@@ -312,7 +323,7 @@ module tu_pack
     for (int i = 0; i < 16; i++) begin
       if (move_l3.zero) begin
         word_in[i] = '0;
-      end else if (cap_bank) begin
+      end else if (cap_bank[i / 4]) begin
         word_in[i] = cap_data[128 + 8*i +: 8];
       end else begin
         word_in[i] = cap_data[8*i +: 8];
@@ -320,9 +331,12 @@ module tu_pack
     end
   end
 
+  // the first read column lands at the window level
+  assign rot_amount = move_l3.level[3:0] - {cap_first, 2'b00};
+
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      rot_d[i] = word_in[4'(i) - move_l3.level[3:0]];
+      rot_d[i] = word_in[4'(i) - rot_amount];
     end
     for (int p = 0; p < WINDOW; p++) begin
       mask_d[p] = (p < int'(move_l3.level));

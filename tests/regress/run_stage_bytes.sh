@@ -6,7 +6,7 @@ set -u
 root=$(pwd)
 out=${BUILD_DIR:-$root/build/bench/regress}
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-runs="fill workload"
+runs="fill workload wuxga2"
 status=0
 
 command -v verilator > /dev/null || { echo "verilator not found"; exit 2; }
@@ -19,7 +19,7 @@ rtl="rtl/brg_pkg.sv $(ls rtl/*.sv | grep -v brg_pkg.sv)"
 for stage in 24 48; do
   build=$out/stage$stage
   mkdir -p "$build"
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -j 4 \
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -j ${THREADS:-3} \
       --top-module brg_vcore_tb -Mdir "$build" +define+DUT_MODULE=brg_vcore_stage +define+STAGE_BYTES=$stage \
       $rtl "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
       tests/regress/sg13g2_slgcp_1.sv tests/regress/brg_vcore_stage.sv tb/edp_monitor.sv tb/brg_vcore_tb.sv \
@@ -34,6 +34,7 @@ for stage in 24 48; do
     # the simulator's own report follows the bench's last line
     if [ "$(grep -v -e '^- ' -e '^ *$' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
       echo "STAGE_BYTES=$stage $run: pass"
+      grep "^FIGURE" "$log" | sed "s/^/  /"
     else
       echo "STAGE_BYTES=$stage $run: FAIL, see $log"
       grep "BENCH CHECK FAILED" "$log" | head -n 5
