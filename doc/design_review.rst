@@ -8,8 +8,7 @@ clock and power plans, resets of one domain alone, and lost or damaged input.
 Only faults that a failing case could show were kept. The plan was then fixed,
 and a second check of the fixed plan found the cases S1 to S6. No requirement
 was eased. Each fix is part of the specification and each case has a
-covering bench run, regression or sign-off check, except R2, which stays open
-as its row says.
+covering bench run, regression or sign-off check.
 
 The bench runs are those of the sign-off bench (``workload``, ``wuxga2``,
 ``one_lane``, ``errors``, ``flow``, ``ppm``, ``linkup``, ``rst_dsi``,
@@ -36,23 +35,25 @@ The bench runs are those of the sign-off bench (``workload``, ``wuxga2``,
      - ``ppm``: host and link more than 300 ppm apart over at least 10 short
        frames, with no overflow or underflow.
    * - R2
-     - high, open
+     - high
      - At ``STAGE_BYTES`` 24 one clock of four-lane RGB888 needs 16 symbols
-       that span 22 stream bytes, and a window refilled with one 16-byte word
-       per clock runs dry inside a transfer unit's data run, against the
+       that span up to 24 stream bytes. A window refilled with whole 16-byte
+       words runs dry inside a data run: after a unit that ends with 3 data
+       symbols per lane the full window keeps 12 bytes and cannot take a word
+       during the fill, and the next unit then needs 22 bytes with 20 in
+       view. No window below 28 bytes holds every run that way, against the
        requirement that throughput holds from 24 to 48.
-     - The lane mapper sees the window and the word waiting in L3 together
-       (40 bytes at 24). Pair reads from both banks are the fallback. This is
-       not enough at 24. After a unit that ends with 3 data symbols per lane
-       the full window keeps 12 bytes and cannot take a word during the fill,
-       and the next unit then needs 22 bytes with 20 in view. With one word
-       read per clock no window below 28 bytes holds every run. The pair-read
-       fallback is not built, and the RTL builds a 28-byte window for
-       ``STAGE_BYTES`` 24 to 27 (*Microarchitecture of brg_vcore*, "Link
-       pipeline"). The requirement at 24 is not met.
-     - Four-lane runs at the highest fill at ``STAGE_BYTES`` 24 and 48, the
-       project's regression outside the sign-off bench. At 24 it runs the
-       28-byte window, so it does not show that 24 bytes suffice.
+     - Column reads. Each macro of a bank has its own read address, so the
+       buffer is read in 4-byte columns from any column, and the window takes
+       as many columns as fit after the bytes that it sends, up to four a
+       clock. In the failing case the unit's last clock reads the three
+       columns that fit, and the next unit starts with a full window. The
+       Python model finds no short run for any window from 24 to 48 bytes on
+       one, two or four lanes (*Microarchitecture of brg_vcore*, "Staging
+       window"). The window is exactly ``STAGE_BYTES`` bytes.
+     - ``tests/regress/run_stage_bytes.sh``: ``fill``, ``workload`` and
+       ``wuxga2`` at ``STAGE_BYTES`` 24 and 48, exact rows, no underflow and
+       the four bench figures met. The model's ``test_staging_window``.
    * - R3
      - medium
      - 1920x1200 at 60 Hz needs 4 x 154/540 = 1.14 pixels per link clock. An

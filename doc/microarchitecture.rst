@@ -128,15 +128,19 @@ Rate buffer and records
      input  logic [8:0]   a_addr,
      input  logic [127:0] a_din,
      input  logic         b_clk,
-     input  logic         b_en,          // read one word
-     input  logic [8:0]   b_addr,
+     input  logic [3:0]   b_en,          // read column J
+     input  logic [3:0][8:0] b_addr,     // word address of column J
      output logic [255:0] b_dout);       // bank 1 in [255:128], bank 0 in [127:0]
 
-``a_addr[8]`` and ``b_addr[8]`` select the bank, each of four macros side by
-side: macro ``j`` of a bank holds bits ``[32j+31:32j]`` of the word. Only the
-addressed bank is enabled. A read word appears on ``b_dout`` in the clock after
-``b_en`` and stays until the bank's next read. Byte ``k`` of a word is bits
-``[8k+7:8k]``, and byte 0 comes first in the stream.
+``a_addr[8]`` selects the bank of a write, each of four macros side by side:
+macro ``j`` of a bank holds bits ``[32j+31:32j]`` of the word, its column
+``j``. Only the addressed bank is enabled. The read port is addressed per
+column: ``b_en[j]`` and ``b_addr[j]`` read column ``j`` of word
+``b_addr[j]``, and ``b_addr[j][8]`` selects the bank of that column. A read
+can therefore start at any column and run into the next word. The column
+appears on its 32 bits of ``b_dout`` in the clock after ``b_en[j]`` and stays
+until that macro's next read. Byte ``k`` of a word is bits ``[8k+7:8k]``, and
+byte 0 comes first in the stream.
 
 The macros are ``u_rb_mem/u_bank0_m0`` to ``u_rb_mem/u_bank1_m3``
 (``RM_IHPSG13_2P_256x32_c2_bm_bist``), ``u_bankB_mJ`` being macro ``J`` of
@@ -151,10 +155,10 @@ A_MEN                            ``a_en`` and ``a_addr[8]`` selecting the bank
 A_WEN, A_REN                     1, 0
 A_BM                             all ones
 A_ADDR, A_DIN                    ``a_addr[7:0]``, the macro's 32 bits of ``a_din``
-B_MEN                            ``b_en`` and ``b_addr[8]`` selecting the bank
+B_MEN                            ``b_en[J]`` and ``b_addr[J][8]`` selecting the bank
 B_WEN, B_REN                     0, 1
 B_BM, B_DIN                      0
-B_ADDR, B_DOUT                   ``b_addr[7:0]``, the macro's 32 bits of ``b_dout``
+B_ADDR, B_DOUT                   ``b_addr[J][7:0]``, the macro's 32 bits of ``b_dout``
 A_DLY, B_DLY                     1
 A_BIST_*, B_BIST_*               0
 ===============================  ============================================
@@ -164,15 +168,20 @@ Pointers count words modulo 1024; bits ``[8:0]`` address the buffer.
 words, one clock after the word's write. When a line ends in the same input
 word that completes a buffer word, the padded remainder of the line is written
 in the clock after that word. The record of a line holds the word pointer of
-its first word. ``rb_read`` keeps the read address, which may jump forward to
-a record's address at a line start, and publishes ``rel_ptr_gray``, a release
-pointer that moves at most one word per link clock towards the read address,
-so its Gray code changes one bit at a time. The write side counts as free
+its first word. ``rb_read`` keeps the read address and the read column, which
+jump to a record's address and column 0 at a line start, and publishes
+``rel_ptr_gray``, a release pointer that moves at most one word per link clock
+towards the read address, so its Gray code changes one bit at a time. A word
+is released only when the read column has passed all of it. The write side counts as free
 ``512 - (wr_ptr - rel_ptr)`` words.
 
-A word that the packer needs before its write is visible is not waited for.
-``rb_read`` passes it as a zero word (``word_skip``) without a read, and the
-read address still moves past it, so the row keeps its alignment. The read
+The packer reads up to four columns per clock (``read_columns``).
+``rb_read`` offers as many as are written and inside the line
+(``ready_columns``): four when the word after the read address is also
+written, else those up to the end of the current word. Columns that the
+packer needs before their write is visible are not waited for. ``rb_read``
+passes them as zeros (``skip_columns``) without a read, and the read position
+still moves past them, so the row keeps its alignment. The read
 address can then run ahead of the write pointer, and the release pointer
 stops at the write pointer, so the write side never counts unwritten words
 as free.
@@ -252,9 +261,9 @@ Link pipeline
 ======  ===========  =========================================================
 stage   unit         register at its end
 ======  ===========  =========================================================
-L1      rb_read      read address, enable and bank select, to port B
+L1      rb_read      column enables and column addresses, to port B
 L2      rb_mem       256 capture flops at the macro pins (in rb_read)
-L3      tu_pack      bank select and byte rotator
+L3      tu_pack      bank select per column and byte rotator
 L4      tu_pack      staging window and lane mapper
 L5      tu_pack      TU framer: symbols and control flags of each lane
 L6      lane_enc     scrambled symbols
@@ -266,18 +275,67 @@ word two clocks after L1. A read address therefore reaches the packer's
 output register (L5) 5 link clocks after L1, and ``edp_sym_lN`` 7 link clocks
 after L1, one under the limit of 8 on which the pacing margin rests.
 
-On four lanes one link clock takes 16 symbols that span 22 stream bytes, and
-the buffer delivers at most one 16-byte word per clock. The lane mapper sees
-the staging window and the word arriving from L3 together, and the window
-keeps the bytes that are not yet sent. With one word read per clock, a window
-below 28 bytes cannot hold every four-lane data run. At 24 bytes the window
-is full at lane symbol phase 2. A transfer unit that ends with 3 data symbols
-per lane leaves 12 bytes in it, and 12 + 16 = 28 bytes do not fit, so no word
-is taken during the fill. The next unit then needs 24 bytes in its first clock
-and 22 in its second, with only 20 in view. ``tu_pack`` therefore builds a
-28-byte window for ``STAGE_BYTES`` 24 to 27 and a window of ``STAGE_BYTES``
-from 28 to 48. Reading a pair of words per clock from both banks, the
-fallback that the plan names, is not built.
+The column addresses of a read are the read address for the columns from the
+read column on and the next word for those below it, both registered in L1.
+The capture flops form eight groups of 32, one per macro, each loaded only
+when its macro was read. L3 selects the bank of each column and rotates the
+16 bytes so that the first read column lands at the window level.
+
+Staging window
+--------------
+
+On four lanes one link clock takes 16 symbols, because pixel ``i`` goes to
+lane ``i mod 4``. They span 22 to 24 stream bytes, and the clock sends 12 or
+24 of them in the pattern 12, 12, 24 over three clocks (lane symbol phase 0,
+1 and 2). The buffer delivers at most 16 bytes per clock, which is also the
+rate of a data run. The lane mapper sees the staging window and the bytes
+arriving from L3 together, and the window keeps the bytes that are not yet
+sent. To hold the rate, the window must keep 6, 10 or 14 bytes after a clock
+that leaves the lanes at phase 0, 1 or 2, the bytes that the next two clocks
+need beyond the 16 that each of them brings. A clock that finds fewer is
+short: ``tu_pack`` then passes zero columns and counts an underflow.
+
+The window is refilled in 4-byte columns. Each clock the packer reads as many
+columns as the window has room for after the groups that it sends, up to
+four and no more than ``rb_read`` has ready, so it takes 16 bytes whenever
+they fit and otherwise fills the window to within 3 bytes. The window is
+``STAGE_BYTES`` bytes. In the last word of a line only the columns up to its
+end are ready, and the reserve for the next two clocks is not required there,
+because no bytes of the line follow.
+
+The case that sets the size is a transfer unit that ends with 3 data symbols
+per lane while the window is full. The table follows a unit of 11 data
+symbols per lane at ``STAGE_BYTES`` 24 into the next unit, once with whole
+16-byte words and once with columns. Level is the window content at the start
+of the clock, view the bytes that the lane mapper sees, need the bytes that
+the clock's symbols span, and kept the bytes left for the next clocks, with
+the amount required where it falls short.
+
+===============  =====  =======  ====  =====  ====  ========  =======  ====  ====
+                                       words                  columns
+clock            phase  symbols  need  level  view  kept      level    view  kept
+===============  =====  =======  ====  =====  ====  ========  =======  ====  ====
+unit 1, clock 0  0      4        22    16     32    20        16       32    20
+unit 1, clock 1  1      4        23    20     36    24        20       36    24
+unit 1, clock 2  2      3        23    24     24    12 of 14  24       36    24
+fill             2      0        0     12     12    12        24       24    24
+unit 2, clock 0  2      4        24    12     28    4 of 6    24       40    16
+unit 2, clock 1  0      4        22    4      20    short     16       32    20
+===============  =====  =======  ====  =====  ====  ========  =======  ====  ====
+
+With whole words the full window sends 12 bytes in clock 2 and keeps 12, and
+12 + 16 = 28 bytes do not fit in 24, so no word is taken in that clock or in
+the fill. The next unit starts with 12 bytes at phase 2 and is short in its
+second clock, where it needs 22 bytes with 20 in view. A window of whole words
+needs 28 bytes. With columns, clock 2 reads the three columns that fit and the
+window is full again when the next unit starts.
+
+The Python model of the block (``window_shortfalls``) runs every unit length
+from 1 to 64 data symbols after every window state reachable from a row
+start, with the buffer always ready. With columns no window from 24 to 48
+bytes is short on one, two or four lanes, and the four-lane runs keep at least
+10 bytes beyond what they need. The smallest window that holds every run is
+16 bytes with 4-byte reads, 20 with 8-byte reads and 28 with whole words.
 
 Clock gates and resets
 ----------------------

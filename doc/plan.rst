@@ -295,46 +295,46 @@ of slack on ``B_MEN`` at slow). Hold is repaired at both corners.
 The delay cells are placed in the channel next to the pins that they serve,
 after the last fanout buffer of the net. In each channel, one column of a bank
 is a facing pair of macros whose address and enable pins lie opposite each
-other, so one delay chain serves both. Per pair that makes 16 address nets
-with two cells, 4 enable nets with one and 64 data nets with two, 164 cells,
-656 in all.
+other, so one delay chain serves the write address of both. Each macro of the
+pair has a read address of its own. Per pair that makes 24 address nets with
+two cells, 4 enable nets with one and 64 data nets with two, 180 cells, 720 in
+all.
 
 Staging window
 ~~~~~~~~~~~~~~
 
-On four lanes, one link clock takes 16 symbols that span 22 stream bytes,
-because pixel ``i`` goes to lane ``i mod 4``. The buffer delivers at most one
-16-byte word per clock, which is also the rate of a data run, so a word that
-cannot be taken is lost to the rest of the run. The lane mapper sees the
-window and the word waiting in L3 together (40 bytes at ``STAGE_BYTES`` 24),
-and the window takes that word as soon as the bytes that it still holds and
-the word fit.
+On four lanes, one link clock takes 16 symbols that span up to 24 stream
+bytes, because pixel ``i`` goes to lane ``i mod 4``, and it sends 12 or 24 of
+them. The buffer delivers at most 16 bytes per clock, which is also the rate
+of a data run, so bytes that cannot be taken are lost to the rest of the run.
+The lane mapper sees the window and the bytes arriving from L3 together, and
+the window keeps the bytes that are not yet sent.
 
-A run can start at any of 48 points: the lane symbol modulo 3 and the offset
-of the lowest unsent byte within a word. The table gives the least spare byte
-over a run of 16 clocks (a transfer unit of data symbols only), the worst
-case, with the window filled during the fill before the run:
+The buffer is read in 4-byte columns of the word, one per macro of a bank.
+Each macro has its own read address, so a read can start at any column and run
+into the next word, and the window takes as many columns as it has room for
+after the bytes that it sends, up to four. A window refilled with whole words
+takes one only when all 16 bytes fit. A full window that sends 12 bytes in the
+last clock of a unit then keeps a gap that no word fills during the fill, and
+the next unit starts short of bytes. With columns, the window starts every
+unit full to within 3 bytes.
 
-===========  ===========  ===========  ===========  ===========  ================
-STAGE_BYTES  whole span   whole span   unsent only  unsent only  worst start
-             dry starts   least spare  dry starts   least spare  (unsent only)
-===========  ===========  ===========  ===========  ===========  ================
-24           9 of 48      none         0            3 bytes      symbol 0, byte 7
-28           0            1 byte       0            7 bytes      symbol 0, byte 3
-32           0            5 bytes      0            11 bytes     symbol 0, byte 15
-48           0            21 bytes     0            27 bytes     symbol 0, byte 15
-===========  ===========  ===========  ===========  ===========  ================
+The smallest window that holds every four-lane run, from the Python model
+over every unit length after every reachable window state (*Microarchitecture
+of brg_vcore*, "Staging window"):
 
-A window that holds the whole stream span from the lowest unsent byte also
-holds the bytes that the lanes ahead have already sent. At 24 it then runs
-dry for 9 starts (symbol 0 at bytes 11 to 13, symbol 1 at 8 to 10, symbol 2
-at 5 to 7). A window that keeps only the unsent bytes would hold every start
-from 22 bytes up, with 3 bytes to spare at 24, but it needs a compaction
-network per lane that the RTL does not have. The RTL keeps the whole span, so
-it builds a window of 28 bytes for ``STAGE_BYTES`` 24 to 27, and the review
-finding R2 stays open (*Design review*). Seen alone, without the waiting
-word, no window up to 32 bytes holds every start. Pair reads from both banks
-remain the fallback.
+==========  ===============
+read unit   smallest window
+==========  ===============
+16 bytes    28 bytes
+8 bytes     20 bytes
+4 bytes     16 bytes
+==========  ===============
+
+The window is therefore ``STAGE_BYTES`` bytes over the whole range from 24 to
+48, and at 24 the four-lane runs keep at least 10 bytes beyond what they
+need. Column reads cost four read addresses instead of one and eight capture
+groups instead of two. The read latency does not change.
 
 Start watermark and buffer occupancy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

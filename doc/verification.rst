@@ -123,14 +123,16 @@ wuxga2_underflows              wuxga2      0
 STAGE_BYTES regression
 ----------------------
 
-The sign-off bench runs the block at ``STAGE_BYTES`` 32 only. A project
-regression outside it runs a four-lane case at ``STAGE_BYTES`` 24 and 48 with
-the same bench. The case is set for the highest fill: ``TU_VALID`` close to 64
-symbols, and ``WATERMARK`` at a whole line so that the read never waits for
-the write. Every row must be exact with no underflow, for line starts at all
-three lane symbol phases and all 16 byte offsets within a word. At 24 the
-RTL builds a 28-byte window (*Plan of brg_vcore*, "Staging window"), so this
-run does not show a 24-byte window holding the rate.
+The sign-off bench runs the block at the RTL default, ``STAGE_BYTES`` 48. A
+project regression outside it (``tests/regress/run_stage_bytes.sh``) runs the
+``fill``, ``workload`` and ``wuxga2`` runs of the same bench at
+``STAGE_BYTES`` 24 and 48. The ``fill`` case is set for the highest fill on
+four lanes: ``TU_VALID`` close to 64 symbols, and ``WATERMARK`` at a whole
+line so that the read never waits for the write. Every row must be exact with
+no underflow, for line starts at all three lane symbol phases and all 16 byte
+offsets within a word, and the other two runs must meet the goals above. The
+window is ``STAGE_BYTES`` bytes, so the run at 24 shows the smallest accepted
+window holding the rate.
 
 Sign-off checks
 ---------------

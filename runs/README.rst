@@ -21,6 +21,8 @@ r06    RTL freeze                  --           --            --     --         
 r07    full sign-off, frozen       +0.107 ns    +0.090 ns     0      --              0    2.394 mm2
        layout: SIGNOFF PASS
        (release2)
+r08    column reads: bench at      --           --            --     --              --   --
+       24 and 48, synthesis
 =====  ==========================  ===========  ============  =====  ==============  ===  ==========
 
 Records
@@ -33,3 +35,4 @@ Records
 * ``r05_flow_fixes.rst``: the flow fixes for those faults.
 * ``r06_rtl_freeze.rst``: RTL freeze and the fixed outline.
 * ``r07_release_signoff.rst``: the full sign-off of the frozen layout.
+* ``r08_column_reads.rst``: column reads, so the staging window is ``STAGE_BYTES``.

@@ -1,0 +1,58 @@
+r08: column reads and a staging window of STAGE_BYTES
+=====================================================
+
+Review finding R2 left the RTL with a 28-byte staging window for
+``STAGE_BYTES`` 24 to 27, because a window refilled with whole 16-byte words
+cannot take a word after a unit that ends with 3 data symbols per lane
+(*Microarchitecture of brg_vcore*, "Staging window"). The rate buffer is now
+read in 4-byte columns: each macro of a bank has its own read address, the
+packer reads as many columns a clock as the window has room for, and the
+window is ``STAGE_BYTES`` bytes. The read latency stays at 7 link clocks from
+the read address to ``edp_sym_lN``.
+
+The first bench run of the change at 24 failed every row at byte 32, because
+the column enables took the distance from the read column in three bits
+instead of two, so a read that wrapped into the next word skipped its low
+columns. After that fix only the last 4 bytes of each ``fill`` row were wrong,
+with one underflow per row::
+
+   BENCH CHECK FAILED t=45512348 run=fill link: host frame 0 row 0 (image): 4 bytes differ, first at byte 5756: got 00 expected c9
+
+At the end of a line only the columns up to the end of its last word are
+ready, and the reserve for the next two clocks counted bytes beyond the line,
+so the packer passed the last column as zeros. The reserve is now waived when
+the ready columns end the line (``ready_end``).
+
+``tests/regress/run_stage_bytes.sh`` after the fixes:
+
+===========  ========  ==========  =========================  ==========================  ==========  =================
+STAGE_BYTES  fill      workload    dsi_bytes_per_clk_x100     link_symbols_per_clk_x100   underflows  wuxga2_underflows
+===========  ========  ==========  =========================  ==========================  ==========  =================
+24           pass      pass        800                        1600                        0           0
+48           pass      pass        800                        1600                        0           0
+===========  ========  ==========  =========================  ==========================  ==========  =================
+
+Before the change the run at 24 built a 28-byte window. The sign-off bench
+at 48 (``signoff run --only lock,design,bench,mutants,coverage``, run
+``sig_bench48``) passed the bench with 16 of 16 items and coverage with 3 of
+3.
+
+Synthesis at 48 (``make synth``), against r01:
+
+=========================  =========  =========
+figure                     before     after
+=========================  =========  =========
+instances                  26,864     27,990
+registers                  5,518      5,566
+cell area                  471,136    482,407
+clock gates                51         57
+=========================  =========  =========
+
+The added registers are the three further column addresses and enables, the
+column bank bits, the read column and the first column of each read. The gate count grows mostly in the packer's take
+decision and the rotator, whose amount now depends on the first read column.
+The synthesis estimate of the take decision (``u_tu_pack.level``, from
+``tu_clk``) is -0.54 ns by ideal clocks before repair, against +0.17 ns
+before. Other paths had -0.8 to -1.7 ns in the same estimate and closed in the
+layout, but this one is new and must be watched in the next layout. The
+layout has not been rebuilt on this RTL.

@@ -54,10 +54,10 @@ review:
 
 * Clock trunks: 354 um of trunk wire (pin approaches and parts of the SRAM
   clock branches) is off Metal4/Metal5 double width.
-* Review finding R2: a staging window below 28 bytes cannot hold four-lane
-  data runs with one buffer word read per link clock, so the RTL builds 28
-  bytes for `STAGE_BYTES` 24 to 27 and the regression at 24 runs 28 bytes.
-  Pair reads from both banks are not built.
+* Review finding R2 is closed in the RTL: the rate buffer is read in 4-byte
+  columns, and the staging window is exactly `STAGE_BYTES` bytes from 24 to
+  48. The layout figures above come from the RTL before that change, and the
+  layout has not been rebuilt on it yet.
 * Setup margin at the slow corner is 0.107 ns, and global routing still
   overflows at the SRAM channel mouths although detailed routing ends clean.
 * Two mutant survivors of 30 and three of 20 in control logic, and the
