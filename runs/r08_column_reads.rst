@@ -34,8 +34,17 @@ STAGE_BYTES  fill      workload    dsi_bytes_per_clk_x100     link_symbols_per_c
 
 Before the change the run at 24 built a 28-byte window. The sign-off bench
 at 48 (``signoff run --only lock,design,bench,mutants,coverage``, run
-``sig_bench48``) passed the bench with 16 of 16 items and coverage with 3 of
-3.
+``sig_bench48``) passed every group: bench 16 of 16 items with the figures
+above, coverage 3 of 3 and mutants 2 of 2. Two of the five surviving mutants
+are in the new logic::
+
+   survivor 1 (all): rtl/tu_pack.sv:342: u_tu_pack.move_l3[7] stuck at 1 in 'p < int'(move_l3.level)', in the logic of u_tu_pack.mask_d
+   survivor 90 (control): rtl/rb_read.sv:120: bit 0 of a constant inverted in 'ahead_hold[8:0] >= 9'd1', in the logic of u_rb_read.avail
+
+The first widens the window mask by 4 bytes where the stale window bytes
+often equal the arriving ones. The second offers the next word one clock
+before it is written, which the bench runs do not reach, because the write
+stays more than one word ahead of the read. Neither has a directed test yet.
 
 Synthesis at 48 (``make synth``), against r01:
 
@@ -54,5 +63,11 @@ decision and the rotator, whose amount now depends on the first read column.
 The synthesis estimate of the take decision (``u_tu_pack.level``, from
 ``tu_clk``) is -0.54 ns by ideal clocks before repair, against +0.17 ns
 before. Other paths had -0.8 to -1.7 ns in the same estimate and closed in the
-layout, but this one is new and must be watched in the next layout. The
-layout has not been rebuilt on this RTL.
+layout, but this one is new and must be watched in the next layout.
+
+The equivalence check (``make equivalence``) of this synthesis against the
+RTL gives::
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
+
+The layout has not been rebuilt on this RTL.
