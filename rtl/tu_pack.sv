@@ -165,7 +165,7 @@ module tu_pack
     end
   end
 
-  // window level, one word at most a clock
+  // window level, four columns at most a clock
   always_comb begin
     case (cmd.lane_code)
       2'd0:    group_bytes = 5'd3;
@@ -203,7 +203,7 @@ module tu_pack
   assign real_columns = (ready_columns < room) ? ready_columns : room;
   assign fill = {1'b0, level} + {2'b0, real_columns, 2'b0};
 
-  // a shortfall is passed as zero columns, which the buffer skips; the last columns of a line need no reserve
+  // a shortfall is passed as zero columns that the buffer skips, and the last columns of a line need no reserve
   assign short = (fill < {1'b0, need}) || ((fill < ({1'b0, consume} + {1'b0, keep})) && !ready_end);
   assign take_real = !cmd.row_start && !short && (real_columns != '0);
   assign take_zero = !cmd.row_start && short;
