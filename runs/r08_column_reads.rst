@@ -32,11 +32,26 @@ STAGE_BYTES  fill      workload    dsi_bytes_per_clk_x100     link_symbols_per_c
 48           pass      pass        800                        1600                        0           0
 ===========  ========  ==========  =========================  ==========================  ==========  =================
 
-Before the change the run at 24 built a 28-byte window. The sign-off bench
-at 48 (``signoff run --only lock,design,bench,mutants,coverage``, run
-``sig_bench48``) passed every group: bench 16 of 16 items with the figures
-above, coverage 3 of 3 and mutants 2 of 2. Two of the five surviving mutants
-are in the new logic::
+Before the change the run at 24 built a 28-byte window. The whole-word RTL
+with its window set to 24 bytes, run once for comparison, fails both
+four-lane runs with underflows, which shows that the regression sees the
+case::
+
+   BENCH CHECK FAILED t=45512348 run=fill link: host frame 0 row 0 (image): 348 bytes differ, first at byte 768: got 00 expected 35
+   BENCH CHECK FAILED t=348825100 run=workload: UNDERFLOW reads 16
+
+=========  ===========================  =======
+run at 24  whole words, 24-byte window  columns
+=========  ===========================  =======
+fill       fail, 6 underflows           pass
+workload   fail, 16 underflows          pass
+wuxga2     pass                         pass
+=========  ===========================  =======
+
+The sign-off bench at 48 (``signoff run --only
+lock,design,bench,mutants,coverage``, run ``sig_bench48``) passed every group:
+bench 16 of 16 items with the figures above, coverage 3 of 3 and mutants 2 of
+2. Two of the five surviving mutants are in the new logic::
 
    survivor 1 (all): rtl/tu_pack.sv:342: u_tu_pack.move_l3[7] stuck at 1 in 'p < int'(move_l3.level)', in the logic of u_tu_pack.mask_d
    survivor 90 (control): rtl/rb_read.sv:120: bit 0 of a constant inverted in 'ahead_hold[8:0] >= 9'd1', in the logic of u_rb_read.avail
@@ -58,12 +73,13 @@ clock gates                51         57
 =========================  =========  =========
 
 The added registers are the three further column addresses and enables, the
-column bank bits, the read column and the first column of each read. The gate count grows mostly in the packer's take
-decision and the rotator, whose amount now depends on the first read column.
-The synthesis estimate of the take decision (``u_tu_pack.level``, from
-``tu_clk``) is -0.54 ns by ideal clocks before repair, against +0.17 ns
-before. Other paths had -0.8 to -1.7 ns in the same estimate and closed in the
-layout, but this one is new and must be watched in the next layout.
+column bank bits, the read column and the first column of each read. The gate
+count grows mostly in the packer's take decision and the rotator, whose amount
+now depends on the first read column. The synthesis estimate of the take
+decision (``u_tu_pack.level``, from ``tu_clk``) is -0.54 ns by ideal clocks
+before repair, against +0.17 ns before. Other paths had -0.8 to -1.7 ns in the
+same estimate and closed in the layout, but this one is new and must be
+watched in the next layout.
 
 The equivalence check (``make equivalence``) of this synthesis against the
 RTL gives::
