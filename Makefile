@@ -154,6 +154,12 @@ $(B)/stamps/5_route.sha: $(B)/4_cts.odb FORCE
 $(B)/5_route.odb: $(B)/stamps/5_route.sha
 	$(call layout,route,4_cts,5_route)
 
+# congestion of the last global route before detailed routing, over the macros
+.PHONY: congestion-map
+congestion-map: $(B)/5_route.odb
+	$(PYTHON) flow/congestion_map.py $(B)/4_cts.def $(B)/reports/5_route_congestion_global.rpt $(B)/5_route_congestion.png \
+	  --lef $(KIT)/sg13g2_sram/lef/$(MACRO).lef
+
 # sign-off database, DEF, netlist, constraints, abstract and parasitics
 $(B)/stamps/6_final.sha: $(B)/5_route.odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl flow/clock_trunks.py flow/clock_report.tcl flow/timing_report.tcl \

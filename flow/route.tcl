@@ -45,6 +45,15 @@ check_placement -verbose
 filler_placement $fill_cells
 global_connect
 
+# the last global route's congestion, kept apart since the routing repairs route again
+set congestion_file $reports_dir/$::env(STAGE_OUTPUT)_congestion.rpt
+set congestion_kept $reports_dir/$::env(STAGE_OUTPUT)_congestion_global.rpt
+if {[file exists $congestion_file]} {
+  file copy -force $congestion_file $congestion_kept
+} else {
+  close [open $congestion_kept w]
+}
+
 detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
   -output_drc $reports_dir/$::env(STAGE_OUTPUT)_drc.rpt
 run_hook routed
