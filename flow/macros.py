@@ -62,19 +62,21 @@ def main():
     east = west + snap(width + column_gap, site_width)
     top = snap((core_y0 + core_y1 + array_height) / 2 - height, track)
 
-    # bank 0 is the upper pair, bank 1 the lower; macro j of a bank holds word bits [32j+31:32j]
     rows = []
-    for bank in range(2):
-        upper = top - bank * (2 * height + channel + bank_gap)
+    for pair in range(2):
+        upper = top - pair * (2 * height + channel + bank_gap)
         lower = upper - channel - height
         rows.append((upper, face_down))
         rows.append((lower, face_up))
 
+    # macro j of a bank holds word bits [32j+31:32j]. A channel takes the same word bits of both
+    # banks, bank 0 above and bank 1 below it, so that the bank select and the write data of a bit
+    # stay in one channel; the upper channel holds bits [63:0], the lower one [127:64]
     lines = []
     for index, name in enumerate(instances):
         bank, macro = divmod(index, 4)
         column = macro % 2
-        y, orientation = rows[2 * bank + macro // 2]
+        y, orientation = rows[2 * (macro // 2) + bank]
         x = west if column == 0 else east
         lines.append(f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} "
                      f"-orientation {orientation} -exact")

@@ -17,7 +17,7 @@ set macro_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set macro_count 8
 set macro_channel 60.0
 set macro_bank_gap 20.0
-set macro_column_gap 40.0
+set macro_column_gap 60.0
 set macro_halo_x 4.8
 set macro_halo_y 3.78
 set tie_cells {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
