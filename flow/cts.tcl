@@ -169,6 +169,173 @@ proc way_lengths {start} {
   }
 }
 
+proc free_way_cell {x y} {
+  for {set ring 0} {$ring <= 2} {incr ring} {
+    foreach {dx dy} {0 0 0 -1 0 1 -1 0 1 0} {
+      set key [way_cell [expr {$x + $dx * $ring * $::way_pitch}] [expr {$y + $dy * $ring * $::way_pitch}]]
+      if {![info exists ::way_blocked($key)]} {
+        return $key
+      }
+    }
+  }
+  return ""
+}
+
+# an axis-parallel piece of wire that runs over no macro
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc piece_clear {x0 y0 x1 y1} {
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {max($x0, $x1) > $left && min($x0, $x1) < $right && max($y0, $y1) > $bottom && min($y0, $y1) < $top} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# both L-shaped ways between two points run over a macro
+proc across_macros {x0 y0 x1 y1} {
+  foreach {bend_x bend_y} [list $x0 $y1 $x1 $y0] {
+    if {[piece_clear $x0 $y0 $bend_x $bend_y] && [piece_clear $bend_x $bend_y $x1 $y1]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The tree builder clusters by straight distance, so it can hang a cell on a driver across a macro
+# row, from a channel to the band above it for example. Metal4 is blocked over the macros and Metal5
+# runs along them, so that wire goes round the row and made a 0.5 ns stage. Such a buffer or clock
+# gate takes instead the driver of the same level, on the ungated tree, that it reaches by the
+# shortest way and that has room; a driver left without loads is removed
+set moved 0
+set removed 0
+set relocated 0
+foreach clock_port $clock_ports {
+  set root [[$block findBTerm $clock_port] getNet]
+  set levels [dict create $root 0]
+  set by_level [dict create 0 [list $root]]
+  set order [list $root]
+  for {set head 0} {$head < [llength $order]} {incr head} {
+    set net [lindex $order $head]
+    set level [dict get $levels $net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [clock_sink $iterm] || ![passes_clock $iterm]
+          || [[[$iterm getInst] getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+        continue
+      }
+      set output [[cell_pin [$iterm getInst] out] getNet]
+      if {$output ne "NULL"} {
+        dict set levels $output [expr {$level + 1}]
+        dict lappend by_level [expr {$level + 1}] $output
+        lappend order $output
+      }
+    }
+  }
+
+  # a tree buffer whose loads all lie across a macro row from it goes over to them, next to the load
+  # nearest their middle, so the tree does not dip into a channel and out again
+  foreach net [lrange $order 1 end] {
+    if {[dict get $levels $net] < 2} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 0 || [llength [lmap iterm $loads {expr {[clock_sink $iterm] ? $iterm : [continue]}}]] > 0} {
+      continue
+    }
+    set driver [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+    lassign [$driver getLocation] driver_x driver_y
+    set across [lmap iterm $loads {expr {[across_macros $driver_x $driver_y {*}[[$iterm getInst] getLocation]] ? $iterm : [continue]}}]
+    if {[llength $across] < [llength $loads]} {
+      continue
+    }
+    set middle_x [expr {[tcl::mathop::+ {*}[lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]] / [llength $loads]}]
+    set middle_y [expr {[tcl::mathop::+ {*}[lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]] / [llength $loads]}]
+    set nearest ""
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $x $y]
+      }
+    }
+    $driver setLocation [lindex $nearest 1] [lindex $nearest 2]
+    incr relocated
+    puts [format "clock tree: %s moved across the macros to its %d loads" [$driver getName] [llength $loads]]
+  }
+
+  foreach net $order {
+    if {[info exists gone($net)] || $net eq $root} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [clock_sink $load] || ![passes_clock $load]} {
+        continue
+      }
+      lassign [[$load getInst] getLocation] load_x load_y
+      if {![across_macros $driver_x $driver_y $load_x $load_y]} {
+        continue
+      }
+      set start [free_way_cell $load_x $load_y]
+      if {$start eq ""} {
+        continue
+      }
+      way_lengths $start
+      set here [way_cell $driver_x $driver_y]
+      set current [expr {[info exists way_length($here)] ? $way_length($here) : 1e9}]
+      set best ""
+      set best_length $current
+      foreach other [dict get $by_level [dict get $levels $net]] {
+        if {$other eq $net || [info exists gone($other)] || [load_count $other] >= $max_fanout} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set key [free_way_cell {*}[[$iterm getInst] getLocation]]
+            if {$key ne "" && [info exists way_length($key)] && $way_length($key) < $best_length} {
+              set best_length $way_length($key)
+              set best $other
+            }
+          }
+        }
+      }
+      if {$best eq "" || $current - $best_length < $macro_clock_detour / $macro_clock_grid} {
+        continue
+      }
+      $load disconnect
+      $load connect $best
+      incr moved
+      puts [format "clock tree: %s from %s to %s, %.0f um round the macros down to %.0f um" \
+        [[$load getInst] getName] [$net getName] [$best getName] \
+        [expr {$current * $macro_clock_grid}] [expr {$best_length * $macro_clock_grid}]]
+    }
+    if {[load_count $net] == 0} {
+      set input [cell_pin $driver in]
+      $input disconnect
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set gone($net) 1
+      incr removed
+    }
+  }
+}
+puts "clock tree: $relocated buffers moved to their loads, $moved cells moved to a driver on their side of the macros,\
+  $removed drivers removed"
+
 # a trunk net that drives leaf drivers
 proc last_trunk {net} {
   if {[leaf_net $net]} {
@@ -221,15 +388,7 @@ foreach entry $macro_clocks {
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
 
   # the pin lies on the macro's edge, so the search starts at the nearest free cell
-  set start ""
-  for {set ring 0} {$ring <= 2 && $start eq ""} {incr ring} {
-    foreach {dx dy} {0 0 0 -1 0 1 -1 0 1 0} {
-      set key [way_cell [expr {$x + $dx * $ring * $way_pitch}] [expr {$y + $dy * $ring * $way_pitch}]]
-      if {$start eq "" && ![info exists way_blocked($key)]} {
-        set start $key
-      }
-    }
-  }
+  set start [free_way_cell $x $y]
   if {$start eq ""} {
     fail "no free way out of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
@@ -306,13 +465,27 @@ if {[llength $crowded] > 0} {
   fail "[llength $crowded] clock nets over $max_fanout loads: [join $crowded {, }]"
 }
 
-# trunks, every clock net without a register or SRAM clock pin, get double width and spacing
+# trunks get double width and spacing: every clock net that drives only buffers, inverters and SRAM
+# clock pins, so the branch from a leaf buffer to its SRAM is a trunk too
+proc trunk_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master getType] ne "BLOCK" && ![regexp {^sg13g2_(buf|inv)_\d+$} [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 create_ndr -name $clock_trunk_rule -width [list $clock_trunk_bottom *2 $clock_trunk_top *2] \
   -spacing [list $clock_trunk_bottom *2 $clock_trunk_top *2]
 set trunks 0
 foreach clock_port $clock_ports {
   foreach net [tree_nets [[$block findBTerm $clock_port] getNet]] {
-    if {![leaf_net $net]} {
+    if {[trunk_net $net]} {
       assign_ndr -ndr $clock_trunk_rule -net [$net getName]
       incr trunks
     }

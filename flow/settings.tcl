@@ -76,6 +76,9 @@ set clock_gate_buffer sg13g2_buf_4
 set macro_clock_buffers {sg13g2_buf_16 sg13g2_buf_8}
 # grid of the search for the way around the macros, in um
 set macro_clock_grid 10.0
+# a tree cell whose way to its driver round the macros is this much longer than to another driver of
+# its level changes driver, in um
+set macro_clock_detour 100.0
 set insertion_delay_max 2.7
 set clock_slew_target 0.23
 set hold_margin 0.1
