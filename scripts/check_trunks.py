@@ -87,6 +87,7 @@ def main():
         return 1
 
     problems = []
+    summary = []
     print(f"{'clock':12s} {'trunk nets':>10s} {'layer':8s} {'width um':>8s} {'length um':>10s}")
     for clock, tree in trees.items():
         trunks = [net for net, trunk in tree if trunk]
@@ -119,6 +120,14 @@ def main():
             print(f"{clock:12s} {len(trunks):10d} {layer:8s} {width:8.2f} {length:10.1f}")
         if not lengths:
             print(f"{clock:12s} {len(trunks):10d} {'-':8s} {'-':>8s} {0.0:10.1f}")
+        access = sum(length for (layer, width), length in lengths.items() if layer.endswith("(access)"))
+        whole = sum(lengths.values()) - access
+        double = sum(length for (layer, width), length in lengths.items()
+                     if layer in TRUNK_LAYERS and width >= 2 * widths[layer] - 1e-6)
+        summary.append(f"{clock:12s} {whole:8.1f} um of trunk, {double:8.1f} um on Metal4/Metal5 at double width "
+                       f"({100.0 * double / whole if whole else 0.0:.2f} %), {access:.1f} um of pin access")
+    for line in summary:
+        print(line)
 
     for problem in problems[:20]:
         print(f"  {problem}")

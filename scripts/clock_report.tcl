@@ -117,6 +117,24 @@ foreach clock {lclk dsi_byteclk rclk} {
   }
 }
 
+# both clock pins of every macro, each on its own clock
+puts [format "%-28s %-6s %-12s %8s" macro pin clock late_ns]
+foreach pin $macro_pins {
+  set reached 0
+  foreach clock {lclk dsi_byteclk rclk} {
+    set late [late_arrival $pin $clock]
+    if {$late ne ""} {
+      puts [format "%-28s %-6s %-12s %8.3f" [get_full_name [get_cells -of_objects $pin]] \
+        [get_property $pin lib_pin_name] $clock $late]
+      set reached 1
+      break
+    }
+  }
+  if {!$reached} {
+    lappend failed "[get_full_name $pin] is reached by no clock"
+  }
+}
+
 puts [format "worst clock-pin slew at the typical corner: %.1f ps at %s" $slew_worst $slew_pin]
 if {$slew_worst > $slew_limit_ps} {
   lappend failed [format "clock-pin slew %.1f ps is over %.0f ps" $slew_worst $slew_limit_ps]
