@@ -54,6 +54,9 @@ if {[file exists $congestion_file]} {
   close [open $congestion_kept w]
 }
 
+# every trunk net into an SRAM clock pin or a clock port is drawn in full before the router starts
+source $flow_dir/trunk_ends.tcl
+
 detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
   -output_drc $reports_dir/$::env(STAGE_OUTPUT)_drc.rpt
 run_hook routed

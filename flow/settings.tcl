@@ -92,5 +92,7 @@ set data_slew_target 0.85
 set repair_margin 20
 # hold slack in ns on the extracted detailed routes
 set routed_hold_margin 0.05
+# a trunk's via stack stands this far outside an SRAM, in um
+set trunk_approach_stack 1.0
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
