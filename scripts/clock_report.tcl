@@ -117,9 +117,12 @@ foreach clock {lclk dsi_byteclk rclk} {
   }
 }
 
-# both clock pins of every macro, each on its own clock
+# both clock pins of every macro, each on its own clock; the BIST clocks are tied off
 puts [format "%-28s %-6s %-12s %8s" macro pin clock late_ns]
 foreach pin $macro_pins {
+  if {[get_property $pin lib_pin_name] ni {A_CLK B_CLK}} {
+    continue
+  }
   set reached 0
   foreach clock {lclk dsi_byteclk rclk} {
     set late [late_arrival $pin $clock]
