@@ -40,6 +40,16 @@ foreach net [$block getNets] {
   }
 }
 
+# the macros block Metal2 to Metal4
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    foreach layer {Metal2 Metal3 Metal4} {
+      add_block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+}
+
 # a rectangle of wire, with its half width, clear of the grid by the trunk spacing
 proc piece_clear {layer x0 y0 x1 y1} {
   set half [expr {[$::trunk_layer getWidth] + 2 * [$::trunk_layer getSpacing]}]
@@ -106,8 +116,9 @@ proc end_pieces {layer x y stub_y step_x step_y} {
   return $pieces
 }
 
+# the first piece starts in the pin itself
 proc pieces_clear {pieces} {
-  foreach piece $pieces {
+  foreach piece [lrange $pieces 1 end] {
     if {[lindex $piece 0] ne "Metal1" && ![piece_clear {*}$piece]} {
       return 0
     }
@@ -144,45 +155,58 @@ proc draw_trunk {net from to} {
   lassign $to to_layer to_x to_y to_stub
   set toward_x [expr {$to_x >= $from_x ? $stub : -$stub}]
   set toward_y [expr {$to_y >= $from_y ? $stub : -$stub}]
-  set ends {}
+  set choices {}
   foreach {layer x y stub_y step_x step_y} [list $from_layer $from_x $from_y $from_stub $toward_x $toward_y \
                                               $to_layer $to_x $to_y $to_stub [expr {-$toward_x}] [expr {-$toward_y}]] {
-    set found ""
+    set found {}
     foreach scale {1 2 3 -1 -2 -3} {
       set pieces [end_pieces $layer $x $y $stub_y [expr {$scale * $step_x}] $step_y]
-      if {$found eq "" && [pieces_clear $pieces]} {
-        set found $pieces
+      if {[pieces_clear $pieces]} {
+        lappend found $pieces
       }
     }
-    if {$found eq ""} {
-      return 0
-    }
-    lappend ends $found
+    lappend choices $found
   }
-  lassign [lindex $ends 0 end] layer x0 y0 ax ay
-  lassign [lindex $ends 1 end] layer x0 y0 bx by
 
-  set jogs {}
-  for {set step 1} {$step <= 40} {incr step} {
-    foreach y [list [expr {$ay + $step * $track}] [expr {$ay - $step * $track}] \
-                 [expr {$by + $step * $track}] [expr {$by - $step * $track}]] {
-      if {abs($y - $ay) >= $track && abs($y - $by) >= $track} {
-        lappend jogs [list [expr {abs($y - $ay) + abs($y - $by)}] $y]
+  # the shortest Metal4 and Metal5 way over all clear pairs of ends
+  set best ""
+  foreach end_a [lindex $choices 0] {
+    lassign [lindex $end_a end] layer x0 y0 ax ay
+    foreach end_b [lindex $choices 1] {
+      lassign [lindex $end_b end] layer x0 y0 bx by
+      # two Metal4 runs closer than a track would put their vias too close
+      if {$bx != $ax && abs($bx - $ax) < $track} {
+        continue
+      }
+      if {$bx == $ax && abs($by - $ay) >= $track && [piece_clear [$::trunk_layer getName] $ax $ay $ax $by]} {
+        set length [expr {abs($by - $ay)}]
+        if {$best eq "" || $length < [lindex $best 0]} {
+          set best [list $length $end_a $end_b ""]
+        }
+        continue
+      }
+      for {set step 1} {$step <= 40} {incr step} {
+        foreach y [list [expr {$ay + $step * $track}] [expr {$ay - $step * $track}] \
+                     [expr {$by + $step * $track}] [expr {$by - $step * $track}]] {
+          set length [expr {abs($y - $ay) + abs($y - $by) + abs($bx - $ax)}]
+          if {abs($y - $ay) < $track || abs($y - $by) < $track || ($best ne "" && $length >= [lindex $best 0])} {
+            continue
+          }
+          if {[piece_clear [$::trunk_layer getName] $ax $ay $ax $y] && [piece_clear [$::jog_layer getName] $ax $y $bx $y]
+              && [piece_clear [$::trunk_layer getName] $bx $y $bx $by]} {
+            set best [list $length $end_a $end_b $y]
+          }
+        }
       }
     }
   }
-  set jog ""
-  foreach candidate [lsort -integer -index 0 $jogs] {
-    set y [lindex $candidate 1]
-    if {[piece_clear [$::trunk_layer getName] $ax $ay $ax $y] && [piece_clear [$::jog_layer getName] $ax $y $bx $y]
-        && [piece_clear [$::trunk_layer getName] $bx $y $bx $by]} {
-      set jog $y
-      break
-    }
-  }
-  if {$jog eq ""} {
+  if {$best eq ""} {
     return 0
   }
+  lassign $best length end_a end_b jog
+  set ends [list $end_a $end_b]
+  lassign [lindex $end_a end] layer x0 y0 ax ay
+  lassign [lindex $end_b end] layer x0 y0 bx by
 
   set rule [$net getNonDefaultRule]
   set encoder [odb::new_dbWireEncoder]
@@ -190,17 +214,20 @@ proc draw_trunk {net from to} {
   draw_end $encoder [lindex $ends 0] 1
   $encoder newPath $::trunk_layer ROUTED [$rule getLayerRule $::trunk_layer]
   $encoder addPoint $ax $ay
-  $encoder addPoint $ax $jog
-  $encoder addTechVia [$::tech findVia [dict get $::via_up [$::trunk_layer getName]]]
-  $encoder newPath $::jog_layer ROUTED [$rule getLayerRule $::jog_layer]
-  $encoder addPoint $ax $jog
-  if {$bx != $ax} {
+  if {$jog eq ""} {
+    $encoder addPoint $bx $by
+    set jog $by
+  } else {
+    $encoder addPoint $ax $jog
+    $encoder addTechVia [$::tech findVia [dict get $::via_up [$::trunk_layer getName]]]
+    $encoder newPath $::jog_layer ROUTED [$rule getLayerRule $::jog_layer]
+    $encoder addPoint $ax $jog
     $encoder addPoint $bx $jog
+    $encoder addTechVia [$::tech findVia [dict get $::via_up [$::trunk_layer getName]]]
+    $encoder newPath $::trunk_layer ROUTED [$rule getLayerRule $::trunk_layer]
+    $encoder addPoint $bx $jog
+    $encoder addPoint $bx $by
   }
-  $encoder addTechVia [$::tech findVia [dict get $::via_up [$::trunk_layer getName]]]
-  $encoder newPath $::trunk_layer ROUTED [$rule getLayerRule $::trunk_layer]
-  $encoder addPoint $bx $jog
-  $encoder addPoint $bx $by
   draw_end $encoder [lindex $ends 1] 0
   $encoder end
 
