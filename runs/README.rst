@@ -23,6 +23,10 @@ r07    full sign-off, frozen       +0.107 ns    +0.090 ns     0      --         
        (release2)
 r08    column reads: bench at      --           --            --     --              --   --
        24 and 48, synthesis
+r09    GDS, macros paired by word  +0.593 ns    +0.070 ns     0      906 tracks,     0    2.394 mm2
+       bits, trunk ends drawn      (sign-off)   (sign-off)           1,169 before
+                                                                     detailed
+                                                                     routing
 =====  ==========================  ===========  ============  =====  ==============  ===  ==========
 
 Records
@@ -36,3 +40,5 @@ Records
 * ``r06_rtl_freeze.rst``: RTL freeze and the fixed outline.
 * ``r07_release_signoff.rst``: the full sign-off of the frozen layout.
 * ``r08_column_reads.rst``: column reads, so the staging window is ``STAGE_BYTES``.
+* ``r09_trunks_channels.rst``: the clock trunks, the channel congestion and the clock stage across a
+  macro row.
