@@ -66,20 +66,24 @@ Area and outline
 ----------------
 
 The first estimate is 31,000 instances, of which about 5,000 are scan flops.
-The SRAM LEF gives 702.83 x 136.97 um per macro.
+Synthesis at ``STAGE_BYTES`` 48 gives about 27,000 instances before the
+column reads and the clock gates of the lane encoders and the ring, and
+28,197 with them (5,570 registers), so the plan is sized to that count and
+nothing is added to reach the first estimate. The SRAM LEF gives
+702.83 x 136.97 um per macro.
 
 ================================  ===================================  ================
 item                              arithmetic                           result
 ================================  ===================================  ================
 scan flops (sg13g2_sdfrbpq_1)     5,000 x 63.5 um2                     0.318 mm2
 other cells                       26,000 x 10.9 um2 on average         0.282 mm2
-SRAM hold delay cells             656 x 16.3 um2                       0.011 mm2
+SRAM hold delay cells             400 x 16.3 um2                       0.007 mm2
 macros                            8 x 702.83 x 136.97 um2              0.770 mm2
 core at 52% utilization           (0.60 + 0.770) / 0.52                2.635 mm2
 core outline                      2.635 mm2 at 1.6:1                   2,053 x 1,283 um
-macro array width                 2 x 702.83 + 40                      1,446 um
+macro array width                 2 x 702.83 + 60                      1,466 um
 macro array height                4 x 136.97 + 2 x 60 + 20             688 um
-bands west and east of the array  (2,053 - 1,446) / 2                  304 um
+bands west and east of the array  (2,053 - 1,466) / 2                  294 um
 bands above and below the array   (1,283 - 688) / 2                    298 um
 ================================  ===================================  ================
 
@@ -100,23 +104,27 @@ end.
    |                                        ring node                                         |
    | DSI logic                                                                     link logic |
    |              +------------------------------------------------------------+              |
-   | lane         |        bank 0, upper row (R0): column 0 | column 1         |  tu_pack     |
+   | lane         |   bank 0, bits [63:0], row at R0: macro 0 | macro 1        |  tu_pack     |
    | aligners     |===== 60 um channel: pins, capture flops, delay cells ======|  lane        |
-   | lane_merge   |                   bank 0, lower row (MX)                   |  encoders    |
+   | lane_merge   |            bank 1, bits [63:0], row at MX                  |  encoders    |
    | pkt_parse    +------------------------ 20 um gap -------------------------+  in lane     |
-   | rb_write     |                   bank 1, upper row (R0)                   |  order       |
+   | rb_write     |            bank 0, bits [127:64], row at R0                |  order       |
    |              |===== 60 um channel: pins, capture flops, delay cells ======|  rb_read     |
-   |              |                   bank 1, lower row (MX)                   |  raster      |
+   |              |            bank 1, bits [127:64], row at MX                |  raster      |
    |              +------------------------------------------------------------+              |
    | DSI logic                                                                     link logic |
    +------------------------------------------------------------------------------------------+
 
-* The macros form 2 columns by 4 rows. Each bank is a facing pair of rows:
-  the upper row at R0 has its pins on its bottom edge and the lower row at MX
-  on its top edge, so the 128 data bits of a bank and the shared address and
-  enables meet in one 60 um channel. The banks sit back to back 20 um apart,
-  and the columns are 40 um apart for vertical routing. Bank 0 is the upper
-  pair, and macro ``j`` of a bank holds word bits ``[32j+31:32j]``.
+* The macros form 2 columns by 4 rows, in two facing pairs of rows: the
+  upper row of a pair at R0 has its pins on its bottom edge and the lower row
+  at MX on its top edge, so that both rows meet in one 60 um channel. Macro
+  ``j`` of a bank holds word bits ``[32j+31:32j]``. A channel takes the same
+  word bits of both banks, bank 0 above it and bank 1 below (bits [63:0] in
+  the upper channel, [127:64] in the lower one), so the bank select of a read
+  bit and the write data of a bit stay in one channel. With one bank in each
+  channel, every select crossed between the channels through the column gap,
+  which overflowed the global route there (*Runs*, r09). The pairs sit back
+  to back 20 um apart, and the columns are 60 um apart for vertical routing.
 * Each macro has its clock pins near the middle of its pin edge (``B_CLK`` at
   x = 336.7 um, ``A_CLK`` at x = 366.1 um), so the clock branches reach them
   along the channels.
@@ -147,7 +155,13 @@ Because the ungated registers stand 400 to 700 um from the SRAM channels,
 each macro clock pin gets a trunk buffer (``sg13g2_buf_16``) on such a net
 and its own leaf buffer (``sg13g2_buf_8``) at the pin, joined by a trunk
 wire, so the part of the clock path that a macro does not share with its
-registers is two stages.
+registers is two stages. The net from the leaf buffer to the macro pin is
+trunk too. The flow draws it, and every other trunk net that ends at a macro
+clock pin or a clock port, on Metal4 and Metal5 at double width before
+detailed routing, with a via stack at each end, because the router narrows
+the last microns before a pin. A tree buffer left in a channel or across a
+macro row from its loads is moved to their side after the tree is built,
+because a channel net can leave only through a mouth or the column gap.
 
 ``scan_en`` is held by case analysis in functional mode, so repair does not
 see it. The flow builds its buffer tree by location instead: leaves of at
@@ -293,12 +307,12 @@ at fast) and every enable one. Setup stays comfortable through them (4.9 ns
 of slack on ``B_MEN`` at slow). Hold is repaired at both corners.
 
 The delay cells are placed in the channel next to the pins that they serve,
-after the last fanout buffer of the net. In each channel, one column of a bank
-is a facing pair of macros whose address and enable pins lie opposite each
-other, so one delay chain serves the write address of both. Each macro of the
-pair has a read address of its own. Per pair that makes 24 address nets with
-two cells, 4 enable nets with one and 64 data nets with two, 180 cells, 720 in
-all.
+after the last fanout buffer of the net. In each channel, a column holds a
+facing pair of macros, macro ``j`` of bank 0 and of bank 1, whose pins lie
+opposite each other. The two share the write address, the read address of
+column ``j`` and the write data bits, so one delay chain serves both. Per pair
+that makes 16 address nets and 32 data nets with two cells and 4 enable nets
+with one, 100 cells, 400 in all.
 
 Staging window
 ~~~~~~~~~~~~~~
