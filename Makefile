@@ -268,7 +268,7 @@ gating-variants:
 	$(PYTHON) tests/cases/gating_variants.py $(GATING_NETLIST) $(firstword $(LIB_SLOW)) $(CHECK_DIR)/gating
 
 # continuous integration, the README's test command
-.PHONY: ci ci-bench ci-early
+.PHONY: ci ci-bench ci-early ci-gating
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci_bench
 
@@ -276,7 +276,10 @@ ci-early: $(B)/3_2_place.odb
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --early $(B)/3_2_place.def -j $(THREADS) \
 	  --out build/signoff/ci_early
 
-ci: ci-bench ci-flow place check-placed check-variants ci-early equivalence
+ci-gating: $(B)/1_synth.v
+	$(MAKE) gating-report gating-variants GATING_NETLIST=$(B)/1_synth.v
+
+ci: ci-bench ci-flow place check-placed check-variants ci-gating ci-early equivalence
 
 # feed points of the IR drop analysis, regenerated when the outline or grid changes
 .PHONY: power-sources
@@ -291,13 +294,14 @@ doc/images/brg_vcore.png: $(B)/6_final.odb
 include tools/checks.mk
 
 # the project's own checks of the routed block: insertion delay and clock-pin
-# slew, clock trunks, scan shift and the four-state reset run
+# slew, clock trunks, scan shift, the four-state reset run, the share of gated
+# registers, and the floorplan and scan targets
 .PHONY: signoff signoff-own
 signoff-own: $(B)/6_final.odb
 	DEF_FILE=$(B)/6_final.def SPEF_SLOW=$(B)/6_final.spef SPEF_TYP=$(B)/6_final.spef \
 	  openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl | tee $(B)/reports/clock_report.txt
 	$(PYTHON) scripts/check_trunks.py $(B)/6_final.def | tee $(B)/reports/trunks.txt
-	$(MAKE) scan-shift fourstate
+	$(MAKE) scan-shift fourstate gating-report check-placed
 
 signoff: gds views check-views signoff-own
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(THREADS) --out build/signoff/brg_vcore
