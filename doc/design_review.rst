@@ -1,13 +1,18 @@
 Design review
 =============
 
-Before design work the architecture plan was checked against the
-requirements by working concrete cases through it: rates and sizes against the
-buffer and the floorplan, timing budgets across corners and clock domains, the
-clock and power plans, resets of one domain alone, and lost or damaged input.
-Only faults that a failing case could show were kept. The plan was then fixed,
-and a second check of the fixed plan found the cases S1 to S6. No requirement
-was eased. Each fix is part of the specification and each case has a
+Before design work the architecture plan was checked against the requirements
+by working concrete cases through it: rates and sizes against the buffer and
+the floorplan, timing budgets across corners and clock domains, the clock and
+power plans, resets of one domain alone, and lost or damaged input. Only faults
+that a failing case could show were kept. The plan was then fixed, and a second
+check of the fixed plan found the cases S1 to S6. No requirement was eased. The
+later change of the floorplan and the clock tree (macros paired by word bits,
+the 60 um column gap, a read address per column, tree buffers moved to their
+loads and the drawn trunk ends) was checked the same way on two routed builds
+of the changed floorplan, one of the previous netlist and one of the current
+netlist, and gave the cases F1 to F3, whose fixes are not yet in the plan or
+the flow. Every other fix is part of the specification, and each case has a
 covering bench run, regression or sign-off check.
 
 The bench runs are those of the sign-off bench (``workload``, ``wuxga2``,
@@ -183,3 +188,77 @@ The bench runs are those of the sign-off bench (``workload``, ``wuxga2``,
        is sent again with the new values before the first active line.
      - A run that stops the host, applies new settings during the hold and
        checks the MSA and the next frame.
+   * - F1
+     - low
+     - The plan counts 400 hold delay cells, one chain of two cells per bit
+       shared by the facing pair of a column. Hold repair works pin by pin,
+       so most pins get cells of their own. On the previous netlist
+       ``u_bank0_m0/A_DIN[3]`` has two ``sg13g2_dlygate4sd3_1`` of its own
+       and ``u_bank1_m0/A_DIN[3]`` four cells of its own behind the same
+       ``sg13g2_buf_2``. The SRAM inputs
+       carry 454 hold cells (416 on ``A_DIN`` against 256 planned, 11 on
+       ``B_ADDR`` against 64 and 6 on the enables against 16) and the block
+       1,115. The current netlist gives 398 and 1,197. The area table also
+       leaves out the 2,048 tie cells of the tied SRAM pins, so it holds
+       0.007 mm2 where the layouts have 0.031 and 0.033 mm2.
+     - The plan describes the repair as the flow runs it (per pin, at the slow
+       and fast corners, 0.1 ns margin) and takes the hold and tie cells into
+       the area table from the routed count. Hold into the SRAMs is met, so
+       the flow stays as it is.
+     - Sign-off hold at slow and fast (+0.344 and +0.070 ns on the previous
+       netlist), with the worst SRAM inputs (``A_DIN`` +0.494 ns at slow,
+       ``B_ADDR`` +0.084 ns at fast) and the count of their delay cells in
+       the run record.
+   * - F2
+     - high
+     - The router does not keep the drawn trunk ends. On the current netlist
+       the trunk check fails with 3 problems. The end of ``clock_sram_net_12``
+       at ``u_bank1_m2/A_CLK`` was routed again, with its Metal3 to Metal4
+       via at y = 417.06 um where the drawn stack stands at 417.40 um, and
+       2.3 um of it is Metal4 at 0.20 um. ``clknet_2_0__f_lclk`` has a piece
+       of Metal5 at 0.20 um in the upper channel (F3).
+     - After detailed routing the flow compares every trunk net with the rule,
+       draws a changed end again and routes only those nets once more. The
+       stage fails if a narrow piece is left. Fixed wires are no way out,
+       because they stall the router.
+     - ``scripts/check_trunks.py`` on every routed DEF, and the trunk figure
+       of sign-off.
+   * - F3
+     - medium
+     - The plan gives the channels to the SRAM interface, but the placer also
+       fills them with link and DSI logic. On the current netlist the
+       channels hold 112 ``u_raster`` flops, 34 of ``u_link_cfg_xfer`` and
+       12 of ``u_lane_align2``, and 262 nets cross the east mouth of the
+       upper channel (126 of its 142 Metal3 tracks, 90 on Metal5), where the
+       SRAM interface needs at most 158 (16 read address, 8 enable and 128
+       capture output nets, clock and scan). Global routing overflows by
+       2,007 tracks (906 on the previous netlist), its worst gcell is 133 %
+       at (1684.8, 806.4) um in that mouth, and it dropped the trunk rule of
+       92 clock nets to relieve congestion (none on the previous netlist).
+     - The channels keep the rate buffer's own cells only (capture flops and
+       gates, the ``a_din`` and ``b_addr`` registers, delay and tie cells),
+       for example by a fence for those cells and a blockage for all others
+       once they are placed. The route stage fails when global routing drops
+       the trunk rule of a net.
+     - The global route of the next layout run (overflow and worst gcell at
+       the four mouths, no trunk rule dropped) and the trunk check.
+
+These cases of the change held. At each mouth a channel's SRAM interface needs
+74 nets on the write side (8 address, 64 data and 2 enable nets) and at most
+158 on the read side, against 142 Metal3 and about 136 Metal5 tracks (195 after
+the router's 30 % adjustment), and the previous netlist routed with 151 to 206
+nets there and no violation. The column gap is 59.89 um as placed, because the
+macro origins snap to the site, which gives 124 tracks on each of Metal2 and
+Metal4. At most 163 nets cross it beside a macro row, and at most 90 on one
+layer. The TopMetal1 straps in the gap (``VDD`` at 970.58 to 974.58 um, ``VSS``
+at 995.58 to 999.58 um) drop via stacks only on the channel and bank gap rows
+(31 stacks), and the Metal5 macro straps end inside the macros (at 951.09 and
+1020.58 um), so the gap's vertical layers are free beside the macro rows. Over
+the macros about 245 Metal5 tracks per row are left between the straps of the
+two nets. Insertion delay at the slow corner with the derates is 1.404 to 1.585
+ns at every ``A_CLK`` and 1.896 to 2.015 ns at every ``B_CLK`` on the previous
+netlist, with one buffer moved and six cells hung on another driver, and at
+most 2.046 ns for ``lclk`` on the current netlist. The SRAM read path keeps
++0.810 ns at slow (``u_bank0_m0/B_DOUT[5]``), above the 0.3 ns at which the
+plan falls back to interleaved banks. The channels are filled to 62 to 70 %.
+Static IR drop was not checked on either build.
