@@ -77,14 +77,14 @@ item                              arithmetic                           result
 ================================  ===================================  ================
 scan flops (sg13g2_sdfrbpq_1)     5,000 x 63.5 um2                     0.318 mm2
 other cells                       26,000 x 10.9 um2 on average         0.282 mm2
-SRAM hold delay cells             400 x 16.3 um2                       0.007 mm2
+SRAM hold delay and tie cells     450 delay, 2,048 tie cells, routed   0.032 mm2
 macros                            8 x 702.83 x 136.97 um2              0.770 mm2
-core at 52% utilization           (0.60 + 0.770) / 0.52                2.635 mm2
-core outline                      2.635 mm2 at 1.6:1                   2,053 x 1,283 um
+core at 52% utilization           (0.63 + 0.770) / 0.52                2.692 mm2
+core outline                      2.692 mm2 at 1.6:1                   2,075 x 1,297 um
 macro array width                 2 x 702.83 + 60                      1,466 um
 macro array height                4 x 136.97 + 2 x 60 + 20             688 um
-bands west and east of the array  (2,053 - 1,466) / 2                  294 um
-bands above and below the array   (1,283 - 688) / 2                    298 um
+bands west and east of the array  (2,075 - 1,466) / 2                  305 um
+bands above and below the array   (1,297 - 688) / 2                    305 um
 ================================  ===================================  ================
 
 The cell figures are estimates. The outline is recomputed from the cell area
@@ -309,10 +309,11 @@ of slack on ``B_MEN`` at slow). Hold is repaired at both corners.
 The delay cells are placed in the channel next to the pins that they serve,
 after the last fanout buffer of the net. In each channel, a column holds a
 facing pair of macros, macro ``j`` of bank 0 and of bank 1, whose pins lie
-opposite each other. The two share the write address, the read address of
-column ``j`` and the write data bits, so one delay chain serves both. Per pair
-that makes 16 address nets and 32 data nets with two cells and 4 enable nets
-with one, 100 cells, 400 in all.
+opposite each other and share the write address, the read address of column
+``j`` and the write data bits. Hold repair works pin by pin, so each pin gets
+cells of its own rather than one chain for the pair. On the paired floorplan
+about 400 to 450 delay cells sit on the SRAM inputs, most of them on
+``A_DIN`` (*Design review of brg_vcore*, F1).
 
 Staging window
 ~~~~~~~~~~~~~~
