@@ -37,10 +37,11 @@ def line_bytes(rows, sequence, row, pixels):
 
 
 def timing(lanes, h_total, h_start, h_active, h_sync, v_total, v_start, v_active, v_sync,
-           mvid, nvid, line_clocks, watermark=256, margin=0.01):
+           mvid, nvid, line_clocks, watermark=256, margin=0.01, h_sync_polarity=0):
     config = model.LinkConfig(lanes=lanes, h_total=h_total, h_start=h_start, h_active=h_active,
                               h_sync=h_sync, v_total=v_total, v_start=v_start, v_active=v_active,
-                              v_sync=v_sync, mvid=mvid, nvid=nvid, watermark=watermark)
+                              v_sync=v_sync, mvid=mvid, nvid=nvid, watermark=watermark,
+                              h_sync_polarity=h_sync_polarity)
     config.tu_valid = model.tu_valid_for(lanes, mvid, nvid, margin)
     return config, line_clocks
 
@@ -67,6 +68,12 @@ def configurations():
         ("monitor_l4", timing(4, 100, 12, 64, 4, 6, 2, 3, 1, 1, 4, 180)),
         # one line per frame, read at 5 pixels per clock once it is all written
         ("fill", timing(4, 2080, 112, 1920, 32, 5, 2, 1, 1, 5, 4, 800, watermark=5760, margin=0.02)),
+        # the short frame with the other HSYNC polarity, which names it in the
+        # MSA, and a larger valid count, which shows in every transfer unit
+        ("short_polarity", timing(4, 800, 64, 637, 16, 5, 2, 2, 1, 5 * 1024, 18 * 1024, 400, margin=0.3,
+                                  h_sync_polarity=1)),
+        # two lanes at 2 pixels per clock, which read faster than the host writes
+        ("two_lane_catch", timing(2, 540, 32, 320, 8, 5, 2, 2, 1, 1 << 14, 1 << 15, 150, watermark=128, margin=0.05)),
     ]
 
 

@@ -15,6 +15,8 @@ module brg_vcore_tb;
   localparam int CFG_SLOW_RASTER = 6;
   localparam int CFG_FAST_READ = 7;
   localparam int CFG_FILL = 11;
+  localparam int CFG_POLARITY = 12;
+  localparam int CFG_TWO_LANE_CATCH = 13;
 
   localparam int ROW_EXACT = 0;
   localparam int ROW_ZERO = 1;
@@ -42,6 +44,7 @@ module brg_vcore_tb;
   localparam int LAYOUT_AT_2 = 2;
   localparam int LAYOUT_SHORT_AT_7 = 3;
   localparam int LAYOUT_LONG_SIZES = 4;
+  localparam int LAYOUT_SEED_AT_7 = 5;
 
   // registers
   localparam logic [7:0] REG_ID = 8'h00;
@@ -79,9 +82,16 @@ module brg_vcore_tb;
     void'($value$plusargs("period_ns=%f", lclk_period));
   end
 
+  // the link clock can be held low to keep a crossing's far end from answering
+  bit lclk_stopped = 1'b0;
+
   initial begin
     #(1.3);
-    forever #(lclk_period / 2.0) lclk = ~lclk;
+    forever begin
+      #(lclk_period / 2.0);
+      if (lclk || !lclk_stopped)
+        lclk = ~lclk;
+    end
   end
 
   initial begin
@@ -89,9 +99,19 @@ module brg_vcore_tb;
     forever #(dsi_period / 2.0) dsi_byteclk = ~dsi_byteclk;
   end
 
+  // one low phase of the ring clock can be stretched, to move its later edges
+  realtime rclk_stretch = 0.0;
+
   initial begin
     #(5.1);
-    forever #(rclk_period / 2.0) rclk = ~rclk;
+    forever begin
+      #(rclk_period / 2.0);
+      if (!rclk && rclk_stretch > 0.0) begin
+        #(rclk_stretch);
+        rclk_stretch = 0.0;
+      end
+      rclk = ~rclk;
+    end
   end
 
   // resets, active low, asserted by an edge before the first clock
@@ -306,6 +326,11 @@ module brg_vcore_tb;
         put_long_filler(8'h19, vc, 4);
         put_long_filler(8'h29, vc, 256);
       end
+      LAYOUT_SEED_AT_7: begin
+        // a checked payload that ends at 2.0, then the pixel header at 2.3,
+        // whose payload starts in the same word as the checksum before it
+        put_long_filler(8'h19, vc, 9);
+      end
       default: ;
     endcase
   endfunction
@@ -422,6 +447,7 @@ module brg_vcore_tb;
   int     line_expect [0:2047];
   int     line_expect_argument [0:2047];
   int     host_vc = 0;
+  int     vss_single_seq = -1;
   int     host_seq = 0;
   int     host_line_clocks = 0;
   int     host_blank_clocks = 0;
@@ -476,7 +502,7 @@ module brg_vcore_tb;
         line_at += line_delay[active_row];
       wait_dsi(line_at);
       burst_length = 0;
-      if (fault == FAULT_SYNC_SINGLE)
+      if (fault == FAULT_SYNC_SINGLE || (line == 0 && seq == vss_single_seq))
         put_header(line == 0 ? 8'h01 : 8'h21, host_vc, 0, 9, -1);
       else
         put_short(line == 0 ? 8'h01 : 8'h21, host_vc);
@@ -621,10 +647,14 @@ module brg_vcore_tb;
   int applies = 0;
 
   task automatic apply_settings(bit wait_link_load);
-    logic [7:0] value;
-    int         polls = 0;
     ring_write(REG_APPLY, 8'h01);
     applies++;
+    wait_apply(wait_link_load);
+  endtask
+
+  task automatic wait_apply(bit wait_link_load);
+    logic [7:0] value;
+    int         polls = 0;
     do begin
       ring_read(REG_APPLY, value);
       polls++;
@@ -818,6 +848,50 @@ module brg_vcore_tb;
       fail($sformatf("UNDERFLOW reads %0d", value));
   endtask
 
+  // full_frame: the same format with real vertical blanking, one whole frame
+  // and the start of the next, outside the sign-off runs
+  int      full_next_rows = 8;
+  realtime frame_seen_at [$];
+
+  always @(monitor.frames_seen)
+    frame_seen_at.push_back($realtime);
+
+  task automatic run_full_frame();
+    logic [7:0] underflows;
+    logic [7:0] missing;
+    int         v_active = cfg_word(CFG_WUXGA2, 8'h10);
+    int         h_active = cfg_word(CFG_WUXGA2, 8'h08);
+    realtime    period;
+    void'($value$plusargs("next_rows=%d", full_next_rows));
+    bring_up(CFG_WUXGA2);
+    host_frame(CFG_WUXGA2);
+    host_rows_limit = full_next_rows;
+    host_stop_after_rows = 1'b1;
+    host_frame(CFG_WUXGA2);
+    wait_rows(v_active + full_next_rows, 30_000_000.0);
+    monitor.video_window = 1'b0;
+    expect_counter(REG_MISSING, 0, 255);
+    expect_counter(REG_UNDERFLOW, 0, 255);
+    check_counters(1'b0);
+    ring_read(REG_UNDERFLOW, underflows);
+    ring_read(REG_MISSING, missing);
+    if (underflows != 0)
+      fail($sformatf("UNDERFLOW reads %0d", underflows));
+    if (monitor.rows_exact != v_active + full_next_rows)
+      fail($sformatf("%0d exact rows, expected %0d", monitor.rows_exact, v_active + full_next_rows));
+    if (frame_seen_at.size() < 2)
+      fail($sformatf("%0d frame starts on the link, expected 2", frame_seen_at.size()));
+    period = frame_seen_at.size() >= 2 ? frame_seen_at[1] - frame_seen_at[0] : 0.0;
+    $display("FIGURE full_frame_underflows %0d", underflows);
+    $display("FIGURE full_frame_missing %0d", missing);
+    $display("FIGURE full_frame_rows_exact %0d", monitor.rows_exact);
+    $display("FIGURE full_frame_period_ns %0.1f", period);
+    $display("FIGURE full_frame_pixels_per_us %0.2f", period > 0.0 ? real'(h_active * v_active) * 1000.0 / period : 0.0);
+    $display("FIGURE dsi_bytes_per_clk_x100 %0d", burst_clocks > 0 ? burst_bytes * 100 / burst_clocks : 0);
+    $display("FIGURE link_symbols_per_clk_x100 %0d",
+             monitor.video_clocks > 0 ? monitor.video_symbols * 100 / monitor.video_clocks : 0);
+  endtask
+
   // one lane, short lines, long enough for an SR interval; ring protocol
   task automatic run_one_lane();
     logic [7:0] value;
@@ -917,6 +991,8 @@ module brg_vcore_tb;
     line_argument[3] = LAYOUT_LONG_SIZES;
     host_frame(CFG_WORKLOAD);
     clear_faults();
+    line_fault[0] = FAULT_LAYOUT;
+    line_argument[0] = LAYOUT_SEED_AT_7;
     host_frame(CFG_WORKLOAD);
 
     wait_rows(24, 400_000.0);
@@ -958,6 +1034,14 @@ module brg_vcore_tb;
   endtask
 
 
+  // a burst of one reserved short packet whose header error is corrected
+  task automatic send_corrected_header();
+    burst_length = 0;
+    put_header(8'h03, host_vc, 0, 20, -1);
+    put_short(8'h08, host_vc);
+    send_burst();
+  endtask
+
   // coinciding requests from the ports: a ring write and a header error of
   // one burst, the burst moved one dsi clock later in each trial, so that the
   // two meet in one clock somewhere in the sweep. Kind 0 clears ECC_SINGLE.
@@ -978,10 +1062,7 @@ module brg_vcore_tb;
       int         last = 0;
 
       // a count and a flag to start from
-      burst_length = 0;
-      put_header(8'h03, host_vc, 0, 20, -1);
-      put_short(8'h08, host_vc);
-      send_burst();
+      send_corrected_header();
       #(3000);
 
       @(posedge rclk);
@@ -995,10 +1076,7 @@ module brg_vcore_tb;
         end
         begin
           repeat (first_offset + trial) @(posedge dsi_byteclk);
-          burst_length = 0;
-          put_header(8'h03, host_vc, 0, 20, -1);
-          put_short(8'h08, host_vc);
-          send_burst();
+          send_corrected_header();
         end
       join
       for (int poll = 0; poll < 10; poll++) begin
@@ -1021,6 +1099,7 @@ module brg_vcore_tb;
 
   // overflow while the raster runs behind, then underflow, then normal video
   task automatic run_flow();
+    int rows_before;
     bring_up(CFG_SLOW_RASTER);
 
     // line 1 is cut by a full buffer, line 2 lands behind it while row 1 is read
@@ -1061,10 +1140,32 @@ module brg_vcore_tb;
     expect_counter(REG_UNDERFLOW, 1, 5);
     check_counters(1'b1);
     clear_counters('{REG_OVERFLOW, REG_UNDERFLOW, REG_FRAMES});
+    frames_base = monitor.frames_seen;
     #(3000);
     expect_register(REG_OVERFLOW, 0, 0, "OVERFLOW after a clear");
     expect_register(REG_UNDERFLOW, 0, 0, "UNDERFLOW after a clear");
     expect_register(REG_FRAMES, 0, 0, "FRAMES after a clear");
+    clear_status();
+
+    // two lanes read faster than the host writes: row 1 of each frame comes
+    // later and later, so the read meets the write at changing window levels
+    // before it runs past it
+    write_settings(CFG_TWO_LANE_CATCH, ctrl_of(CFG_TWO_LANE_CATCH, 0, 1'b1, 1'b1));
+    monitor.cfg_next = CFG_TWO_LANE_CATCH;
+    monitor.first_frame_free = 1'b0;
+    apply_settings(1'b1);
+    rows_before = monitor.rows_checked;
+    for (int frame = 0; frame < 11; frame++) begin
+      clear_faults();
+      line_delay[1] = 50 + 2 * frame;
+      line_expect[1] = ROW_SOFT;
+      host_frame(CFG_TWO_LANE_CATCH);
+    end
+    clear_faults();
+    wait_rows(rows_before + 22, 400_000.0);
+    expect_counter(REG_OVERFLOW, 0, 0);
+    expect_counter(REG_UNDERFLOW, 1, 11);
+    check_counters(1'b1);
   endtask
 
   // four lanes at the highest fill: TU valid counts near 64
@@ -1097,8 +1198,25 @@ module brg_vcore_tb;
     monitor.set_mode(monitor.MODE_DISABLED);
     #(2000);
     monitor.set_mode(monitor.MODE_OFF);
-    write_settings(CFG_WORKLOAD, ctrl_of(CFG_WORKLOAD, 1, 1'b1, 1'b0));
-    apply_settings(1'b1);
+
+    // with the link clock stopped the link side cannot acknowledge, so APPLY
+    // bit 0 stays set after the DSI side has answered, and a second apply
+    // with other settings waits for the first instead of cancelling it
+    write_settings(CFG_WORKLOAD, ctrl_of(CFG_WORKLOAD, 2, 1'b1, 1'b0));
+    lclk_stopped = 1'b1;
+    ring_write(REG_APPLY, 8'h01);
+    applies++;
+    for (int poll = 0; poll < 8; poll++) begin
+      ring_read(REG_APPLY, value);
+      if (value[0] !== 1'b1)
+        fail($sformatf("APPLY reads %02x with the link clock stopped, expected bit 0 set", value));
+    end
+    ring_write(REG_CTRL, 8'(ctrl_of(CFG_WORKLOAD, 1, 1'b1, 1'b0)));
+    ring_write(REG_APPLY, 8'h01);
+    applies++;
+    #(1000);
+    lclk_stopped = 1'b0;
+    wait_apply(1'b1);
     #(500);
     monitor.set_mode(monitor.MODE_TPS1);
     #(3000);
@@ -1281,8 +1399,16 @@ module brg_vcore_tb;
       expect_register(8'h04, 0, 0, "H_TOTAL after ring reset");
       expect_register(REG_ID, 8'hB6, 8'hB6, "ID after ring reset");
     end else begin
+      // the DSI side is released in the first clock of a VSS burst with a
+      // corrected header error, which it must neither take nor count because
+      // it leaves reset two clocks later
       int lines = host_lines_sent;
-      wait (host_lines_sent > lines);
+      int frame = host_seq;
+      if (which == 0) begin
+        vss_single_seq = frame + 1;
+        wait (host_seq > frame);
+      end else
+        wait (host_lines_sent > lines);
       forever begin
         dsi_drive_point();
         #(1);
@@ -1340,10 +1466,267 @@ module brg_vcore_tb;
     expect_register(REG_APPLY, 0, 0, "APPLY at the end");
   endtask
 
+`ifdef BENCH_PROBES
+  // requests that meet in one clock, timed by probes into the RTL; the
+  // netlists lack these names, so only the probe build has this run
+  longint  lclk_cycle = 0;
+  longint  clear_edge = -1;
+  longint  count_edge = -1;
+  longint  flag_edge = -1;
+  longint  flag_clear_edge = -1;
+  longint  arrive_edge = -1;
+  longint  toggle_edge = -1;
+  realtime toggle_time = -1.0;
+  longint  frame_edge [$];
+  realtime frame_time [$];
+  int      frame_monitor_index [$];
+  bit      meet_host_stop = 1'b0;
+
+  always @(posedge dsi_byteclk) begin
+    if (dut.u_dsi_events.clear[0] === 1'b1)
+      clear_edge = dsi_cycle;
+    if (dut.u_dsi_events.event_pulse[0] === 1'b1)
+      count_edge = dsi_cycle;
+  end
+
+  always @(posedge rclk) begin
+    if (dut.ring_dsi_snap_valid === 1'b1 && dut.ring_dsi_seen[0] === 1'b1)
+      flag_edge = ring_cycle;
+    if (dut.u_ring_node.status_clear[2] === 1'b1)
+      flag_clear_edge = ring_cycle;
+  end
+
+  // the request toggle flips on a ring clock edge; the first link clock edge
+  // after it is found in the recent edge times
+  logic    toggle_seen = 1'b0;
+  realtime rclk_edge_at = 0.0;
+  realtime lclk_edge_at [0:255];
+
+  always @(posedge rclk) begin
+    if (dut.u_link_cfg_xfer.req_toggle !== toggle_seen) begin
+      toggle_seen = dut.u_link_cfg_xfer.req_toggle;
+      toggle_time = rclk_edge_at;
+      toggle_edge = lclk_cycle;
+      for (int back = 1; back < 200 && lclk_edge_at[(lclk_cycle - back) % 256] > toggle_time; back++)
+        toggle_edge = lclk_cycle - back;
+    end
+    rclk_edge_at = $realtime;
+  end
+
+  // edge numbers of the link clock: a frame starts in the clock before
+  // ev_frame is seen, and the link holding register is written in the clock
+  // in which cfg_valid is seen
+  always @(posedge lclk) begin
+    lclk_edge_at[lclk_cycle % 256] = $realtime;
+    lclk_cycle <= lclk_cycle + 1;
+    if (dut.u_raster.cfg_valid === 1'b1)
+      arrive_edge = lclk_cycle;
+    if (dut.u_raster.ev_frame === 1'b1) begin
+      frame_edge.push_back(lclk_cycle - 1);
+      frame_time.push_back($realtime - lclk_period);
+      frame_monitor_index.push_back(monitor.frames_seen);
+    end
+  end
+
+  // a ring write whose request toggle lands at a given time: the ring clock
+  // is stretched once, then the write starts at the edge delay before it
+  task automatic ring_write_timed(logic [7:0] address, logic [7:0] data, realtime toggle_at, realtime delay,
+                                  output bit sent);
+    realtime start = toggle_at - delay;
+    realtime ahead;
+    int      whole;
+    @(posedge rclk);
+    ahead = start - $realtime;
+    sent = ahead >= 2.0 * rclk_period;
+    if (!sent)
+      return;
+    whole = int'($floor(ahead / rclk_period));
+    rclk_stretch = ahead - whole * rclk_period;
+    repeat (whole) @(posedge rclk);
+    ring_write(address, data);
+  endtask
+
+  // apply in the clock of a frame start: frame m starts with the old
+  // settings, and the MSA ahead of frame m + 1 carries the new ones
+  task automatic meet_apply();
+    int      settings [2] = '{CFG_SHORT, CFG_POLARITY};
+    logic [7:0] meet_registers [3] = '{8'h0B, 8'h1C, 8'h1D};
+    realtime delay = -1.0;
+    int      latency = -1;
+    bit      hit = 1'b0;
+
+    // the host runs a little fast, so that the raster never holds and every
+    // frame lasts exactly V_TOTAL lines
+    dsi_period = 13.333 * 0.995;
+    fork
+      while (!meet_host_stop)
+        host_frame(CFG_SHORT);
+    join_none
+    wait_rows(4, 200_000.0);
+
+    for (int trial = 0; trial < 6 && !hit; trial++) begin
+      int      old_cfg = settings[trial % 2];
+      int      new_cfg = settings[(trial + 1) % 2];
+      int      starts;
+      longint  first;
+      longint  last;
+      realtime edge_period;
+      bit      sent;
+      int      index;
+
+      foreach (meet_registers[index])
+        ring_write(meet_registers[index], 8'(cfg_byte(new_cfg, meet_registers[index])));
+      monitor.cfg_next = new_cfg;
+      starts = frame_edge.size();
+      wait (frame_edge.size() > starts);
+      first = frame_edge[starts - 1];
+      last = frame_edge[starts];
+      edge_period = (frame_time[starts] - frame_time[starts - 1]) / real'(last - first);
+      arrive_edge = -1;
+      if (latency < 0) begin
+        // first trial: learn the delays from a write in mid-frame
+        toggle_edge = -1;
+        @(posedge rclk);
+        delay = $realtime;
+        ring_write(REG_APPLY, 8'h01);
+        wait (toggle_edge >= 0 && arrive_edge >= 0);
+        delay = toggle_time - delay;
+        latency = int'(arrive_edge - toggle_edge);
+      end else begin
+        // the next frame starts one period after the last
+        realtime toggle_at = frame_time[starts] + (real'(last - first - latency - 1) + 0.5) * edge_period;
+        ring_write_timed(REG_APPLY, 8'h01, toggle_at, delay, sent);
+        if (!sent)
+          fail("meet apply: no time left to aim the apply");
+      end
+      wait (frame_edge.size() > starts + 2);
+      wait (monitor.frames_seen > frame_monitor_index[starts + 2]);
+      if (arrive_edge < 0)
+        fail($sformatf("meet apply trial %0d: the apply never reached the link side", trial));
+      index = -1;
+      for (int start = starts; start < frame_edge.size(); start++)
+        if (frame_edge[start] == arrive_edge)
+          index = start;
+      $display("meet apply trial %0d: apply in link clock %0d, frames start in %0d %0d %0d", trial, arrive_edge,
+               frame_edge[starts], frame_edge[starts + 1], frame_edge[starts + 2]);
+      if (index >= 0) begin
+        int m = frame_monitor_index[index];
+        hit = 1'b1;
+        if (monitor.frame_cfg[m] != old_cfg || monitor.frame_cfg[m + 1] != new_cfg)
+          fail($sformatf("apply in the clock of a frame start: frames %0d and %0d sent settings %0d and %0d, expected %0d then %0d",
+                         m, m + 1, monitor.frame_cfg[m], monitor.frame_cfg[m + 1], old_cfg, new_cfg));
+      end
+      if (monitor.cfg_now != new_cfg)
+        fail($sformatf("meet apply trial %0d: settings %0d in use, expected %0d", trial, monitor.cfg_now, new_cfg));
+    end
+    if (!hit)
+      fail("meet apply: no trial put the apply into the clock of a frame start");
+    meet_host_stop = 1'b1;
+    wait (host_busy == 1'b0);
+    dsi_period = 13.333;
+  endtask
+
+  // counter clear in the clock of a counted event: the count reads 1; an
+  // event before the clear reads 0 and one after it reads 1
+  task automatic meet_clear();
+    int offset = 12;
+    bit hit = 1'b0;
+    for (int trial = 0; trial < 10 && !hit; trial++) begin
+      logic [7:0] value;
+      longint     gap;
+      send_corrected_header();
+      #(3000);
+      clear_edge = -1;
+      count_edge = -1;
+      @(posedge rclk);
+      fork
+        ring_write(REG_ECC_SINGLE, 8'h00);
+        begin
+          repeat (offset) @(posedge dsi_byteclk);
+          send_corrected_header();
+        end
+      join
+      #(3000);
+      ring_read(REG_ECC_SINGLE, value);
+      if (clear_edge < 0 || count_edge < 0) begin
+        fail($sformatf("meet clear trial %0d: clear at %0d, event at %0d", trial, clear_edge, count_edge));
+        break;
+      end
+      gap = count_edge - clear_edge;
+      $display("meet clear trial %0d: event %0d clocks after the clear, ECC_SINGLE %0d", trial, gap, value);
+      if (int'(value) != (gap >= 0 ? 1 : 0))
+        fail($sformatf("counter clear %0d clocks before its event: ECC_SINGLE reads %0d, expected %0d", gap, value,
+                       gap >= 0 ? 1 : 0));
+      hit = gap == 0;
+      offset = offset - int'(gap) > 1 ? offset - int'(gap) : 1;
+    end
+    if (!hit)
+      fail("meet clear: no trial put the clear into the clock of the event");
+  endtask
+
+  // STATUS write of 1 in the ring clock in which the flag is set again: the
+  // flag stays set; set before the write it clears, set after it it stays
+  task automatic meet_status();
+    int delay = 4;
+    bit hit = 1'b0;
+    for (int trial = 0; trial < 12 && !hit; trial++) begin
+      logic [7:0] value;
+      longint     gap;
+      send_corrected_header();
+      #(3000);
+      flag_edge = -1;
+      flag_clear_edge = -1;
+
+      // start at a snapshot, so that the flag follows the error burst by a
+      // fixed number of ring clocks
+      do
+        @(posedge rclk);
+      while (dut.ring_dsi_snap_valid !== 1'b1);
+      fork
+        begin
+          repeat (delay) @(posedge rclk);
+          ring_write(REG_STATUS, 8'h04);
+        end
+        begin
+          send_corrected_header();
+        end
+      join
+      #(3000);
+      ring_read(REG_STATUS, value);
+      if (flag_edge < 0 || flag_clear_edge < 0) begin
+        fail($sformatf("meet status trial %0d: flag set at %0d, write at %0d", trial, flag_edge, flag_clear_edge));
+        break;
+      end
+      gap = flag_edge - flag_clear_edge;
+      $display("meet status trial %0d: flag set %0d clocks after the write, STATUS %02x", trial, gap, value);
+      if (value[2] != (gap >= 0))
+        fail($sformatf("STATUS write %0d clocks before the flag is set: bit 2 reads %0d, expected %0d", gap, value[2],
+                       gap >= 0));
+      if (sts_ecc_err !== value[2])
+        fail($sformatf("sts_ecc_err %b with STATUS bit 2 %b", sts_ecc_err, value[2]));
+      hit = gap == 0;
+      delay = delay + int'(gap) > 0 ? delay + int'(gap) : 0;
+    end
+    if (!hit)
+      fail("meet status: no trial put the STATUS write into the clock of the flag");
+  endtask
+
+  task automatic run_meet();
+    bring_up(CFG_SHORT);
+    meet_apply();
+    meet_clear();
+    meet_status();
+    expect_counter(REG_ECC_SINGLE, 0, 255);
+    check_counters(1'b0);
+  endtask
+`endif
+
   // watchdog
   realtime watchdog_ns = 20_000_000.0;
 
   initial begin
+    if ($test$plusargs("test=full_frame"))
+      watchdog_ns = 40_000_000.0;
     #1;
     #(watchdog_ns);
     $display("BENCH CHECK FAILED run=%s: watchdog at %0t", test_name, $realtime);
@@ -1362,6 +1745,7 @@ module brg_vcore_tb;
     case (test_name)
       "workload": run_workload();
       "wuxga2": run_wuxga2();
+      "full_frame": run_full_frame();
       "one_lane": run_one_lane();
       "errors": run_errors();
       "flow": run_flow();
@@ -1371,6 +1755,9 @@ module brg_vcore_tb;
       "rst_dsi": run_reset(0);
       "rst_link": run_reset(1);
       "rst_ring": run_reset(2);
+`ifdef BENCH_PROBES
+      "meet": run_meet();
+`endif
       default: fail($sformatf("no run named %s", test_name));
     endcase
     errors += monitor.errors;

@@ -88,6 +88,7 @@ module edp_monitor (
   bit          video_started = 1'b0;
   bit          video_window = 1'b0;
   int          cfg_of_frame = -1;
+  int          frame_cfg [0:4095];
   int          frame_seq = -1;
   int          row = 0;
   bit          in_frame = 1'b0;
@@ -105,6 +106,7 @@ module edp_monitor (
   int          after_count [4];
   logic [7:0]  vbid [4];
   int          msa_rows_got [4];
+  int          msa_lanes [4];
   int          msa_pos [4];
   logic [7:0]  msa_buffer [4][4][9];
   bit          msa_valid [4];
@@ -345,6 +347,8 @@ module edp_monitor (
     if (lanes != cfg_lanes(chosen))
       fail($sformatf("frame %0d sent on %0d lanes, configuration %0d has %0d", frames_seen, lanes, chosen, cfg_lanes(chosen)));
     cfg_of_frame = chosen;
+    if (frames_seen < 4096)
+      frame_cfg[frames_seen] = chosen;
     first_frame_free = 1'b0;
 
     seq = frame_seq + 1;
@@ -571,8 +575,10 @@ module edp_monitor (
           int lanes = en[0] + en[1] + en[2] + en[3];
           state[lane] = S_MSA;
           msa_pos[lane] = 1;
-          if (lanes > 0 && msa_rows_got[lane] >= 4 / lanes)
+          // rows kept from an MSA on another lane count belong to no frame
+          if (lanes > 0 && (msa_rows_got[lane] >= 4 / lanes || lanes != msa_lanes[lane]))
             msa_rows_got[lane] = 0;
+          msa_lanes[lane] = lanes;
         end else if (k)
           fail($sformatf("lane %0d: control %02x in blanking", lane, value));
         else if (known && value != 8'h00)
