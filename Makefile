@@ -281,6 +281,15 @@ ci-gating: $(B)/1_synth.v
 
 ci: ci-bench ci-flow place check-placed check-variants ci-gating ci-early equivalence
 
+# bench runs outside the sign-off command: the meet run, whose probes into the
+# RTL no netlist has, with the faults it must catch, and one full frame
+.PHONY: bench-meet full-frame
+bench-meet:
+	bash tests/regress/run_meet.sh --faults
+
+full-frame:
+	bash tests/regress/run_full_frame.sh
+
 # feed points of the IR drop analysis, regenerated when the outline or grid changes
 .PHONY: power-sources
 power-sources: $(B)/6_final.odb
