@@ -854,7 +854,8 @@ module brg_vcore_tb;
   realtime frame_seen_at [$];
 
   always @(monitor.frames_seen)
-    frame_seen_at.push_back($realtime);
+    if (monitor.frames_seen > 0)
+      frame_seen_at.push_back($realtime);
 
   task automatic run_full_frame();
     logic [7:0] underflows;
