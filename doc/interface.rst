@@ -399,6 +399,7 @@ STATUS write of 1 and the flag's event in the same clock    flag stays set
 apply arriving in the clock of a frame start                the frame starts with the old settings; the new ones load at the next load point
 apply written while an apply is in flight                  taken after the first completes
 PPI data while rst_dsi_n is low                            ignored
+a burst starting within 2 byte clocks of rst_dsi_n rising  ignored, and nothing in it is counted
 ring bytes while rst_ring_n is low                         lost, ``ring_out_valid`` stays 0
 a word written and read on one rate buffer address         cannot happen: a word is read at least two link clocks after its write completes
 two corrected headers or sync packets in one 8-byte word   both take effect, and both corrections are counted
