@@ -27,6 +27,8 @@ r09    GDS, macros paired by word  +0.593 ns    +0.070 ns     0      906 tracks,
        bits, trunk ends drawn      (sign-off)   (sign-off)           1,169 before
                                                                      detailed
                                                                      routing
+r10    full 1920x1200 frame on     --           --            --     --              --   --
+       the RTL (bench)
 =====  ==========================  ===========  ============  =====  ==============  ===  ==========
 
 Records
@@ -42,3 +44,4 @@ Records
 * ``r08_column_reads.rst``: column reads, so the staging window is ``STAGE_BYTES``.
 * ``r09_trunks_channels.rst``: the clock trunks, the channel congestion and the clock stage across a
   macro row.
+* ``r10_full_frame.rst``: one whole frame at 60 Hz timing on two lanes.
