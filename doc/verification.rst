@@ -68,33 +68,44 @@ does not override parameters. Each run is selected by ``+test=NAME``.
    * - ``errors``
      - ECC single and double errors, a CRC error, an early end of
        transmission in mid-frame, a packet on another virtual channel, lane
-       skew of up to 3 byte clocks, and a lost first line of a frame.
+       skew of up to 3 byte clocks, and a lost first line of a frame. Pixel
+       headers at several offsets of a word, one of them right after a
+       checked payload whose last byte is byte 0 of a word, so that the next
+       payload starts in the word where the checksum before it ends.
      - The line after a damaged one is exact, rows without a record are zeros,
        and ``ECC_SINGLE``, ``ECC_DOUBLE``, ``CRC_ERROR`` and ``MISSING``
        count exactly.
    * - ``flow``
      - A raster slower than the host (overflow), and a raster that reads
-       ahead of the host with a low watermark (underflow).
+       ahead of the host with a low watermark (underflow). Then two lanes at
+       2 pixels per link clock, which read faster than the host writes, with
+       row 1 of each of 11 frames sent 50 to 70 byte clocks late, so that the
+       read meets the write at changing staging window levels before it runs
+       past it.
      - Counts in ``OVERFLOW`` and ``UNDERFLOW``, sticky flags, status pins and
-       ``sts_irq``, and exact rows from the next frame lock on.
+       ``sts_irq``, and exact rows from the next frame lock on. In the late
+       rows every byte that is not zero is exact.
    * - ``ppm``
      - Host and link rates more than 300 ppm apart, both ways, over at least
        10 short frames.
      - No overflow or underflow, every frame locked (``FRAMES``), rows exact.
    * - ``linkup``
-     - The link brought up with TPS1 and TPS2 before any DSI traffic, then
+     - Two applies with other settings while the link clock is stopped. The
+       link brought up with TPS1 and TPS2 before any DSI traffic, then
        idle, then video. While video runs, a change of lane count and M/N, and
        register writes while an apply is in flight. A host that stops, with
        an apply during the hold.
-     - Patterns, idle sequence, settings taking effect at the stated load
-       point, the MSA sent again after a load during the hold, and APPLY's
-       bits.
+     - APPLY bit 0 stays set while the link side cannot acknowledge, and
+       the second apply is taken after the first. Patterns, idle sequence,
+       settings taking effect at the stated load point, the MSA sent again
+       after a load during the hold, and APPLY's bits.
    * - ``rst_dsi``
      - ``rst_dsi_n`` alone in mid-traffic, at a write pointer where several
-       Gray bits change, and as a 1 ns pulse, with a burst in the first
-       cycle after the reset ends.
+       Gray bits change, and as a 1 ns pulse. The reset ends in the first
+       clock of a VSS burst whose header carries a corrected error.
      - The outcome of *Interface of brg_vcore*, "Resets": no false apply,
-       count or frame start, and exact rows from the next frame lock on.
+       count or frame start, and exact rows from the next frame lock on. The
+       VSS burst is neither taken nor counted.
    * - ``rst_link``
      - ``rst_link_n`` alone in the same ways.
      - D10.2 with the enables low during the reset, settings applied again
@@ -104,6 +115,10 @@ does not override parameters. Each run is selected by ``+test=NAME``.
        cycle after the reset ends.
      - Video goes on, registers at their reset values, ``ring_out_valid`` 0
        during the reset, no false event.
+   * - ``fill``
+     - Four lanes at the highest fill, with a valid count close to 64
+       symbols and one line a frame read at 5 pixels per clock.
+     - Rows exact, no underflow.
 
 Figures and goals
 -----------------
@@ -119,6 +134,56 @@ link_symbols_per_clk_x100      workload    at least 1600 (16 symbols per clock)
 underflows                     workload    0
 wuxga2_underflows              wuxga2      0
 =============================  ==========  ====================================
+
+Meet run
+--------
+
+Three pairs of requests whose order *Interface of brg_vcore* fixes within one
+clock have a run of their own, ``meet``. Probes into the RTL find the clock in
+which each request lands: the raster's ``cfg_valid`` and ``ev_frame``, the
+clear and event inputs of the DSI event counters, and the ring node's STATUS
+clear and DSI snapshot. Each trial aims the next one with what the last one
+measured, the apply by stretching one low phase of ``rclk``, the clear and the
+STATUS write by whole clocks. The run fails unless one trial puts the two
+requests into the same clock, and it checks every trial's outcome against the
+distance that it measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - case
+     - trials
+     - outcome checked
+   * - apply arriving in the clock of a frame start
+     - 2
+     - that frame is sent with the old settings (MSA and valid count), the
+       next one with the new
+   * - counter clear in the clock of an ``ECC_SINGLE`` event
+     - 2
+     - ``ECC_SINGLE`` reads 1
+   * - STATUS write of 1 in the clock in which bit 2 is set again
+     - 2
+     - bit 2 stays set, ``sts_ecc_err`` high
+
+The sign-off command builds every bench run for its netlist simulations and
+mutants too, where the probed names do not exist, so ``meet`` is not in the
+run list of ``design.json``. ``make bench-meet`` builds the bench with
+``BENCH_PROBES`` and runs it on the RTL, and then on three copies of the RTL,
+each with one fault from ``tests/cases/meet_faults``: a clear that wins over
+its event, a STATUS write that wins over a new flag, and an apply that loads
+in the clock of a frame start. Each copy must fail. Within the sign-off bench
+the errors run keeps its sweeps from the ports, which move the counter clear
+and the STATUS write a clock at a time across the event.
+
+Full frame
+----------
+
+``make full-frame`` runs ``full_frame``: one whole 1920x1200 frame and the
+start of the next on two lanes, with the timing of ``wuxga2`` and its 35 lines
+of vertical blanking sent in real time. It takes about 17.5 ms of simulated
+time, far beyond the sign-off bench's budget, and prints the underflow count,
+the frame period and the average pixel rate.
 
 STAGE_BYTES regression
 ----------------------
@@ -144,6 +209,66 @@ and it draws mutants from the RTL, of which the bench must catch 26 of 30 over
 all modules and 14 of 20 in control logic. A survivor is answered by a better
 test. In CI, mutants run from the first landing whose bench passes and
 coverage from RTL freeze on.
+
+The mutants come from the text of each expression, so the same ones are
+drawn as long as that text stays. Five of them survived the bench until the
+runs that the table names were extended. Three are caught now, and two cannot
+change what the ports show. The window mutant shows only where a late row
+puts a word arrival at those two levels, so a change of the staging window
+can move it out of the flow run's reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 12 53
+
+   * - mutant
+     - verdict
+     - how
+   * - ``tu_pack``: level bit 2 stuck at 1 in the mask of staging window
+       byte 29
+     - caught by ``flow``
+     - On two lanes the level is 26 or 27 when a word arrives only while the
+       read waits for the write, and byte 29 then comes from the window, so a
+       late row has one wrong byte.
+   * - ``pkt_parse``: the seed of a checksum whose payload starts at byte 7
+       taken only when no checked payload ends in the word
+     - caught by ``errors``
+     - The pixel payload that starts at byte 7 behind a checked payload
+       ending at byte 0 loses its seed, and ``CRC_ERROR`` counts a false
+       error.
+   * - ``cdc_handshake`` of the link settings: ``src_busy`` stuck at 0
+     - caught by ``linkup``
+     - With ``lclk`` stopped, APPLY bit 0 falls once the DSI side has
+       answered, and the second apply flips the request back before the link
+       side has seen it.
+   * - ``pkt_parse``: ``loop_keep`` stuck at 1 for a payload that starts in
+       the word
+     - equivalent
+     - See below.
+   * - ``rst_sync`` of the DSI domain: ``test_mode`` stuck at 1
+     - equivalent
+     - See below.
+
+With ``loop_keep`` stuck at 1 for a new payload, the running checksum state is
+also loaded when that payload ends in the word where it starts. The state is
+read only for a payload that continues from the previous word, and each such
+payload loaded it itself in that word. A payload that ends in this word never
+continues, a second header in the word starts its payload in the next word
+from the seed, and a payload at byte 7 behind a finished one is seeded by
+``seed_last``, which takes precedence in the same load. No comparison reads
+the extra value.
+
+With ``test_mode`` stuck at 1 in the DSI reset synchronizer, the DSI domain
+leaves reset when ``rst_dsi_n`` rises instead of 2 byte clocks later. Nothing
+that the domain does in those 2 clocks reaches a port. The DSI enable returns
+to 0 in the reset, so every burst is ignored and nothing is counted until the
+ring side applies its registers again, which it does only after the ring end
+of the crossing clear, started from ``rst_dsi_n`` itself, has held for 32 ring
+clocks. The rate buffer, the record queue and the snapshots stay cleared by
+the DSI end of the crossing clear for 32 byte clocks after the release. The
+``rst_dsi`` run shows it: a VSS burst with a corrected header error that
+starts in the first clock after the release is neither taken nor counted,
+with the mutant or without it.
 
 Equivalence is proved by the sign-off command between the final netlist and
 the synthesized netlist and the RTL, in functional mode with ``scan_en`` and
