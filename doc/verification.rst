@@ -153,17 +153,17 @@ distance that it measured.
    :widths: 40 10 50
 
    * - case
-     - trials
+     - trials at most
      - outcome checked
    * - apply arriving in the clock of a frame start
-     - 2
+     - 6
      - that frame is sent with the old settings (MSA and valid count), the
        next one with the new
    * - counter clear in the clock of an ``ECC_SINGLE`` event
-     - 2
+     - 10
      - ``ECC_SINGLE`` reads 1
    * - STATUS write of 1 in the clock in which bit 2 is set again
-     - 2
+     - 12
      - bit 2 stays set, ``sts_ecc_err`` high
 
 The sign-off command builds every bench run for its netlist simulations and
@@ -183,7 +183,8 @@ Full frame
 start of the next on two lanes, with the timing of ``wuxga2`` and its 35 lines
 of vertical blanking sent in real time. It takes about 17.5 ms of simulated
 time, far beyond the sign-off bench's budget, and prints the underflow count,
-the frame period and the average pixel rate.
+the frame period and the average pixel rate. Neither this target nor
+``bench-meet`` is part of ``make ci``.
 
 STAGE_BYTES regression
 ----------------------
