@@ -304,13 +304,13 @@ include tools/checks.mk
 
 # the project's own checks of the routed block: insertion delay and clock-pin
 # slew, clock trunks, scan shift, the four-state reset run, the share of gated
-# registers, and the floorplan and scan targets
+# registers, the floorplan and scan targets, and the requests that meet in one clock
 .PHONY: signoff signoff-own
 signoff-own: $(B)/6_final.odb
 	DEF_FILE=$(B)/6_final.def SPEF_SLOW=$(B)/6_final.spef SPEF_TYP=$(B)/6_final.spef \
 	  openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl | tee $(B)/reports/clock_report.txt
 	$(PYTHON) scripts/check_trunks.py $(B)/6_final.def | tee $(B)/reports/trunks.txt
-	$(MAKE) scan-shift fourstate gating-report check-placed
+	$(MAKE) scan-shift fourstate gating-report check-placed bench-meet
 
 signoff: gds views check-views signoff-own
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(THREADS) --out build/signoff/brg_vcore
