@@ -17,6 +17,10 @@ to after its own vertical blanking. The settings are those of ``wuxga2``
    summary: run=full_frame frames=2 rows=1208 exact=1208 zero=0 msa=4 sr=3 idle_bs=29 link_checks_failed=0 bench_checks_failed=0 time=17240665100
    full_frame: pass
 
+The run was repeated at commit 217c806, after the column reads of the rate
+buffer and the clock gates of the lane encoders and the ring, and printed
+the same report and figures.
+
 =====================================  ====================  ======================
 figure                                 wuxga2 (sign-off)     full frame
 =====================================  ====================  ======================
