@@ -9,6 +9,26 @@ set_routing_layers -signal $signal_layer_route_bottom-$signal_layer_top -clock $
 set_global_routing_layer_adjustment $signal_layer_route_bottom-$signal_layer_top $route_adjustment
 run_hook route
 
+# The first Metal5 track outside a long SRAM edge is too close to the macro's blockage for a trunk's
+# drop to Metal4 at the trunk spacing, so the router tapers trunks that run along it. Both trunk
+# layers are kept out of that strip until routing ends
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set edge_strip [expr {round($trunk_edge_keep_out * [$block getDbUnitsPerMicron])}]
+set edge_keep_outs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer [list $clock_trunk_bottom $clock_trunk_top] {
+    lappend edge_keep_outs [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $edge_strip}]]
+    lappend edge_keep_outs [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [$box xMin] [expr {[$box yMin] - $edge_strip}] [$box xMax] [$box yMin]]
+  }
+}
+
 global_route -congestion_report_file $reports_dir/$::env(STAGE_OUTPUT)_congestion.rpt -verbose
 
 # repairs on the global routes' parasitics, with a margin for the detailed routes; cells that move are routed again
@@ -60,6 +80,10 @@ source $flow_dir/trunk_ends.tcl
 detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
   -output_drc $reports_dir/$::env(STAGE_OUTPUT)_drc.rpt
 run_hook routed
+source $flow_dir/trunk_tapers.tcl
+foreach obstruction $edge_keep_outs {
+  odb::dbObstruction_destroy $obstruction
+}
 check_placement -verbose
 global_connect
 set antenna_count [check_antennas -report_file $reports_dir/$::env(STAGE_OUTPUT)_antenna.rpt]

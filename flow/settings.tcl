@@ -93,7 +93,14 @@ set data_slew_target 0.85
 set repair_margin 20
 # hold slack in ns on the extracted detailed routes
 set routed_hold_margin 0.05
-# a trunk's via stack stands this far outside an SRAM, in um
-set trunk_approach_stack 1.0
+# keep-out on the trunk layers along the long SRAM edges while routing, in um
+set trunk_edge_keep_out 0.56
+# a trunk's via stack stands this far outside an SRAM, in um, clear of that keep-out by the trunk spacing
+set trunk_approach_stack 1.3
+# trunk wire below Metal4 up to this length is a way into a pin, in um
+set trunk_access_length 2.0
+# keep-out around a tapered trunk piece while its net is routed again, in um, and the rounds of that repair
+set trunk_taper_keep_out 0.5
+set trunk_taper_rounds 3
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

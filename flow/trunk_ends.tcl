@@ -13,7 +13,8 @@ set stub [expr {round(0.6 * $dbu)}]
 set track [expr {round(0.84 * $dbu)}]
 set bin [expr {10 * $dbu}]
 
-# shapes of the grid by layer, in bins of 10 um along x
+# shapes of the grid by layer, in bins of 10 um along x; a later call starts afresh
+array unset blocks
 proc add_block {layer x0 y0 x1 y1} {
   for {set column [expr {$x0 / $::bin}]} {$column <= $x1 / $::bin} {incr column} {
     lappend ::blocks($layer,$column) [list $x0 $y0 $x1 $y1]
@@ -40,7 +41,11 @@ foreach net [$block getNets] {
   }
 }
 
-# the macros block Metal2 to Metal4
+# routing keep-outs, and the macros block Metal2 to Metal4
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  add_block [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
     set box [$inst getBBox]
