@@ -10,7 +10,9 @@ add_pdn_stripe -grid core -layer Metal5 -width $strap_m5_width -pitch $strap_m5_
   -offset [expr {$row_height / 2}] -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch \
   -offset [expr {$strap_tm1_pitch / 4}] -starts_with POWER
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# two cuts a level, as the drop budget of the plan assumes. A stack as wide as the strap took 4 um of
+# Metal2 to Metal4 in every row under every TopMetal1 strap, half the vertical tracks of its gcell
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # macro grid: Metal5 stripes across the macros' Metal4 supply pins; without a halo,
