@@ -101,6 +101,6 @@ set trunk_approach_stack 1.3
 set trunk_access_length 2.0
 # keep-out around a tapered trunk piece while its net is routed again, in um, and the rounds of that repair
 set trunk_taper_keep_out 0.5
-set trunk_taper_rounds 3
+set trunk_taper_rounds 6
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,8 +1,8 @@
 # The router writes a trunk wire at the default width (taper) where it cannot keep the trunk spacing,
 # mostly where a Metal5 run hugs an SRAM edge and drops to Metal4 within the spacing of the macro's
 # blockage, or next to the via stacks of the grid. Such a net is routed again with a small keep-out
-# over each tapered piece, which moves the jog off that track; the keep-outs go once it is routed.
-# A trunk end into an SRAM clock pin or a clock port is drawn again instead
+# over each tapered piece, which moves the jog off that track. The keep-outs stay for later rounds and
+# go once the trunks are clean. A trunk end into an SRAM clock pin or a clock port is drawn again instead
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -80,13 +80,13 @@ proc tapered_trunks {} {
   return $found
 }
 
+set keep_outs {}
 for {set round 1} {$round <= $trunk_taper_rounds} {incr round} {
   set found [tapered_trunks]
   puts "trunk tapers: round $round, [llength $found] nets"
   if {[llength $found] == 0} {
     break
   }
-  set keep_outs {}
   foreach entry $found {
     lassign $entry net faults
     foreach fault $faults {
@@ -106,9 +106,9 @@ for {set round 1} {$round <= $trunk_taper_rounds} {incr round} {
   source $flow_dir/trunk_ends.tcl
   detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
     -output_drc $reports_dir/$::env(STAGE_OUTPUT)_drc.rpt
-  foreach obstruction $keep_outs {
-    odb::dbObstruction_destroy $obstruction
-  }
+}
+foreach obstruction $keep_outs {
+  odb::dbObstruction_destroy $obstruction
 }
 
 set left [tapered_trunks]
