@@ -19,8 +19,8 @@ set macro_channel 60.0
 set macro_bank_gap 20.0
 set macro_column_gap 60.0
 set macro_halo_x 4.8
-# three rows, so the SRAM pin edges have their pin access free of cell pins
-set macro_halo_y 11.34
+# four rows, so the SRAM pin edges have their pin access free of cell pins
+set macro_halo_y 15.12
 set tie_cells {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
 
 set pin_layer_side Metal3
