@@ -29,7 +29,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-global_route -congestion_report_file $reports_dir/$::env(STAGE_OUTPUT)_congestion.rpt -verbose
+# Routes are not weighted by slack: the raster's most critical nets, held to their shortest way, overflowed
+# the corner where the south band meets the east band below the array
+global_route -congestion_report_file $reports_dir/$::env(STAGE_OUTPUT)_congestion.rpt -verbose \
+  -critical_nets_percentage 0
 
 # repairs on the global routes' parasitics, with a margin for the detailed routes; cells that move are routed again
 estimate_parasitics -global_routing
