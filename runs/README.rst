@@ -29,6 +29,10 @@ r09    GDS, macros paired by word  +0.593 ns    +0.070 ns     0      906 tracks,
                                                                      routing
 r10    full 1920x1200 frame on     --           --            --     --              --   --
        the RTL (bench)
+r11    GDS, column-read netlist,   +0.596 ns    +0.047 ns     0      12 tracks, 13   0    2.394 mm2
+       SRAM halo four rows,        (sign-off)   (sign-off)           before
+       two-cut rail stacks,                                          detailed
+       trunk taper repair                                            routing
 =====  ==========================  ===========  ============  =====  ==============  ===  ==========
 
 Records
@@ -45,3 +49,5 @@ Records
 * ``r09_trunks_channels.rst``: the clock trunks, the channel congestion and the clock stage across a
   macro row.
 * ``r10_full_frame.rst``: one whole frame at 60 Hz timing on two lanes.
+* ``r11_overflow.rst``: global-routing overflow of the column-read netlist, the SRAM halo, the grid's
+  via stacks and the repair of tapered trunks.
