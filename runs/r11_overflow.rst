@@ -103,7 +103,14 @@ B, global routes without slack weight (adopted)              12        13
 C                                                            10        11
 C, halo beside the macro ends 9.6 um                         53        43
 C or adopted, placement seeds 2 to 5                         15 to 76  14 to 32
+adopted, then incremental routability-driven placement (1)   15        8
+as above, aiming at 90 % of the routing capacity             24        14
 ===========================================================  ========  ==========
+
+(1) Routed setup slack +0.400 ns and hold slack +0.039 ns in the flow,
+against +0.522 ns and +0.062 ns of the adopted flow. Its gain of 5 tracks is
+within the spread of the draws above, and the stricter variant lost it, so
+it was not adopted.
 
 The placer treated the 40 % density cap as a full blockage, as in r09. Every
 change to the placement moved the overflow by more than what was left, in
