@@ -7,7 +7,7 @@ Synthesis now gives 28,197 instances and 5,570 registers (26,864 and 5,518
 before). The outline is unchanged. The flow of r09 was rerun on this netlist
 from synthesis at 6 threads (build ``base``), and every fix below was judged
 at global route before detailed routing was let run. The adopted flow was
-then rerun from the floorplan (build ``brg_vcore``). Overflow is counted, as
+then rerun from the floorplan at 3 threads (build ``brg_vcore``). Overflow is counted, as
 in r09, against the flow's 30 % layer adjustment.
 
 The r09 flow on the new netlist
