@@ -440,10 +440,9 @@ def tu_symbols(data, counts):
     return symbols
 
 
-def window_clock(stage_bytes, lanes, level, phase, count, read_bytes=4):
-    """One link clock of the staging window: bytes read, new level and phase, and
-    whether the lane mapper lacks bytes. Reads come in units of read_bytes, at most
-    16 bytes a clock, and never overfill the window."""
+def window_demand(lanes, phase, count):
+    """Lane phase after a clock of count data symbols per lane, the bytes it consumes, the
+    bytes its symbols span, and the bytes the window must keep for the next two clocks."""
     group = 3 * lanes
     total = phase + count
     groups = 2 if total >= 6 else 1 if total >= 3 else 0
@@ -457,6 +456,14 @@ def window_clock(stage_bytes, lanes, level, phase, count, read_bytes=4):
         need = group - 2 + (total - 1)
     # four lanes consume 12 or 24 bytes a clock, so the window keeps enough for the next two clocks
     keep = 6 + 4 * phase_next if lanes == 4 else 0
+    return phase_next, consume, need, keep
+
+
+def window_clock(stage_bytes, lanes, level, phase, count, read_bytes=4):
+    """One link clock of the staging window: bytes read, new level and phase, and
+    whether the lane mapper lacks bytes. Reads come in units of read_bytes, at most
+    16 bytes a clock, and never overfill the window."""
+    phase_next, consume, need, keep = window_demand(lanes, phase, count)
     read = min(16, (stage_bytes + consume - level) // read_bytes * read_bytes)
     short = level + read < max(need, consume + keep)
     return read, max(level + read - consume, 0), phase_next, short
@@ -493,6 +500,108 @@ def window_shortfalls(stage_bytes, lanes, read_bytes=4):
                 states.add(state_next[:2])
                 pending.append(state_next[:2])
     return shortfalls
+
+
+def window_line(stage_bytes, lanes, pixels, tu_valid, lead=3, written=None, write_clocks=4):
+    """One line through the read side and the packer as the RTL decides them, clock by clock.
+    written is the number of words written at the line start (None: the whole line), and one
+    more word follows every write_clocks clocks. Returns the clocks that count an underflow and
+    the clocks whose symbols see a wrong byte."""
+    line_bytes = 3 * pixels
+    line_words = (line_bytes + 15) // 16
+    line_syms = 3 * (-(-pixels // lanes))
+
+    # symbol counts per clock: lead clocks up to and with BE, then the transfer units
+    counts = [0] * lead
+    whole, fraction = tu_valid >> 10, tu_valid & 0x3FF
+    accumulator = fraction
+    tu_next = whole
+    remaining = line_syms
+    while remaining > 0:
+        tu_len = min(remaining, tu_next)
+        remaining -= tu_len
+        counts += [max(0, min(4, tu_len - 4 * clock)) for clock in range(16)]
+        accumulator += fraction
+        tu_next = whole + (accumulator >> 10)
+        accumulator &= 0x3FF
+    counts += [0] * 16
+
+    def available(word, clock):
+        return written is None or word < written + clock // write_clocks
+
+    level, phase = 0, 0
+    rd_word, rd_column = 0, 0
+    words_left = line_words
+    ready_one = line_words > 0 and available(0, 0)
+    ready_two = line_words > 1 and available(1, 0)
+    done = line_words == 0
+    window = []
+    position = 0
+    underflows, wrong = [], []
+    for clock, count in enumerate(counts, start=1):
+        ready = 4 if ready_two else 4 - rd_column if ready_one else 0
+        ready_end = ready_one and words_left == 1
+        phase_next, consume, need, keep = window_demand(lanes, phase, count)
+        room = min(4, (stage_bytes + consume - level) >> 2)
+        real = min(ready, room)
+        fill = level + 4 * real
+        short = fill < need or (fill < consume + keep and not ready_end)
+        columns = room if short else real
+        if short and not done:
+            underflows.append(clock)
+
+        # window bytes are stream offsets, None for a zero column
+        start = 16 * rd_word + 4 * rd_column
+        if short:
+            window += [None] * (4 * columns)
+        else:
+            window += list(range(start, start + 4 * columns))
+        for index in range(need):
+            expected = position + index
+            got = window[index] if index < len(window) else "missing"
+            if expected < line_bytes and got != expected:
+                wrong.append(clock)
+                break
+            if expected >= line_bytes and got is not None and got < line_bytes:
+                wrong.append(clock)
+                break
+        del window[:consume]
+        position += consume
+        level += 4 * columns - consume
+        phase = phase_next
+        if not 0 <= level <= stage_bytes or len(window) != level:
+            raise ValueError("window level %d out of range at clock %d" % (level, clock))
+
+        # read side: a skip moves on as a read does
+        taken = columns if (not short or not done) else 0
+        if taken and not done:
+            column_sum = rd_column + taken
+            if column_sum >= 4:
+                rd_word += 1
+                rd_column = column_sum - 4
+                ready_one = available(rd_word, clock) and words_left > 1
+                ready_two = available(rd_word + 1, clock) and words_left > 2
+                done = words_left == 1
+                words_left -= 1
+                continue
+            rd_column = column_sum
+        ready_one = available(rd_word, clock) and words_left != 0
+        ready_two = available(rd_word + 1, clock) and words_left > 1
+        done = words_left == 0
+    return underflows, wrong
+
+
+def line_shortfalls(stage_bytes, lanes, pixels, tu_values, leads=(3, 4)):
+    """Lines of every length in pixels with every TU_VALID and lead, the buffer holding the whole
+    line; returns the (pixels, tu_valid, lead) that underflow or see a wrong byte."""
+    faults = []
+    for count in pixels:
+        for tu_valid in tu_values:
+            for lead in leads:
+                underflows, wrong = window_line(stage_bytes, lanes, count, tu_valid, lead)
+                if underflows or wrong:
+                    faults.append((count, tu_valid, lead))
+    return faults
 
 
 def line_slack(config):

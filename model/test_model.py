@@ -101,6 +101,19 @@ class LinkTest(unittest.TestCase):
         self.assertIn((16, 0, 11), model.window_shortfalls(24, 4, read_bytes=16))
         self.assertEqual(model.window_shortfalls(28, 4, read_bytes=16), [])
 
+    def test_window_line_ends(self):
+        # every line length up to 200 pixels, the buffer holding the whole line
+        tu_values = (64 * 1024 - 1, 47 * 1024 + 512, 44128, 17 * 1024 + 100)
+        for lanes in (1, 2, 4):
+            for stage_bytes in (24, 25, 27, 28, 32, 40, 47, 48):
+                with self.subTest(lanes=lanes, stage_bytes=stage_bytes):
+                    self.assertEqual(model.line_shortfalls(stage_bytes, lanes, range(1, 201), tu_values, (3,)), [])
+
+    def test_window_line_end_case(self):
+        # the bench's line_end case: 106 pixels on four lanes at TU_VALID 43.09
+        self.assertEqual(model.window_line(48, 4, 106, 44128), ([], []))
+        self.assertEqual(model.window_line(24, 4, 106, 44128), ([], []))
+
     def test_tu_counts(self):
         counts = model.tu_counts(int(17.5 * 1024), 1440)
         self.assertEqual(sum(counts), 1440)
