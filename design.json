@@ -37,13 +37,14 @@
   ],
   "bench": {
     "top": "brg_vcore_tb",
-    "files": ["tb/edp_monitor.sv", "tb/brg_vcore_tb.sv"],
+    "files": ["tb/edp_monitor.sv", "tb/window_checks.sv", "tb/brg_vcore_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 14,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=wuxga2", "+test=one_lane", "+test=errors", "+test=flow",
-                 "+test=ppm", "+test=linkup", "+test=rst_dsi", "+test=rst_link", "+test=rst_ring", "+test=fill"]
+                 "+test=ppm", "+test=linkup", "+test=rst_dsi", "+test=rst_link", "+test=rst_ring", "+test=fill",
+                 "+test=window"]
   },
   "spec": "doc/interface.rst",
   "model": "model/brg_model.py",

@@ -76,8 +76,9 @@ def configurations():
         ("two_lane_catch", timing(2, 540, 32, 320, 8, 5, 2, 2, 1, 1 << 14, 1 << 15, 150, watermark=128, margin=0.05)),
         # 106 pixels: the zero pixels of lanes 2 and 3 end 4 bytes past the last word
         ("line_end", timing(4, 480, 40, 106, 8, 7, 2, 4, 1, 8, 9, 75, watermark=320)),
-        # one line per frame, read at 3 pixels per clock from the first written word
-        ("chase", timing(4, 2080, 112, 1920, 32, 5, 2, 1, 1, 3, 4, 800, watermark=16)),
+        # one row per frame read from the first written word at 105% of the rate of a
+        # host whose byte clock is slowed to 30 MHz (a line of 348 byte clocks lasts 1566 link clocks)
+        ("chase", timing(4, 980, 18, 960, 8, 5, 2, 1, 1, 10, 64, 348, watermark=16, margin=0.05)),
     ]
 
 

@@ -1722,6 +1722,8 @@ module brg_vcore_tb;
   endtask
 `endif
 
+  window_checks window ();
+
   // watchdog
   realtime watchdog_ns = 20_000_000.0;
 
@@ -1759,6 +1761,7 @@ module brg_vcore_tb;
 `ifdef BENCH_PROBES
       "meet": run_meet();
 `endif
+      "window": window.run();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     errors += monitor.errors;
