@@ -77,8 +77,8 @@ def configurations():
         # 106 pixels: the zero pixels of lanes 2 and 3 end 4 bytes past the last word
         ("line_end", timing(4, 480, 40, 106, 8, 7, 2, 4, 1, 8, 9, 75, watermark=320)),
         # one row per frame read from the first written word at 105% of the rate of a
-        # host whose byte clock is slowed to 30 MHz (a line of 348 byte clocks lasts 1566 link clocks)
-        ("chase", timing(4, 980, 18, 960, 8, 5, 2, 1, 1, 10, 64, 348, watermark=16, margin=0.05)),
+        # host whose byte clock is slowed to 18.75 MHz (a line of 350 byte clocks lasts 2520 link clocks)
+        ("chase", timing(4, 980, 18, 960, 8, 5, 2, 1, 1, 7, 72, 350, watermark=16, margin=0.05)),
     ]
 
 

@@ -11,11 +11,11 @@ module window_checks;
     logic [7:0] chase_count;
     logic [7:0] end_count;
 
-    // read on the heels of a host whose byte clock is slowed to 30 MHz, so
-    // the read address often sits one word behind the write pointer while the
-    // next word is still many link clocks away; the rows take 1.4 rounds of
-    // the buffer, so older lines lie beyond the write
-    brg_vcore_tb.dsi_period = 33.333;
+    // read on the heels of a host whose byte clock is slowed to 18.75 MHz,
+    // so the read address often sits one word behind the write pointer while
+    // the next word is still many link clocks away; the rows take 1.4 rounds
+    // of the buffer, so older lines lie beyond the write
+    brg_vcore_tb.dsi_period = 53.333;
     brg_vcore_tb.bring_up(CFG_CHASE);
     brg_vcore_tb.line_expect[0] = ROW_SOFT;
     repeat (4)
