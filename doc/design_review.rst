@@ -13,7 +13,8 @@ loads and the drawn trunk ends) was checked the same way on two routed builds
 of the changed floorplan, one of the previous netlist and one of the current
 netlist, and gave the cases F1 to F3, whose fixes are not yet in the plan or
 the flow. Every other fix is part of the specification, and each case has a
-covering bench run, regression or sign-off check.
+covering bench run, regression or sign-off check. A check of the column
+reads that closed R2 found the case R2a (see "Column reads" below).
 
 The bench runs are those of the sign-off bench (``workload``, ``wuxga2``,
 ``one_lane``, ``errors``, ``flow``, ``ppm``, ``linkup``, ``rst_dsi``,
@@ -58,7 +59,29 @@ The bench runs are those of the sign-off bench (``workload``, ``wuxga2``,
        window"). The window is exactly ``STAGE_BYTES`` bytes.
      - ``tests/regress/run_stage_bytes.sh``: ``fill``, ``workload`` and
        ``wuxga2`` at ``STAGE_BYTES`` 24 and 48, exact rows, no underflow and
-       the four bench figures met. The model's ``test_staging_window``.
+       the four bench figures met. The model's ``test_staging_window``. The
+       ``window`` run at 48, and R2a below.
+   * - R2a
+     - high
+     - Column reads at a line end. At ``STAGE_BYTES`` 24 to 27 a four-lane
+       line whose last pixel group ends past its last word loses the last
+       column of that word. With ``H_ACTIVE`` 106 the 318 bytes fill 20 words
+       (320 bytes), and the zero pixels of lanes 2 and 3 reach byte 324. The
+       clock that would take the last column also needs bytes 320 and 321,
+       which no word holds, so the window is short. The column is passed as
+       zeros, bytes 316 and 317 go out as zero and every line is counted in
+       ``UNDERFLOW``. Lines of 16k + 9 and 16k + 10 pixels (k from 1) fail
+       this way at most ``TU_VALID`` values, those of 16k + 9 pixels with a
+       false count only, because their lost column is padding.
+     - None yet. The shortfall test must not count the bytes past the last
+       word of the line, or the window must take the last column a clock
+       earlier. No window of 28 bytes or more fails.
+     - ``window`` at ``STAGE_BYTES`` 24 in ``tests/regress/run_stage_bytes.sh``
+       fails in every ``line_end`` row (``host frame 4 row 0 (image): 2
+       bytes differ, first at byte 316: got 00 expected 0b``, and
+       ``UNDERFLOW went from 4 to 12 in the exact rows``). The
+       model's ``test_window_line_ends`` fails at 24, 25 and 27 and
+       ``test_window_line_end_case`` at 24. Both stay in as listed misses.
    * - R3
      - medium
      - 1920x1200 at 60 Hz needs 4 x 154/540 = 1.14 pixels per link clock. An
@@ -262,3 +285,77 @@ most 2.046 ns for ``lclk`` on the current netlist. The SRAM read path keeps
 +0.810 ns at slow (``u_bank0_m0/B_DOUT[5]``), above the 0.3 ns at which the
 plan falls back to interleaved banks. The channels are filled to 62 to 70 %.
 Static IR drop was not checked on either build.
+
+Column reads
+------------
+
+The column reads of R2 were worked through the cases that the worked case of
+*Microarchitecture of brg_vcore*, "Staging window", and its window model leave
+out. The model's ``window_line`` follows one line clock by clock through the
+read side and the packer as the RTL decides them, with the ready columns of
+the first and last words and the line end waiver, and checks every byte that
+the lane mapper takes. Bench runs at other ``STAGE_BYTES`` values use
+``tests/regress/run_stage_bytes.sh`` with ``STAGES`` and ``RUNS`` set. The
+counts of reads that span two words, both banks or the wrap from word 511 to
+word 0 come from a copy of the RTL with counters added, which is not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - case
+     - stimulus and result
+     - shown by
+   * - line end past the last word
+     - Four lanes, ``H_ACTIVE`` of 16k + 9 or 16k + 10 pixels. Fails at
+       ``STAGE_BYTES`` 24 to 27 (R2a) and holds from 28.
+     - ``window`` at 24, 27, 28 and 32, ``test_window_line_ends``
+   * - line end inside the last word or column, line shorter than one word
+     - Every length from 1 to 200 pixels on one, two and four lanes at
+       ``TU_VALID`` 17.1, 43.1, 47.5 and 64. Holds apart from R2a.
+     - ``test_window_line_ends``
+   * - read one word behind the write, first read of a line
+     - Four frames of one 960-pixel row on four lanes, read from the first
+       written word at 105% of the rate of a host slowed to 18.75 MHz, with
+       older lines beyond the write. The read sits at a word with an upper
+       read column while only that word is written about 390 times in the
+       run. Holds at 24, 28 and 48: rows exact except for the zeros after the
+       one underflow of each row.
+     - ``window``
+   * - buffer wrap and bank change inside one read
+     - Reads whose columns span two words, both banks, or words 511 and 0
+       occur in every four-lane and two-lane run (2 to 46 across both banks
+       and 2 to 23 across the wrap per run), at 24 and 48. All rows exact.
+     - ``fill``, ``workload``, ``wuxga2``, ``errors``
+   * - one and two lanes, lane count change
+     - ``one_lane``, ``wuxga2`` and ``linkup`` (lane count and M/N changed in
+       video) pass at 24 and 48. A change between one and four lanes applied
+       during the hold for frame lock was not checked, because the eDP monitor
+       counts the rows of the last four-lane MSA into the next one-lane MSA,
+       and cannot descramble lanes that come into use before their next SR.
+     - regression at 24, sign-off bench
+   * - underflow, then recovery
+     - ``flow`` (a raster that reads ahead of the host with a low watermark,
+       then exact rows from the next frame lock) passes at 24 and 48.
+     - regression at 24, sign-off bench
+   * - reset and clear in mid-line
+     - ``rst_dsi``, ``rst_link`` and ``rst_ring`` pass at 24 and 48.
+     - regression at 24, sign-off bench
+   * - record drop and use while columns are read
+     - ``errors`` (lost and cut lines, lost first line of a frame) passes at
+       24 and 48.
+     - regression at 24, sign-off bench
+   * - read budget of 8 link clocks
+     - The column addresses are registered in L1 and captured in L2 as the
+       word was, and the rotator takes the first column in L3, so the read
+       address still reaches ``edp_sym_lN`` in 7 link clocks. Found by
+       reading the RTL, with no run that measures it.
+     - none
+   * - other ``STAGE_BYTES`` values
+     - ``fill``, ``workload``, ``wuxga2`` and ``one_lane`` pass at 27, 28 and
+       32. The ``line_end`` rows fail at 27 (R2a) and are exact at 28 and 32,
+       and the whole ``window`` run passes at 28. The bench was not run at
+       40 or 47, where the model holds, as at every value from 28 to 48 on
+       every lane count.
+     - regression with ``STAGES``
+

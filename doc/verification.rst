@@ -119,6 +119,19 @@ does not override parameters. Each run is selected by ``+test=NAME``.
      - Four lanes at the highest fill, with a valid count close to 64
        symbols and one line a frame read at 5 pixels per clock.
      - Rows exact, no underflow.
+   * - ``window``
+     - The staging window behind the write and at line ends, on four lanes.
+       Four frames of one 960-pixel row (``chase``) are read from the first
+       written word at 105% of the rate of a host whose byte clock is slowed
+       to 18.75 MHz, so that the read address often sits one word behind the
+       write pointer with the next word up to 14 link clocks away. The rows
+       take 1.4 rounds of the buffer, so older lines lie beyond the write.
+       Then two frames of four 106-pixel rows (``line_end``), whose zero
+       pixels end 4 bytes past the last word of each line.
+     - ``chase`` rows exact except for zero bytes, so a column read before it
+       is written or a window byte left from an older read shows as a wrong
+       byte. The read outruns the host once in each row, which counts in
+       ``UNDERFLOW``. ``line_end`` rows exact, with no further underflow.
 
 Figures and goals
 -----------------
@@ -191,14 +204,23 @@ STAGE_BYTES regression
 
 The sign-off bench runs the block at the RTL default, ``STAGE_BYTES`` 48. A
 project regression outside it (``tests/regress/run_stage_bytes.sh``) runs the
-``fill``, ``workload`` and ``wuxga2`` runs of the same bench at
-``STAGE_BYTES`` 24 and 48. The ``fill`` case is set for the highest fill on
+``fill``, ``workload``, ``wuxga2`` and ``window`` runs of the same bench at
+``STAGE_BYTES`` 24 and 48. ``STAGES`` and ``RUNS`` in the environment select
+other values and runs. The ``fill`` case is set for the highest fill on
 four lanes: ``TU_VALID`` close to 64 symbols, and ``WATERMARK`` at a whole
 line so that the read never waits for the write. Every row must be exact with
 no underflow, for line starts at all three lane symbol phases and all 16 byte
 offsets within a word, and the other two runs must meet the goals above. The
 window is ``STAGE_BYTES`` bytes, so the run at 24 shows the smallest accepted
-window holding the rate.
+window holding the rate. The ``window`` run fails at 24 and 27, where the last
+column of each 106-pixel line goes out as zeros and the line is counted in
+``UNDERFLOW`` (R2a in *Design review*). It stays in the regression as a
+listed miss.
+
+The model's ``test_window_line_ends`` runs every line length from 1 to 200
+pixels through the read side and the packer on one, two and four lanes. It
+fails on four lanes at 24, 25 and 27, the values below 28 that it runs, for
+the same lines, and ``test_window_line_end_case`` fails at 24.
 
 Sign-off checks
 ---------------
