@@ -352,10 +352,10 @@ word 0 come from a copy of the RTL with counters added, which is not kept.
        reading the RTL, with no run that measures it.
      - none
    * - other ``STAGE_BYTES`` values
-     - ``fill``, ``workload``, ``wuxga2`` and ``one_lane`` pass at 27, 28 and
-       32. The ``line_end`` rows fail at 27 (R2a) and are exact at 28 and 32,
-       and the whole ``window`` run passes at 28. The bench was not run at
-       40 or 47, where the model holds, as at every value from 28 to 48 on
-       every lane count.
+     - ``fill``, ``workload`` and ``wuxga2`` pass at 27, 28, 32 and 47, and
+       ``one_lane`` at 27, 28 and 32. The ``line_end`` rows fail at 27 (R2a)
+       and are exact at 28, 32 and 47, and the whole ``window`` run passes at
+       28 and 47. The bench was not run at 40, where the model holds, as at
+       every value from 28 to 48 on every lane count.
      - regression with ``STAGES``
 
