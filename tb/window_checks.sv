@@ -1,8 +1,8 @@
 module window_checks;
 
   // configuration records after those of the bench
-  localparam int CFG_LINE_END = 12;
-  localparam int CFG_CHASE = 13;
+  localparam int CFG_LINE_END = 14;
+  localparam int CFG_CHASE = 15;
 
   localparam int ROW_SOFT = 5;
   localparam logic [7:0] REG_UNDERFLOW = 8'h2C;
