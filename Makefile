@@ -244,8 +244,9 @@ CHECK_DIR := $(B)/checks
 
 .PHONY: check-placed check-variants
 check-placed: $(B)/3_2_place.odb
-	$(PYTHON) scripts/check_floorplan.py --stage floorplan --settings flow/settings.tcl $(B)/2_1_floorplan.def
-	$(PYTHON) scripts/check_floorplan.py --stage placed --settings flow/settings.tcl \
+	$(PYTHON) scripts/check_floorplan.py --stage floorplan --settings flow/settings.tcl --pending signoff/pending \
+	  $(B)/2_1_floorplan.def
+	$(PYTHON) scripts/check_floorplan.py --stage placed --settings flow/settings.tcl --pending signoff/pending \
 	  --chains $(B)/scan_chains.tsv $(B)/3_2_place.def
 	$(PYTHON) scripts/check_pin_order.py $(B)/3_2_place.def
 

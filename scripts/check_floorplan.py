@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold a floorplanned or placed brg_vcore to the floorplan and scan targets.
 
-Usage: check_floorplan.py DEF --stage floorplan|placed [--chains FILE] [--settings FILE]
+Usage: check_floorplan.py DEF --stage floorplan|placed [--chains FILE] [--settings FILE] [--pending FILE]
 """
 import argparse
 import os
@@ -36,11 +36,25 @@ CLOCK_PORTS = ("lclk", "dsi_byteclk", "rclk")
 class Report:
     def __init__(self):
         self.failed = []
+        self.judged = set()
 
     def rule(self, name, passed, detail):
         print(f"{name}: {'pass' if passed else 'FAIL'}, {detail}")
+        self.judged.add(name)
         if not passed:
             self.failed.append(name)
+
+
+def read_pending(path):
+    """Rules of this check that signoff/pending lists as open, as floorplan:RULE with spaces as underscores."""
+    listed = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        key, _, reason = line.partition(" ")
+        if key.startswith("floorplan:"):
+            listed[key[len("floorplan:"):].replace("_", " ")] = reason.strip()
+    return listed
 
 
 def overlaps(a, b):
@@ -74,17 +88,18 @@ def check_area(report, design, masters, stage):
             macros += area
         elif master["class"] == "CORE":
             cells += area
+    rule = "start utilization" if stage == "floorplan" else "utilization"
     if unknown:
-        report.rule("utilization", False, f"masters missing from the LEFs: {' '.join(sorted(unknown)[:5])}")
+        report.rule(rule, False, f"masters missing from the LEFs: {' '.join(sorted(unknown)[:5])}")
         return
     utilization = 100.0 * (cells + macros) / (width * height)
     detail = (f"{utilization:.1f}% of a {width:.1f} x {height:.1f} um core "
               f"(cells {cells / 1e6:.3f} mm2, macros {macros / 1e6:.3f} mm2)")
     if stage == "floorplan":
-        report.rule("utilization", START_UTILIZATION[0] <= utilization <= START_UTILIZATION[1],
+        report.rule(rule, START_UTILIZATION[0] <= utilization <= START_UTILIZATION[1],
                     f"{detail}, start wanted {START_UTILIZATION[0]:.0f} to {START_UTILIZATION[1]:.0f}%")
     else:
-        report.rule("utilization", utilization < 100.0, f"placed {detail}")
+        report.rule(rule, utilization < 100.0, f"placed {detail}")
 
     aspect = width / height
     report.rule("aspect", ASPECT[0] <= aspect <= ASPECT[1],
@@ -366,10 +381,12 @@ def main():
     parser.add_argument("--chains", help="chain file of the flow; required once placed")
     parser.add_argument("--settings", default=str(ROOT / "flow/settings.tcl"), help="the flow's settings")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files (macros of a variant)")
+    parser.add_argument("--pending", help="list of open items; a failed rule listed there is reported, not failed")
     args = parser.parse_args()
 
     report = Report()
     try:
+        listed = read_pending(args.pending) if args.pending else {}
         layers = read_lef_layers(TECH_LEF)
         masters = read_lef_macros([CELL_LEF, SRAM_LEF] + args.lef)
         design = Def(args.def_file)
@@ -389,8 +406,22 @@ def main():
         print(f"floorplan check: FAIL, cannot read the inputs: {error}")
         return 1
 
-    print("floorplan check: " + ("PASS" if not report.failed else "FAIL (" + ", ".join(report.failed) + ")"))
-    return 1 if report.failed else 0
+    # a listed rule stays open while it fails; a listed rule that passes must leave the list
+    failed = []
+    for name in report.failed:
+        if name in listed:
+            print(f"{name}: open, listed in {args.pending}: {listed[name]}")
+        else:
+            failed.append(name)
+    for name in sorted(set(listed) & report.judged - set(report.failed)):
+        print(f"{name}: FAIL, listed in {args.pending} but passes; remove the row")
+        failed.append(name)
+    still_open = [name for name in report.failed if name in listed]
+    if failed:
+        print("floorplan check: FAIL (" + ", ".join(failed) + ")")
+    else:
+        print("floorplan check: " + ("OPEN (" + ", ".join(still_open) + ", listed)" if still_open else "PASS"))
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -137,7 +137,8 @@ def main():
         ("good", "both", None, text, chains),
         ("pin_swap", "check_pin_order.py", "west edge against dphy_rx", swap_pins(text, "ppi_data_l0[3]", "ppi_data_l0[4]"), chains),
         ("pin_swap_east", "check_pin_order.py", "east edge against edp_tx", swap_pins(text, "edp_en_l1", "lclk"), chains),
-        ("utilization_low", "check_floorplan.py", "utilization", drop_components(text, r"\S*fill_logic", 4), chains),
+        ("utilization_low", "check_floorplan.py", "start utilization", drop_components(text, r"\S*fill_logic", 4), chains),
+        ("pending_stale", "check_floorplan.py", "aspect", text, chains),
         ("aspect", "check_floorplan.py", "aspect", drop_top_rows(text, 0.2), chains),
         ("macro_missing", "check_floorplan.py", "macro count", drop_components(text, re.escape(macros[0]), 2), chains),
         ("macro_orient", "check_floorplan.py", "macro orientation", orient_macro(text, macros[0]), chains),
@@ -168,6 +169,11 @@ def main():
         floorplan_args = [str(def_path), "--stage", stage, "--chains", str(chain_path)]
         if name.startswith("settings"):
             floorplan_args += ["--settings", str(out / f"{name}.tcl")]
+        if name == "pending_stale":
+            # a row for a rule that passes fails the check
+            pending = out / f"{name}.pending"
+            pending.write_text("floorplan:aspect row for a rule that passes\n")
+            floorplan_args += ["--pending", str(pending)]
         if checker == "both":
             codes = [run("check_pin_order.py", [str(def_path)])[0], run("check_floorplan.py", floorplan_args)[0]]
             passed = codes == [0, 0]
