@@ -268,10 +268,13 @@ gating-report:
 gating-variants:
 	$(PYTHON) tests/cases/gating_variants.py $(GATING_NETLIST) $(firstword $(LIB_SLOW)) $(CHECK_DIR)/gating
 
-# continuous integration, the README's test command
-.PHONY: ci ci-bench ci-early ci-gating
+# continuous integration, the README's test command; the bench and its
+# mutants run beside the layout part, each with its own threads
+.PHONY: ci ci-bench ci-early ci-gating ci-layout
+CI_BENCH_THREADS ?= 8
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_BENCH_THREADS) \
+	  --out build/signoff/ci_bench
 
 ci-early: $(B)/3_2_place.odb
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --early $(B)/3_2_place.def -j $(THREADS) \
@@ -280,7 +283,11 @@ ci-early: $(B)/3_2_place.odb
 ci-gating: $(B)/1_synth.v
 	$(MAKE) gating-report gating-variants GATING_NETLIST=$(B)/1_synth.v
 
-ci: ci-bench ci-flow place check-placed check-variants ci-gating ci-early equivalence
+ci-layout:
+	$(MAKE) ci-flow place check-placed check-variants ci-gating ci-early equivalence
+
+ci:
+	$(MAKE) -j 2 --output-sync=target ci-bench ci-layout
 
 # bench runs outside the sign-off command: the meet run, whose probes into the
 # RTL no netlist has, with the faults it must catch, and one full frame
