@@ -545,8 +545,11 @@ def window_line(stage_bytes, lanes, pixels, tu_valid, lead=3, written=None, writ
         room = min(4, (stage_bytes + consume - level) >> 2)
         real = min(ready, room)
         fill = level + 4 * real
-        short = fill < need or (fill < consume + keep and not ready_end)
-        columns = room if short else real
+        # below 28 bytes the last columns of a line come with zero columns for its padding
+        pad = stage_bytes < 28 and ready_end and real == ready and fill < need
+        span = level + 4 * room if pad else fill
+        short = span < need or (fill < consume + keep and not ready_end)
+        columns = room if short or pad else real
         if short and not done:
             underflows.append(clock)
 
@@ -555,7 +558,7 @@ def window_line(stage_bytes, lanes, pixels, tu_valid, lead=3, written=None, writ
         if short:
             window += [None] * (4 * columns)
         else:
-            window += list(range(start, start + 4 * columns))
+            window += list(range(start, start + 4 * real)) + [None] * (4 * (columns - real))
         for index in range(need):
             expected = position + index
             got = window[index] if index < len(window) else "missing"
@@ -573,7 +576,7 @@ def window_line(stage_bytes, lanes, pixels, tu_valid, lead=3, written=None, writ
             raise ValueError("window level %d out of range at clock %d" % (level, clock))
 
         # read side: a skip moves on as a read does
-        taken = columns if (not short or not done) else 0
+        taken = real if not short else columns if not done else 0
         if taken and not done:
             column_sum = rd_column + taken
             if column_sum >= 4:

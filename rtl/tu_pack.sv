@@ -38,6 +38,10 @@ module tu_pack
   localparam int WINDOW = STAGE_BYTES;
   localparam int VIEW = WINDOW + 24;
 
+  // below 28 bytes the last columns of a line can come in the same clock as the
+  // line's padding bytes, so that clock takes zero columns behind them
+  localparam bit LINE_END_PAD = (WINDOW < 28);
+
   localparam logic [7:0] K28_0 = 8'h1C;
   localparam logic [7:0] K28_2 = 8'h5C;
   localparam logic [7:0] K28_5 = 8'hBC;
@@ -109,6 +113,8 @@ module tu_pack
   logic [2:0]         room;
   logic [2:0]         real_columns;
   logic [6:0]         fill;
+  logic               pad;
+  logic [6:0]         span;
   logic               short;
   logic               take_real;
   logic               take_zero;
@@ -118,6 +124,8 @@ module tu_pack
   logic [10:0]        frac_sum;
   logic               underflow_q;
 
+  logic               pad_l3;
+  logic [2:0]         live_l3;
   logic [15:0][7:0]   word_in;
   logic [3:0]         rot_amount;
   logic [15:0][7:0]   rot_d;
@@ -204,10 +212,12 @@ module tu_pack
   assign fill = {1'b0, level} + {2'b0, real_columns, 2'b0};
 
   // a shortfall is passed as zero columns that the buffer skips, and the last columns of a line need no reserve
-  assign short = (fill < {1'b0, need}) || ((fill < ({1'b0, consume} + {1'b0, keep})) && !ready_end);
+  assign pad = LINE_END_PAD && ready_end && (real_columns == ready_columns) && (fill < {1'b0, need});
+  assign span = pad ? ({1'b0, level} + {2'b0, room, 2'b0}) : fill;
+  assign short = (span < {1'b0, need}) || ((fill < ({1'b0, consume} + {1'b0, keep})) && !ready_end);
   assign take_real = !cmd.row_start && !short && (real_columns != '0);
   assign take_zero = !cmd.row_start && short;
-  assign take_columns = take_real ? real_columns : (take_zero ? room : '0);
+  assign take_columns = take_real ? (pad ? room : real_columns) : (take_zero ? room : '0);
 
   assign line_start = cmd.row_start;
   assign line_use = cmd.row_use;
@@ -318,10 +328,32 @@ module tu_pack
     end
   end
 
-  // L3 bank select and byte rotator
+  // line end padding through L1 to L3
+  if (LINE_END_PAD) begin : g_pad
+    logic [2:0]      pad_pipe;
+    logic [2:0][2:0] live_pipe;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pad_pipe <= '0;
+        live_pipe <= '0;
+      end else begin
+        pad_pipe <= {pad_pipe[1:0], take_real && pad};
+        live_pipe <= {live_pipe[1:0], real_columns};
+      end
+    end
+
+    assign pad_l3 = pad_pipe[2];
+    assign live_l3 = live_pipe[2];
+  end else begin : g_no_pad
+    assign pad_l3 = 1'b0;
+    assign live_l3 = '0;
+  end
+
+  // L3 bank select and byte rotator, columns behind the last read column of a padded line end are zero
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      if (move_l3.zero) begin
+      if (move_l3.zero || (pad_l3 && ({1'b0, 2'(i / 4) - cap_first} >= live_l3))) begin
         word_in[i] = '0;
       end else if (cap_bank[i / 4]) begin
         word_in[i] = cap_data[128 + 8*i +: 8];
