@@ -73,15 +73,17 @@ The bench runs are those of the sign-off bench (``workload``, ``wuxga2``,
        ``UNDERFLOW``. Lines of 16k + 9 and 16k + 10 pixels (k from 1) fail
        this way at most ``TU_VALID`` values, those of 16k + 9 pixels with a
        false count only, because their lost column is padding.
-     - None yet. The shortfall test must not count the bytes past the last
-       word of the line, or the window must take the last column a clock
-       earlier. No window of 28 bytes or more fails.
-     - ``window`` at ``STAGE_BYTES`` 24 in ``tests/regress/run_stage_bytes.sh``
-       fails in every ``line_end`` row (``host frame 4 row 0 (image): 2
-       bytes differ, first at byte 316: got 00 expected 0b``, and
-       ``UNDERFLOW went from 4 to 12 in the exact rows``). The
-       model's ``test_window_line_ends`` fails at 24, 25 and 27 and
-       ``test_window_line_end_case`` at 24. Both stay in as listed misses.
+     - Fixed. When the ready columns end the line, all of them fit and the
+       bytes in view still fall short of the need, the packer reads those
+       columns and fills the rest of its room with zero columns, which L3
+       clears, so the padding goes out as zero pixels and no underflow is
+       counted (*Microarchitecture of brg_vcore*, "Staging window", "Line
+       end"). The logic is built only below 28 bytes, so the 48-byte netlist
+       is unchanged and proven equivalent to the new RTL.
+     - ``window`` at ``STAGE_BYTES`` 24, 25, 26 and 27 in
+       ``tests/regress/run_stage_bytes.sh``, with every ``line_end`` row exact
+       and ``UNDERFLOW`` unchanged over them. The model's
+       ``test_window_line_ends`` and ``test_window_line_end_case``.
    * - R3
      - medium
      - 1920x1200 at 60 Hz needs 4 x 154/540 = 1.14 pixels per link clock. An
@@ -307,12 +309,13 @@ word 0 come from a copy of the RTL with counters added, which is not kept.
      - stimulus and result
      - shown by
    * - line end past the last word
-     - Four lanes, ``H_ACTIVE`` of 16k + 9 or 16k + 10 pixels. Fails at
-       ``STAGE_BYTES`` 24 to 27 (R2a) and holds from 28.
-     - ``window`` at 24, 27, 28 and 32, ``test_window_line_ends``
+     - Four lanes, ``H_ACTIVE`` of 16k + 9 or 16k + 10 pixels. Failed at
+       ``STAGE_BYTES`` 24 to 27 (R2a) and holds there after its fix. Holds
+       from 28, where the logic is unchanged.
+     - ``window`` at 24 to 28 and 32, ``test_window_line_ends``
    * - line end inside the last word or column, line shorter than one word
      - Every length from 1 to 200 pixels on one, two and four lanes at
-       ``TU_VALID`` 17.1, 43.1, 47.5 and 64. Holds apart from R2a.
+       ``TU_VALID`` 17.1, 43.1, 47.5 and 64. Holds.
      - ``test_window_line_ends``
    * - read one word behind the write, first read of a line
      - Four frames of one 960-pixel row on four lanes, read from the first
@@ -353,9 +356,9 @@ word 0 come from a copy of the RTL with counters added, which is not kept.
      - none
    * - other ``STAGE_BYTES`` values
      - ``fill``, ``workload`` and ``wuxga2`` pass at 27, 28, 32 and 47, and
-       ``one_lane`` at 27, 28 and 32. The ``line_end`` rows fail at 27 (R2a)
-       and are exact at 28, 32 and 47, and the whole ``window`` run passes at
-       28 and 47. The bench was not run at 40, where the model holds, as at
-       every value from 28 to 48 on every lane count.
+       ``one_lane`` at 27, 28 and 32. The whole ``window`` run passes at 25,
+       26 and 27 after the fix of R2a, and at 28 and 47. The bench was not
+       run at 40, where the model holds, as at every value from 28 to 48 on
+       every lane count.
      - regression with ``STAGES``
 

@@ -337,6 +337,40 @@ bytes is short on one, two or four lanes, and the four-lane runs keep at least
 10 bytes beyond what they need. The smallest window that holds every run is
 16 bytes with 4-byte reads, 20 with 8-byte reads and 28 with whole words.
 
+Line end
+^^^^^^^^
+
+On four lanes the lanes past the last pixel of a line send zero pixels up to
+the end of its last group, so that group can reach past the last word of the
+line. From 28 bytes the window has room for the last column of the line a
+clock before that group is sent, in every line that the model runs, and the
+padding comes as zero columns once the line is done. Below 28 bytes the last columns can be ready only in
+the clock whose symbols already span the padding bytes past the last word,
+which no word holds. The packer then reads those columns and fills the rest
+of its room with zero columns (``pad``), and L3 clears the columns of the
+rotated word behind the last read column, so the padding goes out as zero
+pixels. The condition is that the ready columns end the line, that all of
+them fit, and that the bytes in view still fall short of the need. The logic
+is built only for ``STAGE_BYTES`` below 28 (``LINE_END_PAD``), so the larger
+windows keep the logic that they had before.
+
+With ``H_ACTIVE`` 106 at ``STAGE_BYTES`` 24 the 318 bytes fill 20 words, and
+the last group (pixels 104 to 107) spans bytes 312 to 323, of which 318 and
+319 are the padding of word 19. The clock that starts at byte 300 at phase 0
+holds bytes 300 to 315 and needs 22 bytes (to byte 321), while only the last
+column of word 19 (bytes 316 to 319) is ready. It reads that column and three
+zero columns, sends bytes 300 to 311 and keeps 20 bytes: 312 to 319 from the
+line and 12 zero bytes. The next clock sends the last group from the window,
+with bytes 318 to 323 as zeros, and the line counts no underflow. Without the
+zero columns the same clock has 20 bytes against 22 and is short, so the
+column goes out as zeros (bytes 316 and 317 lost) and an underflow is counted.
+
+The model's ``window_line`` follows one line clock by clock as the RTL
+decides it and checks every byte that the lane mapper takes, padding
+included. With the zero columns it finds no short clock and no wrong byte
+for any line from 1 to 200 pixels on one, two or four lanes at the
+``STAGE_BYTES`` values of ``test_window_line_ends``.
+
 Clock gates and resets
 ----------------------
 
