@@ -87,3 +87,51 @@ RTL gives::
    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
 
 The layout has not been rebuilt on this RTL.
+
+Line end below 28 bytes
+-----------------------
+
+The ``window`` run added later sends 106-pixel rows on four lanes, whose last
+pixel group ends 4 bytes past the last word of the line. At ``STAGE_BYTES``
+24 to 27 every such row lost bytes 316 and 317 and counted an underflow
+(review case R2a)::
+
+   BENCH CHECK FAILED ... host frame 4 row 0 (image): 2 bytes differ, first at byte 316: got 00 expected 0b
+   BENCH CHECK FAILED ... UNDERFLOW went from 4 to 12 in the exact rows
+
+The clock that reads the last column of word 19 already needs bytes 320 and
+321, which no word holds, so its 20 bytes in view fell short of 22 and the
+column was passed as zeros. Below 28 bytes that clock now reads the column
+and takes the rest of its room as zero columns, which L3 clears
+(``LINE_END_PAD`` in ``tu_pack``), so the padding still goes out as the zero
+pixels that the bench checks. From 28 bytes the logic is not built.
+Synthesis at 48 gives a netlist identical byte for byte to the one before
+(28,197 instances, 5,570 registers), and the equivalence check of the new
+RTL against that netlist gives::
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
+
+With the logic built at every window size, the same check at 48 gave no
+answer within its 600 s budget (exit 2, no relation found between the
+registers), which is why the logic is kept out of the 48-byte build.
+
+``window`` run of ``tests/regress/run_stage_bytes.sh``:
+
+===========  ==========================================  =========================
+STAGE_BYTES  before                                      after
+===========  ==========================================  =========================
+24           fail, ``UNDERFLOW`` 12                      pass, 12 of 12 rows exact
+25           fail, 4 of 12 rows exact, ``UNDERFLOW`` 12  pass, 12 of 12 rows exact
+26           fail, 4 of 12 rows exact, ``UNDERFLOW`` 12  pass, 12 of 12 rows exact
+27           fail in the ``line_end`` rows               pass, 12 of 12 rows exact
+===========  ==========================================  =========================
+
+The runs at 25 and 26 before the fix were made on a copy of the previous RTL,
+and the entries at 24 and 27 are those recorded with review case R2a. After the
+fix ``UNDERFLOW`` reads 4 at the end of the run at every size, all from the
+chase rows. ``fill``, ``workload`` and ``wuxga2`` also pass at 24 to 27 and
+at 48 with the figures of the first table, and the ``window`` run passes at
+48. The sign-off bench at 48 (``signoff run --only lock,design,bench``, run
+``sig_bench``) passed 17 of 17 items. Mutants and coverage were not run on
+this change. The model's ``test_window_line_ends`` and
+``test_window_line_end_case`` pass.
