@@ -212,15 +212,15 @@ line so that the read never waits for the write. Every row must be exact with
 no underflow, for line starts at all three lane symbol phases and all 16 byte
 offsets within a word, and the other two runs must meet the goals above. The
 window is ``STAGE_BYTES`` bytes, so the run at 24 shows the smallest accepted
-window holding the rate. The ``window`` run fails at 24 and 27, where the last
-column of each 106-pixel line goes out as zeros and the line is counted in
-``UNDERFLOW`` (R2a in *Design review*). It stays in the regression as a
-listed miss.
+window holding the rate. The ``window`` run passes at 24 to 27 since the
+line end of a window below 28 bytes is padded with zero columns (R2a in
+*Design review*). Before that fix its 106-pixel lines lost their last column
+at 24 to 27 and counted in ``UNDERFLOW``.
 
 The model's ``test_window_line_ends`` runs every line length from 1 to 200
-pixels through the read side and the packer on one, two and four lanes. It
-fails on four lanes at 24, 25 and 27, the values below 28 that it runs, for
-the same lines, and ``test_window_line_end_case`` fails at 24.
+pixels through the read side and the packer on one, two and four lanes at
+24, 25 and 27 bytes and above, and ``test_window_line_end_case`` works the
+106-pixel line at 24. Both pass.
 
 Sign-off checks
 ---------------
