@@ -284,7 +284,7 @@ ci-gating: $(B)/1_synth.v
 	$(MAKE) gating-report gating-variants GATING_NETLIST=$(B)/1_synth.v
 
 ci-layout:
-	$(MAKE) ci-flow place check-placed check-variants ci-gating ci-early equivalence
+	$(MAKE) -j 1 ci-flow place check-placed check-variants ci-gating ci-early equivalence
 
 ci:
 	$(MAKE) -j 2 --output-sync=target ci-bench ci-layout
