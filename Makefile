@@ -238,6 +238,18 @@ check-views: views
 	$(KLAYOUT_PYTHON) tests/cases/views_variants.py $(VIEWS) $(B)/checks/views --outline $(OUTLINE) \
 	  --liberty "$(VIEW_LIB_SLOW)" --map $(LAYER_MAP)
 
+# port slack of a views folder against the port budgets and the PHY views
+PORT_SLACK_VIEWS ?= $(VIEWS)
+
+.PHONY: port-slack
+port-slack: $(if $(filter $(VIEWS),$(PORT_SLACK_VIEWS)),views)
+	@mkdir -p $(B)/reports $(B)/logs
+	@VIEWS_DIR=$(PORT_SLACK_VIEWS) LIB_SLOW="$(VIEW_LIB_SLOW)" LIB_FAST="$(VIEW_LIB_FAST)" \
+	  sta -no_splash -exit -threads $(THREADS) scripts/port_slack.tcl > $(B)/logs/port_slack.log 2>&1 \
+	  || { tail -n 20 $(B)/logs/port_slack.log; exit 1; }
+	@grep -q '^port slack: done' $(B)/logs/port_slack.log || { echo "port slack: FAIL, no table in the log"; exit 1; }
+	@sed -n '/^port slack against/,$$p' $(B)/logs/port_slack.log | tee $(B)/reports/port_slack.txt
+
 # checks of the placed design and of the checks themselves
 SIGNOFF_CONFIG := signoff/brg_vcore.toml
 CHECK_DIR := $(B)/checks
