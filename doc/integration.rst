@@ -9,10 +9,11 @@ everything from TopMetal2 up is left to the chip.
 The outline was fixed at RTL freeze. The die is 1974.72 x 1247.40 um
 (2.463 mm2), with its origin at the lower left corner, and the core is
 1954.56 x 1224.72 um at (10.08, 11.34). The figures in this chapter come from
-the release layout, which the flow built from the frozen RTL and which passed
-the sign-off runs ``release1`` and ``release2``, and from the project's clock
-report and trunk check on that layout. They are replaced by the figures of the
-final run once it is made.
+the closed layout, which the flow builds from the committed RTL, constraints
+and scripts (*Runs*, r11), and from the project's own reports on it. Figures
+of the sign-off command are taken from one run of it on that layout, named
+where they are given. The final release run repeats that run on the same
+layout, and its name replaces the one given here.
 
 Pins and sides
 --------------
@@ -95,23 +96,48 @@ pin at 5 to 20 fF, inside the 5.3 ns input budget. The eDP PHY view needs
 budget holds while the block's ``lclk`` insertion delay stays at or under
 2.7 ns. Both PHY views are characterized at the slow corner only.
 
-The slack at the block's ports, timed on the hand-off views (final netlist,
-``func`` constraints, the rcmax parasitics at the slow corner and the rcmin
-parasitics at the fast corner) in OpenSTA, is:
+``make port-slack`` times the hand-off views in OpenSTA and prints the slack
+at the block's ports. It reads the final netlist, the ``func`` constraints,
+the slow Liberty with the rcmax parasitics and the fast Liberty with the rcmin
+parasitics, and the two PHY views, and stops with an error when any of them
+is missing or a port group has no timed path. ``PORT_SLACK_VIEWS`` names
+another views folder. Against the port budgets of the constraints, the views
+of the closed layout give:
 
 ================================  ===========  ==========  ==========
 ports                             setup, slow  hold, slow  hold, fast
 ================================  ===========  ==========  ==========
-``ppi_*``                         +6.165 ns    +0.326 ns   +0.079 ns
-``edp_*``                         +2.603 ns    +0.537 ns   +0.185 ns
-``ring_in_*``                     +14.362 ns   +0.466 ns   +0.155 ns
-``ring_out_*`` and ``sts_*``      +16.520 ns   +0.460 ns   +0.144 ns
+``ppi_*``                         +6.345 ns    +0.258 ns   +0.069 ns
+``edp_*``                         +2.719 ns    +0.724 ns   +0.262 ns
+``ring_in_*``                     +14.291 ns   +0.453 ns   +0.136 ns
+``ring_out_*`` and ``sts_*``      +15.216 ns   +0.592 ns   +0.197 ns
+every endpoint                    +0.507 ns    +0.258 ns   +0.069 ns
 ================================  ===========  ==========  ==========
 
-The hold figures count the budgets' minimum delays of 0.0 ns. The D-PHY view
-changes its outputs no earlier than 4.46 ns after its clock pin at the slow
-corner, far later than the budget allows. Its fast-corner figure is not in
-the view and must come with the vendor's views.
+The hold figures count the budgets' minimum delays of 0.0 ns. The second
+table replaces the budgets of the west and east edges by the PHY views'
+own figures, counted from the PHY's clock pin at the block's clock port with
+no chip wire between them. The D-PHY's launch delay of 4.46 to 4.66 ns becomes
+the input delay of ``ppi_*``, and the eDP PHY's setup and hold become the
+output delay of ``edp_*``:
+
+================================  ===========  ==========
+ports                             setup, slow  hold, slow
+================================  ===========  ==========
+``ppi_*`` from the D-PHY view     +8.717 ns    +3.233 ns
+``edp_*`` into the eDP PHY view   +3.504 ns    +2.353 ns
+================================  ===========  ==========
+
+The D-PHY view changes its outputs no earlier than 4.46 ns after its clock
+pin, far later than the budget's 0.0 ns. The fast-corner figures of both PHYs
+are not in the views and must come with the vendor's views.
+
+OpenSTA drops every timing arc of both PHY views when it reads them (warnings
+1212 and 1214), because the arcs are related to the PHY's clock, which is an
+output pin of the view. The chip's timer must therefore be seen to keep these
+arcs before it times the PHY interfaces through the views, and
+``make port-slack`` applies the views' figures as port delays for this
+reason.
 
 Clocks
 ------
@@ -128,47 +154,53 @@ The three clocks are asynchronous to each other, and every crossing inside the
 block is synchronized. The insertion delay bound keeps the PHYs' interface
 timing, which counts the PHY's clock pin against the block's registers.
 
-Insertion delay from the clock pin at the slow corner with the derates, from
-the clock report on the release layout:
+Insertion delay from the clock pin at the slow corner with the derates and the
+extracted parasitics, from the project's clock report
+(``scripts/clock_report.tcl``) on the closed layout:
 
 =============  ===========  ======  ======  ======  ======
 clock          sinks        count   min     mean    max
 =============  ===========  ======  ======  ======  ======
-lclk           flops        2907    1.917   2.087   2.416
-lclk           SRAM clocks  8       1.902   1.972   2.012
-dsi_byteclk    flops        1903    1.532   1.646   1.781
-dsi_byteclk    SRAM clocks  8       1.421   1.517   1.571
-rclk           flops        708     1.211   1.266   1.338
+lclk           flops        2955    1.857   1.972   2.170
+lclk           SRAM clocks  8       1.851   1.881   1.927
+dsi_byteclk    flops        1907    1.622   1.702   1.821
+dsi_byteclk    SRAM clocks  8       1.597   1.671   1.707
+rclk           flops        708     1.314   1.377   1.431
 =============  ===========  ======  ======  ======  ======
 
-Times are in ns. The worst clock-pin slew at the typical corner is 56.9 ps.
-The mean arrival at the registers, midway between early and late, which the
-port budgets count from, is as follows in run ``release2``:
+Times are in ns. The SRAM clocks are ``B_CLK`` on ``lclk`` and ``A_CLK`` on
+``dsi_byteclk``. The worst clock-pin slew at the typical corner is 54.9 ps in
+the clock report. The mean arrival at the registers, midway between early and
+late, which the port budgets count from, is as follows in the head of the
+functional SDC view of the closed layout. Run ``pre1`` of the sign-off command
+had not reported its own figures when these notes were updated.
 
 =============  ========  ========  ========
 clock          slow      typical   fast
 =============  ========  ========  ========
-lclk           1.966     1.246     0.834
-dsi_byteclk    1.541     0.979     0.654
-rclk           1.173     0.745     0.497
+lclk           1.863     1.166     0.768
+dsi_byteclk    1.609     0.997     0.642
+rclk           1.290     0.808     0.529
 =============  ========  ========  ========
 
 The clock trunks, from each root to the buffer level above the leaf drivers,
 are routed with a non-default rule at double width (0.40 um) and spacing on
-Metal4 and Metal5. Trunk wire by layer and width on the release layout, in um:
+Metal4 and Metal5. Trunk wire by layer and width on the closed layout, from the
+project's trunk check (``scripts/check_trunks.py``), in um:
 
-=============  =====  ==============  ==============  ============  ============  ============  =======
-clock          nets   Metal4 0.40 um  Metal5 0.40 um  Metal4/5 at   Metal1-3      Metal1-3      total
-                                                      0.20 um       pin access    off the rule
-=============  =====  ==============  ==============  ============  ============  ============  =======
-lclk           110    11444.9         17279.8         135.4         93.8          101.0         29054.9
-dsi_byteclk    43     4650.2          7672.1          1.7           38.1          116.3         12478.4
-rclk           17     1701.7          2078.3          0.1           17.4          0.0           3797.5
-=============  =====  ==============  ==============  ============  ============  ============  =======
+=============  =====  ==============  ==============  ==========  ============
+clock          nets   Metal4 0.40 um  Metal5 0.40 um  trunk       pin access,
+                                                                  Metal1-3
+=============  =====  ==============  ==============  ==========  ============
+lclk           94     11252.7         15748.6         27001.3     90.8
+dsi_byteclk    54     5692.0          8785.7          14477.7     56.3
+rclk           13     569.4           1422.7          1992.1      8.5
+=============  =====  ==============  ==============  ==========  ============
 
-Of the 45.3 mm of trunk wire, 354 um (0.8%) is off the rule, in single-width
-pin approaches and parts of the SRAM clock branches, so the trunk check fails
-and the block is not yet signed off.
+All 43.5 mm of trunk wire is on Metal4 and Metal5 at double width, and the
+trunk check passes. The pin access is wire of the trunk nets on Metal1 to
+Metal3 at single width, in pieces of at most 2 um where a trunk reaches a
+pin, and is not counted as trunk.
 
 Resets
 ------
@@ -203,29 +235,31 @@ test_mode      1      bypasses the reset synchronizers, held at 0 in functional 
 =======  =============  ======
 chain    clock          flops
 =======  =============  ======
-0        lclk           727
-1        lclk           727
-2        lclk           726
-3        lclk           727
-4        dsi_byteclk    634
-5        dsi_byteclk    634
+0        lclk           739
+1        lclk           739
+2        lclk           738
+3        lclk           739
+4        dsi_byteclk    636
+5        dsi_byteclk    636
 6        dsi_byteclk    635
 7        rclk           708
 =======  =============  ======
 
-The eight chains hold all 5,518 flops of the block, none of them mixing
+The eight chains of the closed layout's scan plan hold all 5,570 flops of the
+block, none of them mixing
 clocks, so no lock-up latches are needed and the three clocks need no phase
 relation during shift. In shift, ``test_mode`` and ``scan_en`` are held at 1,
 the three resets are held high (with ``test_mode`` at 1 they act on the flops
 directly, and a low reset clears the chains), and each chain's clock port is
-pulsed at 20 MHz. A full load takes 727 shift clocks on ``lclk``. The scan
+pulsed at 20 MHz. A full load takes 739 shift clocks on ``lclk``. The scan
 inputs and outputs have 20 ns of the 50 ns period outside the block, from the
 mean clock arrival at the registers, as in the ``shift`` constraints. The
 project's scan shift simulation flushes a pattern through every chain of the
 final netlist this way.
 
 In functional mode ``scan_en`` and ``test_mode`` must be tied or driven to 0.
-Every clock gate takes ``scan_en`` as its test enable.
+Every clock gate takes ``scan_en`` as its test enable. The project's gating
+report counts 3,534 of the 5,570 registers (63.4%) behind a clock gate.
 
 Supplies and power grid
 -----------------------
@@ -233,9 +267,9 @@ Supplies and power grid
 The block has one supply pair, ``VDD`` and ``VSS`` (1.2 V nominal, 1.08 V at the
 slow corner). The SRAM array supply ``VDDARRAY!`` is joined to ``VDD`` inside
 the block. The supply pins are the vertical TopMetal1 straps, 4.0 um wide and
-running from y 11.12 to 1236.28 um, 39 of each net. ``VDD`` straps are
-centered at x = 22.58 + 50 k um and ``VSS`` straps at x = 47.58 + 50 k um
-(k = 0 to 38). Signals use Metal1 to Metal5 only, and the block has no shapes
+39 of each net, running from y 11.12 to 1236.28 um (``VDD``) and from
+y 10.71 to 1236.69 um (``VSS``). ``VDD`` straps are centered at
+x = 22.58 + 50 k um and ``VSS`` straps at x = 47.58 + 50 k um (k = 0 to 38). Signals use Metal1 to Metal5 only, and the block has no shapes
 on TopMetal2.
 
 The chip is expected to run horizontal TopMetal2 straps across the block and
@@ -243,25 +277,20 @@ to join them to the TopMetal1 straps by TopVia2 where they cross. The sign-off
 analysis feeds the block at those crossings, with ``VDD`` straps at
 y = 100, 300, ..., 1100 um and ``VSS`` straps at y = 200, 400, ..., 1200 um,
 so each net is fed every 200 um in y and every 50 um in x. With this feed
-pitch the static IR drop of run ``release2`` is 0.74 mV on the worst rail at the
-slow corner with the activity of the workload run, against the block's 24 mV per rail. The drop
-of the chip's own grid from its pads to the block's pins adds to this, so the
+pitch the static IR drop is analyzed at the slow corner with the activity of
+the workload run, against the block's 24 mV per rail. Run ``pre1`` of the
+sign-off command had not reported the drop when these notes were updated, so
+no sign-off figure of the closed layout is given here. The flow's own analysis
+with default activity, which is not the sign-off figure, gives 34.7 mV on
+``VDD`` and 41.0 mV on ``VSS``. The drop of the chip's own grid from its pads
+to the block's pins adds to the block's drop, so the
 chip's budget has to leave the block its 24 mV, and a coarser feed than every
 200 um must be analyzed again.
 
-Power on the workload run (run ``release2``, slow corner, 348.8 us of
-four-lane video at the full input rate):
-
-==========================  ========
-part                        mW
-==========================  ========
-internal                    21.01
-switching                   6.51
-leakage                     0.05
-total                       27.57
-of which clock network      5.94
-of which SRAM macros        4.04
-==========================  ========
+Power is analyzed at the slow corner on the activity of the workload run
+(four-lane video at the full input rate). Run ``pre1`` of the sign-off command
+had not reported it when these notes were updated, and the figures of the
+earlier layout no longer apply.
 
 Memories
 --------
@@ -304,8 +333,8 @@ Hand-off views
 
 ``make views`` builds the hand-off folder ``build/brg_vcore/views/`` from the
 final database, each view in a layout session of its own, and
-``make check-views`` reads it back. The views of this chapter were made from
-the release layout of runs ``release1`` and ``release2``.
+``make check-views`` reads it back. The figures of this chapter were taken
+from the views of the closed layout.
 
 ==========================  ==============================================================
 file                        content
@@ -367,10 +396,9 @@ The SPEF files come from one extraction with the kit's reference rules
 (rcnom). The rcmax and rcmin files scale its capacitance by 1.12 and 0.88
 through ``*C_UNIT``, the spread of the sign-off parasitics, and keep its
 resistance. Each file names its extraction corner in its first line. Timed
-with these files, the block's worst setup slack at the slow corner is
-+0.073 ns and its worst hold slack at the fast corner +0.079 ns, against
-+0.107 ns and +0.090 ns in sign-off, whose own extraction reads about 3% less
-wire capacitance.
+with these files (``make port-slack``, every endpoint), the block's worst
+setup slack at the slow corner is +0.507 ns and its worst hold slack at the
+fast corner +0.069 ns.
 
 The SDC files are plain SDC that any timer reads without the project's
 scripts. The port budgets are written out as numbers with a ``-reference_pin``
