@@ -33,6 +33,9 @@ r11    GDS, column-read netlist,   +0.596 ns    +0.047 ns     0      12 tracks, 
        SRAM halo four rows,        (sign-off)   (sign-off)           before
        two-cut rail stacks,                                          detailed
        trunk taper repair                                            routing
+r12    full sign-off, closed       +0.596 ns    +0.047 ns     0      13 tracks       0    2.394 mm2
+       layout: SIGNOFF PASS
+       (release3)
 =====  ==========================  ===========  ============  =====  ==============  ===  ==========
 
 Records
@@ -51,3 +54,4 @@ Records
 * ``r10_full_frame.rst``: one whole frame at 60 Hz timing on two lanes.
 * ``r11_overflow.rst``: global-routing overflow of the column-read netlist, the SRAM halo, the grid's
   via stacks and the repair of tapered trunks.
+* ``r12_release_signoff.rst``: the full sign-off of the closed layout.

@@ -3,16 +3,16 @@ brg_vcore,bench_dsi_bytes_per_clk_x100,800
 brg_vcore,bench_link_symbols_per_clk_x100,1600
 brg_vcore,bench_underflows,0
 brg_vcore,bench_wuxga2_underflows,0
-brg_vcore,cell_area_um2,652413
+brg_vcore,cell_area_um2,669568
 brg_vcore,core_area_um2,2.39379e+06
 brg_vcore,die_area_um2,2.46327e+06
-brg_vcore,excepted_endpoints,2700
+brg_vcore,excepted_endpoints,2718
 brg_vcore,exceptions,28
-brg_vcore,hold_slack_ns,0.089753
+brg_vcore,hold_slack_ns,0.046827
 brg_vcore,max_delays_ns,7.4
 brg_vcore,period_ns,7.407
-brg_vcore,power_mw,27.5685
-brg_vcore,setup_slack_ns,0.106669
-brg_vcore,synth_cells,26856
-brg_vcore,timed_endpoints,32871
-brg_vcore,wire_length_um,2.62663e+06
+brg_vcore,power_mw,28.034
+brg_vcore,setup_slack_ns,0.596419
+brg_vcore,synth_cells,28189
+brg_vcore,timed_endpoints,33253
+brg_vcore,wire_length_um,2.62863e+06
