@@ -11,8 +11,9 @@ later change of the floorplan and the clock tree (macros paired by word bits,
 the 60 um column gap, a read address per column, tree buffers moved to their
 loads and the drawn trunk ends) was checked the same way on two routed builds
 of the changed floorplan, one of the previous netlist and one of the current
-netlist, and gave the cases F1 to F3, whose fixes are not yet in the plan or
-the flow. Every other fix is part of the specification, and each case has a
+netlist, and gave the cases F1 to F3. F1 and F2 are fixed in the plan and
+the flow. F3 is fixed in part, with the overflow that is left listed as open
+(*Runs*, r11 and r12). Every other fix is part of the specification, and each case has a
 covering bench run, regression or sign-off check. A check of the column
 reads that closed R2 found the case R2a (see "Column reads" below).
 
@@ -246,8 +247,9 @@ The bench runs are those of the sign-off bench (``workload``, ``wuxga2``,
        draws a changed end again and routes only those nets once more. The
        stage fails if a narrow piece is left. Fixed wires are no way out,
        because they stall the router.
-     - ``scripts/check_trunks.py`` on every routed DEF, and the trunk figure
-       of sign-off.
+     - ``scripts/check_trunks.py`` on every routed DEF (pass in r11 and
+       r12), and ``flow/trunk_tapers.tcl``, which stops the route stage on a
+       taper that it cannot route again.
    * - F3
      - medium
      - The plan gives the channels to the SRAM interface, but the placer also
@@ -260,13 +262,14 @@ The bench runs are those of the sign-off bench (``workload``, ``wuxga2``,
        2,007 tracks (906 on the previous netlist), its worst gcell is 133 %
        at (1684.8, 806.4) um in that mouth, and it dropped the trunk rule of
        92 clock nets to relieve congestion (none on the previous netlist).
-     - The channels keep the rate buffer's own cells only (capture flops and
-       gates, the ``a_din`` and ``b_addr`` registers, delay and tie cells),
-       for example by a fence for those cells and a blockage for all others
-       once they are placed. The route stage fails when global routing drops
-       the trunk rule of a net.
-     - The global route of the next layout run (overflow and worst gcell at
-       the four mouths, no trunk rule dropped) and the trunk check.
+     - Four cell-free rows along the SRAM pin edges, two-cut rail stacks
+       under the TopMetal1 straps and global routes without slack weights
+       took the overflow to 13 tracks and the dropped trunk rules to none
+       (*Runs*, r11). A fence that keeps other logic out of the channels was
+       not built, and the last 13 tracks, 10 of them in the corner below the
+       lower east SRAM, stay open in the pending list.
+     - The global route of r11 and r12 (13 tracks, no trunk rule dropped) and
+       the trunk check (pass).
 
 These cases of the change held. At each mouth a channel's SRAM interface needs
 74 nets on the write side (8 address, 64 data and 2 enable nets) and at most

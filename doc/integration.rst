@@ -172,8 +172,10 @@ Times are in ns. The SRAM clocks are ``B_CLK`` on ``lclk`` and ``A_CLK`` on
 ``dsi_byteclk``. The worst clock-pin slew at the typical corner is 54.9 ps in
 the clock report. The mean arrival at the registers, midway between early and
 late, which the port budgets count from, is as follows in the head of the
-functional SDC view of the closed layout. Run ``pre1`` of the sign-off command
-had not reported its own figures when these notes were updated.
+functional SDC view of the closed layout. Run ``release3`` of the sign-off
+command gives 1.958, 1.597 and 1.291 ns at the slow corner for ``lclk``,
+``dsi_byteclk`` and ``rclk``, within 0.1 ns of the view, and a worst
+clock-pin slew of 52.7 ps at the typical corner.
 
 =============  ========  ========  ========
 clock          slow      typical   fast
@@ -278,19 +280,28 @@ analysis feeds the block at those crossings, with ``VDD`` straps at
 y = 100, 300, ..., 1100 um and ``VSS`` straps at y = 200, 400, ..., 1200 um,
 so each net is fed every 200 um in y and every 50 um in x. With this feed
 pitch the static IR drop is analyzed at the slow corner with the activity of
-the workload run, against the block's 24 mV per rail. Run ``pre1`` of the
-sign-off command had not reported the drop when these notes were updated, so
-no sign-off figure of the closed layout is given here. The flow's own analysis
-with default activity, which is not the sign-off figure, gives 34.7 mV on
+the workload run, against the block's 24 mV per rail. Run ``release3`` of
+the sign-off command gives 1.90 mV on the worst rail. The flow's own analysis
+with default activity, which is not the sign-off setup, gives 34.7 mV on
 ``VDD`` and 41.0 mV on ``VSS``. The drop of the chip's own grid from its pads
 to the block's pins adds to the block's drop, so the
 chip's budget has to leave the block its 24 mV, and a coarser feed than every
 200 um must be analyzed again.
 
 Power is analyzed at the slow corner on the activity of the workload run
-(four-lane video at the full input rate). Run ``pre1`` of the sign-off command
-had not reported it when these notes were updated, and the figures of the
-earlier layout no longer apply.
+(four-lane video at the full input rate, 348.8 us). Run ``release3`` of the
+sign-off command gives:
+
+==========================  =======
+group                       mW
+==========================  =======
+sequential                  13.46
+clock tree                  6.78
+SRAM macros                 4.04
+combinational               3.76
+total                       28.03
+of which leakage            0.05
+==========================  =======
 
 Memories
 --------
