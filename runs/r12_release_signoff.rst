@@ -65,3 +65,15 @@ outside this run. ``make ci`` in a clean clone of commit 1717076, with two
 layout threads and four bench threads on a loaded machine, passed in 38
 minutes; its usual setting of four and eight threads was not timed on an idle
 machine.
+
+Each synchronizer entry of the configuration names only the crossing clear of
+its own end under ``gated_by``. The check sees a wrong clear: a copy of the
+configuration in which the level synchronizers of the ring named the link end
+of their pair instead, run with ``--only crossings`` on the frozen layout of
+r07, failed with::
+
+   FAIL  crossings    11 of 12 items passed, 40 s
+         fail synchroniser/u_raster.locked: ... logic between stage 1 (u_link_level_sync.stage[1]) and
+         u_link_level_sync.stage[3] takes u_xing_link_ring_at_ring.clr (a clear or an enable goes under gated_by)
+
+and the configuration as committed passed 12 of 12 there and in ``release3``.
