@@ -63,8 +63,10 @@ minutes on eight threads beside other work. The full frame (r10) and the
 regression at ``STAGE_BYTES`` 24 to 27 and 48 ran on the RTL of this commit,
 outside this run. ``make ci`` in a clean clone of commit 1717076, with two
 layout threads and four bench threads on a loaded machine, passed in 38
-minutes; its usual setting of four and eight threads was not timed on an idle
-machine.
+minutes. ``bash .ci/run`` in a clean clone of commit 7a9634e, with its usual
+four layout and eight bench threads on an otherwise idle machine, passed in
+24 minutes, the layout part in about 5 and the bench with its mutants in the
+rest.
 
 Each synchronizer entry of the configuration names only the crossing clear of
 its own end under ``gated_by``. The check sees a wrong clear: a copy of the

@@ -98,7 +98,7 @@ OpenROAD, KLayout, Yosys, Verilator, Python 3 and the IHP SG13G2 PDK under
 
 | command | result |
 | --- | --- |
-| `make ci` | the test command: sign-off of the lock, design, bench, mutants and coverage, beside the flow through detailed placement, the floorplan, scan and pin-order checks and their faulty variants, the gating report and its faulty copies, the early constraint check on the placed design, and the equivalence proof of the placed netlist |
+| `make ci` | the test command (24 minutes in a clean clone): sign-off of the lock, design, bench, mutants and coverage, beside the flow through detailed placement, the floorplan, scan and pin-order checks and their faulty variants, the gating report and its faulty copies, the early constraint check on the placed design, and the equivalence proof of the placed netlist |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow up to that stage, in `build/brg_vcore` |
 | `make views`, `make check-views` | the hand-off views in `build/brg_vcore/views`, and their read-back check with its broken copies |
 | `make signoff` | the whole flow to GDS and the views, the project's own checks (clock report, trunks, scan shift, four-state run, gating report, floorplan and scan targets, meet run), then the full sign-off run |
