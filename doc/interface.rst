@@ -190,6 +190,25 @@ Maud[7:0] every 2048 link clocks, and 0x00 symbols between them. TPS1 is
 D10.2 on every symbol. TPS2 repeats K28.5 D11.6 K28.5 D11.6 D10.2 D10.2 D10.2
 D10.2 D10.2 D10.2. Lanes with ``edp_en_lN`` low send D10.2 unscrambled.
 
+Lane polarity
+~~~~~~~~~~~~~
+
+A board can swap the P and N wires of a lane. ``LANE_POLARITY`` bit N set
+inverts every bit of ``edp_sym_lN``, all four symbols of every word, in every
+pattern (video, TPS1, TPS2 and idle). The running disparity and the
+scrambler run on the uninverted symbols, so a sink on swapped wires receives
+valid codes with the disparity of the uninverted stream. ``edp_en_lN`` is
+never inverted. The register is a link setting like ``CTRL``: a write takes
+effect only through APPLY, and the link side loads it at the load point with
+the other settings. The polarity travels with the symbols through the link
+pipeline, so the first word that the link side forms after the load is the
+first word in the new polarity, and every earlier word keeps the old one. A
+whole word of four symbols therefore always has one polarity. A lane that
+goes out of use keeps the polarity of its last word in use while
+``edp_en_lN`` is low, and a reset of the link side returns the polarity to 0
+with the other link settings. The bits 7:4 of the register read 0 and
+ignore writes.
+
 Raster and pacing
 -----------------
 
@@ -289,39 +308,40 @@ Registers
 
 Multi-byte registers are little endian. Reset values apply at ``rst_ring_n``.
 
-=======  ============  ======  ======  ==============================================
-address  name          access  reset   content
-=======  ============  ======  ======  ==============================================
-0x00     ID            RO      0xB6    block identifier
-0x01     VERSION       RO      0x01    register map version
-0x02     CTRL          RW      0x00    [0] link enable, [2:1] lane code (0: 1, 1: 2, 2 and 3: 4 lanes), [4:3] pattern (0 video, 1 TPS1, 2 TPS2, 3 idle), [5] DSI enable
-0x03     APPLY         RW      0x00    write [0] = 1: apply; read [0] apply pending, [1] link copy waiting for its load point
-0x04     H_TOTAL       RW      0       16 bits, 0x04 low byte, 0x05 high byte
-0x06     H_START       RW      0       16 bits
-0x08     H_ACTIVE      RW      0       16 bits
-0x0A     H_SYNC        RW      0       [15] polarity, [14:0] width
-0x0C     V_TOTAL       RW      0       16 bits
-0x0E     V_START       RW      0       16 bits
-0x10     V_ACTIVE      RW      0       16 bits
-0x12     V_SYNC        RW      0       [15] polarity, [14:0] width
-0x14     MVID          RW      0       24 bits, 0x14 to 0x16
-0x17     NVID          RW      0       24 bits, 0x17 to 0x19
-0x1A     WATERMARK     RW      0       13 bits, bytes
-0x1C     TU_VALID      RW      0       16 bits, 6.10 fixed point
-0x1E     MISC0         RW      0x20    MSA MISC0 (RGB, 8 bits per color)
-0x1F     MISC1         RW      0x00    MSA MISC1
-0x20     DSI_VC        RW      0x00    [1:0] virtual channel
-0x28     ECC_SINGLE    RO/W    0       corrected headers, 8 bits, saturating
-0x29     ECC_DOUBLE    RO/W    0       dropped headers, 8 bits, saturating
-0x2A     CRC_ERROR     RO/W    0       payload CRC errors, 8 bits, saturating
-0x2B     OVERFLOW      RO/W    0       lines cut by a full buffer or dropped by a full record queue, 8 bits, saturating
-0x2C     UNDERFLOW     RO/W    0       lines with an underflow, 8 bits, saturating
-0x2D     MISSING       RO/W    0       active rows without a record, 8 bits, saturating
-0x2E     FRAMES        RO/W    0       frames locked, 8 bits, wrapping
-0x30     STATUS        RO/W1C  0       sticky: [0] underflow, [1] overflow, [2] ECC single, [3] ECC double, [4] CRC, [5] missing row
-0x31     IRQ_ENABLE    RW      0       mask for ``sts_irq``, bits as STATUS
-0x32     STATE         RO      0x00    [0] link side in reset, [1] DSI side in reset, [2] video locked
-=======  ============  ======  ======  ==============================================
+=======  =============  ======  ======  ==============================================
+address  name           access  reset   content
+=======  =============  ======  ======  ==============================================
+0x00     ID             RO      0xB6    block identifier
+0x01     VERSION        RO      0x02    register map version, 0x01 in release 1.0
+0x02     CTRL           RW      0x00    [0] link enable, [2:1] lane code (0: 1, 1: 2, 2 and 3: 4 lanes), [4:3] pattern (0 video, 1 TPS1, 2 TPS2, 3 idle), [5] DSI enable
+0x03     APPLY          RW      0x00    write [0] = 1: apply; read [0] apply pending, [1] link copy waiting for its load point
+0x04     H_TOTAL        RW      0       16 bits, 0x04 low byte, 0x05 high byte
+0x06     H_START        RW      0       16 bits
+0x08     H_ACTIVE       RW      0       16 bits
+0x0A     H_SYNC         RW      0       [15] polarity, [14:0] width
+0x0C     V_TOTAL        RW      0       16 bits
+0x0E     V_START        RW      0       16 bits
+0x10     V_ACTIVE       RW      0       16 bits
+0x12     V_SYNC         RW      0       [15] polarity, [14:0] width
+0x14     MVID           RW      0       24 bits, 0x14 to 0x16
+0x17     NVID           RW      0       24 bits, 0x17 to 0x19
+0x1A     WATERMARK      RW      0       13 bits, bytes
+0x1C     TU_VALID       RW      0       16 bits, 6.10 fixed point
+0x1E     MISC0          RW      0x20    MSA MISC0 (RGB, 8 bits per color)
+0x1F     MISC1          RW      0x00    MSA MISC1
+0x20     DSI_VC         RW      0x00    [1:0] virtual channel
+0x21     LANE_POLARITY  RW      0x00    [3:0] bit N inverts the symbols of lane N; link setting, loads through APPLY (release 1.1 on)
+0x28     ECC_SINGLE     RO/W    0       corrected headers, 8 bits, saturating
+0x29     ECC_DOUBLE     RO/W    0       dropped headers, 8 bits, saturating
+0x2A     CRC_ERROR      RO/W    0       payload CRC errors, 8 bits, saturating
+0x2B     OVERFLOW       RO/W    0       lines cut by a full buffer or dropped by a full record queue, 8 bits, saturating
+0x2C     UNDERFLOW      RO/W    0       lines with an underflow, 8 bits, saturating
+0x2D     MISSING        RO/W    0       active rows without a record, 8 bits, saturating
+0x2E     FRAMES         RO/W    0       frames locked, 8 bits, wrapping
+0x30     STATUS         RO/W1C  0       sticky: [0] underflow, [1] overflow, [2] ECC single, [3] ECC double, [4] CRC, [5] missing row
+0x31     IRQ_ENABLE     RW      0       mask for ``sts_irq``, bits as STATUS
+0x32     STATE          RO      0x00    [0] link side in reset, [1] DSI side in reset, [2] video locked
+=======  =============  ======  ======  ==============================================
 
 Counters are kept in the domain where their events happen and copied to the
 ring side by a continuous snapshot handshake, so a read returns a value at

@@ -433,3 +433,37 @@ Shift runs at 20 MHz on all three clock ports with ``scan_en`` high.
 the reset ports during test. Clock gates take ``scan_en`` as their test
 enable, so every gated register shifts. No chain ends on a synchronizer's first
 stage.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds ``LANE_POLARITY`` without a new floorplan or RTL freeze. The
+RTL and testbench changes are patches that the build applies to a copy, and
+the layout change is a stage of its own on the routed release 1.0 database.
+Its cells go into free sites next to their loads, while every cell of release
+1.0 except the filler stays locked where it is.
+
+=======================================  ==================================================
+step                                     rule
+=======================================  ==================================================
+new registers (48)                       scan flops of the release's type, named as the
+                                         patched RTL's synthesis names them
+XOR gates (160) and the ring decode      placed beside the ``edp_sym`` or ring register
+                                         that they feed
+clock                                    each new register on an existing leaf net of its
+                                         clock (or clock gate) that has fewer than 8 sinks,
+                                         or on a new leaf buffer beside it
+scan                                     each new register joins the nearest chain of its
+                                         clock, between two neighbours, so the chain count
+                                         and order of the chain file stay
+routing                                  incremental global and detailed routing of the
+                                         new and changed nets only
+repair                                   buffering of the new nets (the polarity bit of a
+                                         lane feeds 40 XOR gates), no change elsewhere
+=======================================  ==================================================
+
+The new registers add about 0.3% to the register count, and the XOR gates
+sit along the east edge, where the ``edp_sym`` registers are. The
+``edp_sym`` registers keep their places and their clock, so the eDP port
+timing of release 1.0 holds apart from the XOR delay in front of them, which
+lies inside the link clock period.
