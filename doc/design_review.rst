@@ -15,7 +15,9 @@ netlist, and gave the cases F1 to F3. F1 and F2 are fixed in the plan and
 the flow. F3 is fixed in part, with the overflow that is left listed as open
 (*Runs*, r11 and r12). Every other fix is part of the specification, and each case has a
 covering bench run, regression or sign-off check. A check of the column
-reads that closed R2 found the case R2a (see "Column reads" below).
+reads that closed R2 found the case R2a (see "Column reads" below). The
+release 1.1 change was checked the same way and gave the cases P1 to P9 (see
+"Lane polarity" below), whose fixes are still open.
 
 The bench runs are those of the sign-off bench (``workload``, ``wuxga2``,
 ``one_lane``, ``errors``, ``flow``, ``ppm``, ``linkup``, ``rst_dsi``,
@@ -365,3 +367,236 @@ word 0 come from a copy of the RTL with counters added, which is not kept.
        every lane count.
      - regression with ``STAGES``
 
+Lane polarity
+-------------
+
+The release 1.1 change (*Interface of brg_vcore*, "Lane polarity",
+*Microarchitecture of brg_vcore*, "Lane polarity", and *Plan of brg_vcore*,
+"Release 1.1 ECO") was worked through against the interface, the release 1.0
+RTL and the routed release 1.0 database of run r12. Each case was followed
+clock by clock through the raster, the packer and the lane encoder as the RTL
+decides them. The layout figures come from the sign-off timing of r12, from
+queries of its database, and from a trial in the timer on that database with
+its extracted parasitics, in which one polarity register, five
+``sg13g2_buf_4`` and 40 ``sg13g2_xor2_1`` were added to each lane and the new
+nets had no wire. The trial is not kept. No patched RTL, bench run or ECO
+layout was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 29 23
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - medium
+     - Four lanes with ``LANE_POLARITY`` 0x4, then one apply during video
+       with two lanes and ``LANE_POLARITY`` 0x0. Lane 2 leaves use after the
+       BS that ends the last active line, which still goes out inverted. The
+       interface says both that the first word formed after the load has the
+       new polarity (lane 2 then holds 0x2AA in each symbol) and that a lane
+       going out of use keeps the polarity of its last word in use (0x155).
+       The planned ``l6_invert`` loads whenever the L6 gate is open, which it
+       still is in the first clock with ``lane_en`` low, so lane 2 holds
+       0x2AA. With
+       one lane and an apply of ``LANE_POLARITY`` 0x2 in idle, the L6 gate of
+       lane 1 stays shut and lane 1 keeps 0x2AA, where the ungated
+       ``lane_enc`` would send 0x155. The gates then no longer keep the
+       ungated state and outputs (*Microarchitecture of brg_vcore*, "Clock
+       gates and resets").
+     - The interface states that a lane with ``edp_en_lN`` low sends D10.2
+       in the polarity of its last word in use, uninverted after a link
+       reset, and that a new polarity reaches a lane with its first word in
+       use. ``l6_invert`` loads ``sym_invert`` only while ``lane_en`` is
+       high, so the gated and ungated forms agree, and the sequential
+       equivalence of ``lane_enc`` with its ungated form is run again.
+     - ``polarity``: lane count changes from four to two and from two to
+       four at one load, with the polarity of the leaving and entering lanes
+       changed, and a polarity apply in idle on a lane out of use. Every
+       word of an unused lane is compared (0x2AA or 0x155 in each symbol,
+       ``edp_en_lN`` low). The equivalence check of ``lane_enc``.
+   * - P2
+     - low
+     - ``LANE_POLARITY`` 0x1 applied during video, and ``rst_ring_n``
+       pulsed while APPLY bit 1 reads 1. The link side's copy survives the
+       ring reset, because its pending bit clears only at a load or at
+       ``rst_link_n``, so lane 0 inverts from the VB-ID word after the next
+       vertical blanking BS while ``LANE_POLARITY`` reads 0x00. The
+       interface only says that the link side keeps the settings that it
+       last loaded, and gives no outcome for a ring reset that meets an apply
+       whose request the link side has not yet taken, which can then be
+       taken or lost. Once an apply has been made, a write to
+       ``LANE_POLARITY`` without APPLY also takes effect after
+       ``rst_link_n``, when the ring side applies its registers again,
+       although "Lane polarity" says that a write takes effect only through
+       APPLY.
+     - The Resets table says that a copy already taken by the link side is
+       loaded at its load point after ``rst_ring_n``, and that an apply in
+       flight at a ring reset may be taken or lost, so software applies
+       again. "Lane polarity" names the apply after ``rst_link_n`` as the
+       second way in which a write takes effect.
+     - ``polarity`` in the ring reset run: the waiting copy and the ring
+       reset as above, lane 0 checked from the VB-ID word on and
+       ``LANE_POLARITY`` read back as 0x00. In the link reset run, a write
+       without APPLY before the reset and the polarity after it.
+   * - P3
+     - medium
+     - The ECO plan joins each new register to a chain but says nothing of
+       its scan enable. ``scan_en`` reaches the flops through leaves of at
+       most 8 loads within 120 um, and 668 of the 779 leaves carry 8. Every
+       leaf that serves the L6 registers of the four lane encoders,
+       ``lane_en`` of the packer and the ring node's ``cfg`` is full, so 12
+       of the 48 new registers (``l6_invert``, ``sym_invert`` and
+       ``cfg.lane_polarity``) find no place beside their neighbours. The
+       nearest leaf with room is 145 um from the L6 registers of lane 2 and
+       114 um from those of lane 0, and 109 of the 115 buffers above the
+       leaves are full too. On a full leaf the net reaches 9 loads against
+       the fanout limit of 8, and a flop left without ``scan_en`` does not
+       shift.
+     - A scan enable step in the ECO. Each new scan flop takes a leaf with
+       fewer than 8 loads within 120 um, else a new ``sg13g2_buf_4`` leaf
+       placed beside the new flops on an upper net with room (with a new
+       upper buffer where none has room), kept from repair as the flow keeps
+       its tree.
+     - The flow's scan enable report on the ECO database (fanout at most 8,
+       slew), sign-off ``electrical``, and the scan shift simulation through
+       all eight chains.
+   * - P4
+     - medium
+     - The plan routes the new and changed nets only, but the router also
+       takes existing wires, and in the full route it did not keep the drawn
+       trunk ends (F2). The XOR gates and their buffers go where 29 ``lclk``
+       trunk nets run, ``lclk``, ``clknet_0_lclk`` and
+       ``clock_sram_trunk_6`` among them (wires within 15 um of the lane
+       encoders' L6 and ``edp_sym`` registers). The ECO step has no layer
+       hold for trunk nets in detailed routing, no trunk end drawing and no
+       taper pass. Without the hold the detailed router took about 6 % of the
+       trunk length onto Metal2 and Metal3 (*Tools of the implementation
+       flow*, "Files"), where release 1.0 has all of its 43.5 mm of trunk on
+       Metal4 and Metal5 at double width.
+     - The ECO's routing runs the trunk steps of the route stage (the hook
+       that holds every ``clock_trunk`` net to Metal4 and Metal5, the trunk
+       ends and the taper pass), and the stage fails on a taper that it
+       cannot route again.
+     - ``scripts/check_trunks.py`` on the ECO's DEF, ``flow/trunk_tapers.tcl``
+       in the ECO stage, and sign-off ``routing``.
+   * - P5
+     - medium
+     - The plan names no sign-off configuration of the ECO and no
+       ``[frozen]`` table, which the requirements ask for. Without one the
+       check has nothing to judge, as in r12. With the release database as
+       its start, ``placement`` fails on each filler cell taken out for a new
+       cell (the route stage places 70,241 of them), ``clock_tree`` fails on
+       each of the 48 registers added to a leaf net, and ``logic`` and
+       ``netlist`` fail on the new registers and gates by design. ``equiv``
+       and ``rtl`` fail while they read the release synthesis and the
+       release RTL.
+     - A configuration of its own that includes the locked limits, with
+       ``files.synth`` the synthesis of the patched RTL, a design
+       description of the patched copy, and a ``[frozen]`` table whose start
+       is the release DEF. It keeps ports, placement, clock tree, pins, pin
+       order and outline, with the removed fillers and the 48 new registers
+       under ``except`` and the reason. Logic, netlist, base layers and
+       wires are left out, because the ECO adds registers and gates and
+       routes them.
+     - Sign-off ``frozen`` (``cells_moved`` 0, ``cells_removed`` only
+       fillers), ``equiv`` and ``rtl`` on the ECO configuration.
+   * - P6
+     - low
+     - The plan fixes the bit order only for ``link_cfg_t`` and
+       ``link_cmd_t``. If ``lane_polarity`` goes beside ``lane_code`` in the
+       packer's ``frame_t``, as its table suggests, every field above it
+       moves up by 4 bits. The patched synthesis then names the release's
+       ``frame_l3[16]`` (the MSA flag) ``frame_l3[20]`` and gives the
+       release names ``frame_l3[15:12]`` to polarity bits. The new registers
+       cannot take their synthesis names unless 60 release registers of
+       ``frame_l1`` to ``frame_l5`` are renamed, which ``[frozen]`` placement
+       counts as removed.
+     - ``lane_polarity`` is declared first in ``frame_t`` too (bits 27:24),
+       and the microarchitecture says so for every structure that carries
+       it.
+     - Sign-off ``frozen`` (no release register removed) and ``equiv``.
+   * - P7
+     - low
+     - The chains keep their count and order but not their lengths, which
+       *Integration of brg_vcore* gives to the chip ("Scan and test").
+       ``l6_invert`` and ``sym_invert`` join chain 2, which holds every L6
+       register of the lane encoders and ``lane_en``, so chain 2 grows from
+       738 to at least 746 flops and a full load from 739 to at least 746
+       shift clocks. Chain 7 grows from 708 to 716 with the ring registers. A
+       test program made from the release notes shifts too few clocks.
+     - The ECO writes the chain file anew, the scan shift check reads it,
+       and the integration notes take the chain lengths, the flop count
+       (5,618) and the full load from it.
+     - The scan shift simulation of the ECO netlist through all eight chains
+       with the new chain file, and the chain table of the integration
+       notes.
+   * - P8
+     - low
+     - The plan says that the 48 new registers add about 0.3 % to the
+       register count. Release 1.0 has 5,570 registers, so they add 0.86 %.
+       With the 160 XOR gates and at least 20 buffers the ECO adds about
+       0.6 % to the 38,067 placed cells.
+     - The plan gives 0.86 %, and the ECO's run record gives the cells added
+       from sign-off's ``cells_added``.
+     - The register count of the ECO netlist (5,618) in its run record.
+   * - P9
+     - medium
+     - The sign-off bench has 12 runs, ``workload`` to ``window``, the most
+       that the sign-off command accepts. A run of its own for the polarity
+       cases would be the thirteenth and fail the ``design`` and ``bench``
+       checks.
+     - The polarity cases join existing runs (applies in every link state
+       and during the hold in ``linkup``, unused lanes in ``one_lane``,
+       resets in ``rst_link`` and ``rst_ring``), or two runs are merged, and
+       the bench stays under 40 seconds. ``polarity`` in this table names
+       those cases.
+     - Sign-off ``design``, ``bench`` and ``mutants`` on the ECO
+       configuration, with mutants on ``l6_invert`` and the polarity bits of
+       ``frame_l1`` to ``frame_l5`` caught.
+
+These cases of the change held. The polarity bit goes with the command from
+the raster through ``frame_l1`` to ``frame_l5``, ``sym_invert`` and
+``l6_invert``, beside ``lane_en``, so each word has one polarity. At a load in
+vertical blanking the BS formed in the load clock goes out with the old
+polarity and lane count, and the VB-ID word and the MSA after it with the new
+ones, as do the BS and the MSA that a load during the hold sends. Loads while
+the link is disabled, training or idle take effect from the next word, which
+in TPS2 can fall inside the 10-symbol sequence but never inside a word. A lane
+that comes into use at a load takes the new polarity with its first word,
+because its L6 gate opens with ``lane_en``. The SR cadence, the scrambler and
+the running disparity see only uninverted symbols. ``rst_link_n`` clears
+``l6_invert`` and the ``edp_sym`` registers to uninverted D10.2 with
+``edp_en_lN`` low, and the polarity returns with the apply after the reset.
+``rst_dsi_n`` leaves the link settings alone, and a ring reset after an apply
+leaves the lanes inverted while ``LANE_POLARITY`` reads 0, as ``CTRL`` does.
+Address 0x21 is decoded on all 8 bits like the other registers, bits 7:4 read
+0, ``VERSION`` changes two bits of the read at 0x01, and the other unused
+addresses still read 0 with status bit 0 set.
+
+In the trial the worst setup slack at the ``edp_sym`` registers goes from
++1.622 ns to +1.426 ns at the slow corner. The new path from ``l6_invert``
+through a buffer and an XOR gate has +0.205 ns of hold at the fast corner and
++0.537 ns at the slow one, and the worst slacks of the block (+0.596 ns setup,
++0.047 ns hold) do not change. The trial leaves out the wire of the new nets,
+so its hold figures are low and its setup figures high by that wire's delay.
+The ``edp_*`` port paths start at the ``edp_sym`` registers, which keep their
+places, clock and output wires, so the port slack of *Integration of
+brg_vcore*, "Port timing" (+2.719 ns setup at slow, +0.262 ns hold at fast)
+stays. The XOR delay falls on the path from L6 to L7, not on the port path.
+Within 10 um of the ``edp_sym`` registers of each lane 38 to 46 % of the area
+is filler, with 140 to 177 gaps of an XOR gate's width within 15 um of them,
+against about 46 new cells a lane. Five ``sg13g2_buf_4`` take each polarity
+bit to its 40 XOR gates at a fanout of 8. Every new register finds a clock
+leaf of its own clock or gate with 1 to 7 free places (beside the L6
+registers, ``cur``, both handshake registers, ``cfg``, ``cmd_q``,
+``frame_l1`` to ``frame_l5`` and ``lane_en``), so no leaf buffer and no trunk
+net is added for the clocks. Each one with a reset finds a reset net with
+room. The
+chains stay under 800 flops, because chain 2 gains at most 40. The trial does
+not extract the added clock pins, so the latency change of the leaves that
+take a new register was not checked, nor were antennas, DRC or IR drop after
+an ECO route.
