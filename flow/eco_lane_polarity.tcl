@@ -291,7 +291,8 @@ proc clock_source_port {net} {
   return [clock_source_port [pin_net $inst CLK]]
 }
 
-# scan enable leaves with a spare sink
+# scan enable: the nearest leaf with a spare sink within the flow's leaf span, else a new leaf
+# buffer beside the flop, fed from the nearest net of the tree above the leaves that has room
 set scan_enable_leaves {}
 foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
@@ -301,14 +302,37 @@ foreach net [$block getNets] {
     }
   }
 }
+set scan_enable_upper {}
+foreach net [buffer_tree [lindex $scan_enable_leaves 0]] {
+  if {[lsearch -exact $scan_enable_leaves $net] < 0} {
+    lappend scan_enable_upper $net
+  }
+}
+set scan_enable_added 0
 
 proc scan_enable_leaf {spot} {
-  global scan_enable_leaves
+  global scan_enable_leaves scan_enable_upper scan_enable_leaf_span scan_enable_buffers dbu scan_enable_added
+  global marked_nets marked_insts
   set best [nearest_net $scan_enable_leaves $spot]
-  if {$best eq ""} {
-    fail "eco: no scan enable leaf with a spare sink"
+  if {$best ne "" && [distance [center [[$best getFirstOutput] getInst]] $spot] <= $scan_enable_leaf_span * $dbu} {
+    return $best
   }
-  return $best
+  set upper [nearest_net $scan_enable_upper $spot]
+  if {$upper eq ""} {
+    fail "eco: no scan enable net with room for a new leaf"
+  }
+  set buffer [new_cell [lindex $scan_enable_buffers 0] "eco_scan_enable_[incr scan_enable_added]" \
+    [[$upper getFirstOutput] getInst]]
+  $buffer setLocation {*}$spot
+  [$buffer findITerm A] connect $upper
+  touch $upper
+  set leaf [new_net "eco_scan_enable_${scan_enable_added}_net"]
+  [$buffer findITerm X] connect $leaf
+  lappend scan_enable_leaves $leaf
+  # the flow keeps its scan enable tree from repair, and the new leaves with it
+  lappend marked_nets $leaf
+  lappend marked_insts $buffer
+  return $leaf
 }
 
 # scan chains of the released block
@@ -566,6 +590,7 @@ foreach row $registers {
   touch $enable
   join_chain $flop [clock_source_port $leaf]
 }
+puts "eco: $scan_enable_added scan enable leaf buffers added"
 global_connect
 detailed_placement
 check_placement -verbose
