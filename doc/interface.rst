@@ -202,12 +202,15 @@ never inverted. The register is a link setting like ``CTRL``: a write takes
 effect only through APPLY, and the link side loads it at the load point with
 the other settings. The polarity travels with the symbols through the link
 pipeline, so the first word that the link side forms after the load is the
-first word in the new polarity, and every earlier word keeps the old one. A
-whole word of four symbols therefore always has one polarity. A lane that
-goes out of use keeps the polarity of its last word in use while
-``edp_en_lN`` is low, and a reset of the link side returns the polarity to 0
-with the other link settings. The bits 7:4 of the register read 0 and
-ignore writes.
+first word in the new polarity on every lane in use, and every earlier word
+keeps the old one. A whole word of four symbols therefore always has one
+polarity. A lane that is out of use (``edp_en_lN`` low) sends D10.2 in the
+polarity of its last word in use, or uninverted after a reset of the link
+side, and a new polarity reaches such a lane with its first word in use. A
+reset of the link side returns the polarity to 0 with the other link
+settings. A write to ``LANE_POLARITY`` takes effect through APPLY, or through
+the apply that the ring side repeats after ``rst_link_n`` once an apply has
+been made. The bits 7:4 of the register read 0 and ignore writes.
 
 Raster and pacing
 -----------------
@@ -396,8 +399,12 @@ rst_link_n     The lanes send D10.2 with ``edp_en_lN`` low. The link settings
                again, and the raster waits for frame lock.
 rst_ring_n     Ring registers, the apply image and the ring side counters return
                to their reset values. The link and DSI sides keep the settings
-               that they last loaded, and video goes on. Events that happen
-               during the reset are kept in the source counters.
+               that they last loaded, and video goes on. A copy that the link
+               side has already taken still loads at its load point. An apply
+               whose request has not been taken when the reset starts may be
+               taken or lost, so software applies again after the reset.
+               Events that happen during the reset are kept in the source
+               counters.
 =============  ==================================================================
 
 A crossing whose other end is in reset is held at its cleared state. After

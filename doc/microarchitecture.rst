@@ -475,7 +475,9 @@ lclk   lane_enc       ``l6_invert``, under the L6 gate                    1 a la
 
 The raster copies ``cur.lane_polarity`` into every command, as it does with
 ``lane_code``, so the bits travel with the symbols that were planned with
-them. ``lane_enc`` inverts the encoded word of L7 when ``l6_invert`` is set:
+them. ``l6_invert`` loads ``sym_invert`` only while ``lane_en`` is high, so a
+lane that leaves use keeps the polarity of its last word in use, whether or
+not its L6 gate is still open in the first clock after ``lane_en`` falls. ``lane_enc`` inverts the encoded word of L7 when ``l6_invert`` is set:
 ``edp_sym`` takes ``encoded`` XOR ``l6_invert`` on all 40 bits, while ``rd``
 takes the disparity of the uninverted symbols. That adds 160 XOR gates in
 front of the ``edp_sym`` registers, and ``edp_sym_lN`` is still driven by a

@@ -447,23 +447,31 @@ Its cells go into free sites next to their loads, while every cell of release
 step                                     rule
 =======================================  ==================================================
 new registers (48)                       scan flops of the release's type, named as the
-                                         patched RTL's synthesis names them
+                                         patched RTL's synthesis names them, started on
+                                         a released register of the same clock
 XOR gates (160) and the ring decode      placed beside the ``edp_sym`` or ring register
                                          that they feed
-clock                                    each new register on an existing leaf net of its
-                                         clock (or clock gate) that has fewer than 8 sinks,
-                                         or on a new leaf buffer beside it
+taps on released nets                    from the net of the same buffer tree nearest to
+                                         the new load that has fewer than 8 loads
+clock                                    the nearest leaf net of the register's clock or
+                                         clock gate with fewer than 8 sinks, at the tree
+                                         depth of its neighbours' leaf, within 60 um
+scan enable                              the nearest leaf with fewer than 8 loads within
+                                         120 um, else a new ``sg13g2_buf_4`` leaf beside
+                                         the flop on the nearest upper net with room
 scan                                     each new register joins the nearest chain of its
-                                         clock, between two neighbours, so the chain count
-                                         and order of the chain file stay
+                                         clock port, in front of a chained flop, which keeps
+                                         the released link and its hold buffers
+repair                                   buffering and hold repair of the new and changed
+                                         nets only, with the constraints read again so
+                                         that their exceptions cover the new registers
 routing                                  incremental global and detailed routing of the
-                                         new and changed nets only
-repair                                   buffering of the new nets (the polarity bit of a
-                                         lane feeds 40 XOR gates), no change elsewhere
+                                         new and changed nets, with the trunk nets held
+                                         to Metal4 and Metal5
 =======================================  ==================================================
 
-The new registers add about 0.3% to the register count, and the XOR gates
-sit along the east edge, where the ``edp_sym`` registers are. The
-``edp_sym`` registers keep their places and their clock, so the eDP port
-timing of release 1.0 holds apart from the XOR delay in front of them, which
-lies inside the link clock period.
+The 48 new registers add 0.86% to the 5,570 registers of release 1.0, and
+the XOR gates sit along the east edge, where the ``edp_sym`` registers are. The
+``edp_sym`` registers keep their places, clock and output wires, so the eDP
+port timing of release 1.0 holds. The XOR delay falls on the path from L6 to
+L7, which has more than 1.3 ns of setup slack at the slow corner.
