@@ -285,12 +285,15 @@ gating-variants:
 
 # continuous integration, the README's test command; the bench and its
 # mutants run beside the layout part, each with its own threads
-.PHONY: ci ci-bench ci-early ci-gating ci-layout
+.PHONY: ci ci-bench ci-eco-bench ci-early ci-gating ci-layout
 CI_BENCH_THREADS ?= 8
-ci-bench: eco-src
+ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_BENCH_THREADS) \
 	  --out build/signoff/ci_bench
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_BENCH_THREADS) --out build/signoff/ci_eco_bench
+
+# release 1.1: the patched copy's lock, design and bench
+ci-eco-bench: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci_eco_bench
 
 ci-early: $(B)/3_2_place.odb
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --early $(B)/3_2_place.def -j $(THREADS) \
@@ -303,7 +306,7 @@ ci-layout:
 	$(MAKE) -j 1 ci-flow place check-placed check-variants ci-gating ci-early equivalence
 
 ci:
-	$(MAKE) -j 2 --output-sync=target ci-bench ci-layout
+	$(MAKE) -j 3 --output-sync=target ci-bench ci-eco-bench ci-layout
 
 # bench runs outside the sign-off command: the meet run, whose probes into the
 # RTL no netlist has, with the faults it must catch, and one full frame

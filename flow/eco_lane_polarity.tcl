@@ -595,16 +595,16 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-# the new and changed nets get buffers where they need them (a lane's inversion bit drives 40 gates);
-# the other nets and every released cell are untouchable, so nothing else changes
+# the new nets get buffers where they need them (a lane's inversion bit drives 40 gates). Released
+# nets and cells are untouchable, so a released reset net that took a new flop is not split, which
+# delayed a released flop's reset by 0.23 ns
 foreach inst [$block getInsts] {
   if {[dict exists $released_status [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $new_nets $name] && ![dict exists $touched_nets $name] && ![$net isSpecial]} {
+  if {![dict exists $new_nets [$net getName]] && ![$net isSpecial]} {
     $net setDoNotTouch 1
   }
 }
@@ -612,8 +612,16 @@ estimate_parasitics -placement
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 detailed_placement
 
-# hold of the new paths in both modes. The constraints are read again so that their exceptions
-# cover the new registers; released nets keep their extracted parasitics and changed ones are estimated
+# hold of the new paths in both modes, where a changed released net (a chain link that now feeds a
+# new flop) may take a hold buffer in front of the new pin. The constraints are read again so that
+# their exceptions cover the new registers; released nets keep their extracted parasitics and
+# changed ones are estimated
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    $net setDoNotTouch 0
+  }
+}
 read_constraints $::env(SDC_FLOW)
 add_shift_mode
 set_propagated_clock [all_clocks]
