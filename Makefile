@@ -354,7 +354,7 @@ $(ECO_B)/design.json: $(ECO_B)/stamps/src.sha
 	for patch in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC_DIR) < $$patch || exit 1; done
 	$(PYTHON) scripts/eco_design.py $(ECO_SRC_DIR) $@
 
-.PHONY: eco eco-src eco-views eco-check-views
+.PHONY: eco eco-src eco-views eco-check-views eco-port-slack
 eco-src: $(ECO_B)/design.json
 
 eco: $(B)/6_final.odb $(B)/scan_chains.tsv $(ECO_B)/design.json
@@ -365,6 +365,9 @@ eco-views: eco
 
 eco-check-views: eco
 	$(ECO_MAKE) check-views
+
+eco-port-slack: eco
+	$(ECO_MAKE) port-slack
 
 # inside the ECO build: the added registers from both syntheses, then the ECO stage
 ifdef ECO_BASE
@@ -404,8 +407,21 @@ check-final: $(B)/6_final.odb
 eco-signoff-own: eco
 	$(ECO_MAKE) signoff-own-layout check-final
 
-# release 1.0, then the ECO on it, each with its own sign-off configuration
-signoff: gds views check-views signoff-own eco-views eco-check-views eco-signoff-own
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(THREADS) --out build/signoff/brg_vcore
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D eco=$(ECO_BUILD_DIR) -j $(THREADS) \
+# release 1.0, then the ECO on it, each with its own sign-off configuration; the builds and checks
+# run one after the other, then both sign-off runs side by side. SIGNOFF_RECORD=--record renews
+# their figures in runs/signoff.csv
+SIGNOFF_RECORD ?=
+.PHONY: signoff-prepare signoff-release signoff-eco
+signoff-prepare:
+	$(MAKE) gds views check-views signoff-own
+	$(MAKE) eco-signoff-own
+
+signoff-release:
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/brg_vcore
+
+signoff-eco:
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D eco=$(ECO_BUILD_DIR) -j $(THREADS) $(SIGNOFF_RECORD) \
 	  --out build/signoff/brg_vcore_eco1
+
+signoff: signoff-prepare
+	$(MAKE) -j 2 --output-sync=target signoff-release signoff-eco

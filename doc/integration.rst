@@ -425,6 +425,52 @@ with the slow Liberty. A script in ``tests/cases/`` makes ten broken copies of
 the folder, one for each of these failures, and ``make check-views`` requires
 every one of them to fail.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the register ``LANE_POLARITY`` (*Interface of brg_vcore*,
+"Lane polarity") by an ECO on the routed release 1.0 block (*Plan of
+brg_vcore*, "Release 1.1 ECO"). The outline, the pins and their order, the
+supply straps, the macros, the clock trunks and every cell of release 1.0
+stay as they are, so the figures of the pin, clock, supply and memory
+sections above hold for both releases. The ECO adds 48 registers, 160
+inverting gates in front of the ``edp_sym`` registers, the ring node's
+decode, and the buffers of the new nets, 331 cells in all, and routes 766
+nets again (sign-off ``frozen`` of run ``eco_try6``, *Runs*, r15).
+
+``make views`` builds both view sets, each in its own folder, and ``make
+check-views`` reads both back. The two sets have the same pins, pin order,
+outline and supply straps. Their GDS, netlists, SPEF and Liberty models
+differ by the new cells and wires, the LEF obstructions by the rerouted
+metal, and the SDC files by a few picoseconds of the mean clock arrivals to
+which the port budgets are referred. A chip that uses release 1.1 takes the
+whole set of ``build/brg_vcore_eco1/views/``, and never mixes files of the
+two sets.
+
+==================================  ===============================  ===========================================
+item                                release 1.0                      release 1.1
+==================================  ===============================  ===========================================
+register map                        ``VERSION`` 0x01                 ``VERSION`` 0x02, ``LANE_POLARITY`` at 0x21
+views folder                        ``build/brg_vcore/views/``       ``build/brg_vcore_eco1/views/``
+registers, all scan flops           5,570                            5,618
+chain lengths 0 to 7                739 739 738 739 636 636 635 708  750 743 755 747 636 636 635 716
+full scan load                      739 shift clocks                 755 shift clocks
+registers behind a clock gate       3,534 (63.4%)                    3,554 (63.3%)
+``lclk`` insertion delay, flops     2.170 ns                         2.172 ns
+``edp_*`` port slack, setup slow    +2.719 ns                        +2.719 ns
+``edp_*`` port slack, hold fast     +0.262 ns                        +0.263 ns
+worst endpoint, setup slow (views)  +0.507 ns                        +0.379 ns
+worst endpoint, hold fast (views)   +0.069 ns                        +0.069 ns
+==================================  ===============================  ===========================================
+
+The chain lengths, scan flop count and full load above replace those of
+"Scan and test" for release 1.1. The port figures come from ``make
+port-slack`` on each view set (``make eco-port-slack`` for release 1.1). The
+worst endpoint of the release 1.1 views is the recovery check of the link
+reset at a reset leaf that took a new register, and the eDP port timing is
+unchanged, because the ``edp_sym`` registers keep their places, clock and
+output wires.
+
 All views are built by the Makefile from the repository and the installed
 tools. The README states whether the block is signed off and lists every open
 item with its figure.
