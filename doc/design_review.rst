@@ -458,9 +458,9 @@ layout was built.
        shift.
      - A scan enable step in the ECO. Each new scan flop takes a leaf with
        fewer than 8 loads within 120 um, else a new ``sg13g2_buf_4`` leaf
-       placed beside the new flops on an upper net with room (with a new
-       upper buffer where none has room), kept from repair as the flow keeps
-       its tree.
+       placed beside it on the nearest upper net with room, kept from repair
+       as the flow keeps its tree. The stage stops where no upper net has
+       room. The ECO of r15 added 7 such leaves.
      - The flow's scan enable report on the ECO database (fanout at most 8,
        slew), sign-off ``electrical``, and the scan shift simulation through
        all eight chains.
@@ -477,12 +477,13 @@ layout was built.
        trunk length onto Metal2 and Metal3 (*Tools of the implementation
        flow*, "Files"), where release 1.0 has all of its 43.5 mm of trunk on
        Metal4 and Metal5 at double width.
-     - The ECO's routing runs the trunk steps of the route stage (the hook
-       that holds every ``clock_trunk`` net to Metal4 and Metal5, the trunk
-       ends and the taper pass), and the stage fails on a taper that it
-       cannot route again.
-     - ``scripts/check_trunks.py`` on the ECO's DEF, ``flow/trunk_tapers.tcl``
-       in the ECO stage, and sign-off ``routing``.
+     - The ECO's routing holds every ``clock_trunk`` net to Metal4 and
+       Metal5 with the route stage's hook and routes no trunk net again, so
+       the drawn trunk ends stay. The taper pass is not run, and the trunk
+       check on the ECO's DEF stands in for it: all 43.5 mm of trunk are on
+       Metal4 and Metal5 at double width after the ECO (r15).
+     - ``scripts/check_trunks.py`` on the ECO's DEF (``make
+       eco-signoff-own``) and sign-off ``routing``.
    * - P5
      - medium
      - The plan names no sign-off configuration of the ECO and no
@@ -530,7 +531,8 @@ layout was built.
        test program made from the release notes shifts too few clocks.
      - The ECO writes the chain file anew, the scan shift check reads it,
        and the integration notes take the chain lengths, the flop count
-       (5,618) and the full load from it.
+       (5,618) and the full load (755 shift clocks) from it (*Integration of
+       brg_vcore*, "Release 1.1").
      - The scan shift simulation of the ECO netlist through all eight chains
        with the new chain file, and the chain table of the integration
        notes.
@@ -541,7 +543,8 @@ layout was built.
        With the 160 XOR gates and at least 20 buffers the ECO adds about
        0.6 % to the 38,067 placed cells.
      - The plan gives 0.86 %, and the ECO's run record gives the cells added
-       from sign-off's ``cells_added``.
+       from sign-off's ``cells_added`` (331, or 0.87 % of the released
+       cells, in r15).
      - The register count of the ECO netlist (5,618) in its run record.
    * - P9
      - medium
