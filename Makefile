@@ -309,10 +309,14 @@ ci:
 	$(MAKE) -j 3 --output-sync=target ci-bench ci-eco-bench ci-layout
 
 # bench runs outside the sign-off command: the meet run, whose probes into the
-# RTL no netlist has, with the faults it must catch, and one full frame
-.PHONY: bench-meet full-frame
+# RTL no netlist has, with the faults it must catch, the read budget measured
+# by such probes, with its faulty copy, and one full frame
+.PHONY: bench-meet read-budget full-frame
 bench-meet:
 	bash tests/regress/run_meet.sh --faults
+
+read-budget:
+	bash tests/regress/run_read_budget.sh --faults
 
 full-frame:
 	bash tests/regress/run_full_frame.sh
@@ -394,9 +398,10 @@ signoff-own-layout: $(B)/6_final.odb
 	$(PYTHON) scripts/check_trunks.py $(B)/6_final.def | tee $(B)/reports/trunks.txt
 	$(MAKE) scan-shift fourstate gating-report
 
-# release 1.0 adds the floorplan and scan targets of the placed design and the requests that meet in one clock
+# release 1.0 adds the floorplan and scan targets of the placed design, the requests that meet in one
+# clock and the read budget of the link pipeline
 signoff-own: signoff-own-layout
-	$(MAKE) check-placed bench-meet
+	$(MAKE) check-placed bench-meet read-budget
 
 # the ECO layout: floorplan targets and pin order of its final database, the chains with the new flops
 check-final: $(B)/6_final.odb

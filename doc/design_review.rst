@@ -354,11 +354,21 @@ word 0 come from a copy of the RTL with counters added, which is not kept.
        24 and 48.
      - regression at 24, sign-off bench
    * - read budget of 8 link clocks
-     - The column addresses are registered in L1 and captured in L2 as the
-       word was, and the rotator takes the first column in L3, so the read
-       address still reaches ``edp_sym_lN`` in 7 link clocks. Found by
-       reading the RTL, with no run that measures it.
-     - none
+     - Measured from the clock in which a column address is registered in L1
+       to the clock in which the column's first byte leaves on
+       ``edp_sym_lN``. A column read into an empty window leaves after 7
+       link clocks (``flow`` and ``window``), the depth of the pipeline. The
+       window reads a column as soon as it has room, so most bytes wait in
+       it: through the fill of a transfer unit (21 to 23 clocks in
+       ``workload`` and ``wuxga2``), and from the row start for the first
+       three words of a row (82 clocks in ``workload``, 107 in ``wuxga2``).
+       The largest figure is 27 to 345 clocks per run, so the budget is not
+       met as stated. This check does not show whether the pacer's margin
+       holds with these early reads. The underflow counts stay at what each
+       run causes on purpose (0 in ``workload`` and ``wuxga2``, and over the
+       full frame of r10).
+     - ``make read-budget``: open, largest 345 clocks (``flow``), 107
+       (``wuxga2``)
    * - other ``STAGE_BYTES`` values
      - ``fill``, ``workload`` and ``wuxga2`` pass at 27, 28, 32 and 47, and
        ``one_lane`` at 27, 28 and 32. The whole ``window`` run passes at 25,

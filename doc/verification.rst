@@ -189,6 +189,33 @@ in the clock of a frame start. Each copy must fail. Within the sign-off bench
 the errors run keeps its sweeps from the ports, which move the counter clear
 and the STATUS write a clock at a time across the event.
 
+Read budget
+-----------
+
+A buffer read address must reach the PHY symbols in at most 8 link clocks.
+``make read-budget`` measures this on the RTL with the probe build of
+``meet``. For every column read, the probe takes the clock in which
+``rb_read`` registers the column's port B address (L1) and the byte's place
+in its row, counted from the row's record address. It then finds the lane
+and symbol slot in which the eDP monitor decodes that byte on
+``edp_sym_lN``, and the byte must equal the one that the capture flops took.
+The figure is the number of link clocks from the first clock to the second,
+and each run prints its smallest and largest figure.
+
+The check runs the twelve runs of the sign-off bench and ``meet``. A run
+fails if it does not pass, if the probe matches no column, or if a matched
+byte differs from its capture. The check fails when the largest figure of a
+run is over 8, and is open while ``signoff/pending`` lists ``read_budget``.
+It then runs ``workload`` and ``flow`` on a copy of the RTL with the patch of
+``tests/cases/read_budget_faults``, which adds a register stage at the output
+of ``tu_pack``. Every figure of the copy must be above that of the RTL and
+over 8.
+
+A column that is read while the staging window is empty leaves after 7
+clocks. The window reads whenever it has room, so most columns wait in it,
+and the largest figure of every run is over 8 (*Design review*, "Column
+reads", and *Runs*, r13).
+
 Full frame
 ----------
 
@@ -196,8 +223,8 @@ Full frame
 start of the next on two lanes, with the timing of ``wuxga2`` and its 35 lines
 of vertical blanking sent in real time. It takes about 17.5 ms of simulated
 time, far beyond the sign-off bench's budget, and prints the underflow count,
-the frame period and the average pixel rate. Neither this target nor
-``bench-meet`` is part of ``make ci``.
+the frame period and the average pixel rate. None of this target,
+``bench-meet`` and ``read-budget`` is part of ``make ci``.
 
 STAGE_BYTES regression
 ----------------------

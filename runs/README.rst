@@ -36,6 +36,8 @@ r11    GDS, column-read netlist,   +0.596 ns    +0.047 ns     0      12 tracks, 
 r12    full sign-off, closed       +0.596 ns    +0.047 ns     0      13 tracks       0    2.394 mm2
        layout: SIGNOFF PASS
        (release3)
+r13    read budget on the RTL      --           --            --     --              --   --
+       (bench), open
 r15    ECO stage of release 1.1    +0.541 ns    +0.046 ns     0      --              0    2.394 mm2
        on the r12 layout           (sign-off)   (sign-off)
 =====  ==========================  ===========  ============  =====  ==============  ===  ==========
@@ -57,4 +59,5 @@ Records
 * ``r11_overflow.rst``: global-routing overflow of the column-read netlist, the SRAM halo, the grid's
   via stacks and the repair of tapered trunks.
 * ``r12_release_signoff.rst``: the full sign-off of the closed layout.
+* ``r13_read_budget.rst``: link clocks from each buffer read address to its first byte on the lanes.
 * ``r15_eco_lane_polarity.rst``: the lane polarity ECO of release 1.1 on the routed release 1.0 block.

@@ -1722,6 +1722,143 @@ module brg_vcore_tb;
   endtask
 `endif
 
+`ifdef BENCH_PROBES
+  // read budget: link clocks from a column address registered in L1 of
+  // rb_read to the clock in which edp_sym_lN carries the column's first byte,
+  // found by its place in the row and checked against the capture flops.
+  // sampled on the falling edge, where every register holds what the last
+  // rising edge loaded
+  localparam int READ_BUDGET = 8;
+  localparam int READ_WINDOW = 4096;
+
+  typedef struct {
+    longint     launch;
+    int         index;
+    int         bank;
+    int         column;
+    logic [7:0] value;
+    bit         captured;
+  } column_read_t;
+
+  column_read_t read_pending [$];
+  longint       link_edge = 0;
+  logic [8:0]   row_base = '0;
+  logic [8:0]   row_base_next = '0;
+  bit           row_base_due = 1'b0;
+  logic [159:0] sym_history [0:15];
+  int           budget_worst = -1;
+  longint       budget_columns = 0;
+  longint       budget_over = 0;
+  longint       budget_lost = 0;
+  longint       budget_reset = 0;
+  longint       budget_wrong = 0;
+  longint       budget_unsampled = 0;
+  longint       budget_count [0:READ_WINDOW];
+
+  initial
+    for (int clocks = 0; clocks <= READ_WINDOW; clocks++)
+      budget_count[clocks] = 0;
+
+  always @(posedge lclk) link_edge++;
+
+  always @(negedge lclk) begin
+    longint now;
+    int     kept;
+    int     lane;
+    int     slot;
+    int     found;
+    int     clocks;
+    logic [8:0] word;
+
+    now = link_edge;
+    kept = 0;
+    sym_history[now % 16] = {edp_sym[3], edp_sym[2], edp_sym[1], edp_sym[0]};
+
+    // reads in flight are lost in a link reset
+    if (rst_link_n !== 1'b1) begin
+      budget_reset += read_pending.size();
+      read_pending.delete();
+      row_base_due = 1'b0;
+      monitor.sent.delete();
+    end else begin
+      // column addresses that the last edge registered, by place in the row
+      for (int column = 0; column < 4; column++)
+        if (dut.u_rb_read.b_en[column] === 1'b1) begin
+          word = dut.u_rb_read.b_addr[column] - row_base;
+          read_pending.push_back('{now, 16 * int'(word) + 4 * column, int'(dut.u_rb_read.b_addr[column][8]), column,
+                                   8'h00, 1'b0});
+        end
+
+      // first byte of each column as the capture flops took it, two edges later
+      foreach (read_pending[index])
+        if (read_pending[index].launch == now - 2) begin
+          read_pending[index].value = dut.u_rb_read.cap_data[128 * read_pending[index].bank +
+                                                             32 * read_pending[index].column +: 8];
+          read_pending[index].captured = 1'b1;
+        end
+
+      // a row start moves the read address at the next edge
+      if (row_base_due)
+        row_base = row_base_next;
+      row_base_due = 1'b0;
+      if (dut.u_rb_read.line_start === 1'b1 && dut.u_rb_read.line_use === 1'b1) begin
+        row_base_next = dut.u_rb_read.line_addr[8:0];
+        row_base_due = 1'b1;
+      end
+
+      // data bytes that the monitor took at the last edge left one edge before it
+      foreach (monitor.sent[index]) begin
+        lane = monitor.sent[index].lane;
+        slot = monitor.sent[index].slot;
+        found = -1;
+        if (sym_history[(now - 1) % 16][40 * lane + 10 * slot +: 10] !== monitor.sent[index].code)
+          budget_unsampled++;
+        for (int entry = 0; entry < read_pending.size() && found < 0; entry++)
+          if (read_pending[entry].index == monitor.sent[index].index)
+            found = entry;
+        if (found >= 0) begin
+          clocks = int'(now - 1 - read_pending[found].launch);
+          budget_columns++;
+          budget_count[clocks < READ_WINDOW ? clocks : READ_WINDOW]++;
+          if (clocks > budget_worst)
+            budget_worst = clocks;
+          if (clocks > READ_BUDGET)
+            budget_over++;
+          if (monitor.sent[index].known && read_pending[found].captured &&
+              read_pending[found].value !== monitor.sent[index].value)
+            budget_wrong++;
+          read_pending.delete(found);
+        end
+      end
+      monitor.sent.delete();
+
+      // a column whose first byte has not left within the window is lost
+      foreach (read_pending[index])
+        if (now - read_pending[index].launch <= READ_WINDOW)
+          read_pending[kept++] = read_pending[index];
+        else
+          budget_lost++;
+      while (read_pending.size() > kept)
+        void'(read_pending.pop_back());
+    end
+  end
+
+  // the figures only; tests/regress/run_read_budget.sh judges them
+  task automatic read_budget_report();
+    string spread = "";
+    int    smallest = -1;
+    for (int clocks = READ_WINDOW; clocks >= 0; clocks--)
+      if (budget_count[clocks] > 0) begin
+        spread = {$sformatf(" %0d:%0d", clocks, budget_count[clocks]), spread};
+        smallest = clocks;
+      end
+    $display("read budget: run=%s columns=%0d smallest=%0d largest=%0d over=%0d lost=%0d reset=%0d wrong=%0d unsampled=%0d",
+             test_name, budget_columns, smallest, budget_worst, budget_over, budget_lost, budget_reset, budget_wrong,
+             budget_unsampled);
+    $display("read budget: clocks:columns%s", spread);
+  endtask
+`endif
+
   window_checks window ();
 
   // watchdog
@@ -1764,6 +1901,9 @@ module brg_vcore_tb;
       "window": window.run();
       default: fail($sformatf("no run named %s", test_name));
     endcase
+`ifdef BENCH_PROBES
+    read_budget_report();
+`endif
     errors += monitor.errors;
     $display("summary: run=%s frames=%0d rows=%0d exact=%0d zero=%0d msa=%0d sr=%0d idle_bs=%0d link_checks_failed=%0d bench_checks_failed=%0d time=%0t",
              test_name, monitor.frames_seen, monitor.rows_checked, monitor.rows_exact, monitor.rows_zero,

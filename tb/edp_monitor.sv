@@ -735,6 +735,9 @@ module edp_monitor (
       else begin
         if (lane_bytes_got[lane] < LINE_BYTES)
           lane_buffer[lane][lane_bytes_got[lane]] = known ? value : 8'hxx;
+`ifdef BENCH_PROBES
+        data_sent(lane, lane_bytes_got[lane], value, known);
+`endif
         lane_bytes_got[lane]++;
         tu_data[lane]++;
       end
@@ -773,6 +776,28 @@ module edp_monitor (
       tu_data[lane] = 0;
     end
   endfunction
+
+`ifdef BENCH_PROBES
+  // data bytes of the last sampled clock, with their place in the row, for
+  // the read budget probe of the bench
+  typedef struct {
+    int         lane;
+    int         slot;
+    int         index;
+    logic [7:0] value;
+    bit         known;
+    logic [9:0] code;
+  } sent_t;
+
+  sent_t      sent [$];
+  int         sent_slot = 0;
+  logic [9:0] sent_code = '0;
+
+  function automatic void data_sent(int lane, int position, logic [7:0] value, bit known);
+    int pixel = (position / 3) * line_lanes + lane;
+    sent.push_back('{lane, sent_slot, 3 * pixel + position % 3, value, known, sent_code});
+  endfunction
+`endif
 
   // descrambler lock from blanking zeros, or at SR
   function automatic bit expects_zero(int lane);
@@ -907,8 +932,13 @@ module edp_monitor (
         previous_enable[lane] = en[lane];
       end
       for (int slot = 0; slot < 4; slot++) begin
-        for (int lane = 0; lane < 4; lane++)
+        for (int lane = 0; lane < 4; lane++) begin
+`ifdef BENCH_PROBES
+          sent_slot = slot;
+          sent_code = sym[40 * lane + 10 * slot +: 10];
+`endif
           take_symbol(lane, sym[40 * lane + 10 * slot +: 10], en[lane]);
+        end
         if (line_pending) begin
           bit all_done;
           all_done = 1'b1;

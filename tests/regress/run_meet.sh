@@ -36,8 +36,7 @@ fi
 if [ "${1:-}" = "--faults" ]; then
   for patch in tests/cases/meet_faults/*.patch; do
     name=$(basename "$patch" .patch)
-    rm -rf "$out/$name.src" && mkdir -p "$out/$name.src" && cp -r rtl "$out/$name.src/"
-    if ! patch -s -p1 -d "$out/$name.src" < "$patch"; then
+    if ! bash tests/regress/patch_rtl.sh "$out/$name.src" "$patch"; then
       echo "fault $name: FAIL, the patch does not apply"
       status=1
       continue

@@ -42,6 +42,7 @@ documents and the run records.
 | DSI input | 8 bytes per byte clock | 8.00 | bench `workload` |
 | link output | 16 symbols per link clock | 16.00 | bench `workload` |
 | underflows | 0 | 0 (`workload`), 0 (`wuxga2`), 0 over one full 1920x1200 frame at 60 Hz on two lanes | bench; `make full-frame` (run r10) |
+| read address to PHY symbols | at most 8 link clocks | 7 through the pipeline, but up to 345 for columns that the staging window reads ahead (open) | `make read-budget` (run r13) |
 | size | about 27,000 instances | 28,189 synthesized, 38,067 placed (with scan, ties, tree and repair) | sign-off `size`, `placement` |
 | die area | <= 2,463,300 um2 (goal) | 2,463,266 um2 (1974.72 x 1247.40 um) | sign-off `goals` |
 | DRC, LVS, antennas, routing | clean | 0 DRC, LVS matched, 0 antenna, 0 router violations | sign-off `drc`, `lvs`, `antenna`, `routing` |
@@ -59,7 +60,7 @@ of the placed netlist to the RTL is proven.
 ## What is closed and what is open
 
 The sign-off command gives **SIGNOFF PASS** on the closed layout (run
-`release3`), and every project script passes apart from the two items
+`release3`), and every project script passes apart from the three items
 listed as open in `signoff/pending`:
 
 * Global routing ends 13 tracks over capacity before detailed routing (10 in
@@ -71,6 +72,12 @@ listed as open in `signoff/pending`:
   because the column reads and the clock gates added about 1,300 instances
   after the outline was frozen at 52%. The locked die-area goal holds the
   outline, so the floorplan check reports the rule as open.
+* The read budget. A column read into an empty staging window reaches
+  `edp_sym_lN` 7 link clocks after its address, but the window reads a
+  column as soon as it has room, so most bytes leave later: 21 to 23 clocks
+  through the fill of a transfer unit, up to 107 clocks for the first words
+  of a row in `wuxga2`, and 345 in the `flow` run's slow raster, against at
+  most 8 (run r13). No run underflows beyond what it causes on purpose.
 
 Closed: the staging window is exactly `STAGE_BYTES` (column reads of the rate
 buffer, review findings R2 and R2a, regression at 24 to 27 and 48); clock
@@ -101,9 +108,9 @@ OpenROAD, KLayout, Yosys, Verilator, Python 3 and the IHP SG13G2 PDK under
 | `make ci` | the test command (24 minutes in a clean clone): sign-off of the lock, design, bench, mutants and coverage, beside the flow through detailed placement, the floorplan, scan and pin-order checks and their faulty variants, the gating report and its faulty copies, the early constraint check on the placed design, and the equivalence proof of the placed netlist |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow up to that stage, in `build/brg_vcore` |
 | `make views`, `make check-views` | the hand-off views in `build/brg_vcore/views`, and their read-back check with its broken copies |
-| `make signoff` | the whole flow to GDS and the views, the project's own checks (clock report, trunks, scan shift, four-state run, gating report, floorplan and scan targets, meet run), then the full sign-off run |
+| `make signoff` | the whole flow to GDS and the views, the project's own checks (clock report, trunks, scan shift, four-state run, gating report, floorplan and scan targets, meet run, read budget), then the full sign-off run |
 | `make port-slack` | slack of every port group against its budget and the PHY views |
-| `make full-frame`, `make bench-meet` | one whole 1920x1200 frame at 60 Hz on two lanes; the requests that meet in one clock |
+| `make full-frame`, `make bench-meet`, `make read-budget` | one whole 1920x1200 frame at 60 Hz on two lanes; the requests that meet in one clock; link clocks from each buffer read address to its first byte on the lanes |
 | `tests/regress/run_stage_bytes.sh` | four-lane runs at `STAGE_BYTES` 24 and 48 (`STAGES` and `RUNS` select others) |
 
 The hand-off views are the GDS, the netlist with and without fill cells, a
