@@ -321,10 +321,22 @@ read-budget:
 full-frame:
 	bash tests/regress/run_full_frame.sh
 
-# feed points of the IR drop analysis, regenerated when the outline or grid changes
-.PHONY: power-sources
+# feed points of the IR drop analysis, regenerated when the outline or grid changes:
+# the sign-off feed every 200 um and the coarser chip feeds of ir-feed
+FEED_PITCHES ?= 400 800
+
+.PHONY: power-sources ir-feed
 power-sources: $(B)/6_final.odb
 	$(PYTHON) flow/power_sources.py $(B)/6_final.def signoff/brg_vcore.power.toml --pitch 200 --offset 100
+	for pitch in $(FEED_PITCHES); do \
+	  $(PYTHON) flow/power_sources.py $(B)/6_final.def signoff/brg_vcore.power$$pitch.toml --pitch $$pitch \
+	    --offset $$(( pitch / 2 )) || exit 1; done
+
+# static IR drop of a routed build at each coarser feed, one sign-off run each
+ir-feed:
+	for pitch in $(FEED_PITCHES); do \
+	  signoff run signoff/brg_vcore_feed.toml -D build=$(BUILD_DIR) -D pitch=$$pitch --only ir -j $(THREADS) \
+	    --out build/signoff/feed$$pitch || exit 1; done
 
 # small picture of the routed block for the README
 doc/images/brg_vcore.png: $(B)/6_final.odb

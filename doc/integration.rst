@@ -279,14 +279,29 @@ to join them to the TopMetal1 straps by TopVia2 where they cross. The sign-off
 analysis feeds the block at those crossings, with ``VDD`` straps at
 y = 100, 300, ..., 1100 um and ``VSS`` straps at y = 200, 400, ..., 1200 um,
 so each net is fed every 200 um in y and every 50 um in x. With this feed
-pitch the static IR drop is analyzed at the slow corner with the activity of
-the workload run, against the block's 24 mV per rail. Run ``release3`` of
-the sign-off command gives 1.90 mV on the worst rail. The flow's own analysis
-with default activity, which is not the sign-off setup, gives 34.7 mV on
-``VDD`` and 41.0 mV on ``VSS``. The drop of the chip's own grid from its pads
-to the block's pins adds to the block's drop, so the
-chip's budget has to leave the block its 24 mV, and a coarser feed than every
-200 um must be analyzed again.
+pitch the static IR drop is analyzed at the slow corner with the power of the
+workload run (28.03 mW), against the block's 24 mV per rail. Only the figures
+of the sign-off command are given here.
+
+The same analysis was run on the release 1.0 layout with the same power at
+coarser TopMetal2 pitches, each with the ``VSS`` straps half a pitch above
+the ``VDD`` straps (*Runs*, r14):
+
+=========  ====================  ====================  =======  =======  ===========
+pitch      ``VDD`` straps, y     ``VSS`` straps, y     VDD      VSS      run
+=========  ====================  ====================  =======  =======  ===========
+200 um     100, 300, ..., 1100   200, 400, ..., 1200   1.90 mV  1.46 mV  ``release3``
+400 um     200, 600, 1000        400, 800, 1200        2.06 mV  1.76 mV  ``feed400``
+800 um     400, 1200             800                   2.29 mV  3.36 mV  ``feed800``
+=========  ====================  ====================  =======  =======  ===========
+
+Strap positions are in um, and every strap crosses the whole block. At every
+pitch the worst point of ``VDD`` is at (1751.98, 287.77) and that of ``VSS``
+at (1911.72, 283.12), both clock buffers in the east band, about 285 um above
+the south edge. The drop of the chip's own grid from its pads to the block's
+pins adds to the block's drop, so the chip's budget has to leave the block
+its 24 mV. Another feed is analyzed by writing its feed points with ``make
+power-sources`` and running ``make ir-feed`` on the routed build.
 
 Power is analyzed at the slow corner on the activity of the workload run
 (four-lane video at the full input rate, 348.8 us). Run ``release3`` of the

@@ -38,6 +38,8 @@ r12    full sign-off, closed       +0.596 ns    +0.047 ns     0      13 tracks  
        (release3)
 r13    read budget on the RTL      --           --            --     --              --   --
        (bench), open
+r14    IR drop of release 1.0 at   --           --            --     --              --   --
+       400 and 800 um feeds
 r15    ECO stage of release 1.1    +0.541 ns    +0.046 ns     0      --              0    2.394 mm2
        on the r12 layout           (sign-off)   (sign-off)
 =====  ==========================  ===========  ============  =====  ==============  ===  ==========
@@ -60,4 +62,5 @@ Records
   via stacks and the repair of tapered trunks.
 * ``r12_release_signoff.rst``: the full sign-off of the closed layout.
 * ``r13_read_budget.rst``: link clocks from each buffer read address to its first byte on the lanes.
+* ``r14_ir_feed.rst``: static IR drop with the chip's TopMetal2 straps every 400 and 800 um.
 * ``r15_eco_lane_polarity.rst``: the lane polarity ECO of release 1.1 on the routed release 1.0 block.

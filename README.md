@@ -110,6 +110,7 @@ OpenROAD, KLayout, Yosys, Verilator, Python 3 and the IHP SG13G2 PDK under
 | `make views`, `make check-views` | the hand-off views in `build/brg_vcore/views`, and their read-back check with its broken copies |
 | `make signoff` | the whole flow to GDS and the views, the project's own checks (clock report, trunks, scan shift, four-state run, gating report, floorplan and scan targets, meet run, read budget), then the full sign-off run |
 | `make port-slack` | slack of every port group against its budget and the PHY views |
+| `make ir-feed` | static IR drop of a routed build (`BUILD_DIR`) with the chip's TopMetal2 straps every 400 and 800 um, from the feed points that `make power-sources` writes |
 | `make full-frame`, `make bench-meet`, `make read-budget` | one whole 1920x1200 frame at 60 Hz on two lanes; the requests that meet in one clock; link clocks from each buffer read address to its first byte on the lanes |
 | `tests/regress/run_stage_bytes.sh` | four-lane runs at `STAGE_BYTES` 24 and 48 (`STAGES` and `RUNS` select others) |
 
