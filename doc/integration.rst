@@ -321,8 +321,8 @@ of which leakage            0.05
 Memories
 --------
 
-The eight ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros are inside the block and
-have no test access from outside. Their pins are tied as follows:
+The eight ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros are inside the block.
+Their pins are tied as follows:
 
 ====================================  ==========================================================
 pins                                  tied to
@@ -336,9 +336,13 @@ pins                                  tied to
 ``A_DLY``, ``B_DLY``                  1
 ====================================  ==========================================================
 
-Memory test is therefore not part of this block and must be covered in the
-chip's test plan. The scan chains reach the flops around the macros, not the
-macros' contents.
+In this release the SRAMs have no test access from outside the block. No
+BIST port of any macro reaches a block pin, and no scan path reaches the
+macros' arrays. The scan chains hold the flops that drive the macros' inputs
+and capture their read data, but there is no scan wrapper or bypass around
+the macros. The chip therefore cannot run a memory test on these arrays
+through the block's pins, and its test plan cannot cover them. Only video
+passing through the rate buffer writes and reads them.
 
 PHY views
 ---------

@@ -94,7 +94,9 @@ need not pass through link training; the `meet` run and the full frame run
 outside the sign-off command and CI; one mutant survives, the test bypass of
 the DSI reset synchronizer, which *Verification plan* argues cannot change
 the ports; hold at the fast corner has +0.047 ns; the PHY views time at the
-slow corner only.
+slow corner only; the eight SRAMs have no test access from outside the block
+(every BIST pin is tied inside it and no scan path reaches the arrays), so
+the chip cannot test the memories in this release.
 
 ## Using the repository
 
