@@ -10,10 +10,10 @@ same as the one of r11, to the byte of its DEF.
 
 A first ``make signoff`` on that clone stopped in the project's own checks.
 The meet run was built without the window run's module, which the bench had
-come to instance::
+come to instance (the log's path is given from the build folder)::
 
    %Error: tb/brg_vcore_tb.sv:1764:17: Dotted reference to instance that refers to missing module/interface: 'window_checks'
-   meet: FAIL, see /work/rel/build/brg_vcore/bench/meet/rtl.log
+   meet: FAIL, see bench/meet/rtl.log
 
 ``tests/regress/build_bench.sh`` now builds with ``tb/window_checks.sv``, and
 the meet run and its three faulty copies pass. At b76843f, ``make views

@@ -1,8 +1,11 @@
 import bisect
 import os
 import re
+import sys
 
-KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+if not os.environ.get("PDK_ROOT"):
+    sys.exit("PDK_ROOT is not set")
+KIT = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 STDCELL_LIB = os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_{corner}.lib")
 STDCELL_LEF = os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")
 TECH_LEF = os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_tech.lef")
