@@ -44,6 +44,20 @@ r15    ECO stage of release 1.1    +0.541 ns    +0.046 ns     0      --         
        on the r12 layout           (sign-off)   (sign-off)
 =====  ==========================  ===========  ============  =====  ==============  ===  ==========
 
+Releases
+--------
+
+Each release is the commit named below, and its figures are those of the
+named sign-off run.
+
+=======  ========================================  =============  ============
+release  commit                                    sign-off run   verdict
+=======  ========================================  =============  ============
+1.0      e10f746 (figures from the layout of       ``release3``   SIGNOFF PASS
+         b76843f, whose layout inputs are the      (r12)
+         same)
+=======  ========================================  =============  ============
+
 Records
 -------
 

@@ -20,10 +20,11 @@ signoff/brg_vcore.toml --record`, all modes and corners, recorded in
 `runs/signoff.csv`) on the layout that `make gds` builds from commit
 b76843f in a clean clone, or from the project's own scripts on that layout
 (`make signoff-own`), unless the row names another run. `STAGE_BYTES` is 48.
-The run ends in **SIGNOFF PASS** with 29 checks passed. The tag `v1.0` marks
-the release. Between b76843f and `v1.0` no RTL, constraint, flow or sign-off
-configuration file changed, only the CI targets, the port-slack report, the
-documents and the run records.
+The run ends in **SIGNOFF PASS** with 29 checks passed. Release 1.0 is
+commit e10f746. Between b76843f and e10f746 no RTL, constraint, flow or
+sign-off configuration file changed, only the CI targets, the port-slack
+report, the documents and the run records. The releases, with the commit and
+the sign-off run of each, are listed in [runs/README.rst](runs/README.rst).
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
