@@ -1,7 +1,7 @@
 # static IR drop of the routed block at chip feeds other than the sign-off
 # one: -D pitch=400 or 800 reads signoff/brg_vcore.power400.toml or
 # power800.toml, and no pitch the sign-off feed of 200 um
-include = ["signoff/brg_vcore.limits.toml", "signoff/brg_vcore.power$pitch.toml"]
+include = ["signoff/brg_vcore.limits.toml", "signoff/brg_vcore.power$pitch.toml", "signoff/brg_vcore.common.toml"]
 name = "brg_vcore-feed$pitch"
 design = "design.json"
 
@@ -13,10 +13,3 @@ pitch = ""
 synth = "$build/1_synth.v"
 def = "$build/6_final.def"
 gds = "$build/6_final.gds"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/brg_vcore_func.sdc"]
