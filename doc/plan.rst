@@ -408,6 +408,16 @@ holds for any pipeline of up to 8 clocks. A longer pipeline would let the
 framer place bytes that have not been read yet, and each further clock costs
 about 4.4 bytes of watermark margin.
 
+The read budget measured on the RTL (*Runs*, r13) shows that the pipeline
+takes 7 clocks, but that the staging window reads columns as soon as it has
+room, so most reads come earlier than 8 clocks before their symbol. In the
+1920x1200 case above (``wuxga2``) the earliest read is 107 clocks before its
+first symbol, for the first words of a row, which are read from the row
+start. That takes 99 clocks (0.73 us) off the margin, so ``WATERMARK`` 4096
+keeps about 1.31 us (790 bytes of writing) at the last line. The requirement
+of at most 8 clocks from read address to PHY symbols is not met as measured,
+and stays open.
+
 Scan
 ----
 
