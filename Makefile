@@ -428,16 +428,17 @@ eco-signoff-own: eco
 # run one after the other, then both sign-off runs side by side. SIGNOFF_RECORD=--record renews
 # their figures in runs/signoff.csv
 SIGNOFF_RECORD ?=
+SIGNOFF_THREADS ?= $(THREADS)
 .PHONY: signoff-prepare signoff-release signoff-eco
 signoff-prepare:
 	$(MAKE) gds views check-views signoff-own
 	$(MAKE) eco-signoff-own
 
 signoff-release:
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/brg_vcore
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/brg_vcore
 
 signoff-eco:
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D eco=$(ECO_BUILD_DIR) -j $(THREADS) $(SIGNOFF_RECORD) \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D eco=$(ECO_BUILD_DIR) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) \
 	  --out build/signoff/brg_vcore_eco1
 
 signoff: signoff-prepare
