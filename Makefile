@@ -321,6 +321,11 @@ read-budget:
 full-frame:
 	bash tests/regress/run_full_frame.sh
 
+# the patched lane encoder proved equal to its ungated form from reset, and its faulty copies refuted
+.PHONY: gate-equivalence
+gate-equivalence: eco-src
+	bash tests/regress/run_gate_equivalence.sh $(ECO_SRC_DIR)/rtl $(ECO_B)/gate_equivalence
+
 # feed points of the IR drop analysis, regenerated when the outline or grid changes:
 # the sign-off feed every 200 um and the coarser chip feeds of ir-feed
 FEED_PITCHES ?= 400 800

@@ -427,7 +427,9 @@ layout was built.
        four at one load, with the polarity of the leaving and entering lanes
        changed, and a polarity apply in idle on a lane out of use. Every
        word of an unused lane is compared (0x2AA or 0x155 in each symbol,
-       ``edp_en_lN`` low). The equivalence check of ``lane_enc``.
+       ``edp_en_lN`` low). ``make gate-equivalence``, which proves the
+       patched ``lane_enc`` equal to its ungated form from reset and refutes
+       a copy whose ``l6_invert`` loads whenever the L6 gate is open.
    * - P2
      - low
      - ``LANE_POLARITY`` 0x1 applied during video, and ``rst_ring_n``

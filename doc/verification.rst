@@ -226,6 +226,43 @@ time, far beyond the sign-off bench's budget, and prints the underflow count,
 the frame period and the average pixel rate. None of this target,
 ``bench-meet`` and ``read-budget`` is part of ``make ci``.
 
+Gate equivalence
+----------------
+
+The clock gates of ``lane_enc`` must leave its state and outputs as the
+ungated design has them (*Microarchitecture of brg_vcore*, "Clock gates and
+resets"). ``make gate-equivalence`` proves the lane encoder of the patched
+release 1.1 copy equal at its ports to its ungated form, in which each
+``icg`` passes its clock straight through. Both forms start in reset with
+``scan_en`` at 0, and every other input, ``rst_n`` included, is free at
+each step after that. The clock is an input of the model, so each gate keeps
+its latch, taken from the kit's model of ``sg13g2_slgcp_1``. Property
+directed reachability proves the outputs equal in every reachable state, so
+the proof needs no depth bound.
+
+The run fails on any result other than a proof, and each copy in
+``tests/cases/gate_equivalence`` must end with a counterexample: one whose
+``l6_invert`` loads whenever the L6 gate is open (P1 in *Design review*) and
+one whose LFSR is clocked behind the L6 gate. The target is not part of
+``make ci``.
+
+==========================================  ========================  ============
+design                                      result                    time
+==========================================  ========================  ============
+``lane_enc``, release 1.1                   proved                    66 to 140 s
+``l6_invert`` loaded without ``lane_en``    counterexample at step 4  6 to 7 s
+LFSR behind the L6 gate                     counterexample at step 6  7 to 8 s
+``lane_enc``, release 1.0                   proved                    86 to 256 s
+release 1.0, LFSR behind the L6 gate        counterexample at step 6  6 to 7 s
+==========================================  ========================  ============
+
+Steps count from the reset at step 0, and a clock takes two steps or more.
+The counterexample found need not be the shortest, and an earlier run of
+release 1.0 with the LFSR behind the gate ended at step 8. The time of a proof depends on the load of the machine. Release 1.0 was run
+from ``rtl/`` with ``FAULTS=lfsr_gated``. The units ``lane_merge``,
+``evt_count`` and ``ring_node`` are gated in the same way but are not in this
+check.
+
 STAGE_BYTES regression
 ----------------------
 

@@ -1,0 +1,10 @@
+module icg (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  assign gclk = clk;
+
+endmodule
