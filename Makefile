@@ -420,7 +420,8 @@ signoff-own-layout: $(B)/6_final.odb
 signoff-own: signoff-own-layout
 	$(MAKE) check-placed bench-meet read-budget
 
-# the ECO layout: floorplan targets and pin order of its final database, the chains with the new flops
+# the ECO layout: floorplan targets and pin order of its final database, the chains with the new flops;
+# then the patched lane encoder against its ungated form
 check-final: $(B)/6_final.odb
 	$(PYTHON) scripts/check_floorplan.py --stage placed --settings flow/settings.tcl --pending signoff/pending \
 	  --chains $(B)/scan_chains.tsv $(B)/6_final.def
@@ -428,6 +429,7 @@ check-final: $(B)/6_final.odb
 
 eco-signoff-own: eco
 	$(ECO_MAKE) signoff-own-layout check-final
+	$(MAKE) gate-equivalence
 
 # release 1.0, then the ECO on it, each with its own sign-off configuration; the builds and checks
 # run one after the other, then both sign-off runs side by side. SIGNOFF_RECORD=--record renews
