@@ -226,6 +226,33 @@ time, far beyond the sign-off bench's budget, and prints the underflow count,
 the frame period and the average pixel rate. None of this target,
 ``bench-meet`` and ``read-budget`` is part of ``make ci``.
 
+Polarity run
+------------
+
+Release 1.1 adds the run ``polarity`` to the patched bench
+(``eco/lane_polarity/tb.patch``). The bench keeps its twelve runs, because
+``fill`` now follows ``ppm`` in one simulation (``+test=ppm +then=fill``). The
+eDP monitor is told the polarity that the link side must load and where, and
+undoes each lane's polarity before it decodes. A word in the wrong polarity,
+an illegal code, a wrong running disparity (kept on the uninverted symbols)
+or a load away from its load point fails the run. The run covers
+``VERSION`` 0x02, the read-back of ``LANE_POLARITY`` with bits 7:4 at 0, a
+write without APPLY, each lane inverted alone and all four together in
+TPS1, TPS2, the idle pattern and video, the load at once while the link
+trains or idles and at the BS that ends the last active line in video, lane
+count changes at the same load, lanes that leave use and keep the polarity
+of their last word, and each domain's reset alone (review cases P1 and P2 in
+*Design review*).
+
+``tests/regress/run_polarity_faults.sh`` runs ``polarity`` on the release
+1.1 RTL, where it must pass, and on the release 1.0 RTL and seven faulty
+copies of the release 1.1 RTL (``tests/cases/polarity_faults``), where it
+must fail: a polarity that applies one clock early or late, at the arrival of
+the apply, inside a word, with the disparity taken from the inverted symbols,
+with lanes 1 and 2 swapped, and with an unused lane that takes a new
+polarity. Coverage and mutants of the patched RTL are run by the sign-off
+configuration of release 1.1.
+
 Gate equivalence
 ----------------
 
