@@ -390,6 +390,10 @@ eco-check-views: eco
 eco-port-slack: eco
 	$(ECO_MAKE) port-slack
 
+# picture of the cells that the ECO added, for its run record
+runs/images/r15_eco_cells.png: $(ECO_B)/6_final.odb
+	$(PYTHON) flow/eco_map.py $(B)/6_final.def $(ECO_B)/6_final.def $@ --lef $(KIT)/sg13g2_sram/lef/$(MACRO).lef
+
 # inside the ECO build: the added registers from both syntheses, then the ECO stage
 ifdef ECO_BASE
 export ECO_BASE

@@ -60,6 +60,41 @@ def write_png(path, width, height, pixels):
                            + chunk(b"IEND", b""))
 
 
+def macro_sizes(lefs):
+    sizes = {}
+    for lef in lefs:
+        text = Path(lef).read_text()
+        for name, body in re.findall(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if re.search(r"CLASS\s+BLOCK", body) and size:
+                sizes[name] = tuple(map(float, size.groups()))
+    return sizes
+
+
+class Picture:
+    """The die on a dark ground, y up, with boxes in um filled in colour."""
+
+    def __init__(self, die, width):
+        self.die = die
+        self.scale = width / (die[2] - die[0])
+        self.width = width
+        self.height = int(round((die[3] - die[1]) * self.scale))
+        self.pixels = bytearray([24, 24, 24] * self.width * self.height)
+
+    def fill(self, box, colour):
+        die, scale = self.die, self.scale
+        x0 = max(0, int((box[0] - die[0]) * scale))
+        x1 = min(self.width, max(x0 + 1, int((box[2] - die[0]) * scale)))
+        y0 = max(0, int((die[3] - box[3]) * scale))
+        y1 = min(self.height, max(y0 + 1, int((die[3] - box[1]) * scale)))
+        for y in range(y0, y1):
+            start = (y * self.width + x0) * 3
+            self.pixels[start:start + (x1 - x0) * 3] = bytes(colour) * (x1 - x0)
+
+    def write(self, path):
+        write_png(path, self.width, self.height, self.pixels)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -69,38 +104,20 @@ def main():
     parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
     args = parser.parse_args()
 
-    sizes = {}
-    for lef in args.lef:
-        text = Path(lef).read_text()
-        for name, body in re.findall(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.S | re.M):
-            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
-            if re.search(r"CLASS\s+BLOCK", body) and size:
-                sizes[name] = tuple(map(float, size.groups()))
+    sizes = macro_sizes(args.lef)
     dbu, die, components = read_def(args.def_file)
     boxes = macro_boxes(components, dbu, sizes)
     cells = read_congestion(args.report)
 
-    scale = args.width / (die[2] - die[0])
-    width = args.width
-    height = int(round((die[3] - die[1]) * scale))
-    pixels = bytearray([24, 24, 24] * width * height)
-
-    def fill(box, colour):
-        x0 = max(0, int((box[0] - die[0]) * scale))
-        x1 = min(width, max(x0 + 1, int((box[2] - die[0]) * scale)))
-        y0 = max(0, int((die[3] - box[3]) * scale))
-        y1 = min(height, max(y0 + 1, int((die[3] - box[1]) * scale)))
-        for y in range(y0, y1):
-            start = (y * width + x0) * 3
-            pixels[start:start + (x1 - x0) * 3] = bytes(colour) * (x1 - x0)
-
+    picture = Picture(die, args.width)
+    fill = picture.fill
     for box in boxes:
         fill(box, (90, 110, 140))
     # yellow at capacity, red at 1.5 times capacity and above
     for box, ratio in sorted(cells, key=lambda cell: cell[1]):
         share = min(max((ratio - 1.0) / 0.5, 0.0), 1.0)
         fill(box, (255, int(230 * (1.0 - share)), 0))
-    write_png(args.output, width, height, pixels)
+    picture.write(args.output)
     print(f"congestion map: {len(cells)} gcells over capacity, {len(boxes)} macros, {args.output}")
 
 

@@ -60,6 +60,15 @@ lclk insertion delay to flops, max          2.170 ns          2.172 ns
 scan chains, flops                          8, 5,570          8, 5,618
 ==========================================  ================  ================
 
+.. image:: images/r15_eco_cells.png
+   :width: 640
+
+The picture (``make runs/images/r15_eco_cells.png``) marks the 331 added
+cells over the SRAMs: registers in orange, the other cells in white. The
+inverting gates line the east edge beside the ``edp_sym`` registers, the
+ring decode and the ring registers sit at the north edge, and the polarity
+pipeline follows the packer and the raster.
+
 The worst setup path is the recovery check of the link reset into
 ``u_tu_pack.frame_l3[11]`` through the reset leaf ``load_slew9268``, which
 took a new frame register and now drives six loads (+0.676 ns before, +0.541
