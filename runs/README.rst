@@ -42,6 +42,9 @@ r14    IR drop of release 1.0 at   --           --            --     --         
        400 and 800 um feeds
 r15    ECO stage of release 1.1    +0.541 ns    +0.046 ns     0      --              0    2.394 mm2
        on the r12 layout           (sign-off)   (sign-off)
+r16    release 1.0 and 1.1 from    +0.541 ns    +0.046 ns     0      13 tracks       0    2.394 mm2
+       one make signoff, both      (1.1, sign-  (1.1, sign-          (1.0, kept by
+       SIGNOFF PASS                off)         off)                 1.1)
 =====  ==========================  ===========  ============  =====  ==============  ===  ==========
 
 Releases
@@ -50,13 +53,13 @@ Releases
 Each release is the commit named below, and its figures are those of the
 named sign-off run.
 
-=======  ========================================  =============  ============
-release  commit                                    sign-off run   verdict
-=======  ========================================  =============  ============
-1.0      e10f746 (figures from the layout of       ``release3``   SIGNOFF PASS
-         b76843f, whose layout inputs are the      (r12)
-         same)
-=======  ========================================  =============  ============
+=======  ==============================================================================  ========================  ============
+release  commit                                                                          sign-off run              verdict
+=======  ==============================================================================  ========================  ============
+1.0      e10f746 (figures from the layout of b76843f, whose layout inputs are the same)  ``release3`` (r12)        SIGNOFF PASS
+1.0      9e6bedd (built again beside 1.1, the same DEF as ``release3``)                  ``brg_vcore`` (r16)       SIGNOFF PASS
+1.1      9e6bedd (release 1.0 with the lane polarity ECO)                                ``brg_vcore_eco1`` (r16)  SIGNOFF PASS
+=======  ==============================================================================  ========================  ============
 
 Records
 -------
@@ -78,3 +81,4 @@ Records
 * ``r13_read_budget.rst``: link clocks from each buffer read address to its first byte on the lanes.
 * ``r14_ir_feed.rst``: static IR drop with the chip's TopMetal2 straps every 400 and 800 um.
 * ``r15_eco_lane_polarity.rst``: the lane polarity ECO of release 1.1 on the routed release 1.0 block.
+* ``r16_release_1_1.rst``: release 1.0 and release 1.1 signed off from one clean ``make signoff``.
