@@ -315,7 +315,7 @@ Multi-byte registers are little endian. Reset values apply at ``rst_ring_n``.
 address  name           access  reset   content
 =======  =============  ======  ======  ==============================================
 0x00     ID             RO      0xB6    block identifier
-0x01     VERSION        RO      0x02    register map version, 0x01 in release 1.0
+0x01     VERSION        RO      0x03    register map version: 0x01 in release 1.0, 0x02 in release 1.1
 0x02     CTRL           RW      0x00    [0] link enable, [2:1] lane code (0: 1, 1: 2, 2 and 3: 4 lanes), [4:3] pattern (0 video, 1 TPS1, 2 TPS2, 3 idle), [5] DSI enable
 0x03     APPLY          RW      0x00    write [0] = 1: apply; read [0] apply pending, [1] link copy waiting for its load point
 0x04     H_TOTAL        RW      0       16 bits, 0x04 low byte, 0x05 high byte

@@ -315,6 +315,7 @@ class LinkConfig:
     link_enable: int = 1
     dsi_enable: int = 1
     vc: int = 0
+    lane_polarity: int = 0
 
     def lane_code(self):
         return {1: 0, 2: 1, 4: 2}[self.lanes]
@@ -347,6 +348,7 @@ class LinkConfig:
         image[0x1E] = self.misc0
         image[0x1F] = self.misc1
         image[0x20] = self.vc
+        image[0x21] = self.lane_polarity & 0x0F
         return image
 
     def pixel_rate(self):
@@ -865,6 +867,9 @@ class LinkTransmitter:
                     item = self.queues[lane].pop(0) if self.queues[lane] else LinkSymbol(0, 0x00)
                     code = encoder.symbol(item.k, item.byte, item.scramble, item.seed_after)
                 word |= code << (10 * slot)
+            # a lane in use is sent in its polarity; the others were never in use
+            if lane < self.config.lanes and (self.config.lane_polarity >> lane) & 1:
+                word ^= (1 << 40) - 1
             words.append(word)
         enables = [int(lane < self.config.lanes) for lane in range(4)]
         return words, enables
@@ -881,8 +886,9 @@ class DecodedLine:
 class LinkDecoder:
     """Decodes per-lane 40-bit words into control events and lines."""
 
-    def __init__(self, lanes):
+    def __init__(self, lanes, polarity=0):
         self.lanes = lanes
+        self.polarity = polarity
         self.table = decode_table()
         self.disparity = [-1] * 4
         self.scramblers = [Scrambler() for _ in range(4)]
@@ -899,6 +905,8 @@ class LinkDecoder:
         self.previous = [[] for _ in range(4)]
 
     def symbols(self, lane, word):
+        if (self.polarity >> lane) & 1:
+            word ^= (1 << 40) - 1
         for slot in range(4):
             code = (word >> (10 * slot)) & 0x3FF
             entry = self.table[code]

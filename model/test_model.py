@@ -146,6 +146,31 @@ class LinkTest(unittest.TestCase):
             self.assertEqual(model.join_lanes(line.lane_data, config.lanes, config.h_active),
                              gen_cases.line_bytes(rows, frame, row, config.h_active))
 
+    def test_lane_polarity(self):
+        # inverted lanes decode with their polarity undone, and the running
+        # disparity holds on the upright symbols only
+        rows = gen_cases.image_rows()
+        config = dict(gen_cases.configurations())["monitor_l4"][0]
+        config.lane_polarity = 0b0101
+        self.assertEqual(config.registers()[0x21], 0x05)
+
+        def stream():
+            transmitter = model.LinkTransmitter(
+                config, lambda frame, row: gen_cases.line_bytes(rows, frame, row, config.h_active), 1)
+            return list(transmitter.run())
+
+        upright = model.LinkDecoder(config.lanes, polarity=0b0101)
+        plain = model.LinkDecoder(config.lanes)
+        for words, enables in stream():
+            upright.feed(words, enables)
+            plain.feed(words, enables)
+        self.assertEqual(upright.errors, [])
+        self.assertEqual(len(upright.lines), config.v_active)
+        self.assertEqual({lane for lane, _ in plain.errors}, {0, 2})
+        for row, line in enumerate(upright.lines):
+            self.assertEqual(model.join_lanes(line.lane_data, config.lanes, config.h_active),
+                             gen_cases.line_bytes(rows, 0, row, config.h_active))
+
     def test_configurations_fit(self):
         for name, (config, line_clocks) in gen_cases.configurations():
             self.assertGreaterEqual(model.line_slack(config), 8, name)

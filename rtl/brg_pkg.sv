@@ -2,6 +2,7 @@ package brg_pkg;
 
   // link configuration, loaded into the link domain by an apply
   typedef struct packed {
+    logic [3:0]  lane_polarity;  // bit N inverts lane N
     logic        link_enable;
     logic [1:0]  lane_code;      // 0: 1 lane, 1: 2 lanes, 2: 4 lanes
     logic [1:0]  pattern;        // 0: video, 1: TPS1, 2: TPS2, 3: idle
@@ -36,6 +37,7 @@ package brg_pkg;
 
   // symbol plan of one link clock, from the raster to the packer
   typedef struct packed {
+    logic [3:0] lane_polarity;
     logic [2:0] kind;        // CMD_* below
     logic [3:0] step;        // clock of a tail, 0 right after the BS clock
     logic       msa;         // the tail carries the MSA

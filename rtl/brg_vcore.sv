@@ -446,6 +446,7 @@ module brg_vcore #(
   logic [3:0][3:0]  sym_k;
   logic [3:0][3:0]  sym_scramble;
   logic [3:0][3:0]  sym_seed;
+  logic [3:0]       sym_invert;
   logic [3:0]       lane_en;
 
   tu_pack #(
@@ -472,6 +473,7 @@ module brg_vcore #(
     .sym_k         (sym_k),
     .sym_scramble  (sym_scramble),
     .sym_seed      (sym_seed),
+    .sym_invert    (sym_invert),
     .lane_en       (lane_en)
   );
 
@@ -485,6 +487,7 @@ module brg_vcore #(
     .sym_k        (sym_k[0]),
     .sym_scramble (sym_scramble[0]),
     .sym_seed     (sym_seed[0]),
+    .sym_invert   (sym_invert[0]),
     .edp_sym      (edp_sym_l0),
     .edp_en       (edp_en_l0)
   );
@@ -498,6 +501,7 @@ module brg_vcore #(
     .sym_k        (sym_k[1]),
     .sym_scramble (sym_scramble[1]),
     .sym_seed     (sym_seed[1]),
+    .sym_invert   (sym_invert[1]),
     .edp_sym      (edp_sym_l1),
     .edp_en       (edp_en_l1)
   );
@@ -511,6 +515,7 @@ module brg_vcore #(
     .sym_k        (sym_k[2]),
     .sym_scramble (sym_scramble[2]),
     .sym_seed     (sym_seed[2]),
+    .sym_invert   (sym_invert[2]),
     .edp_sym      (edp_sym_l2),
     .edp_en       (edp_en_l2)
   );
@@ -524,6 +529,7 @@ module brg_vcore #(
     .sym_k        (sym_k[3]),
     .sym_scramble (sym_scramble[3]),
     .sym_seed     (sym_seed[3]),
+    .sym_invert   (sym_invert[3]),
     .edp_sym      (edp_sym_l3),
     .edp_en       (edp_en_l3)
   );

@@ -7,6 +7,7 @@ module lane_enc (
   input  logic [3:0]  sym_k,
   input  logic [3:0]  sym_scramble,
   input  logic [3:0]  sym_seed,
+  input  logic        sym_invert,
   output logic [39:0] edp_sym,
   output logic        edp_en
 );
@@ -139,6 +140,7 @@ module lane_enc (
   logic [31:0] l6_data;
   logic [3:0]  l6_k;
   logic        l6_en;
+  logic        l6_invert;
   logic        l6_active;
   logic        l6_clk;
 
@@ -164,15 +166,19 @@ module lane_enc (
     .gclk    (l6_clk)
   );
 
+  // the inversion holds in the clock that ends a lane, so that the idle D10.2
+  // keeps the polarity of the last word in use
   always_ff @(posedge l6_clk or negedge rst_n) begin
     if (!rst_n) begin
       l6_data <= {4{D10_2}};
       l6_k <= '0;
       l6_en <= 1'b0;
+      l6_invert <= 1'b0;
     end else begin
       l6_data <= lane_en ? scrambled : {4{D10_2}};
       l6_k <= lane_en ? sym_k : 4'd0;
       l6_en <= lane_en;
+      l6_invert <= lane_en ? sym_invert : l6_invert;
     end
   end
 
@@ -213,7 +219,7 @@ module lane_enc (
       edp_en <= 1'b0;
     end else begin
       rd <= rd_at[4];
-      edp_sym <= encoded;
+      edp_sym <= encoded ^ {40{l6_invert}};
       edp_en <= l6_en;
     end
   end

@@ -492,6 +492,7 @@ module raster
   // symbol plan
   always_comb begin
     cmd_d = '0;
+    cmd_d.lane_polarity = cur.lane_polarity;
     cmd_d.lane_code = cur.lane_code;
     cmd_d.vblank = seq_vblank;
     cmd_d.no_video = seq_no_video;

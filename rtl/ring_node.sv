@@ -53,7 +53,7 @@ module ring_node
 
   localparam logic [6:0] NODE_ADDRESS = 7'h2A;
   localparam logic [7:0] BLOCK_ID = 8'hB6;
-  localparam logic [7:0] MAP_VERSION = 8'h01;
+  localparam logic [7:0] MAP_VERSION = 8'h03;
   localparam logic [7:0] MISC0_RESET = 8'h20;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -61,6 +61,7 @@ module ring_node
   localparam logic [7:0] ADDR_CTRL = 8'h02;
   localparam logic [7:0] ADDR_APPLY = 8'h03;
   localparam logic [7:0] ADDR_DSI_VC = 8'h20;
+  localparam logic [7:0] ADDR_LANE_POLARITY = 8'h21;
   localparam logic [7:0] ADDR_FIRST_COUNT = 8'h28;
   localparam logic [7:0] ADDR_STATUS = 8'h30;
   localparam logic [7:0] ADDR_IRQ_ENABLE = 8'h31;
@@ -193,6 +194,7 @@ module ring_node
         8'h1E: cfg.misc0 <= write_data;
         8'h1F: cfg.misc1 <= write_data;
         ADDR_DSI_VC: dsi_vc <= write_data[1:0];
+        ADDR_LANE_POLARITY: cfg.lane_polarity <= write_data[3:0];
         default: ;
       endcase
     end
@@ -454,6 +456,7 @@ module ring_node
       8'h1E: read_data = cfg.misc0;
       8'h1F: read_data = cfg.misc1;
       ADDR_DSI_VC: read_data = {6'd0, dsi_vc};
+      ADDR_LANE_POLARITY: read_data = {4'd0, cfg.lane_polarity};
       8'h28: read_data = count_copy[0];
       8'h29: read_data = count_copy[1];
       8'h2A: read_data = count_copy[2];

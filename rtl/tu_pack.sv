@@ -32,6 +32,7 @@ module tu_pack
   output logic [3:0][3:0]      sym_k,
   output logic [3:0][3:0]      sym_scramble,
   output logic [3:0][3:0]      sym_seed,
+  output logic [3:0]           sym_invert,
   output logic [3:0]           lane_en
 );
 
@@ -54,6 +55,7 @@ module tu_pack
 
   // symbols of one clock, and the window moves that feed them
   typedef struct packed {
+    logic [3:0] lane_polarity;
     logic [2:0] kind;
     logic [3:0] step;
     logic       msa;
@@ -225,6 +227,7 @@ module tu_pack
   assign skip_columns = (take_zero && !line_done) ? room : '0;
 
   always_comb begin
+    frame_d.lane_polarity = cmd.lane_polarity;
     frame_d.kind = cmd.kind;
     frame_d.step = cmd.step;
     frame_d.msa = cmd.msa;
@@ -632,12 +635,14 @@ module tu_pack
       sym_k <= '0;
       sym_scramble <= '0;
       sym_seed <= '0;
+      sym_invert <= '0;
       lane_en <= '0;
     end else begin
       sym_data <= out_data;
       sym_k <= out_k;
       sym_scramble <= out_scramble;
       sym_seed <= out_seed;
+      sym_invert <= frame_l5.lane_polarity;
       lane_en <= out_en;
     end
   end

@@ -137,6 +137,23 @@ module edp_monitor (
 
   bit          counting = 1'b0;
 
+  // lane polarity, taught by the testbench: the loaded value, each lane's
+  // polarity of its last word in use, and a change that waits for its load
+  localparam int LOAD_NONE = 0;
+  localparam int LOAD_AT_ONCE = 1;
+  localparam int LOAD_VIDEO = 2;
+
+  logic [3:0]  polarity = '0;
+  logic [3:0]  polarity_kept = '0;
+  logic [3:0]  polarity_next = '0;
+  int          polarity_load = LOAD_NONE;
+  bit          polarity_with_enables = 1'b0;
+  bit          polarity_due = 1'b0;
+  int          polarity_loads = 0;
+  logic [3:0]  enables_seen = '0;
+  longint      inverted_words [MODE_STREAM + 1][4];
+  string       polarity_names [2] = '{"upright", "inverted"};
+
   // frame state, from lane 0
   bit          frame_gap = 1'b1;
   bit          msa_in_gap = 1'b0;
@@ -162,6 +179,8 @@ module edp_monitor (
       msa_rows_got[lane] = 0;
       line_open[lane] = 1'b0;
       line_done[lane] = 1'b0;
+      for (int mode = 0; mode <= MODE_STREAM; mode++)
+        inverted_words[mode][lane] = 0;
     end
   end
 
@@ -251,6 +270,10 @@ module edp_monitor (
   endfunction
 
   function automatic void link_reset_event();
+    polarity = '0;
+    polarity_kept = '0;
+    polarity_load = LOAD_NONE;
+    polarity_due = 1'b0;
     video_bs_at = -1;
     in_frame = 1'b0;
     frame_gap = 1'b1;
@@ -696,6 +719,9 @@ module edp_monitor (
     if (lane == 0) begin
       check_timing(be_index[0], here);
       previous_be = be_index[0];
+      // the BS that ends the last active line is the load point
+      if (polarity_load == LOAD_VIDEO && cfg_of_frame >= 0 && row + 1 >= cfg_word(cfg_of_frame, 8'h10))
+        polarity_due = 1'b1;
     end
   endfunction
 
@@ -884,6 +910,74 @@ module edp_monitor (
     lane_symbol(lane, k, value, known);
   endfunction
 
+  // polarity of each word: a word fits when its four codes, taken upright or
+  // inverted, are legal in turn from the lane's running disparity and, in a
+  // training pattern, are symbols of that pattern
+  function automatic bit pattern_symbol(bit k, logic [7:0] raw, bit enabled);
+    if (!enabled || expect_mode == MODE_TPS1)
+      return !k && raw == D10_2;
+    if (expect_mode == MODE_TPS2)
+      return (k && raw == K_BS) || (!k && (raw == D11_6 || raw == D10_2));
+    return 1'b1;
+  endfunction
+
+  function automatic bit word_fits(int lane, logic [39:0] word, bit inverted, bit by_pattern);
+    bit negative = rd_negative[lane];
+    for (int slot = 0; slot < 4; slot++) begin
+      logic [11:0] entry = code_table[word[10 * slot +: 10] ^ {10{inverted}}];
+      if (!(negative ? entry[9] : entry[10]))
+        return 1'b0;
+      if (by_pattern && !pattern_symbol(entry[8], entry[7:0], en[lane]))
+        return 1'b0;
+      if (entry[11])
+        negative = !negative;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void take_polarity();
+    polarity = polarity_next;
+    polarity_load = LOAD_NONE;
+    polarity_due = 1'b0;
+    polarity_loads++;
+  endfunction
+
+  // a change loads at the video load point, in the word where the lane
+  // enables of the same apply change, or, in a training pattern, in the first
+  // word that fits it, and then on every lane that it changes
+  function automatic void polarity_step();
+    bit enables_changed = en != enables_seen;
+    if (polarity_load == LOAD_VIDEO) begin
+      if (polarity_due && polarity_with_enables && !enables_changed)
+        fail($sformatf("lane enables %b unchanged in the first word after the load point", en));
+      if (!polarity_due && enables_changed)
+        fail($sformatf("lane enables %b changed before the load point", en));
+      if (polarity_due)
+        take_polarity();
+    end else if (polarity_load == LOAD_AT_ONCE && polarity_with_enables) begin
+      if (enables_changed)
+        take_polarity();
+    end else if (polarity_load == LOAD_AT_ONCE) begin
+      logic [3:0] switched = '0;
+      logic [3:0] stayed = '0;
+      logic [3:0] neither = '0;
+      for (int lane = 0; lane < 4; lane++)
+        if (en[lane] && polarity[lane] != polarity_next[lane]) begin
+          bit old_fits = word_fits(lane, sym[40 * lane +: 40], polarity[lane], 1'b1);
+          bit new_fits = word_fits(lane, sym[40 * lane +: 40], polarity_next[lane], 1'b1);
+          switched[lane] = new_fits && !old_fits;
+          stayed[lane] = old_fits && !new_fits;
+          neither[lane] = !old_fits && !new_fits;
+        end
+      if (|neither)
+        fail($sformatf("lanes %b: a word of mixed polarity while the polarity loads", neither));
+      if (|switched && |stayed)
+        fail($sformatf("polarity loaded on lanes %b, not yet on lanes %b", switched, stayed));
+      if (|switched || |neither)
+        take_polarity();
+    end
+  endfunction
+
   // sampling
   int reset_edges = 0;
   int reset_handled = 0;
@@ -912,7 +1006,22 @@ module edp_monitor (
         rd_negative[lane] = 1'b1;
       if (reset_seen)
         link_reset_event();
+      enables_seen = en;
     end else begin
+      logic [3:0] inverted;
+      polarity_step();
+      for (int lane = 0; lane < 4; lane++) begin
+        inverted[lane] = en[lane] ? polarity[lane] : polarity_kept[lane];
+        if (!word_fits(lane, sym[40 * lane +: 40], inverted[lane], 1'b1) &&
+            word_fits(lane, sym[40 * lane +: 40], !inverted[lane], 1'b1))
+          fail($sformatf("lane %0d: word %010x in the wrong polarity, expected %s", lane, sym[40 * lane +: 40],
+                         polarity_names[inverted[lane]]));
+        if (inverted[lane] && en[lane])
+          inverted_words[expect_mode][lane]++;
+        if (en[lane])
+          polarity_kept[lane] = polarity[lane];
+      end
+      enables_seen = en;
       counting = expect_mode == MODE_STREAM && video_window;
       for (int lane = 0; lane < 4; lane++) begin
         if (en[lane] && !previous_enable[lane]) begin
@@ -935,9 +1044,9 @@ module edp_monitor (
         for (int lane = 0; lane < 4; lane++) begin
 `ifdef BENCH_PROBES
           sent_slot = slot;
-          sent_code = sym[40 * lane + 10 * slot +: 10];
+          sent_code = sym[40 * lane + 10 * slot +: 10] ^ {10{inverted[lane]}};
 `endif
-          take_symbol(lane, sym[40 * lane + 10 * slot +: 10], en[lane]);
+          take_symbol(lane, sym[40 * lane + 10 * slot +: 10] ^ {10{inverted[lane]}}, en[lane]);
         end
         if (line_pending) begin
           bit all_done;
