@@ -1,9 +1,12 @@
-module gate_pair (
+module gate_pair #(
+  parameter bit CLOCKED_RESET = 1'b0
+) (
   input logic clk,
   input logic rst_n
 );
 
-  logic differs;
+  logic       differs;
+  logic [1:0] step = 2'd0;
 
   // the other inputs of the miter stay open and take any value at every step
   gate_miter u_miter (
@@ -13,10 +16,24 @@ module gate_pair (
     .trigger    (differs)
   );
 
-  // reset first, then rst_n is free, so a later reset is covered too
+  always @($global_clock) begin
+    if (step != 2'd3) begin
+      step <= step + 2'd1;
+    end
+  end
+
+  // reset first, then rst_n is free, so a later reset is covered too. A unit with
+  // flops outside the reset takes a rising clock edge in its first reset, because
+  // the two forms start with those flops free and each its own until that edge.
   always @* begin
-    if ($initstate) begin
+    if (step == 2'd0) begin
       assume (!rst_n);
+    end
+    if (CLOCKED_RESET && step == 2'd0) begin
+      assume (!clk);
+    end
+    if (CLOCKED_RESET && step == 2'd1) begin
+      assume (!rst_n && clk);
     end
     assert (!differs);
   end
