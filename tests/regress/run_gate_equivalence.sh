@@ -164,14 +164,15 @@ done
 wait
 
 # verdicts
-# pdr proves the property in every reachable state, so a proof needs no depth bound;
-# the frame count is the depth at which its invariant closed.
+# pdr proves the property in every reachable state, so a proof needs no depth bound.
+# Its frames are the deepest that any of its passes opened, because each new pass
+# starts again from frame 0 with the clauses that it has learnt.
 printf '%-44s %-16s %-10s %-7s %-8s %s\n' job unit method frames time result
 for name in $jobs; do
   log=$out/$name.log
   code=$(cat "$out/$name.rc" 2> /dev/null || echo 16)
   seconds=$(awk '/summary: Elapsed clock time/ { gsub(/[()]/, "", $NF); print $NF }' "$log")
-  frames=$(sed -n -E 's/.*engine_0: ([0-9]+) : .*/\1/p' "$log" | tail -n 1)
+  frames=$(sed -n -E 's/.*engine_0: ([0-9]+) : .*/\1/p' "$log" | sort -n | tail -n 1)
   step=$(grep -E -o 'asserted in frame [0-9]+' "$log" | tail -n 1 | awk '{ print $NF }')
   case $code in
     0) result=proved ;;
