@@ -256,39 +256,71 @@ configuration of release 1.1.
 Gate equivalence
 ----------------
 
-The clock gates of ``lane_enc`` must leave its state and outputs as the
-ungated design has them (*Microarchitecture of brg_vcore*, "Clock gates and
-resets"). ``make gate-equivalence`` proves the lane encoder of the patched
-release 1.1 copy equal at its ports to its ungated form, in which each
-``icg`` passes its clock straight through. Both forms start in reset with
-``scan_en`` at 0, and every other input, ``rst_n`` included, is free at
-each step after that. The clock is an input of the model, so each gate keeps
-its latch, taken from the kit's model of ``sg13g2_slgcp_1``. Property
-directed reachability proves the outputs equal in every reachable state, so
-the proof needs no depth bound.
+The clock gates of ``lane_enc``, ``lane_merge``, ``evt_count`` and
+``ring_node`` open in every clock in which the next value of their registers
+can differ from the present one (*Microarchitecture of brg_vcore*, "Clock
+gates and resets"). ``tests/regress/run_gate_equivalence.sh RTL_DIR OUT``
+proves each of these units equal at its ports to its ungated form, in which
+every ``icg`` passes its clock straight through, so that every register
+loads its next value on every clock edge. ``make gate-equivalence`` runs it
+on ``rtl/``. ``evt_count`` is proved in both of its configurations in the
+block: four saturating counters (``u_dsi_events``), and three with the last
+one wrapping (``u_link_events``).
 
-The run fails on any result other than a proof, and each copy in
-``tests/cases/gate_equivalence`` must end with a counterexample: one whose
-``l6_invert`` loads whenever the L6 gate is open (P1 in *Design review*) and
-one whose LFSR is clocked behind the L6 gate. The target is not part of
-``make ci``.
+Both forms start in reset with ``scan_en`` at 0, and every other input,
+``rst_n`` included, is free at each step after that. The clock is an input of
+the model, so each gate keeps its latch, taken from the kit's model of
+``sg13g2_slgcp_1``, and a clock takes two steps or more. The valid history of
+``ring_node`` has no reset, so the two forms would start with different
+values of it. For that unit the first reset lasts over one rising clock edge,
+as it does behind the reset synchronizer.
 
-==========================================  ========================  ============
-design                                      result                    time
-==========================================  ========================  ============
-``lane_enc``, release 1.1                   proved                    66 to 140 s
-``l6_invert`` loaded without ``lane_en``    counterexample at step 4  6 to 7 s
-LFSR behind the L6 gate                     counterexample at step 6  7 to 8 s
-``lane_enc``, release 1.0                   proved                    86 to 256 s
-release 1.0, LFSR behind the L6 gate        counterexample at step 6  6 to 7 s
-==========================================  ========================  ============
+Every proof is unbounded. Property directed reachability (PDR) proves the
+outputs equal in every reachable state, so it needs no depth bound. Its
+frames are the deepest that any of its passes reached. A proof that times out
+(``PROOF_TIMEOUT``, 1200 s by default) or ends without a verdict fails the
+run. ``THREADS`` proofs run side by side, and ``UNITS`` and ``FAULTS`` select
+a subset. The target is not part of ``make ci``.
 
-Steps count from the reset at step 0, and a clock takes two steps or more.
-The counterexample found need not be the shortest, and an earlier run of
-release 1.0 with the LFSR behind the gate ended at step 8. The time of a proof depends on the load of the machine. Release 1.0 was run
-from ``rtl/`` with ``FAULTS=lfsr_gated``. The units ``lane_merge``,
-``evt_count`` and ``ring_node`` are gated in the same way but are not in this
-check.
+Each unit has faulty copies in ``tests/cases/gate_equivalence``, named after
+the unit, and each of them must end with a counterexample. In every copy but
+the first two of ``lane_enc``, a gate enable misses one case.
+
+=================  ========================================  ======  ======  =====  ========================
+unit               copy                                      method  frames  time   result
+=================  ========================================  ======  ======  =====  ========================
+``ring_node``      as given                                  PDR     72      122 s  proved
+``lane_enc``       as given                                  PDR     14      33 s   proved
+``lane_merge``     as given                                  PDR     16      2 s    proved
+``u_dsi_events``   as given                                  PDR     19      1 s    proved
+``u_link_events``  as given                                  PDR     19      1 s    proved
+``lane_enc``       ``l6_invert`` loaded without ``lane_en``  PDR             4 s    counterexample at step 4
+``lane_enc``       LFSR behind the L6 gate                   PDR             2 s    counterexample at step 6
+``lane_enc``       L7 gate without ``edp_en``                PDR             14 s   counterexample at step 6
+``lane_merge``     lane gate without the last valid          PDR             0 s    counterexample at step 4
+``u_dsi_events``   counter gate without the clear            PDR             0 s    counterexample at step 4
+``u_link_events``  counter gate without the event            PDR             0 s    counterexample at step 2
+``ring_node``      flag gate without ``IRQ_ENABLE`` writes   PDR             19 s   counterexample at step 9
+``ring_node``      copy gate without the snapshot load       PDR             10 s   counterexample at step 7
+=================  ========================================  ======  ======  =====  ========================
+
+The figures come from one run of the script on ``rtl/`` of ee8fa02 with
+``THREADS`` at 2. Steps count from the reset at step 0. The counterexample
+found need not be the shortest, and the time of a proof depends on the load
+of the machine. In three runs ``ring_node`` took 122 to 136 s and
+``lane_enc`` 33 to 78 s, and the whole run took 2 min. The copy with
+``l6_invert`` loaded whenever the L6 gate is open is P1 in *Design review*.
+
+The other gates of the block are load enables. Their registers take a new
+value on every edge of the gated clock and hold only while the gate is
+closed, so their ungated forms differ from the block in state. These are the
+gates of ``cdc_handshake``, ``lane_align``, ``pkt_crc``, ``pkt_parse``,
+``raster``, ``rb_read`` and ``rb_write``, and in ``tu_pack`` the rotator gate
+(``u_rot_gate``, open on ``move_l3.word``) and the window gate
+(``u_win_gate``, open on a word or a shift at L4). The proof above does not
+apply to them and they are not in it. The ungated form of ``tu_pack`` at
+``STAGE_BYTES`` 48 was run through it once and gave a counterexample at step
+24 in 90 s, with a data byte of ``sym_data`` different at the ports.
 
 STAGE_BYTES regression
 ----------------------
