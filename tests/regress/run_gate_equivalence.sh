@@ -1,8 +1,7 @@
 #!/bin/bash
-# every unit whose gates follow its ungated next value, proved equal to its ungated
-# form at the ports from reset, and the faults of tests/cases/gate_equivalence, each
-# of which must fail. From the repository root: run_gate_equivalence.sh RTL_DIR [OUT_DIR],
-# with UNITS and FAULTS naming subsets and THREADS the proofs run side by side
+# the units whose gates follow their ungated next value, each proved equal to its
+# ungated form, and their faulty copies, each of which must fail.
+# From the repository root: run_gate_equivalence.sh RTL_DIR [OUT_DIR]
 set -u
 
 root=$(pwd)
