@@ -161,14 +161,13 @@ congestion-map: $(B)/5_route.odb
 	$(PYTHON) flow/congestion_map.py $(B)/4_cts.def $(B)/reports/5_route_congestion_global.rpt $(B)/5_route_congestion.png \
 	  --lef $(KIT)/sg13g2_sram/lef/$(MACRO).lef
 
-# sign-off database, DEF, netlist, constraints, abstract and parasitics; an ECO build starts it from its own stage
-FINAL_INPUT ?= 5_route
-$(B)/stamps/6_final.sha: $(B)/$(FINAL_INPUT).odb FORCE
+# sign-off database, DEF, netlist, constraints, abstract and parasitics
+$(B)/stamps/6_final.sha: $(B)/5_route.odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl flow/clock_trunks.py flow/clock_report.tcl flow/timing_report.tcl \
 	  flow/scan_enable_report.tcl flow/check_supplies.tcl $(RCX_RULES) $(FLOW_INPUTS)
 
 $(B)/6_final.odb: $(B)/stamps/6_final.sha
-	$(call layout,final,$(FINAL_INPUT),6_final)
+	$(call layout,final,5_route,6_final)
 
 # GDS, merged with the cells' and the SRAM's layouts
 $(B)/stamps/6_final_gds.sha: $(B)/6_final.odb FORCE
@@ -192,8 +191,7 @@ VIEW_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(lastwo
 VIEW_LIBS := LIB_SLOW="$(VIEW_LIB_SLOW)" LIB_TYPICAL="$(VIEW_LIB_TYPICAL)" LIB_FAST="$(VIEW_LIB_FAST)"
 VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .v _fill.v .lef $(VIEW_CORNERS:%=_%.lib) $(VIEW_RC:%=_%.spef) \
   $(VIEW_MODES:%=_%.sdc)) $(PHY_VIEWS) $(VIEWS)/pin_order.txt
-# the ECO build's views go into its own folder
-views: $(VIEW_FILES) $(if $(IN_ECO),,eco-views)
+views: $(VIEW_FILES)
 
 # run a view step: log name, step, then variables of the step
 define view_step
@@ -236,7 +234,7 @@ $(VIEWS)/pin_order.txt: $(B)/6_final.odb $(VIEWS)/dphy_rx.lef $(VIEWS)/edp_tx.le
 
 # read the views back; every broken copy of the folder must fail
 .PHONY: check-views
-check-views: views $(if $(IN_ECO),,eco-check-views)
+check-views: views
 	$(KLAYOUT_PYTHON) scripts/check_views.py $(VIEWS) --outline $(OUTLINE) --liberty "$(VIEW_LIB_SLOW)" --map $(LAYER_MAP)
 	$(KLAYOUT_PYTHON) tests/cases/views_variants.py $(VIEWS) $(B)/checks/views --outline $(OUTLINE) \
 	  --liberty "$(VIEW_LIB_SLOW)" --map $(LAYER_MAP)
@@ -285,15 +283,11 @@ gating-variants:
 
 # continuous integration, the README's test command; the bench and its
 # mutants run beside the layout part, each with its own threads
-.PHONY: ci ci-bench ci-eco-bench ci-early ci-gating ci-layout
+.PHONY: ci ci-bench ci-early ci-gating ci-layout
 CI_BENCH_THREADS ?= 8
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_BENCH_THREADS) \
 	  --out build/signoff/ci_bench
-
-# release 1.1: the patched copy's lock, design and bench
-ci-eco-bench: eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci_eco_bench
 
 ci-early: $(B)/3_2_place.odb
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --early $(B)/3_2_place.def -j $(THREADS) \
@@ -306,7 +300,7 @@ ci-layout:
 	$(MAKE) -j 1 ci-flow place check-placed check-variants ci-gating ci-early equivalence
 
 ci:
-	$(MAKE) -j 3 --output-sync=target ci-bench ci-eco-bench ci-layout
+	$(MAKE) -j 2 --output-sync=target ci-bench ci-layout
 
 # bench runs outside the sign-off command: the meet run, whose probes into the
 # RTL no netlist has, with the faults it must catch, the read budget measured
@@ -321,10 +315,10 @@ read-budget:
 full-frame:
 	bash tests/regress/run_full_frame.sh
 
-# the patched lane encoder proved equal to its ungated form from reset, and its faulty copies refuted
+# every gated unit proved equal to its ungated form from reset, and its faulty copies refuted
 .PHONY: gate-equivalence
-gate-equivalence: eco-src
-	bash tests/regress/run_gate_equivalence.sh $(ECO_SRC_DIR)/rtl $(ECO_B)/gate_equivalence
+gate-equivalence:
+	bash tests/regress/run_gate_equivalence.sh $(RTL_DIR) $(B)/gate_equivalence
 
 # feed points of the IR drop analysis, regenerated when the outline or grid changes:
 # the sign-off feed every 200 um and the coarser chip feeds of ir-feed
@@ -350,107 +344,21 @@ doc/images/brg_vcore.png: $(B)/6_final.odb
 
 include tools/checks.mk
 
-# release 1.1: LANE_POLARITY by an ECO on the routed release 1.0 block. The patches of eco/ apply
-# to a copy of the RTL, bench, cases and model; a build of its own synthesizes the copy and runs
-# the ECO stage on this build's final database, then the final stage and the views as usual
-ECO_NAME := lane_polarity
-ECO_BUILD_DIR ?= build/$(DESIGN)_eco1
-ECO_B := $(abspath $(ECO_BUILD_DIR))
-ECO_SRC_DIR := $(ECO_BUILD_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
-ECO_REGISTER_COUNT := 48
-ECO_SIGNOFF_CONFIG := signoff/brg_vcore_eco1.toml
-ECO_MAKE = $(MAKE) BUILD_DIR=$(ECO_BUILD_DIR) RTL_DIR=$(ECO_SRC_DIR)/rtl FINAL_INPUT=6_1_eco ECO_BASE=$(B) \
-  NETCHECK_DIR=build/netcheck_eco1 IN_ECO=1
-
-$(ECO_B)/stamps/src.sha: FORCE
-	@$(STAMP) $@ $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py) $(shell find tests/cases -type f) \
-	  design.json scripts/eco_design.py
-
-$(ECO_B)/design.json: $(ECO_B)/stamps/src.sha
-	rm -rf $(ECO_SRC_DIR)
-	mkdir -p $(ECO_SRC_DIR)/tests
-	cp -r rtl tb model design.json $(ECO_SRC_DIR)/
-	cp -r tests/cases $(ECO_SRC_DIR)/tests/
-	for patch in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC_DIR) < $$patch || exit 1; done
-	$(PYTHON) scripts/eco_design.py $(ECO_SRC_DIR) $@
-
-.PHONY: eco eco-src eco-views eco-check-views eco-port-slack
-eco-src: $(ECO_B)/design.json
-
-eco: $(B)/6_final.odb $(B)/scan_chains.tsv $(ECO_B)/design.json
-	$(ECO_MAKE) final gds
-
-eco-views: eco
-	$(ECO_MAKE) views
-
-eco-check-views: eco
-	$(ECO_MAKE) check-views
-
-eco-port-slack: eco
-	$(ECO_MAKE) port-slack
-
-# picture of the cells that the ECO added, for its run record
-runs/images/r15_eco_cells.png: $(ECO_B)/6_final.odb
-	$(PYTHON) flow/eco_map.py $(B)/6_final.def $(ECO_B)/6_final.def $@ --lef $(KIT)/sg13g2_sram/lef/$(MACRO).lef
-
-# inside the ECO build: the added registers from both syntheses, then the ECO stage
-ifdef ECO_BASE
-export ECO_BASE
-export ECO_REGISTERS := $(B)/eco_registers.tsv
-
-$(B)/eco_registers.tsv: $(B)/1_synth.v $(ECO_BASE)/1_synth.v flow/eco_registers.py
-	$(PYTHON) flow/eco_registers.py $(ECO_BASE)/1_synth.v $(B)/1_synth.v $@ --expect $(ECO_REGISTER_COUNT)
-
-$(B)/stamps/6_1_eco.sha: $(B)/eco_registers.tsv FORCE
-	@$(STAMP) $@ $< $(ECO_BASE)/6_final.odb $(ECO_BASE)/scan_chains.tsv flow/eco_lane_polarity.tcl $(FLOW_INPUTS)
-
-$(B)/6_1_eco.odb: $(B)/stamps/6_1_eco.sha
-	$(call layout,eco_lane_polarity,,6_1_eco)
-endif
-
-# the project's own checks of a routed block: insertion delay and clock-pin slew, clock trunks,
-# scan shift, the four-state reset run and the share of gated registers
-.PHONY: signoff signoff-own signoff-own-layout check-final eco-signoff-own
-signoff-own-layout: $(B)/6_final.odb
+# the project's own checks of the routed block: insertion delay and clock-pin slew, clock trunks, scan shift,
+# the four-state reset run, the share of gated registers, the floorplan and scan targets with the pin order,
+# the requests that meet in one clock, the read budget and the gate equivalence
+.PHONY: signoff signoff-own
+signoff-own: $(B)/6_final.odb
 	@mkdir -p $(B)/reports
 	DEF_FILE=$(B)/6_final.def SPEF_SLOW=$(B)/6_final.spef SPEF_TYP=$(B)/6_final.spef \
 	  openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl | tee $(B)/reports/clock_report.txt
 	$(PYTHON) scripts/check_trunks.py $(B)/6_final.def | tee $(B)/reports/trunks.txt
-	$(MAKE) scan-shift fourstate gating-report
+	$(MAKE) scan-shift fourstate gating-report check-placed bench-meet read-budget gate-equivalence
 
-# release 1.0 adds the floorplan and scan targets of the placed design, the requests that meet in one
-# clock and the read budget of the link pipeline
-signoff-own: signoff-own-layout
-	$(MAKE) check-placed bench-meet read-budget
-
-# the ECO layout: floorplan targets and pin order of its final database, the chains with the new flops;
-# then the patched lane encoder against its ungated form
-check-final: $(B)/6_final.odb
-	$(PYTHON) scripts/check_floorplan.py --stage placed --settings flow/settings.tcl --pending signoff/pending \
-	  --chains $(B)/scan_chains.tsv $(B)/6_final.def
-	$(PYTHON) scripts/check_pin_order.py $(B)/6_final.def
-
-eco-signoff-own: eco
-	$(ECO_MAKE) signoff-own-layout check-final
-	$(MAKE) gate-equivalence
-
-# release 1.0, then the ECO on it, each with its own sign-off configuration; the builds and checks
-# run one after the other, then both sign-off runs side by side. SIGNOFF_RECORD=--record renews
-# their figures in runs/signoff.csv
+# the layout, its views and the project's checks, then the sign-off run; SIGNOFF_RECORD=--record renews
+# its figures in runs/signoff.csv
 SIGNOFF_RECORD ?=
 SIGNOFF_THREADS ?= $(THREADS)
-.PHONY: signoff-prepare signoff-release signoff-eco
-signoff-prepare:
+signoff:
 	$(MAKE) gds views check-views signoff-own
-	$(MAKE) eco-signoff-own
-
-signoff-release:
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/brg_vcore
-
-signoff-eco:
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -D eco=$(ECO_BUILD_DIR) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) \
-	  --out build/signoff/brg_vcore_eco1
-
-signoff: signoff-prepare
-	$(MAKE) -j 2 --output-sync=target signoff-release signoff-eco
