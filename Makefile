@@ -182,7 +182,7 @@ VIEWS := $(B)/views
 VIEW_CORNERS := slow typical fast
 VIEW_RC := rcmax rcnom rcmin
 VIEW_MODES := func shift
-PHY_VIEWS := $(foreach phy,dphy_rx edp_tx,$(foreach kind,v lef lib,$(VIEWS)/$(phy).$(kind)))
+PHY_VIEWS := $(foreach phy,dphy_rx edp_tx,$(addprefix $(VIEWS)/$(phy),.v .lef $(VIEW_CORNERS:%=_%.lib)))
 # timing views take the Liberty that sign-off times with, the platform's standard cells and the kit's SRAM;
 # the layout stages read the kit's own standard-cell copy, which is slower on some arcs
 VIEW_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(lastword $(LIB_SLOW))
@@ -239,17 +239,26 @@ check-views: views
 	$(KLAYOUT_PYTHON) tests/cases/views_variants.py $(VIEWS) $(B)/checks/views --outline $(OUTLINE) \
 	  --liberty "$(VIEW_LIB_SLOW)" --map $(LAYER_MAP)
 
-# port slack of a views folder against the port budgets and the PHY views
+# port slack of a views folder against the port budgets and the PHY views, one timing session a corner
 PORT_SLACK_VIEWS ?= $(VIEWS)
+
+# run the port slack of one corner: corner, its Liberty
+define port_slack
+	@VIEWS_DIR=$(PORT_SLACK_VIEWS) CORNER=$(1) CORNER_LIBS="$(2)" \
+	  sta -no_splash -exit -threads $(THREADS) scripts/port_slack.tcl > $(B)/logs/port_slack_$(1).log 2>&1 \
+	  || { tail -n 20 $(B)/logs/port_slack_$(1).log; exit 1; }
+	@grep -q '^port slack: done' $(B)/logs/port_slack_$(1).log || { echo "port slack: FAIL, no $(1) table in the log"; exit 1; }
+	@sed -n '/^port slack at/,/^port slack: done/{/^port slack: done/d;p}' $(B)/logs/port_slack_$(1).log \
+	  | tee -a $(B)/reports/port_slack.txt
+endef
 
 .PHONY: port-slack
 port-slack: $(if $(filter $(VIEWS),$(PORT_SLACK_VIEWS)),views)
 	@mkdir -p $(B)/reports $(B)/logs
-	@VIEWS_DIR=$(PORT_SLACK_VIEWS) LIB_SLOW="$(VIEW_LIB_SLOW)" LIB_FAST="$(VIEW_LIB_FAST)" \
-	  sta -no_splash -exit -threads $(THREADS) scripts/port_slack.tcl > $(B)/logs/port_slack.log 2>&1 \
-	  || { tail -n 20 $(B)/logs/port_slack.log; exit 1; }
-	@grep -q '^port slack: done' $(B)/logs/port_slack.log || { echo "port slack: FAIL, no table in the log"; exit 1; }
-	@sed -n '/^port slack against/,$$p' $(B)/logs/port_slack.log | tee $(B)/reports/port_slack.txt
+	@rm -f $(B)/reports/port_slack.txt
+	$(call port_slack,slow,$(VIEW_LIB_SLOW))
+	$(call port_slack,typical,$(VIEW_LIB_TYPICAL))
+	$(call port_slack,fast,$(VIEW_LIB_FAST))
 
 # checks of the placed design and of the checks themselves
 SIGNOFF_CONFIG := signoff/brg_vcore.toml

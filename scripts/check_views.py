@@ -44,7 +44,8 @@ def expected_files():
     names += [f"{DESIGN}_{corner}.lib" for corner in CORNERS]
     names += [f"{DESIGN}_{rc}.spef" for rc in RC_CORNERS]
     names += [f"{DESIGN}_{mode}.sdc" for mode in MODES]
-    names += [f"{phy}.{kind}" for phy in PHYS for kind in ("v", "lef", "lib")]
+    names += [f"{phy}.{kind}" for phy in PHYS for kind in ("v", "lef")]
+    names += [f"{phy}_{corner}.lib" for phy in PHYS for corner in CORNERS]
     names.append("pin_order.txt")
     return names
 
@@ -206,6 +207,12 @@ def liberty_pins(path, cell):
     return text, set(re.findall(r'^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)', text, re.M))
 
 
+def check_voltage(path, text, voltage):
+    nominal = re.search(r"^\s*nom_voltage\s*:\s*([\d.]+)", text, re.M)
+    if nominal is None or abs(float(nominal.group(1)) - voltage) > 1e-6:
+        raise Failure(f"{path.name}: nom_voltage {nominal.group(1) if nominal else 'missing'}, expected {voltage}")
+
+
 def check_liberty(views, macro):
     signals = {name for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
     for corner, voltage in CORNERS.items():
@@ -217,14 +224,15 @@ def check_liberty(views, macro):
         for needed in ("set_timing_derate -cell_delay -late", "set_timing_derate -early", "set_clock_uncertainty -setup"):
             if needed not in record.group(1):
                 raise Failure(f"{path.name}: the record has no '{needed}'")
-        nominal = re.search(r"^\s*nom_voltage\s*:\s*([\d.]+)", text, re.M)
-        if nominal is None or abs(float(nominal.group(1)) - voltage) > 1e-6:
-            raise Failure(f"{path.name}: nom_voltage {nominal.group(1) if nominal else 'missing'}, expected {voltage}")
+        check_voltage(path, text, voltage)
         if pins != signals:
             raise Failure(f"{path.name}: pins differ from the LEF ({len(pins)} against {len(signals)})")
         print(f"{path.name}: {len(pins)} pins, {voltage} V, derates and uncertainties recorded")
     for phy in PHYS:
-        liberty_pins(views / f"{phy}.lib", phy)
+        for corner, voltage in CORNERS.items():
+            path = views / f"{phy}_{corner}.lib"
+            text, pins = liberty_pins(path, phy)
+            check_voltage(path, text, voltage)
         if phy not in read_lef_macros([views / f"{phy}.lef"]):
             raise Failure(f"{phy}.lef: no MACRO {phy}")
         if not re.search(rf"^module {phy}\b", (views / f"{phy}.v").read_text(), re.M):
@@ -232,7 +240,7 @@ def check_liberty(views, macro):
     order = (views / "pin_order.txt").read_text()
     if "pin order: PASS" not in order:
         raise Failure("pin_order.txt: no pass of the PHY pin order")
-    print(f"{' '.join(PHYS)}: Verilog, LEF and Liberty read, pin order passed")
+    print(f"{' '.join(PHYS)}: Verilog, LEF and Liberty at {', '.join(CORNERS)} read, pin order passed")
 
 
 def check_spef(views):

@@ -26,7 +26,10 @@ variant() {
 
 variant no_rcmin_spef 'rm brg_vcore_rcmin.spef'
 variant empty_sdc 'rm brg_vcore_func.sdc && touch brg_vcore_func.sdc'
-variant edp_without_checks 'rm edp_tx.lib && sed "/timing_type : setup_rising/d" "$views/edp_tx.lib" > edp_tx.lib'
+variant edp_without_checks 'rm edp_tx_slow.lib && sed "/timing_type : setup_rising/d" "$views/edp_tx_slow.lib" > edp_tx_slow.lib'
+variant no_typical_dphy 'rm dphy_rx_typical.lib'
+variant slow_dphy_at_fast 'rm dphy_rx_fast.lib && cp "$views/dphy_rx_slow.lib" dphy_rx_fast.lib'
+variant edp_fast_without_hold 'rm edp_tx_fast.lib && sed "/timing_type : hold_rising/d" "$views/edp_tx_fast.lib" > edp_tx_fast.lib'
 variant unconstrained_edp 'rm brg_vcore_func.sdc && grep -v "set_output_delay.*edp_sym_l2\[7\]" "$views/brg_vcore_func.sdc" > brg_vcore_func.sdc'
 
 if [ $missed -gt 0 ]; then
