@@ -8,12 +8,12 @@ everything from TopMetal2 up is left to the chip.
 
 The outline was fixed at RTL freeze. The die is 1974.72 x 1247.40 um
 (2.463 mm2), with its origin at the lower left corner, and the core is
-1954.56 x 1224.72 um at (10.08, 11.34). The figures in this chapter come from
-the closed layout, which the flow builds from the committed RTL, constraints
-and scripts (*Runs*, r11), and from the project's own reports on it. Figures
-of the sign-off command are taken from one run of it on that layout, named
-where they are given. The final release run repeats that run on the same
-layout, and its name replaces the one given here.
+1954.56 x 1224.72 um at (10.08, 11.34). The outline, pins, supply straps and
+macro places are the same in every release. The figures of timing, clocks,
+scan, supply and power in this chapter come from the closed layout of release
+1.0 (*Runs*, r11), and from the project's own reports on it, until the
+release 2.0 layout replaces them. Figures of the sign-off command are taken
+from one run of it on that layout, named where they are given.
 
 Pins and sides
 --------------
@@ -90,19 +90,24 @@ ports                             driver           load     budget
 other ports                       sg13g2_buf_2     20 fF    none (static or asynchronous)
 ================================  ===============  =======  ================================
 
-The D-PHY view launches the PPI 4.46 to 4.66 ns after its ``dsi_byteclk``
-pin at 5 to 20 fF, inside the 5.3 ns input budget. The eDP PHY view needs
-0.20 ns of setup and 0.10 ns of hold at its ``lclk`` pin, so the 3.0 ns output
-budget holds while the block's ``lclk`` insertion delay stays at or under
-2.7 ns. Both PHY views are characterized at the slow corner only.
+At the slow corner the D-PHY view launches the PPI 4.46 to 4.66 ns after its
+``dsi_byteclk`` pin at 5 to 20 fF, inside the 5.3 ns input budget, and the eDP
+PHY view needs 0.20 ns of setup and 0.10 ns of hold at its ``lclk`` pin, so
+the 3.0 ns output budget holds while the block's ``lclk`` insertion delay
+stays at or under 2.7 ns. The figures of the typical and fast corners are
+given with the PHY views below.
 
 ``make port-slack`` times the hand-off views in OpenSTA and prints the slack
-at the block's ports. It reads the final netlist, the ``func`` constraints,
-the slow Liberty with the rcmax parasitics and the fast Liberty with the rcmin
-parasitics, and the two PHY views, and stops with an error when any of them
-is missing or a port group has no timed path. ``PORT_SLACK_VIEWS`` names
-another views folder. Against the port budgets of the constraints, the views
-of the closed layout give:
+at the block's ports at the slow, typical and fast corners, each corner in a
+session of its own with only its Liberty loaded, because with several corners
+in one session a fast figure can take the slow delays and hide a hold miss.
+Each session reads the final netlist, the ``func`` constraints, the corner's
+standard-cell and SRAM Liberty with its parasitics (rcmax, rcnom, rcmin) and
+the two PHY views of that corner. It stops with an error when any of them is
+missing, when a PHY view is at another voltage than the corner's cells, or
+when a port group has no timed path. ``PORT_SLACK_VIEWS`` names another views
+folder. Against the port budgets of the constraints, the views of the closed
+layout give:
 
 ================================  ===========  ==========  ==========
 ports                             setup, slow  hold, slow  hold, fast
@@ -129,8 +134,9 @@ ports                             setup, slow  hold, slow
 ================================  ===========  ==========
 
 The D-PHY view changes its outputs no earlier than 4.46 ns after its clock
-pin, far later than the budget's 0.0 ns. The fast-corner figures of both PHYs
-are not in the views and must come with the vendor's views.
+pin at the slow corner and 1.98 ns at the fast corner, far later than the
+budget's 0.0 ns. ``make port-slack`` prints the same two tables at the
+typical and fast corners, against that corner's PHY views.
 
 OpenSTA drops every timing arc of both PHY views when it reads them (warnings
 1212 and 1214), because the arcs are related to the PHY's clock, which is an
@@ -358,6 +364,26 @@ and the analog pins on the far edge (``dsi_*`` lane pairs on the D-PHY,
 floorplanning and timing at the chip level, and must be replaced by the
 vendor's views once they exist.
 
+Each PHY has a Liberty model at each corner (``dphy_rx_slow.lib``,
+``dphy_rx_typical.lib``, ``dphy_rx_fast.lib`` and the same for ``edp_tx``), at
+the kit's conditions slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The
+slow figures are those of the interface plan. The typical and fast delays,
+output transitions and setup are the slow ones scaled as the kit's standard
+cells scale: by the mean clock-to-output of ``sg13g2_dfrbp_1`` at that corner
+over its mean at the slow corner, 0.653 at typical and 0.443 at fast, which
+``scripts/phy_views.py`` reads from the kit's Liberty. The eDP PHY's hold
+keeps its slow figure at every corner, because the kit flop's hold does not
+shrink with its delays (its mean rises from -0.229 ns at slow to -0.109 ns at
+fast), and a smaller figure would hide misses.
+
+============================================  ===============  ===============  ===============
+figure                                        slow             typical          fast
+============================================  ===============  ===============  ===============
+D-PHY launch after ``dsi_byteclk``, 5-20 fF   4.460-4.660 ns   2.912-3.043 ns   1.976-2.064 ns
+eDP PHY setup at ``lclk``                     0.200 ns         0.131 ns         0.089 ns
+eDP PHY hold at ``lclk``                      0.100 ns         0.100 ns         0.100 ns
+============================================  ===============  ===============  ===============
+
 Hand-off views
 --------------
 
@@ -385,7 +411,7 @@ brg_vcore_rcnom.spef        parasitics for the typical corner
 brg_vcore_rcmin.spef        parasitics for the fast corner
 brg_vcore_func.sdc          constraints of the functional mode
 brg_vcore_shift.sdc         constraints of scan shift
-dphy_rx.*, edp_tx.*         the PHY black-box views (Verilog, LEF, Liberty)
+dphy_rx.*, edp_tx.*         the PHY black-box views (Verilog, LEF, Liberty at each corner)
 pin_order.txt               the pin-order check of the final layout against the PHY views
 ==========================  ==============================================================
 
@@ -438,39 +464,53 @@ head lists the mean arrivals at each corner. Drivers are named by cell alone,
 so that any corner's library resolves them. ``make check-views`` fails on a
 missing or empty view, on a LEF or GDS outline other than the frozen die, on
 pins or straps that differ between the LEF and the GDS, on a model or SPEF
-that names another corner, and on an SDC that holds anything other than SDC
+that names another corner, on a PHY model that is missing at a corner or has
+another corner's voltage, and on an SDC that holds anything other than SDC
 commands or does not load without a warning in OpenSTA on the final netlist
-with the slow Liberty. A script in ``tests/cases/`` makes ten broken copies of
-the folder, one for each of these failures, and ``make check-views`` requires
-every one of them to fail.
+with the slow Liberty. A script in ``tests/cases/`` makes twelve broken copies
+of the folder, one for each of these failures, and ``make check-views``
+requires every one of them to fail.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 adds the register ``LANE_POLARITY`` (*Interface of brg_vcore*,
-"Lane polarity") by an ECO on the routed release 1.0 block (*Plan of
-brg_vcore*, "Release 1.1 ECO"). The outline, the pins and their order, the
-supply straps, the macros, the clock trunks and every cell of release 1.0
-stay as they are, so the figures of the pin, clock, supply and memory
-sections above hold for both releases. The ECO adds 48 registers, 160
-inverting gates in front of the ``edp_sym`` registers, the ring node's
-decode, and the buffers of the new nets, 331 cells in all, and routes 766
-nets again (sign-off ``frozen`` of run ``eco_try6``, *Runs*, r15).
+Release 2.0 is the design of this tree. It builds from the RTL, constraints
+and scripts of the repository, and ``make views`` writes its views into
+``build/brg_vcore/views/``. Releases 1.0 and 1.1 are not built from this tree.
+Their views come from commit 616eaac, where ``make signoff`` builds release
+1.0 into ``build/brg_vcore/views/`` and release 1.1, the ECO on the routed
+release 1.0 block, into ``build/brg_vcore_eco1/views/``. A chip takes the
+whole view set of one release and never mixes files of two sets.
 
-``make views`` builds both view sets, each in its own folder, and ``make
-check-views`` reads both back. The two sets have the same pins, pin order,
-outline and supply straps. Their GDS, netlists, SPEF and Liberty models
-differ by the new cells and wires, the LEF obstructions by the rerouted
-metal, and the SDC files by a few picoseconds of the mean clock arrivals to
-which the port budgets are referred. A chip that uses release 1.1 takes the
-whole set of ``build/brg_vcore_eco1/views/``, and never mixes files of the
-two sets.
+===================  ===============================  ===============================  ===============================
+item                 release 1.0                      release 1.1                      release 2.0
+===================  ===============================  ===============================  ===============================
+source               commit 616eaac                   commit 616eaac                   this tree
+views folder         ``build/brg_vcore/views/``       ``build/brg_vcore_eco1/views/``  ``build/brg_vcore/views/``
+``VERSION``          0x01                             0x02                             0x03
+``LANE_POLARITY``    none                             at 0x21                          at 0x21
+PHY Liberty          slow                             slow                             slow, typical, fast
+===================  ===============================  ===============================  ===============================
+
+Release 1.1 added ``LANE_POLARITY`` (*Interface of brg_vcore*, "Lane
+polarity") by an ECO of 331 cells beside the unchanged cells of release 1.0.
+Release 2.0 has the register in its RTL at the same address and with the same
+function, and ``VERSION`` reads 0x03. Software written for release 1.1 runs on
+release 2.0 unchanged, apart from a check of ``VERSION``.
+
+Release 2.0 is laid out again from its RTL on the outline that was frozen for
+release 1.0. The die, the pins with their layers, places and order, the
+supply straps and the macro places are those given in the sections above, so
+release 2.0 replaces either release 1.x in the chip with no change to the
+chip's floorplan, its PHY wiring or its TopMetal2 grid. Its cells, nets, clock
+tree and scan chains are new, so its netlist, SPEF, Liberty models, SDC files
+and LEF obstructions differ from those of both earlier releases.
+
+The views of release 1.0 and release 1.1 differ as follows:
 
 ==================================  ===============================  ===========================================
 item                                release 1.0                      release 1.1
 ==================================  ===============================  ===========================================
-register map                        ``VERSION`` 0x01                 ``VERSION`` 0x02, ``LANE_POLARITY`` at 0x21
-views folder                        ``build/brg_vcore/views/``       ``build/brg_vcore_eco1/views/``
 registers, all scan flops           5,570                            5,618
 chain lengths 0 to 7                739 739 738 739 636 636 635 708  750 743 755 747 636 636 635 716
 full scan load                      739 shift clocks                 755 shift clocks
@@ -482,13 +522,10 @@ worst endpoint, setup slow (views)  +0.507 ns                        +0.379 ns
 worst endpoint, hold fast (views)   +0.069 ns                        +0.069 ns
 ==================================  ===============================  ===========================================
 
-The chain lengths, scan flop count and full load above replace those of
-"Scan and test" for release 1.1. The port figures come from ``make
-port-slack`` on each view set (``make eco-port-slack`` for release 1.1). The
-worst endpoint of the release 1.1 views is the recovery check of the link
-reset at a reset leaf that took a new register, and the eDP port timing is
-unchanged, because the ``edp_sym`` registers keep their places, clock and
-output wires.
+The port figures come from ``make port-slack`` and ``make eco-port-slack`` on
+each view set at commit 616eaac. The worst endpoint of the release 1.1 views
+is the recovery check of the link reset at a reset leaf that took a new
+register.
 
 All views are built by the Makefile from the repository and the installed
 tools. The README states whether the block is signed off and lists every open
