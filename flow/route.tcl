@@ -77,6 +77,12 @@ if {[file exists $congestion_file]} {
   close [open $congestion_kept w]
 }
 
+# a trial stops here, with the congestion and timing of the last global route
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
+  save_stage $::env(STAGE_OUTPUT)_global
+  exit
+}
+
 # every trunk net into an SRAM clock pin or a clock port is drawn in full before the router starts
 source $flow_dir/trunk_ends.tcl
 

@@ -21,6 +21,21 @@ foreach mode [expr {[info exists ::shift_scenes] ? {func shift} : {func}}] {
       [worst_slack max $clock $mode] [worst_slack min $clock $mode]]
   }
 }
+# each corner of the functional mode, worst of all clocks
+foreach scene [get_scenes -modes func] {
+  set worst {}
+  foreach delay {max min} {
+    set slacks {}
+    foreach clock $clocks {
+      set path [lindex [find_timing_paths -path_delay $delay -path_group $clock -scenes $scene] 0]
+      if {$path ne ""} {
+        lappend slacks [get_property $path slack]
+      }
+    }
+    lappend worst [expr {[llength $slacks] ? [format %.3f [tcl::mathfunc::min {*}$slacks]] : "none"}]
+  }
+  lappend summary [format "func   %-12s  setup WNS %7s ns  hold WNS %7s ns" [get_name $scene] {*}$worst]
+}
 close [open $timing_file w]
 report_line $timing_file [join $summary \n]
 report_tns >> $timing_file
