@@ -1,6 +1,91 @@
 source [file join [file dirname [info script]] common.tcl]
 load_stage $::env(STAGE_INPUT)
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# registers whose names, without bit index and cell suffix, match, with the logic in front of their
+# data pins back to other registers
+proc register_cone {patterns} {
+  set cone {}
+  set pending {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set register [regsub {(\[[0-9]+\])*\$.*$} [string map {\\ {}} [$inst getName]] {}]
+    foreach pattern $patterns {
+      if {[string match $pattern $register]} {
+        dict set cone [$inst getName] $inst
+        set data [$inst findITerm D]
+        if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+          lappend pending [$data getNet]
+        }
+        break
+      }
+    }
+  }
+  set seen {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]] || [$net getSigType] ni {SIGNAL}} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master getType] eq "BLOCK" || [dict exists $cone [$inst getName]]} {
+        continue
+      }
+      dict set cone [$inst getName] $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+  return [dict values $cone]
+}
+
+# macro array corners, for the regions below
+set array_x0 1e12
+set array_y0 1e12
+set array_x1 0
+set array_y1 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    set array_x0 [expr {min($array_x0, [$box xMin])}]
+    set array_y0 [expr {min($array_y0, [$box yMin])}]
+    set array_x1 [expr {max($array_x1, [$box xMax])}]
+    set array_y1 [expr {max($array_y1, [$box yMax])}]
+  }
+}
+set core [$block getCoreArea]
+
+# the cells of a cone are placed inside a box only
+proc hold_in_box {name cells x0 y0 x1 y1} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+}
+
+# The packer's last stage takes the window's bytes from the south band, the MSA fields of the link
+# settings from the north and feeds the lane encoders in the east band. Left to itself it straddles
+# the corner below the lower east SRAM, and all three buses turned round that corner
+set keep_off [expr {round($sym_region_keep_off * $dbu)}]
+set cone [register_cone $sym_registers]
+hold_in_box sym_stage $cone [expr {$array_x1 + $keep_off}] [$core yMin] [$core xMax] [expr {$array_y0 - $keep_off}]
+puts "global place: [llength $cone] cells of the packer's last stage held below the east band"
+
 global_placement -timing_driven -density $place_density
 source $flow_dir/scan_stitch.tcl
 global_connect

@@ -64,6 +64,9 @@ set scan_enable_leaf_span 120
 
 # placement
 set place_density 0.60
+# the packer's last stage, placed below the east band and this far from the array's corner, in um
+set sym_registers {u_tu_pack.sym_* u_tu_pack.tps_cnt u_tu_pack.bs_cnt u_tu_pack.lane_en}
+set sym_region_keep_off 15.12
 set report_paths 10
 
 # clock tree
@@ -83,6 +86,8 @@ set macro_clock_detour 100.0
 set insertion_delay_max 2.7
 set clock_slew_target 0.23
 set hold_margin 0.1
+# setup slack aimed at by the repairs, in ns
+set setup_margin 0.6
 
 # routing
 set route_adjustment 0.3
