@@ -501,7 +501,7 @@ set_max_transition $clock_slew_target -clock_path [all_clocks]
 estimate_parasitics -placement
 source $flow_dir/clock_report.tcl
 
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # then hold in shift at both corners, with the functional scenes still timed for setup
