@@ -87,6 +87,14 @@ hold_in_box sym_stage $cone [expr {$array_x1 + $keep_off}] [$core yMin] [$core x
 puts "global place: [llength $cone] cells of the packer's last stage held below the east band"
 
 global_placement -timing_driven -density $place_density
+
+# the regions have done their work; later stages legalize every cell alike, and the DEFs carry none
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 source $flow_dir/scan_stitch.tcl
 global_connect
 
