@@ -156,9 +156,10 @@ $(B)/5_route.odb: $(B)/stamps/5_route.sha
 	$(call layout,route,4_cts,5_route)
 
 # congestion of the last global route before detailed routing, over the macros
+CONGESTION_MAP ?= $(B)/5_route_congestion.png
 .PHONY: congestion-map
 congestion-map: $(B)/5_route.odb
-	$(PYTHON) flow/congestion_map.py $(B)/4_cts.def $(B)/reports/5_route_congestion_global.rpt $(B)/5_route_congestion.png \
+	$(PYTHON) flow/congestion_map.py $(B)/4_cts.def $(B)/reports/5_route_congestion_global.rpt $(CONGESTION_MAP) \
 	  --lef $(KIT)/sg13g2_sram/lef/$(MACRO).lef
 
 # sign-off database, DEF, netlist, constraints, abstract and parasitics
