@@ -461,30 +461,87 @@ def window_demand(lanes, phase, count):
     return phase_next, consume, need, keep
 
 
-def window_clock(stage_bytes, lanes, level, phase, count, read_bytes=4):
+def window_target(lanes, phase, counts):
+    """Bytes that must be in view in a clock for its own symbols and, with 16 bytes read in each
+    later clock, for the next two: counts holds the data symbols per lane of the three clocks."""
+    phase_1, consume_0, need_0, _ = window_demand(lanes, phase, counts[0])
+    phase_2, consume_1, need_1, _ = window_demand(lanes, phase_1, counts[1])
+    _, _, need_2, _ = window_demand(lanes, phase_2, counts[2])
+    return need_0, max(need_0, consume_0 + need_1 - 16, consume_0 + consume_1 + need_2 - 32)
+
+
+def window_clock(stage_bytes, lanes, level, phase, count, read_bytes=4, ahead=None):
     """One link clock of the staging window: bytes read, new level and phase, and
     whether the lane mapper lacks bytes. Reads come in units of read_bytes, at most
-    16 bytes a clock, and never overfill the window."""
+    16 bytes a clock. Without ahead the window reads as much as it has room for; with
+    ahead, the counts of the next two clocks, it reads the least that keeps this clock
+    and the next two supplied."""
     phase_next, consume, need, keep = window_demand(lanes, phase, count)
-    read = min(16, (stage_bytes + consume - level) // read_bytes * read_bytes)
-    short = level + read < max(need, consume + keep)
+    if ahead is None:
+        read = min(16, (stage_bytes + consume - level) // read_bytes * read_bytes)
+        short = level + read < max(need, consume + keep)
+    else:
+        _, target = window_target(lanes, phase, (count,) + tuple(ahead))
+        read = min(16, max(0, -(-(target - level) // read_bytes) * read_bytes))
+        short = level + read < need
+        if level + read - consume > stage_bytes:
+            raise ValueError("window over %d bytes" % stage_bytes)
     return read, max(level + read - consume, 0), phase_next, short
 
 
-def window_unit(stage_bytes, lanes, level, phase, valid, read_bytes=4):
-    """One transfer unit of valid data symbols per lane; returns level, phase and the short clocks."""
+def sent_bytes(lanes, phase, count):
+    """Window offsets of the bytes that the data symbols of one clock carry: pixel i on lane i mod
+    lanes, three symbols a pixel, from lane symbol phase on."""
+    group = 3 * lanes
+    return {((phase + j) // 3) * group + 3 * lane + (phase + j) % 3 for lane in range(lanes) for j in range(count)}
+
+
+def unit_counts(valid):
+    return [max(0, min(4, valid - 4 * clock)) for clock in range(16)]
+
+
+def window_unit(stage_bytes, lanes, level, phase, valid, read_bytes=4, valid_next=None, waiting=frozenset()):
+    """One transfer unit of valid data symbols per lane; returns level, phase and the short clocks.
+    With valid_next the window reads late, looking two clocks ahead into the next unit, and the
+    result also has the read-to-symbol figures of the unit's columns (7 link clocks of pipeline plus
+    the clocks from the read to the first of its bytes on the lanes) and the window offsets of the
+    columns read in the last clock that have sent no byte yet."""
     short = []
+    counts = unit_counts(valid)
+    if valid_next is None:
+        for clock in range(16):
+            _, level, phase, lacking = window_clock(stage_bytes, lanes, level, phase, counts[clock], read_bytes)
+            if lacking:
+                short.append(clock)
+        return level, phase, short
+    counts += unit_counts(valid_next)[:2]
+    figures = []
     for clock in range(16):
-        count = max(0, min(4, valid - 4 * clock))
-        _, level, phase, lacking = window_clock(stage_bytes, lanes, level, phase, count, read_bytes)
+        read, level_next, phase_next, lacking = window_clock(
+            stage_bytes, lanes, level, phase, counts[clock], read_bytes, counts[clock + 1:clock + 3])
         if lacking:
             short.append(clock)
-    return level, phase, short
+        sent = sent_bytes(lanes, phase, counts[clock])
+        fresh = {level + offset for offset in range(0, read, 4)}
+        for column in sorted(waiting) + sorted(fresh):
+            if sent & set(range(column, column + 4)):
+                figures.append(7 if column in fresh else 8)
+            elif column not in fresh:
+                figures.append(None)
+        consume = window_demand(lanes, phase, counts[clock])[1]
+        waiting = frozenset(column - consume for column in fresh if not sent & set(range(column, column + 4)))
+        level, phase = level_next, phase_next
+    return level, phase, short, figures, waiting
 
 
-def window_shortfalls(stage_bytes, lanes, read_bytes=4):
+def window_shortfalls(stage_bytes, lanes, read_bytes=4, late=False):
     """Every unit length after every reachable window state from a row start,
-    with the buffer always ready; returns the (level, phase, valid) that run short."""
+    with the buffer always ready; returns the (level, phase, valid) that run short.
+    With late reads every unit length may follow every other, and a unit is also
+    a fault where a column waits more than a clock for its first byte to leave;
+    the result then adds the largest read-to-symbol figure."""
+    if late:
+        return window_late_shortfalls(stage_bytes, lanes, read_bytes)
     level, phase = 0, 0
     states = set()
     for _ in range(4):
@@ -504,11 +561,37 @@ def window_shortfalls(stage_bytes, lanes, read_bytes=4):
     return shortfalls
 
 
-def window_line(stage_bytes, lanes, pixels, tu_valid, lead=3, written=None, write_clocks=4):
+def window_late_shortfalls(stage_bytes, lanes, read_bytes=4):
+    # a row starts with an empty window and a unit of no data symbols, the clocks up to BE
+    states = {(0, 0, frozenset(), 0)}
+    pending = list(states)
+    shortfalls = []
+    largest = 0
+    while pending:
+        state = pending.pop()
+        level, phase, waiting, valid = state
+        for valid_next in range(1, 65):
+            level_next, phase_next, short, figures, waiting_next = window_unit(
+                stage_bytes, lanes, level, phase, valid, read_bytes, valid_next, waiting)
+            if short or None in figures:
+                shortfalls.append((level, phase, valid))
+                continue
+            largest = max([largest] + figures)
+            state_next = (level_next, phase_next, waiting_next, valid_next)
+            if state_next not in states:
+                states.add(state_next)
+                pending.append(state_next)
+    return shortfalls, largest
+
+
+def window_line(stage_bytes, lanes, pixels, tu_valid, lead=3, written=None, write_clocks=4, late=True):
     """One line through the read side and the packer as the RTL decides them, clock by clock.
     written is the number of words written at the line start (None: the whole line), and one
-    more word follows every write_clocks clocks. Returns the clocks that count an underflow and
-    the clocks whose symbols see a wrong byte."""
+    more word follows every write_clocks clocks. Returns the clocks that count an underflow,
+    the clocks whose symbols see a wrong byte, and the read-to-symbol figure of every column
+    read (7 link clocks of pipeline plus the clocks from its read to the first of its bytes on
+    the lanes, None for a column of which no byte is sent). late selects the read rule of the
+    RTL; without it the window reads as many columns as it has room for."""
     line_bytes = 3 * pixels
     line_words = (line_bytes + 15) // 16
     line_syms = 3 * (-(-pixels // lanes))
@@ -526,7 +609,7 @@ def window_line(stage_bytes, lanes, pixels, tu_valid, lead=3, written=None, writ
         accumulator += fraction
         tu_next = whole + (accumulator >> 10)
         accumulator &= 0x3FF
-    counts += [0] * 16
+    counts += [0] * 18
 
     def available(word, clock):
         return written is None or word < written + clock // write_clocks
@@ -540,17 +623,29 @@ def window_line(stage_bytes, lanes, pixels, tu_valid, lead=3, written=None, writ
     window = []
     position = 0
     underflows, wrong = [], []
-    for clock, count in enumerate(counts, start=1):
+    read_clock = {}
+    first_sent = {}
+    for clock, count in enumerate(counts[:-2], start=1):
         ready = 4 if ready_two else 4 - rd_column if ready_one else 0
         ready_end = ready_one and words_left == 1
         phase_next, consume, need, keep = window_demand(lanes, phase, count)
-        room = min(4, (stage_bytes + consume - level) >> 2)
-        real = min(ready, room)
-        fill = level + 4 * real
-        # below 28 bytes the last columns of a line come with zero columns for its padding
-        pad = stage_bytes < 28 and ready_end and real == ready and fill < need
-        span = level + 4 * room if pad else fill
-        short = span < need or (fill < consume + keep and not ready_end)
+        if late:
+            # the least that keeps this clock and the next two supplied, and zero columns past the line
+            _, target = window_target(lanes, phase, counts[clock - 1:clock + 2])
+            room = min(4, max(0, -(-(target - level) // 4)))
+            real = min(ready, room)
+            fill = level + 4 * real
+            pad = ready_end and real == ready and fill < need
+            span = level + 4 * room if pad else fill
+            short = span < need
+        else:
+            room = min(4, (stage_bytes + consume - level) >> 2)
+            real = min(ready, room)
+            fill = level + 4 * real
+            # below 28 bytes the last columns of a line come with zero columns for its padding
+            pad = stage_bytes < 28 and ready_end and real == ready and fill < need
+            span = level + 4 * room if pad else fill
+            short = span < need or (fill < consume + keep and not ready_end)
         columns = room if short or pad else real
         if short and not done:
             underflows.append(clock)
@@ -561,6 +656,8 @@ def window_line(stage_bytes, lanes, pixels, tu_valid, lead=3, written=None, writ
             window += [None] * (4 * columns)
         else:
             window += list(range(start, start + 4 * real)) + [None] * (4 * (columns - real))
+            for column in range(start, start + 4 * real, 4):
+                read_clock[column] = clock
         for index in range(need):
             expected = position + index
             got = window[index] if index < len(window) else "missing"
@@ -570,6 +667,9 @@ def window_line(stage_bytes, lanes, pixels, tu_valid, lead=3, written=None, writ
             if expected >= line_bytes and got is not None and got < line_bytes:
                 wrong.append(clock)
                 break
+        for index in sent_bytes(lanes, phase, count):
+            if index < len(window) and window[index] is not None:
+                first_sent.setdefault(window[index] & ~3, clock)
         del window[:consume]
         position += consume
         level += 4 * columns - consume
@@ -593,7 +693,9 @@ def window_line(stage_bytes, lanes, pixels, tu_valid, lead=3, written=None, writ
         ready_one = available(rd_word, clock) and words_left != 0
         ready_two = available(rd_word + 1, clock) and words_left > 1
         done = words_left == 0
-    return underflows, wrong
+    figures = [7 + first_sent[column] - read_clock[column] if column in first_sent else None
+               for column in sorted(read_clock)]
+    return underflows, wrong, figures
 
 
 def line_shortfalls(stage_bytes, lanes, pixels, tu_values, leads=(3, 4)):
@@ -603,8 +705,8 @@ def line_shortfalls(stage_bytes, lanes, pixels, tu_values, leads=(3, 4)):
     for count in pixels:
         for tu_valid in tu_values:
             for lead in leads:
-                underflows, wrong = window_line(stage_bytes, lanes, count, tu_valid, lead)
-                if underflows or wrong:
+                underflows, wrong, figures = window_line(stage_bytes, lanes, count, tu_valid, lead)
+                if underflows or wrong or max([0] + [f for f in figures if f is not None]) > 8:
                     faults.append((count, tu_valid, lead))
     return faults
 

@@ -95,24 +95,40 @@ class LinkTest(unittest.TestCase):
         self.assertLessEqual(max(steps), 6)
 
     def test_staging_window(self):
+        # reads as many columns as the window has room for
         for lanes in (1, 2, 4):
             for stage_bytes in range(24, 49):
                 self.assertEqual(model.window_shortfalls(stage_bytes, lanes), [])
         self.assertIn((16, 0, 11), model.window_shortfalls(24, 4, read_bytes=16))
         self.assertEqual(model.window_shortfalls(28, 4, read_bytes=16), [])
 
+    def test_late_reads(self):
+        # a 16-byte window holds every run, so every STAGE_BYTES does, and no column
+        # leaves later than 8 link clocks after its read
+        for lanes, largest in ((1, 7), (2, 7), (4, 8)):
+            self.assertEqual(model.window_shortfalls(16, lanes, late=True), ([], largest))
+        with self.assertRaises(ValueError):
+            model.window_shortfalls(14, 4, late=True)
+
     def test_window_line_ends(self):
         # every line length up to 200 pixels, the buffer holding the whole line
         tu_values = (64 * 1024 - 1, 47 * 1024 + 512, 44128, 17 * 1024 + 100)
         for lanes in (1, 2, 4):
-            for stage_bytes in (24, 25, 27, 28, 32, 40, 47, 48):
+            for stage_bytes in (24, 32, 48):
                 with self.subTest(lanes=lanes, stage_bytes=stage_bytes):
-                    self.assertEqual(model.line_shortfalls(stage_bytes, lanes, range(1, 201), tu_values, (3,)), [])
+                    self.assertEqual(model.line_shortfalls(stage_bytes, lanes, range(1, 201), tu_values, (1, 3)), [])
+        # near one data symbol per unit
+        for lanes in (1, 2, 4):
+            with self.subTest(lanes=lanes):
+                self.assertEqual(model.line_shortfalls(24, lanes, range(1, 201, 7), (1024 + 1,), (1,)), [])
 
     def test_window_line_end_case(self):
         # the bench's line_end case: 106 pixels on four lanes at TU_VALID 43.09
-        self.assertEqual(model.window_line(48, 4, 106, 44128), ([], []))
-        self.assertEqual(model.window_line(24, 4, 106, 44128), ([], []))
+        for stage_bytes in (24, 48):
+            underflows, wrong, figures = model.window_line(stage_bytes, 4, 106, 44128)
+            self.assertEqual((underflows, wrong, max(figures)), ([], [], 8))
+        underflows, wrong, figures = model.window_line(48, 4, 106, 44128, late=False)
+        self.assertEqual((underflows, wrong, max(figures)), ([], [], 15))
 
     def test_tu_counts(self):
         counts = model.tu_counts(int(17.5 * 1024), 1440)
