@@ -39,10 +39,6 @@ module tu_pack
   localparam int WINDOW = STAGE_BYTES;
   localparam int VIEW = WINDOW + 24;
 
-  // below 28 bytes the last columns of a line can come in the same clock as the
-  // line's padding bytes, so that clock takes zero columns behind them
-  localparam bit LINE_END_PAD = (WINDOW < 28);
-
   localparam logic [7:0] K28_0 = 8'h1C;
   localparam logic [7:0] K28_2 = 8'h5C;
   localparam logic [7:0] K28_5 = 8'hBC;
@@ -67,6 +63,17 @@ module tu_pack
     logic [3:0] slot_fe;
   } frame_t;
 
+  // the plan of one clock, held two clocks so that the reads see the next two
+  typedef struct packed {
+    frame_t     frame;
+    logic       row_start;
+    logic       row_use;
+    logic [1:0] phase;
+    logic [2:0] shift;
+    logic [5:0] consume;
+    logic [5:0] need;
+  } plan_t;
+
   typedef struct packed {
     logic       word;
     logic       zero;
@@ -76,6 +83,9 @@ module tu_pack
   } move_t;
 
   frame_t             frame_d;
+  plan_t              plan_d;
+  plan_t              plan_s1;
+  plan_t              plan_s2;
   frame_t             frame_l1;
   frame_t             frame_l2;
   frame_t             frame_l3;
@@ -109,9 +119,12 @@ module tu_pack
   logic [4:0]         group_bytes;
   logic [5:0]         consume;
   logic [5:0]         need;
-  logic [5:0]         keep;
   logic [2:0]         last;
-  logic [4:0]         space;
+  logic [2:0]         shift;
+  logic signed [8:0]  lack_own;
+  logic signed [8:0]  lack_next;
+  logic signed [8:0]  lack_far;
+  logic signed [8:0]  lack;
   logic [2:0]         room;
   logic [2:0]         real_columns;
   logic [6:0]         fill;
@@ -200,31 +213,15 @@ module tu_pack
     end else begin
       need = 6'(group_bytes - 5'd2 + 5'(last));
     end
-    if (cmd.lane_code >= 2'd2) begin
-      keep = 6'd6 + {2'b0, phase_next, 2'b0};
-    end else begin
-      keep = '0;
+    shift = 3'd0;
+    if (groups != '0) begin
+      case (cmd.lane_code)
+        2'd0:    shift = (groups == 2'd2) ? 3'd2 : 3'd1;
+        2'd1:    shift = (groups == 2'd2) ? 3'd3 : 3'd2;
+        default: shift = (groups == 2'd2) ? 3'd4 : 3'd3;
+      endcase
     end
   end
-
-  // columns read this clock, as many as the window has room for after the consumed groups
-  assign space = 5'((7'(WINDOW) + {1'b0, consume} - {1'b0, level}) >> 2);
-  assign room = (space[4:2] != '0) ? 3'd4 : {1'b0, space[1:0]};
-  assign real_columns = (ready_columns < room) ? ready_columns : room;
-  assign fill = {1'b0, level} + {2'b0, real_columns, 2'b0};
-
-  // a shortfall is passed as zero columns that the buffer skips, and the last columns of a line need no reserve
-  assign pad = LINE_END_PAD && ready_end && (real_columns == ready_columns) && (fill < {1'b0, need});
-  assign span = pad ? ({1'b0, level} + {2'b0, room, 2'b0}) : fill;
-  assign short = (span < {1'b0, need}) || ((fill < ({1'b0, consume} + {1'b0, keep})) && !ready_end);
-  assign take_real = !cmd.row_start && !short && (real_columns != '0);
-  assign take_zero = !cmd.row_start && short;
-  assign take_columns = take_real ? (pad ? room : real_columns) : (take_zero ? room : '0);
-
-  assign line_start = cmd.row_start;
-  assign line_use = cmd.row_use;
-  assign read_columns = take_real ? real_columns : '0;
-  assign skip_columns = (take_zero && !line_done) ? room : '0;
 
   always_comb begin
     frame_d.lane_polarity = cmd.lane_polarity;
@@ -237,18 +234,72 @@ module tu_pack
     frame_d.slot_data = slot_data;
     frame_d.slot_fs = slot_fs;
     frame_d.slot_fe = slot_fe;
+    plan_d.frame = frame_d;
+    plan_d.row_start = cmd.row_start;
+    plan_d.row_use = cmd.row_use;
+    plan_d.phase = phase;
+    plan_d.shift = shift;
+    plan_d.consume = consume;
+    plan_d.need = need;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plan_s1 <= '0;
+      plan_s2 <= '0;
+    end else begin
+      plan_s1 <= plan_d;
+      plan_s2 <= plan_s1;
+    end
+  end
+
+  // columns read for the plan of two clocks back: the least that keeps its own symbols
+  // supplied and, with 16 bytes a clock after it, those of the next two plans
+  assign lack_own = $signed({3'b0, plan_s2.need}) - $signed({3'b0, level});
+  assign lack_next = $signed({3'b0, plan_s2.consume}) + $signed({3'b0, plan_s1.need}) - $signed(9'd16) - $signed({3'b0, level});
+  assign lack_far = $signed({3'b0, plan_s2.consume}) + $signed({3'b0, plan_s1.consume}) - $signed(9'd32) - $signed({3'b0, level})
+                    + $signed({3'b0, need});
+
+  always_comb begin
+    lack = lack_own;
+    if (lack_next > lack) begin
+      lack = lack_next;
+    end
+    if (lack_far > lack) begin
+      lack = lack_far;
+    end
+    if (lack <= 0) begin
+      room = '0;
+    end else if (lack > 9'sd12) begin
+      room = 3'd4;
+    end else begin
+      room = 3'((lack + 9'sd3) >>> 2);
+    end
+  end
+
+  assign real_columns = (ready_columns < room) ? ready_columns : room;
+  assign fill = {1'b0, level} + {2'b0, real_columns, 2'b0};
+
+  // a shortfall is passed as zero columns that the buffer skips, and the last columns
+  // of a line come with zero columns for the padding bytes behind them
+  assign pad = ready_end && (real_columns == ready_columns) && (fill < {1'b0, plan_s2.need});
+  assign span = pad ? ({1'b0, level} + {2'b0, room, 2'b0}) : fill;
+  assign short = (span < {1'b0, plan_s2.need});
+  assign take_real = !plan_s2.row_start && !short && (real_columns != '0);
+  assign take_zero = !plan_s2.row_start && short;
+  assign take_columns = take_real ? (pad ? room : real_columns) : (take_zero ? room : '0);
+
+  assign line_start = plan_s2.row_start;
+  assign line_use = plan_s2.row_use;
+  assign read_columns = take_real ? real_columns : '0;
+  assign skip_columns = (take_zero && !line_done) ? room : '0;
+
+  always_comb begin
     move_d.word = (take_columns != '0);
     move_d.zero = take_zero;
     move_d.level = level;
-    move_d.phase = phase;
-    move_d.shift = 3'd0;
-    if (groups != '0) begin
-      case (cmd.lane_code)
-        2'd0:    move_d.shift = (groups == 2'd2) ? 3'd2 : 3'd1;
-        2'd1:    move_d.shift = (groups == 2'd2) ? 3'd3 : 3'd2;
-        default: move_d.shift = (groups == 2'd2) ? 3'd4 : 3'd3;
-      endcase
-    end
+    move_d.phase = plan_s2.phase;
+    move_d.shift = plan_s2.shift;
   end
 
   // transfer unit lengths
@@ -269,13 +320,17 @@ module tu_pack
     end else begin
       underflow_q <= take_zero && !line_done;
 
-      if (cmd.row_start) begin
+      if (plan_s2.row_start) begin
         level <= '0;
+      end else begin
+        level <= level + {1'b0, take_columns, 2'b0} - plan_s2.consume;
+      end
+
+      if (cmd.row_start) begin
         phase <= '0;
         rem <= line_syms;
       end else begin
         phase <= phase_next;
-        level <= level + {1'b0, take_columns, 2'b0} - consume;
       end
 
       if (cmd.kind == CMD_BE) begin
@@ -317,7 +372,7 @@ module tu_pack
       phase_l4 <= '0;
       shift_l4 <= '0;
     end else begin
-      frame_l1 <= frame_d;
+      frame_l1 <= plan_s2.frame;
       frame_l2 <= frame_l1;
       frame_l3 <= frame_l2;
       frame_l4 <= frame_l3;
@@ -332,26 +387,21 @@ module tu_pack
   end
 
   // line end padding through L1 to L3
-  if (LINE_END_PAD) begin : g_pad
-    logic [2:0]      pad_pipe;
-    logic [2:0][2:0] live_pipe;
+  logic [2:0]      pad_pipe;
+  logic [2:0][2:0] live_pipe;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        pad_pipe <= '0;
-        live_pipe <= '0;
-      end else begin
-        pad_pipe <= {pad_pipe[1:0], take_real && pad};
-        live_pipe <= {live_pipe[1:0], real_columns};
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pad_pipe <= '0;
+      live_pipe <= '0;
+    end else begin
+      pad_pipe <= {pad_pipe[1:0], take_real && pad};
+      live_pipe <= {live_pipe[1:0], real_columns};
     end
-
-    assign pad_l3 = pad_pipe[2];
-    assign live_l3 = live_pipe[2];
-  end else begin : g_no_pad
-    assign pad_l3 = 1'b0;
-    assign live_l3 = '0;
   end
+
+  assign pad_l3 = pad_pipe[2];
+  assign live_l3 = live_pipe[2];
 
   // L3 bank select and byte rotator, columns behind the last read column of a padded line end are zero
   always_comb begin
