@@ -261,6 +261,8 @@ Link pipeline
 ======  ===========  =========================================================
 stage   unit         register at its end
 ======  ===========  =========================================================
+P1      tu_pack      plan of the clock's command (``plan_s1``)
+P2      tu_pack      the same plan one clock later (``plan_s2``)
 L1      rb_read      column enables and column addresses, to port B
 L2      rb_mem       256 capture flops at the macro pins (in rb_read)
 L3      tu_pack      bank select per column and byte rotator
@@ -270,10 +272,29 @@ L6      lane_enc     scrambled symbols
 L7      lane_enc     8b/10b symbols, ``edp_sym_lN``
 ======  ===========  =========================================================
 
-The macro registers the L1 address on its own clock edge, so L2 captures the
-word two clocks after L1. A read address therefore reaches the packer's
-output register (L5) 5 link clocks after L1, and ``edp_sym_lN`` 7 link clocks
-after L1, one under the limit of 8 on which the pacing margin rests.
+``tu_pack`` turns each command into the plan of its clock: the transfer-unit
+slots, the bytes that its symbols span (need) and send whole (consume), the
+lane phase and the row start. The plan waits in P1 and P2, and the reads for
+it are decided as it leaves P2, where the plans of the next two clocks are in
+P1 and at the command input. The column addresses are registered in L1 in the
+same clock. The macro registers the L1 address on its own clock edge, so L2
+captures the word two clocks after L1. A read address therefore reaches the
+packer's output register (L5) 5 link clocks after L1, and ``edp_sym_lN`` 7
+link clocks after L1. The symbols of a command reach ``edp_sym_lN`` 9 link
+clocks after the command, 2 more than with reads decided at the command
+input.
+
+The limit of 8 link clocks on which the pacing margin rests is counted for
+every column read, from the clock in which L1 registers its address to the
+clock in which the first of its bytes leaves on ``edp_sym_lN``. A column used
+by the symbols of its own clock takes 7, and one read a clock ahead takes 8.
+The first byte to leave is not always byte 0 of the column. On two and four
+lanes the bytes of a column go to different lanes, and a transfer unit that
+ends inside a pixel group sends some of them before its fill and the rest
+after it. On four lanes, for example, byte 9 of a 12-byte group is the first
+symbol of lane 3 and byte 8 the last symbol of lane 2, so a unit that ends
+after the group's first symbol sends byte 9 before its fill and byte 8 after
+it.
 
 The column addresses of a read are the read address for the columns from the
 read column on and the next word for those below it, both registered in L1.
@@ -295,17 +316,55 @@ that leaves the lanes at phase 0, 1 or 2, the bytes that the next two clocks
 need beyond the 16 that each of them brings. A clock that finds fewer is
 short: ``tu_pack`` then passes zero columns and counts an underflow.
 
-The window is refilled in 4-byte columns. Each clock the packer reads as many
-columns as the window has room for after the groups that it sends, up to
-four and no more than ``rb_read`` has ready, so it takes 16 bytes whenever
-they fit and otherwise fills the window to within 3 bytes. The window is
-``STAGE_BYTES`` bytes. In the last word of a line only the columns up to its
-end are ready, and the reserve for the next two clocks is not required there,
-because no bytes of the line follow.
+The window is refilled in 4-byte columns, each read as late as the rate
+allows. In every clock the packer reads the fewest columns that give the
+clock's own symbols their bytes and, with 16 bytes read in each later clock,
+those of the next two clocks. With level the window content at the start of
+the clock, and need and consume taken from the plans of this clock (0), the
+next (1) and the one after (2), the bytes in view after the read must reach
+the largest of:
 
-The case that sets the size is a transfer unit that ends with 3 data symbols
-per lane while the window is full. The table follows a unit of 11 data
-symbols per lane at ``STAGE_BYTES`` 24 into the next unit, once with whole
+- need 0
+- consume 0 + need 1 - 16
+- consume 0 + consume 1 + need 2 - 32
+
+The shortfall against level is rounded up to whole columns and capped at four
+and at the columns that ``rb_read`` has ready. A clock is short only when its
+own need is not in view. A data run on four lanes then reads 16 bytes in
+every clock, a clock before the bytes that the third term asks for, and the
+window keeps at most 16 bytes after any clock (8 on one and two lanes). The
+window is ``STAGE_BYTES`` bytes, of which the late reads use at most 16, so
+every size from 24 to 48 holds the rate.
+
+The table follows a unit of 11 data symbols per lane on four lanes from a row
+start, through its fill, into the next unit. Target is the largest of the
+three terms, read the bytes taken in the clock, and kept the bytes left after
+it.
+
+======================  =====  =======  ====  ======  =====  ====  ====
+clock                   phase  symbols  need  target  level  read  kept
+======================  =====  =======  ====  ======  =====  ====  ====
+before the unit         0      0        0     6       0      8     8
+unit 1, clock 0         0      4        22    22      8      16    12
+unit 1, clock 1         1      4        23    23      12     12    12
+unit 1, clock 2         2      3        23    23      12     12    12
+fill, 12 clocks         2      0        0     0       12     0     12
+fill, second to last    2      0        0     14      12     4     16
+unit 2, clock 0         2      4        24    30      16     16    8
+unit 2, clock 1         0      4        22    22      8      16    12
+======================  =====  =======  ====  ======  =====  ====  ====
+
+The 12 bytes kept through the fill are the last third of a pixel group
+whose first two thirds left in clock 2. The clock before a unit reads for the
+unit's first clock, which needs up to 24 bytes and reads at most 16.
+
+Before release 2.0 the packer read as many columns as the window had room for
+after the groups that it sent. That rule sizes the window (the smallest
+window is 16 bytes with 4-byte reads, 20 with 8-byte reads and 28 with whole
+words) but reads up to a row ahead of the symbols. The case that set the
+size is a transfer unit that ends with 3 data symbols per lane while the
+window is full. The table follows a unit of 11 data symbols per lane at
+``STAGE_BYTES`` 24 into the next unit under that rule, once with whole
 16-byte words and once with columns. Level is the window content at the start
 of the clock, view the bytes that the lane mapper sees, need the bytes that
 the clock's symbols span, and kept the bytes left for the next clocks, with
@@ -332,44 +391,64 @@ window is full again when the next unit starts.
 
 The Python model of the block (``window_shortfalls``) runs every unit length
 from 1 to 64 data symbols after every window state reachable from a row
-start, with the buffer always ready. With columns no window from 24 to 48
-bytes is short on one, two or four lanes, and the four-lane runs keep at least
-10 bytes beyond what they need. The smallest window that holds every run is
-16 bytes with 4-byte reads, 20 with 8-byte reads and 28 with whole words.
+start, with the buffer always ready. With late reads (``late=True``) every
+unit length may follow every other, the unit's last clocks look into the
+next one, and the model follows each column read until the first of its
+bytes is sent. The test ``test_late_reads`` runs it with a 16-byte window,
+which holds every run, and finds no short clock and no column later than
+one clock behind its read. A 14-byte window overflows on four lanes.
+
+======  ===========================  =======================
+lanes   largest read-to-symbol       most bytes kept
+======  ===========================  =======================
+1       7 link clocks                8
+2       7 link clocks                8
+4       8 link clocks                16
+======  ===========================  =======================
+
+With the earlier rule no window from 24 to 48 bytes is short either
+(``test_staging_window``).
 
 Line end
 ^^^^^^^^
 
 On four lanes the lanes past the last pixel of a line send zero pixels up to
 the end of its last group, so that group can reach past the last word of the
-line. From 28 bytes the window has room for the last column of the line a
-clock before that group is sent, in every line that the model runs, and the
-padding comes as zero columns once the line is done. Below 28 bytes the last columns can be ready only in
-the clock whose symbols already span the padding bytes past the last word,
-which no word holds. The packer then reads those columns and fills the rest
-of its room with zero columns (``pad``), and L3 clears the columns of the
-rotated word behind the last read column, so the padding goes out as zero
-pixels. The condition is that the ready columns end the line, that all of
-them fit, and that the bytes in view still fall short of the need. The logic
-is built only for ``STAGE_BYTES`` below 28 (``LINE_END_PAD``), so the larger
-windows keep the logic that they had before.
+line. With late reads the last columns of a line are read in the clock whose
+symbols already span the padding bytes past the last word, which no word
+holds, at every window size. The packer then reads those columns and fills
+the rest of the columns that it needs with zero columns (``pad``), and L3
+clears the columns of the rotated word behind the last read column, so the
+padding goes out as zero pixels. The condition is that the ready columns end
+the line, that all of them fit, and that the bytes in view still fall short
+of the need. Once the line is done, the columns that the packer still needs
+are zero columns. Without ``pad`` the model finds an underflow or a wrong
+byte at the end of 31 of 1,000 lines on two lanes at ``STAGE_BYTES`` 48
+(every length from 1 to 200 pixels at five values of ``TU_VALID``) and of
+185 on four lanes, so the logic is built for every ``STAGE_BYTES``.
 
 With ``H_ACTIVE`` 106 at ``STAGE_BYTES`` 24 the 318 bytes fill 20 words, and
 the last group (pixels 104 to 107) spans bytes 312 to 323, of which 318 and
-319 are the padding of word 19. The clock that starts at byte 300 at phase 0
-holds bytes 300 to 315 and needs 22 bytes (to byte 321), while only the last
-column of word 19 (bytes 316 to 319) is ready. It reads that column and three
-zero columns, sends bytes 300 to 311 and keeps 20 bytes: 312 to 319 from the
-line and 12 zero bytes. The next clock sends the last group from the window,
-with bytes 318 to 323 as zeros, and the line counts no underflow. Without the
-zero columns the same clock has 20 bytes against 22 and is short, so the
-column goes out as zeros (bytes 316 and 317 lost) and an underflow is counted.
+319 are the padding of word 19. Under the earlier rule at ``STAGE_BYTES`` 24,
+the clock that starts at byte 300 at phase 0 holds bytes 300 to 315 and needs
+22 bytes (to byte 321), while only the last column of word 19 (bytes 316 to
+319) is ready. It reads that column and three zero columns, sends bytes 300
+to 311 and keeps 20 bytes: 312 to 319 from the line and 12 zero bytes. The
+next clock sends the last group from the window, with bytes 318 to 323 as
+zeros, and the line counts no underflow. Without the zero columns the same
+clock has 20 bytes against 22 and is short, so the column goes out as zeros
+(bytes 316 and 317 lost) and an underflow is counted. Late reads meet the
+same case at every window size.
 
 The model's ``window_line`` follows one line clock by clock as the RTL
-decides it and checks every byte that the lane mapper takes, padding
-included. With the zero columns it finds no short clock and no wrong byte
-for any line from 1 to 200 pixels on one, two or four lanes at the
-``STAGE_BYTES`` values of ``test_window_line_ends``.
+decides it, checks every byte that the lane mapper takes, padding included,
+and gives the read-to-symbol figure of every column. ``test_window_line_ends``
+runs every line from 1 to 200 pixels on one, two and four lanes at
+``STAGE_BYTES`` 24, 32 and 48, with ``TU_VALID`` near 64 (63.999 and 47.5),
+43.09 and 17.1 and with BE one or three clocks after the row start, and every
+seventh length at 1.001 data symbols per unit at ``STAGE_BYTES`` 24. It finds no short clock, no
+wrong byte and no column over 8 link clocks. The largest figure is 8 on four
+lanes and 7 on one and two.
 
 Clock gates and resets
 ----------------------

@@ -327,8 +327,10 @@ the window keeps the bytes that are not yet sent.
 
 The buffer is read in 4-byte columns of the word, one per macro of a bank.
 Each macro has its own read address, so a read can start at any column and run
-into the next word, and the window takes as many columns as it has room for
-after the bytes that it sends, up to four. A window refilled with whole words
+into the next word. Release 2.0 reads each column as late as the rate allows,
+to meet the link latency below, and the sizes in this section are those of
+the earlier rule, in which the window takes as many columns as it has room
+for after the bytes that it sends, up to four. A window refilled with whole words
 takes one only when all 16 bytes fit. A full window that sends 12 bytes in the
 last clock of a unit then keeps a gap that no word fills during the fill, and
 the next unit starts short of bytes. With columns, the window starts every
@@ -349,7 +351,8 @@ read unit   smallest window
 The window is therefore ``STAGE_BYTES`` bytes over the whole range from 24 to
 48, and at 24 the four-lane runs keep at least 10 bytes beyond what they
 need. Column reads cost four read addresses instead of one and eight capture
-groups instead of two. The read latency does not change.
+groups instead of two. The late reads of release 2.0 keep at most 16 bytes in
+the window, so they hold the rate at every size of the range as well.
 
 Start watermark and buffer occupancy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -408,15 +411,22 @@ holds for any pipeline of up to 8 clocks. A longer pipeline would let the
 framer place bytes that have not been read yet, and each further clock costs
 about 4.4 bytes of watermark margin.
 
-The read budget measured on the RTL (*Runs*, r13) shows that the pipeline
-takes 7 clocks, but that the staging window reads columns as soon as it has
-room, so most reads come earlier than 8 clocks before their symbol. In the
-1920x1200 case above (``wuxga2``) the earliest read is 107 clocks before its
-first symbol, for the first words of a row, which are read from the row
-start. That takes 99 clocks (0.73 us) off the margin, so ``WATERMARK`` 4096
-keeps about 1.31 us (790 bytes of writing) at the last line. The requirement
-of at most 8 clocks from read address to PHY symbols is not met as measured,
-and stays open.
+The packer reads each column as late as the rate allows (*Microarchitecture
+of brg_vcore*, "Staging window"), so every column leaves within 8 link clocks
+of its read address, counted to the first of its bytes on the lanes. The
+model's ``window_shortfalls`` and ``window_line`` (``test_late_reads``,
+``test_window_line_ends``) give at most 8 on four lanes and 7 on one and two.
+Every byte is therefore read no more than 8 clocks before it first leaves,
+and the table above holds as computed: ``WATERMARK`` 4096 keeps 2.04 us
+(1225 bytes of writing) at the last line (``rate_buffer.py``,
+latency 8). The symbols now leave 9 clocks after the raster's command
+instead of 7, which moves every read 2 clocks later against the write side
+and adds about 15 ns, not counted in the figure.
+
+Before release 2.0 the window read columns as soon as it had room (*Runs*,
+r13). In ``wuxga2`` the earliest read was 107 clocks before its first symbol,
+for the first words of a row, which took 99 clocks (0.73 us) off the margin
+and left about 1.31 us (790 bytes of writing).
 
 Scan
 ----
