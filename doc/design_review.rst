@@ -624,14 +624,15 @@ The release 2.0 read rule (*Microarchitecture of brg_vcore*, "Link pipeline",
 worked through at commit 3f11cc5 against its parent design at ee8fa02. Each
 case was followed clock by clock through the raster, the plan stages P1 and
 P2, ``rb_read`` and the packer as the RTL decides them, and checked in the
-model's ``window_line`` and ``window_shortfalls`` with scripts that are not
-kept. The sign-off bench (``--only lock,design,bench``) ran on 3f11cc5, the
-``polarity`` run also on ee8fa02, and ``make read-budget`` with its fault
-copy on 3f11cc5. Area and timing come from synthesis of the whole block at
-both commits at the slow corner, with wires estimated by fan-out and no
-repair. No placement, routing or gate-level run was made, and the
-``STAGE_BYTES`` regression at 24 and 32 and the full frame were not run on
-the bench, so those sizes rest on the model alone.
+model's ``window_line`` and ``window_shortfalls``. The sign-off bench
+(``--only lock,design,bench``) ran on 3f11cc5 and its ``polarity`` run also
+on ee8fa02. ``make read-budget`` ran with its fault copy on 3f11cc5. The
+scripts that drove the model and the bench copies with added prints that
+placed B1 and B2 are not kept. Area and timing come from synthesis of the
+whole block at both commits at the slow corner, with wires estimated by
+fan-out and no repair. No placement, routing or gate-level run was made, and
+the ``STAGE_BYTES`` regression at 24 and 32 and the full frame were not run
+on the bench, so those sizes rest on the model alone.
 
 .. list-table::
    :header-rows: 1
@@ -643,6 +644,31 @@ the bench, so those sizes rest on the model alone.
      - fix or reason for none
      - covered by
    * - B1
+     - high
+     - The read budget is not met as measured. ``make read-budget`` counts
+       each column to the clock in which byte 0 of the column leaves, and
+       gives a largest figure of 20 in ``workload``, 17 in ``wuxga2``, 23 in
+       ``flow`` and ``window``, 20 or 21 in ``errors``, ``ppm``, ``linkup``,
+       ``meet`` and the three reset runs, and 9 in ``fill``, so 12 of the 13
+       runs are over 8. Only ``one_lane`` keeps 7. In ``workload`` 1,328 of
+       23,040 columns are over. The first is the column of row bytes 68 to
+       71 (word 4, column 1), whose address is registered at link clock
+       6039. Byte 69 is the first symbol of lane 3 in its pixel group and
+       leaves before the unit's fill, and byte 68, the last symbol of lane
+       2, leaves at clock 6059, 20 clocks after the read. The model and the
+       documents count instead to the first byte of a column that leaves,
+       which gives 7 and 8, so model and RTL do not agree on the figure.
+       With 4-byte columns on two and four lanes no read schedule meets
+       the measured definition at such unit ends, because a column must be
+       read before the byte of it that leaves first, and a unit that ends
+       after the first symbol of a group sends its other bytes a fill
+       later.
+     - Open. The definition of the budget and its measurement must agree,
+       either with the measurement counting to the first byte of a column
+       that leaves, with its reason written, or with the budget recorded as
+       unmet for columns split by a fill.
+     - ``make read-budget`` (OPEN, over 8 in 12 runs), ``test_late_reads``
+   * - B2
      - high
      - The ``polarity`` run fails at 3f11cc5 with 4,744 link checks and
        passes at ee8fa02. The bench applies pattern 2 on four lanes and
@@ -657,72 +683,69 @@ the bench, so those sizes rest on the model alone.
        through the load, so the fault lies in the monitor's phase hunt,
        which the extra latency exposes.
      - Open. The monitor must take the cycle's phase only from K28.5 D11.6
-       K28.5 D11.6 (or from the word after a K28.5 pair), so that it holds
-       for any pipeline depth, and the ``polarity`` run must pass again.
+       K28.5 D11.6, so that it holds for any pipeline depth, and the
+       ``polarity`` run must pass again.
      - ``polarity`` (sign-off bench, fails)
-   * - B2
-     - medium
-     - ``signoff/pending`` still lists ``read_budget`` with the figures of
-       run r13, while the measured figures are now within 8 link clocks.
-       ``make read-budget`` then fails by its own rule ("listed in
-       signoff/pending but within 8 link clocks"), and the row names a
-       cause that the change has removed.
-     - Open. The row leaves ``signoff/pending`` once the measurement passes
-       in every run.
-     - ``make read-budget``
    * - B3
+     - low
+     - The ``read_budget`` row of ``signoff/pending`` still gives the
+       figures and the cause of run r13 (345 link clocks in ``flow``, reads
+       as soon as the window has room), which the change no longer has.
+     - Open. The row must give the figures of B1 and their cause, or leave
+       the list once the measurement passes.
+     - ``make read-budget``
+   * - B4
      - low
      - The worked table in "Staging window" names the clock that reads 4
        bytes before unit 2 "fill, second to last". The model puts that read
-       in the last clock of unit 1 (clock 15), whose P1 and command hold
-       clocks 0 and 1 of unit 2 (12 + 24 + 22 - 32 = 14 bytes against 12 in
-       view). The 12 clocks before it read nothing, as the table says.
+       in the last clock of unit 1 (clock 15), when P1 and the command input
+       hold clocks 0 and 1 of unit 2 (12 + 24 + 22 - 32 = 14 bytes against
+       12 in view). The 12 clocks before it read nothing, as the table
+       says.
      - Open. The row is the last fill clock.
      - model trace of ``window_clock`` with ``ahead``
-   * - B4
+   * - B5
      - low
      - *Plan of brg_vcore*, "Link latency", says that every byte is read no
-       more than 8 clocks before it first leaves. The budget holds per
-       column, counted to the first byte that leaves, and the other bytes of
-       a column can leave a transfer unit later. On four lanes at 200 pixels
-       and ``STAGE_BYTES`` 48 the largest figure per byte is 13 link clocks
-       at ``TU_VALID`` 43.09, 20 at 17.1 and 39 at 1.0, where every column
-       keeps 7 or 8. The margin of the table still holds, because
+       more than 8 clocks before it first leaves. On four lanes at 200
+       pixels and ``STAGE_BYTES`` 48 the model's largest figure per byte is
+       13 link clocks at ``TU_VALID`` 43.09, 20 at 17.1 and 39 at 1.0. The
+       margin of the table still holds for the model's figure, because
        ``rate_buffer.py`` times each word from the first clock that needs
-       any byte of it, and no column of a word is read before that clock
-       less 8.
-     - Open. The sentence must speak of each column and its first byte,
-       and say why the per-word figure of ``rate_buffer.py`` stays valid.
+       any byte of it, and no column of a word is then read earlier than 8
+       clocks before that.
+     - Open. The sentence must speak of each column and the first of its
+       bytes to leave, and say why the per-word timing of
+       ``rate_buffer.py`` stays valid.
      - per-byte copy of ``window_line``
-   * - B5
+   * - B6
      - none
      - Row start after long blanking, four lanes. The row start reaches P2
-       and clears the level, and nothing is read up to the clock before the
-       first data clock (the BE clock), which reads 2 columns (6 bytes
-       asked). The first data clock has 8 bytes, needs 22 and reads 4
-       columns, so the first columns of a row leave 8 and 7 link clocks
-       after their reads, where ``wuxga2`` measured 107 before. The tail
-       and the MSA after a BS carry no data symbols, so they read nothing.
-       BE 1 to 4 clocks after the row start holds in the model. A row
-       start in the BE clock itself is short in its first data clock under
-       both rules, so the change does not alter it.
+       and clears the level, and nothing is read up to the BE clock before
+       the first data clock, which reads 2 columns (6 bytes asked). The
+       first data clock has 8 bytes, needs 22 and reads 4 columns, so the
+       first columns of a row leave 8 and 7 link clocks after their reads,
+       where ``wuxga2`` measured 107 before. The tail and the MSA after a BS
+       carry no data symbols, so they read nothing. BE 1 to 4 clocks after
+       the row start holds in the model. A row start in the BE clock itself
+       is short in its first data clock under both rules, so the change
+       does not alter it.
      - Holds.
-     - ``workload``, ``wuxga2``, ``linkup``, ``make read-budget``,
-       ``test_window_line_ends``
-   * - B6
+     - ``workload``, ``wuxga2``, ``linkup``, ``test_window_line_ends``
+   * - B7
      - none
      - Transfer-unit end into fill near 1 and near 64 data symbols. Every
        line of 1 to 200 pixels on one, two and four lanes at ``STAGE_BYTES``
        24, 32 and 48, ``TU_VALID`` 1.0, 1.001, 1.5, 2, 3, 62.5, 63 and
        63.999 and BE 1 to 4 clocks after the row start (57,600 lines) has no
-       short clock, no wrong byte and no column over 8 link clocks. The
-       largest figure is 8 on four lanes and 7 on one and two. Every unit
-       length after every other from a row start (``window_shortfalls``
-       with ``late``) holds at 16, 24, 32 and 48 bytes with the same
-       figures.
-     - Holds.
+       short clock and no wrong byte, and by the model's count no column
+       over 8 (8 on four lanes, 7 on one and two). Every unit length after
+       every other from a row start (``window_shortfalls`` with ``late``)
+       holds at 16, 24, 32 and 48 bytes with the same figures. The unit
+       ends are where B1 is measured over 8.
+     - Holds for the window. The budget is B1.
      - model (``window_line``, ``window_shortfalls``), ``test_late_reads``
-   * - B7
+   * - B8
      - none
      - Last word of a line. With late reads the last columns come in the
        clock whose symbols already span the padding, at every size, so
@@ -730,31 +753,31 @@ the bench, so those sizes rest on the model alone.
        lanes (``TU_VALID`` 43.09) the lines at 24 and 48 bytes have no
        short clock and no wrong byte, and the zero columns after the line
        is done count no underflow. Lines of 1 to 200 pixels hold at 24, 32
-       and 48 (B6).
+       and 48 (B7).
      - Holds. The bench covers 48 only.
-     - ``window`` (line end rows, exact), ``test_window_line_end_case``
-   * - B8
+     - ``window`` (line end rows exact), ``test_window_line_end_case``
+   * - B9
      - none
      - MSA line and the hold for frame lock. The MSA tail carries no data
        symbols and takes its bytes from ``cfg`` in L5 as before. At a load
        in the BS of the last active line, ``cur`` changes in the next clock,
        so the tail and its MSA carry the new settings at both latencies.
        The hold keeps the raster in its own states and reads nothing, and
-       its first row starts as in B5.
+       its first row starts as in B6.
      - Holds.
      - ``workload``, ``wuxga2``, ``linkup`` (MSA rows and exact rows)
-   * - B9
+   * - B10
      - none
      - Lane count and polarity at one load. ``lane_code`` and
        ``lane_polarity`` travel in the plan with their command, so the lane
        enables, the polarity and the lane mapper change in the same word, 9
        link clocks after the command. The read rule decides each clock on
-       the plans that it holds, so a change between P2 and the command
+       the plans that it holds, and a change between P2 and the command
        input falls in the BS and tail, which need no bytes.
      - Holds. Every load check of the ``polarity`` run passes, and the run
-       fails only on B1.
+       fails only on B2.
      - ``polarity`` (30 loads)
-   * - B10
+   * - B11
      - none
      - Link reset in mid-row. ``rst_link_n`` clears P1 and P2 with the rest
        of the link side. The crossing clear after a DSI reset lasts at least
@@ -765,7 +788,7 @@ the bench, so those sizes rest on the model alone.
        while the clear lasts.
      - Holds.
      - ``rst_link``, ``rst_dsi``, ``rst_ring``
-   * - B11
+   * - B12
      - none
      - Underflow forced by a late write. A short clock passes zero columns,
        and ``rb_read`` skips them, so the line keeps its place. The raster
@@ -774,22 +797,30 @@ the bench, so those sizes rest on the model alone.
        its command instead of 1. The 2 clocks before a row start carry no
        data symbols, so no underflow is charged to the next row. With one
        word written every 2 to 6 clocks after the row start the model finds
-       33 to 39 short clocks a line on four lanes (33 to 38 with the old
-       rule) and no wrong byte after the last short clock, so the line
-       recovers once the writes catch up.
+       34 to 39 short clocks in a line of 200 pixels on four lanes (33 to 39
+       with the old rule) and no wrong byte after the last short clock, so
+       the line recovers once the writes catch up.
      - Holds.
      - ``window`` (chase), ``flow``, ``errors``, model (``window_line``
        with ``written``)
-   * - B12
+   * - B13
      - none
      - Window never short, and throughput. The sign-off bench ends with 8.00
        bytes a byte clock in, 16.00 symbols a link clock out and 0
-       underflows in ``workload`` and ``wuxga2``. The read rule keeps at
-       most 16 bytes in view (8 on one and two lanes), so no window from 24
-       to 48 bytes overflows.
+       underflows in ``workload`` and ``wuxga2``, and the probe finds no
+       wrong captured byte in any run. The read rule keeps at most 16 bytes
+       in view (8 on one and two lanes), so no window from 24 to 48 bytes
+       overflows.
      - Holds.
-     - sign-off bench figures, ``test_late_reads``
-   * - B13
+     - sign-off bench figures, ``make read-budget``, ``test_late_reads``
+   * - B14
+     - none
+     - The fault copy with one more stage before ``edp_sym_lN`` is caught
+       (``workload`` 8 to 21 against 7 to 20, ``flow`` 8 to 24 against 7 to
+       23).
+     - Holds.
+     - ``make read-budget``
+   * - B15
      - none
      - Area and timing of the decision logic. Synthesis adds 427 cells, 106
        registers and 8,970 um2 of cell area (+1.8 %) at ``STAGE_BYTES`` 48,
