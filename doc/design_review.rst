@@ -382,15 +382,18 @@ Lane polarity
 
 The release 1.1 change (*Interface of brg_vcore*, "Lane polarity",
 *Microarchitecture of brg_vcore*, "Lane polarity", and *Plan of brg_vcore*,
-"Release 1.1 ECO") was worked through against the interface, the release 1.0
-RTL and the routed release 1.0 database of run r12. Each case was followed
-clock by clock through the raster, the packer and the lane encoder as the RTL
-decides them. The layout figures come from the sign-off timing of r12, from
+"Release 1.1 ECO", as they stood at commit 616eaac) was worked through
+against the interface, the release 1.0 RTL and the routed release 1.0
+database of run r12. Each case was followed clock by clock through the
+raster, the packer and the lane encoder as the RTL decides them. The layout figures come from the sign-off timing of r12, from
 queries of its database, and from a trial in the timer on that database with
 its extracted parasitics, in which one polarity register, five
 ``sg13g2_buf_4`` and 40 ``sg13g2_xor2_1`` were added to each lane and the new
 nets had no wire. The trial is not kept. No patched RTL, bench run or ECO
-layout was built.
+layout was built. The ECO stage and the make targets that the table names
+(``make eco``, ``make eco-signoff-own``) belong to that commit. Release 2.0
+has the polarity logic in its RTL and covers it with the ``polarity`` run
+and the gate equivalence of ``lane_enc``.
 
 .. list-table::
    :header-rows: 1

@@ -533,11 +533,12 @@ all units          5518, 5522     2789          3534         50.5%         64.0%
 Lane polarity
 -------------
 
-Release 1.1 adds ``LANE_POLARITY`` by an ECO on the routed release 1.0
-block, so the change is kept to registers and gates that can be added
-beside the existing ones without moving them. The four bits are a new field
-``lane_polarity``, declared first in ``link_cfg_t`` and in ``link_cmd_t``, so
-that every existing bit keeps its position and its register keeps its name.
+``LANE_POLARITY`` came into release 1.1 as an ECO on the routed release 1.0
+block, and release 2.0 keeps its logic unchanged in the RTL. The change was
+kept to registers and gates that could be added beside the existing ones.
+The four bits are a field ``lane_polarity``, declared first in
+``link_cfg_t`` and in ``link_cmd_t``, so that every older bit keeps its
+position and its register keeps its name.
 
 =====  =============  ==================================================  ========
 clock  unit           registers                                           bits
@@ -547,7 +548,7 @@ rclk   cdc_handshake  ``hold`` of the link configuration transfer         4
 lclk   cdc_handshake  ``dst_data``, the link side capture                 4
 lclk   raster         ``cur.lane_polarity``, under the load gate          4
 lclk   raster         ``cmd_q.lane_polarity``, copied from ``cur``        4
-lclk   tu_pack        ``frame_l1`` to ``frame_l5``, as ``lane_code``      20
+lclk   tu_pack        the plan and frame stages, as ``lane_code``         28
 lclk   tu_pack        ``sym_invert``, one bit a lane, beside ``lane_en``  4
 lclk   lane_enc       ``l6_invert``, under the L6 gate                    1 a lane
 =====  =============  ==================================================  ========
@@ -561,5 +562,5 @@ not its L6 gate is still open in the first clock after ``lane_en`` falls. ``lane
 takes the disparity of the uninverted symbols. That adds 160 XOR gates in
 front of the ``edp_sym`` registers, and ``edp_sym_lN`` is still driven by a
 register. The ring node decodes address 0x21 for the write and the read, and
-``VERSION`` reads 0x02. No clock gate, synchronizer or crossing is added: the
+``VERSION`` reads 0x03 (0x02 in release 1.1). No clock gate, synchronizer or crossing is added: the
 bits cross with the existing configuration handshake.

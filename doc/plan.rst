@@ -454,44 +454,21 @@ the reset ports during test. Clock gates take ``scan_en`` as their test
 enable, so every gated register shifts. No chain ends on a synchronizer's first
 stage.
 
-Release 1.1 ECO
----------------
+Releases
+--------
 
-Release 1.1 adds ``LANE_POLARITY`` without a new floorplan or RTL freeze. The
-RTL and testbench changes are patches that the build applies to a copy, and
-the layout change is a stage of its own on the routed release 1.0 database.
-Its cells go into free sites next to their loads, while every cell of release
-1.0 except the filler stays locked where it is.
+Release 1.1 added ``LANE_POLARITY`` as an ECO on the routed release 1.0
+block. Its RTL and bench changes were patches applied to a copy, and a
+layout stage of its own placed 331 cells beside the locked release 1.0
+cells, with its own sign-off configuration and a ``[frozen]`` table. That
+stage, its rules and both releases are rebuilt from commit 616eaac.
 
-=======================================  ==================================================
-step                                     rule
-=======================================  ==================================================
-new registers (48)                       scan flops of the release's type, named as the
-                                         patched RTL's synthesis names them, started on
-                                         a released register of the same clock
-XOR gates (160) and the ring decode      placed beside the ``edp_sym`` or ring register
-                                         that they feed
-taps on released nets                    from the net of the same buffer tree nearest to
-                                         the new load that has fewer than 8 loads
-clock                                    the nearest leaf net of the register's clock or
-                                         clock gate with fewer than 8 sinks, at the tree
-                                         depth of its neighbours' leaf, within 60 um
-scan enable                              the nearest leaf with fewer than 8 loads within
-                                         120 um, else a new ``sg13g2_buf_4`` leaf beside
-                                         the flop on the nearest upper net with room
-scan                                     each new register joins the nearest chain of its
-                                         clock port, in front of a chained flop, which keeps
-                                         the released link and its hold buffers
-repair                                   buffering and hold repair of the new and changed
-                                         nets only, with the constraints read again so
-                                         that their exceptions cover the new registers
-routing                                  incremental global and detailed routing of the
-                                         new and changed nets, with the trunk nets held
-                                         to Metal4 and Metal5
-=======================================  ==================================================
-
-The 48 new registers add 0.86% to the 5,570 registers of release 1.0, and
-the XOR gates sit along the east edge, where the ``edp_sym`` registers are. The
-``edp_sym`` registers keep their places, clock and output wires, so the eDP
-port timing of release 1.0 holds. The XOR delay falls on the path from L6 to
-L7, which has more than 1.3 ns of setup slack at the slow corner.
+Release 2.0 takes the polarity logic into the RTL unchanged, reads the
+staging window's columns late (*Microarchitecture of brg_vcore*, "Staging
+window"), and lays the block out again on the outline, pins, pin order and
+macro placement of release 1.0. The flow changes in two places. A placement
+region below the east band holds the packer's last stage during global
+placement, so that the MSA fields, the window's bytes and the lane encoders'
+feed no longer meet at the corner below the lower east SRAM. Setup is
+repaired to 0.6 ns of slack after the clock tree, because the region draws
+the pixel pacer away from the settings registers (run r17).
