@@ -57,6 +57,39 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# The band east of the array carries the MSA fields down and the lane feed up on every vertical track.
+# A gcell that is still over capacity there has its Metal2 taken by the pins of the cells in it, so those
+# cells give way to the neighbouring gcells and the nets they touch are routed again
+set congestion_file $reports_dir/$::env(STAGE_OUTPUT)_congestion.rpt
+for {set round 1} {$round <= $congestion_rounds && [file exists $congestion_file]} {incr round} {
+  set report [open $congestion_file r]
+  set over [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} [read $report]]
+  close $report
+  if {[llength $over] == 0} {
+    break
+  }
+  set keep_outs {}
+  foreach {match x0 y0 x1 y1} $over {
+    lappend keep_outs [odb::dbBlockage_create $block {*}[lmap value [list $x0 $y0 $x1 $y1] \
+      {expr {round($value * [$block getDbUnitsPerMicron])}}]]
+  }
+  puts "route: cells leave [llength $keep_outs] gcells over capacity, round $round"
+
+  # The router writes the markers of an earlier route into the report of one that finds no
+  # overflow, so those markers and the report go first
+  set markers [$block findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+  file delete $congestion_file
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  foreach keep_out $keep_outs {
+    odb::dbBlockage_destroy $keep_out
+  }
+}
+
 estimate_parasitics -global_routing
 source $flow_dir/timing_report.tcl
 
@@ -69,7 +102,6 @@ filler_placement $fill_cells
 global_connect
 
 # the last global route's congestion, kept apart since the routing repairs route again
-set congestion_file $reports_dir/$::env(STAGE_OUTPUT)_congestion.rpt
 set congestion_kept $reports_dir/$::env(STAGE_OUTPUT)_congestion_global.rpt
 if {[file exists $congestion_file]} {
   file copy -force $congestion_file $congestion_kept

@@ -96,6 +96,8 @@ set route_adjustment 0.3
 set data_slew_target 0.85
 # percent of the slew and capacitance limits kept in hand at global route for the detailed routes
 set repair_margin 20
+# rounds in which cells leave the gcells that the last global route leaves over capacity
+set congestion_rounds 3
 # hold slack in ns on the extracted detailed routes
 set routed_hold_margin 0.05
 # keep-out on the trunk layers along the long SRAM edges while routing, in um
