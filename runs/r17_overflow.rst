@@ -197,13 +197,135 @@ The worst setup path at slow in sign-off runs from ``u_raster.cmd_q[13]`` to
 (+0.059 ns). On this netlist the read address logic of ``u_rb_read`` lies at
 the south band's west end.
 
+Late column reads
+-----------------
+
+On the release 2.0 RTL (late column reads and lane polarity, commit 99099a9)
+the adopted flow leaves one gcell edge over capacity before detailed routing,
+by one track on Metal4, at (1756.8, 396.0) to (1764.0, 403.2) um. The gcell
+lies in the east band, 37 um east of the lower east SRAM and 13 um below its
+upper edge. The first global route overflows by 9 tracks and the repairs on
+the global routes bring it to 1. The flow was rerun at 4 threads from
+synthesis and every trial below was judged at its last global route.
+
+Cause
+~~~~~
+
+At y = 403 um, 571 nets cross the east band on a vertical track. 398 of them
+are longer than 80 um: the MSA fields going down to the packer's last stage and
+the lane feed going up to the lane encoders. Metal4 is at its adjusted capacity
+in nearly every gcell column of the band at that height, so the only free
+tracks are on Metal2. The TopMetal1 straps two gcell columns to either side
+(x 1747 and 1772 um) take Metal2 to Metal4 tracks with their via stacks, so
+those columns have less room still.
+
+11 of the 19 nets through the edge are short nets between the cells of the
+raster's vertical timing (``vline``, ``v_last``, ``v_hold``, ``v_end`` and the
+comparators on the vertical fields of ``u_raster.cur``). These cells lie in
+the band from y 344 to 555 um, where the fields that they compare also pass on
+their way to the MSA. Seven of these cells stand in the gcell itself, and
+their pins leave the router less of Metal2 there. The edge carries 8 nets on
+Metal2 and 11 on Metal4, where other columns of the band carry up to 10 on
+each. The router's capacity check names the 4 by 4 gcells around it as the
+tightest area of the die (107 % of what detailed routing fills with ease).
+
+Fix
+~~~
+
+After the last global route the flow reads the congestion report, puts a
+placement blockage on every gcell that is over capacity, legalizes, and routes
+the touched nets again in an incremental session. It does this for at most
+three rounds (``congestion_rounds``) and removes the blockages before the
+fillers. Here one round moved cells by 38.7 um in all (5.7 um at most), and
+the route after it found no overflow. The placement, the repairs and the
+timing at global route are otherwise unchanged.
+
+After an incremental route that finds no overflow, the router still writes the
+markers of the route before it into the congestion report. The flow therefore
+removes the old markers and the report before each round. Without this
+(trial 5) the kept report still listed the cleared edge. The zero was
+confirmed on the database of the last global route (``ROUTE_STOP=global``).
+An incremental session opened and closed on that database reports any
+overflow of the routes it holds. It reports 1 track on the flow before the
+change and none on the adopted flow, whose kept report is empty.
+
+Trials
+~~~~~~
+
+Overflow in tracks at the first global route and at the last one before
+detailed routing, and the worst setup slack at slow at the last global route
+(flow report):
+
+==========================================================================  =====  ==========  =========
+trial                                                                       first  before DR   setup, ns
+==========================================================================  =====  ==========  =========
+adopted flow of this record (before)                                        9      1           +0.557
+1 vertical timing registers in a region at x 1735 to 1796, y 492 to 613 um  58     46          +0.236
+2 as 1, region at y 540 to 720 um, beside the raster's control              14     37          +0.576
+3 ``improve_placement`` after the placement's legalization                  29     16          +0.519
+4 a free site right of 1,025 cells in 96 um east of the lower east pair     7      4           +0.351
+5 cells leave the gcells over capacity after the last global route          9      0           +0.557
+6 as 5, old markers removed before each round (adopted)                     9      0           +0.557
+==========================================================================  =====  ==========  =========
+
+The two regions moved the rest of the placement by far more than the one
+track, as the regions of this record did before. Annealing and padding spread
+cells over the whole band and cost setup slack. They also left more edges
+over capacity than before. Only the local move of the cells in the over-full
+gcell kept the placement and the timing.
+
+Results
+~~~~~~~
+
+The figures before the change are those of build ``h1`` above, apart from the
+global route. The flow's routed figures are from ``reports/6_final_timing.rpt``.
+Sign-off's figures are from ``signoff run signoff/brg_vcore.toml --only
+slack,electrical,routing``.
+
+===============================================  ===================  ===================
+figure                                           before               after
+===============================================  ===================  ===================
+global route overflow, first route               9 tracks             9 tracks
+global route overflow before detailed routing    1 track              0
+setup / hold WNS at the last global route        +0.557 / +0.100 ns   +0.557 / +0.100 ns
+detailed route violations                        0                    0
+antenna violations                               0                    0
+setup WNS at slow / fast, flow                   +0.665 / +3.351 ns   +0.674 / +3.312 ns
+hold WNS at slow / fast, flow                    +0.232 / +0.067 ns   +0.223 / +0.063 ns
+setup WNS at slow / typical / fast, sign-off     +0.813 / +3.017 /    +0.831 / +2.946 /
+                                                 +3.441 ns            +3.392 ns
+hold WNS at slow / typical / fast, sign-off      +0.282 / +0.144 /    +0.274 / +0.143 /
+                                                 +0.059 ns            +0.058 ns
+trunk check                                      PASS                 PASS (100 %)
+layout instances                                 39,036               39,033
+===============================================  ===================  ===================
+
+``signoff run signoff/brg_vcore.toml -D build=build/brg_vcore --only
+slack,electrical,routing`` on the layout with the fix::
+
+   PASS  electrical   19 of 19 items passed, 210 s
+   PASS  slack        42 of 42 items passed, 210 s
+   PASS  routing      6 of 6 items passed, 265 s
+   figures: wire_length_um=2.7186e+06 period_ns=7.407 setup_slack_ns=0.83125 hold_slack_ns=0.058008
+
+The worst paths are those of build ``h1``. Setup at slow runs from
+``u_raster.cmd_q[13]`` to ``u_tu_pack.level[5]`` (+0.831 ns). Hold at fast
+runs from ``u_tu_pack.frame_l3[27]`` to ``u_raster.cur[124]`` on the scan
+chain (+0.058 ns). The typical setup figure is now the path from
+``u_rec_fifo.rd_bin[3]`` to ``scan_out[1]``. The trunk check
+(``scripts/check_trunks.py``) passes with every trunk on Metal4 and Metal5 at
+double width. The figures before the change in the flow's routed rows and in
+sign-off were not rerun on this commit. The project's other checks and
+sign-off's remaining groups were not run on this layout.
+
 Open and unchecked
 ------------------
 
 * Global routing still overflows before detailed routing, by 8 tracks on the
   RTL of this commit (``runs/images/r17_congestion_after.png``, from ``make
   congestion-map CONGESTION_MAP=runs/images/r17_congestion_after.png``) and by
-  1 track on the RTL with late column reads. Each edge is over by one track,
+  1 track on the RTL with late column reads, which the flow of "Late column
+  reads" above now takes to 0. Each edge is over by one track,
   with free tracks next to it. On this commit's RTL three edges lie in the
   east band beside the lower east SRAM (y 274 and 353 um), three beside the
   upper end of the lower pair (y 590 um, x 1742 to 1778 um) and two in the
