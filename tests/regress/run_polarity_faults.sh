@@ -1,35 +1,23 @@
 #!/bin/bash
-# The polarity run of the release 1.1 bench on the release 1.1 RTL, where it
-# must pass, and on the release 1.0 RTL and on copies of the release 1.1 RTL
-# with each fault of tests/cases/polarity_faults applied, where it must fail.
+# The polarity run on rtl/, where it must pass, and on the release 1.0 RTL
+# (commit 616eaac) and on copies of rtl/ with each fault of
+# tests/cases/polarity_faults applied, where it must fail.
 # Run from the repository root; exits non-zero when any outcome is wrong.
 set -u
 
 root=$(pwd)
 out=${BUILD_DIR:-$root/build/brg_vcore}/bench/polarity_faults
-eco=$root/eco/lane_polarity
+release_1_0=616eaac
 status=0
 
-for file in "$eco/rtl.patch" "$eco/tb.patch"; do
-  [ -f "$file" ] || { echo "missing $file"; exit 2; }
-done
-
-# the checkout as the release 1.1 build patches it; the bench runs from
-# there, so that it reads its own test cases
-src=$out/src
-rm -rf "$out" && mkdir -p "$src"
-cp -r rtl tb tests model design.json "$src/"
-if ! patch -s -p1 -d "$src" < "$eco/rtl.patch" || ! patch -s -p1 -d "$src" < "$eco/tb.patch"; then
-  echo "the release 1.1 patches do not apply"
-  exit 2
-fi
+rm -rf "$out" && mkdir -p "$out"
 
 run_polarity() {
   local name=$1
   local rtl_dir=$2
   local log=$out/$name.log
-  (cd "$src" && bash tests/regress/build_bench.sh "$out/$name" "$rtl_dir") || return 2
-  (cd "$src" && timeout 300 "$out/$name/Vbrg_vcore_tb" +test=polarity +period_ns=7.407) > "$log" 2>&1
+  bash tests/regress/build_bench.sh "$out/$name" "$rtl_dir" || return 2
+  timeout 300 "$out/$name/Vbrg_vcore_tb" +test=polarity +period_ns=7.407 > "$log" 2>&1
   # the simulator's own report follows the bench's last line; a run that
   # ends without the bench's verdict (a crash or a time-out) is no catch
   if [ "$(grep -v -e '^- ' -e '^ *$' -e '^%Warning' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
@@ -40,7 +28,6 @@ run_polarity() {
   return 1
 }
 
-# a run that must fail, on the release 1.0 RTL or on a faulty copy
 must_fail() {
   local name=$1
   local result
@@ -54,18 +41,25 @@ must_fail() {
   fi
 }
 
-if run_polarity release_1_1 "$src/rtl"; then
-  echo "release_1_1: pass"
+if run_polarity rtl "$root/rtl"; then
+  echo "rtl: pass"
 else
-  echo "release_1_1: FAIL, see $out/release_1_1.log"
+  echo "rtl: FAIL, see $out/rtl.log"
   status=1
 fi
 
-must_fail release_1_0 "$root/rtl"
+# release 1.0 has no LANE_POLARITY register
+mkdir -p "$out/release_1_0.src"
+if git archive "$release_1_0" rtl | tar -x -C "$out/release_1_0.src"; then
+  must_fail release_1_0 "$out/release_1_0.src/rtl"
+else
+  echo "release_1_0: FAIL, no RTL of commit $release_1_0"
+  status=1
+fi
+
 for patch in tests/cases/polarity_faults/*.patch; do
   name=$(basename "$patch" .patch)
-  mkdir -p "$out/$name.src" && cp -r "$src/rtl" "$out/$name.src/"
-  if patch -s -p1 -d "$out/$name.src" < "$patch"; then
+  if bash tests/regress/patch_rtl.sh "$out/$name.src" "$patch"; then
     must_fail "$name" "$out/$name.src/rtl"
   else
     echo "$name: FAIL, the patch does not apply"
