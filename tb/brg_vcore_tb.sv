@@ -98,9 +98,16 @@ module brg_vcore_tb;
     end
   end
 
+  // the byte clock can be held low, as a host in low power mode does
+  bit dsi_stopped = 1'b0;
+
   initial begin
     #(2.9);
-    forever #(dsi_period / 2.0) dsi_byteclk = ~dsi_byteclk;
+    forever begin
+      #(dsi_period / 2.0);
+      if (dsi_byteclk || !dsi_stopped)
+        dsi_byteclk = ~dsi_byteclk;
+    end
   end
 
   // one low phase of the ring clock can be stretched, to move its later edges
@@ -155,6 +162,9 @@ module brg_vcore_tb;
   // the regression of the staging window builds the bench around a wrapper
 `ifndef DUT_MODULE
 `define DUT_MODULE brg_vcore
+`endif
+`ifndef PROBE_ROOT
+`define PROBE_ROOT dut
 `endif
 
   `DUT_MODULE dut (
@@ -1482,6 +1492,56 @@ module brg_vcore_tb;
     end
     check_counters(which != 2);
     expect_register(REG_APPLY, 0, 0, "APPLY at the end");
+    if (which == 0) begin
+      dsi_release_trial(DSI_FIRST_TAKEN - 1, 1'b0);
+      dsi_release_trial(DSI_FIRST_TAKEN, 1'b1);
+    end
+  endtask
+
+  // first burst taken after rst_dsi_n rises, in byte clocks from the release.
+  // The byte clock stops over the release until the ring side has applied its
+  // registers again, so the DSI end of the crossing clear alone decides when
+  // the settings load.
+  localparam int DSI_FIRST_TAKEN = 36;
+
+  task automatic dsi_release_trial(int first_edge, bit taken);
+    logic [7:0] count;
+    int         skew [4] = lane_skew;
+    int         lead [4] = lane_lead;
+
+    ring_write(REG_ECC_SINGLE, 8'h00);
+    #(2000);
+    dsi_drive_point();
+    rst_dsi_n = 1'b0;
+    monitor.dsi_reset_event();
+    #(200);
+    dsi_stopped = 1'b1;
+    @(negedge dsi_byteclk);
+    #(dsi_period);
+    rst_dsi_n = 1'b1;
+    #(3000);
+    dsi_stopped = 1'b0;
+
+    // a short packet with a corrected header error, its first word sampled at first_edge
+    lane_skew = '{0, 0, 0, 0};
+    lane_lead = '{0, 0, 0, 0};
+    burst_length = 0;
+    put_header(8'h05, host_vc, 0, 9, -1);
+    put_short(8'h08, host_vc);
+    repeat (first_edge - 2)
+      @(posedge dsi_byteclk);
+    send_burst();
+    lane_skew = skew;
+    lane_lead = lead;
+
+    #(3000);
+    ring_read(REG_ECC_SINGLE, count);
+    if (taken && count != 8'd1)
+      fail($sformatf("a burst from byte clock %0d after rst_dsi_n rises was not taken (ECC_SINGLE %0d)", first_edge,
+                     count));
+    if (!taken && count != 8'd0)
+      fail($sformatf("a burst from byte clock %0d after rst_dsi_n rises was taken (ECC_SINGLE %0d)", first_edge,
+                     count));
   endtask
 
   // lane polarity: each change is written ahead of its apply, and the monitor
@@ -1776,16 +1836,16 @@ module brg_vcore_tb;
   bit      meet_host_stop = 1'b0;
 
   always @(posedge dsi_byteclk) begin
-    if (dut.u_dsi_events.clear[0] === 1'b1)
+    if (`PROBE_ROOT.u_dsi_events.clear[0] === 1'b1)
       clear_edge = dsi_cycle;
-    if (dut.u_dsi_events.event_pulse[0] === 1'b1)
+    if (`PROBE_ROOT.u_dsi_events.event_pulse[0] === 1'b1)
       count_edge = dsi_cycle;
   end
 
   always @(posedge rclk) begin
-    if (dut.ring_dsi_snap_valid === 1'b1 && dut.ring_dsi_seen[0] === 1'b1)
+    if (`PROBE_ROOT.ring_dsi_snap_valid === 1'b1 && `PROBE_ROOT.ring_dsi_seen[0] === 1'b1)
       flag_edge = ring_cycle;
-    if (dut.u_ring_node.status_clear[2] === 1'b1)
+    if (`PROBE_ROOT.u_ring_node.status_clear[2] === 1'b1)
       flag_clear_edge = ring_cycle;
   end
 
@@ -1796,8 +1856,8 @@ module brg_vcore_tb;
   realtime lclk_edge_at [0:255];
 
   always @(posedge rclk) begin
-    if (dut.u_link_cfg_xfer.req_toggle !== toggle_seen) begin
-      toggle_seen = dut.u_link_cfg_xfer.req_toggle;
+    if (`PROBE_ROOT.u_link_cfg_xfer.req_toggle !== toggle_seen) begin
+      toggle_seen = `PROBE_ROOT.u_link_cfg_xfer.req_toggle;
       toggle_time = rclk_edge_at;
       toggle_edge = lclk_cycle;
       for (int back = 1; back < 200 && lclk_edge_at[(lclk_cycle - back) % 256] > toggle_time; back++)
@@ -1812,9 +1872,9 @@ module brg_vcore_tb;
   always @(posedge lclk) begin
     lclk_edge_at[lclk_cycle % 256] = $realtime;
     lclk_cycle <= lclk_cycle + 1;
-    if (dut.u_raster.cfg_valid === 1'b1)
+    if (`PROBE_ROOT.u_raster.cfg_valid === 1'b1)
       arrive_edge = lclk_cycle;
-    if (dut.u_raster.ev_frame === 1'b1) begin
+    if (`PROBE_ROOT.u_raster.ev_frame === 1'b1) begin
       frame_edge.push_back(lclk_cycle - 1);
       frame_time.push_back($realtime - lclk_period);
       frame_monitor_index.push_back(monitor.frames_seen);
@@ -1974,7 +2034,7 @@ module brg_vcore_tb;
       // fixed number of ring clocks
       do
         @(posedge rclk);
-      while (dut.ring_dsi_snap_valid !== 1'b1);
+      while (`PROBE_ROOT.ring_dsi_snap_valid !== 1'b1);
       fork
         begin
           repeat (delay) @(posedge rclk);
@@ -2075,16 +2135,16 @@ module brg_vcore_tb;
     end else begin
       // column addresses that the last edge registered, by place in the row
       for (int column = 0; column < 4; column++)
-        if (dut.u_rb_read.b_en[column] === 1'b1) begin
-          word = dut.u_rb_read.b_addr[column] - row_base;
-          read_pending.push_back('{now, 16 * int'(word) + 4 * column, int'(dut.u_rb_read.b_addr[column][8]), column,
+        if (`PROBE_ROOT.u_rb_read.b_en[column] === 1'b1) begin
+          word = `PROBE_ROOT.u_rb_read.b_addr[column] - row_base;
+          read_pending.push_back('{now, 16 * int'(word) + 4 * column, int'(`PROBE_ROOT.u_rb_read.b_addr[column][8]), column,
                                    8'h00, 1'b0});
         end
 
       // first byte of each column as the capture flops took it, two edges later
       foreach (read_pending[index])
         if (read_pending[index].launch == now - 2) begin
-          read_pending[index].value = dut.u_rb_read.cap_data[128 * read_pending[index].bank +
+          read_pending[index].value = `PROBE_ROOT.u_rb_read.cap_data[128 * read_pending[index].bank +
                                                              32 * read_pending[index].column +: 8];
           read_pending[index].captured = 1'b1;
         end
@@ -2093,8 +2153,8 @@ module brg_vcore_tb;
       if (row_base_due)
         row_base = row_base_next;
       row_base_due = 1'b0;
-      if (dut.u_rb_read.line_start === 1'b1 && dut.u_rb_read.line_use === 1'b1) begin
-        row_base_next = dut.u_rb_read.line_addr[8:0];
+      if (`PROBE_ROOT.u_rb_read.line_start === 1'b1 && `PROBE_ROOT.u_rb_read.line_use === 1'b1) begin
+        row_base_next = `PROBE_ROOT.u_rb_read.line_addr[8:0];
         row_base_due = 1'b1;
       end
 
