@@ -314,10 +314,17 @@ ci:
 
 # bench runs outside the sign-off command: the meet run, whose probes into the
 # RTL no netlist has, with the faults it must catch, the read budget measured
-# by such probes, with its faulty copy, and one full frame
-.PHONY: bench-meet read-budget full-frame
+# by such probes, with its faulty copy, one full frame, and the faulty designs
+# that the polarity and rst_dsi runs must fail on
+.PHONY: bench-meet read-budget full-frame polarity-faults reset-faults
 bench-meet:
 	bash tests/regress/run_meet.sh --faults
+
+polarity-faults:
+	bash tests/regress/run_polarity_faults.sh
+
+reset-faults:
+	bash tests/regress/run_bench_faults.sh rst_dsi tests/cases/reset_faults
 
 read-budget:
 	bash tests/regress/run_read_budget.sh --faults
