@@ -1044,7 +1044,7 @@ module edp_monitor (
         for (int lane = 0; lane < 4; lane++) begin
 `ifdef BENCH_PROBES
           sent_slot = slot;
-          sent_code = sym[40 * lane + 10 * slot +: 10] ^ {10{inverted[lane]}};
+          sent_code = sym[40 * lane + 10 * slot +: 10];
 `endif
           take_symbol(lane, sym[40 * lane + 10 * slot +: 10] ^ {10{inverted[lane]}}, en[lane]);
         end
