@@ -41,8 +41,12 @@ counter and STATUS over the ring and compares them, and the status pins, with
 what the run caused. A run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a
 watchdog ends a run that hangs.
 
-The bench has at most 12 runs, which together take under 40 seconds, and it
-does not override parameters. Each run is selected by ``+test=NAME``.
+The bench has at most 12 runs, which together must take under 40 seconds,
+and it does not override parameters. Each run is selected by
+``+test=NAME``. The twelve runs of ``design.json`` took 14.9 s together in
+the sign-off ``bench`` check with the bench of commit 42443ee
+(figure ``rtl_simulation_s``), from 0.4 s (``polarity``) to 2.1 s
+(``flow``), and ``design.json`` states 15 s.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +91,8 @@ does not override parameters. Each run is selected by ``+test=NAME``.
        rows every byte that is not zero is exact.
    * - ``ppm``
      - Host and link rates more than 300 ppm apart, both ways, over at least
-       10 short frames.
+       10 short frames. ``fill`` follows in the same simulation
+       (``+test=ppm +then=fill``), which keeps the bench within 12 runs.
      - No overflow or underflow, every frame locked (``FRAMES``), rows exact.
    * - ``linkup``
      - Two applies with other settings while the link clock is stopped. The
@@ -102,10 +107,13 @@ does not override parameters. Each run is selected by ``+test=NAME``.
    * - ``rst_dsi``
      - ``rst_dsi_n`` alone in mid-traffic, at a write pointer where several
        Gray bits change, and as a 1 ns pulse. The reset ends in the first
-       clock of a VSS burst whose header carries a corrected error.
+       clock of a VSS burst whose header carries a corrected error. Then two
+       releases with the byte clock stopped, each followed by one burst
+       (see "DSI reset release").
      - The outcome of *Interface of brg_vcore*, "Resets": no false apply,
        count or frame start, and exact rows from the next frame lock on. The
-       VSS burst is neither taken nor counted.
+       VSS burst is neither taken nor counted. The first burst taken after
+       the release is the one from byte clock 36.
    * - ``rst_link``
      - ``rst_link_n`` alone in the same ways.
      - D10.2 with the enables low during the reset, settings applied again
@@ -132,6 +140,15 @@ does not override parameters. Each run is selected by ``+test=NAME``.
        is written or a window byte left from an older read shows as a wrong
        byte. The read outruns the host once in each row, which counts in
        ``UNDERFLOW``. ``line_end`` rows exact, with no further underflow.
+   * - ``polarity``
+     - ``LANE_POLARITY`` changes on one, two and four lanes: each lane
+       inverted alone and all four together in TPS1, TPS2, the idle pattern
+       and video, loads at once while the link trains or idles and at the BS
+       that ends the last active line in video, lane count changes at the
+       same load, a write without APPLY, and each domain's reset alone.
+     - ``VERSION`` 0x03, the read-back of ``LANE_POLARITY`` with bits 7:4 at
+       0, and every word in the polarity loaded at its load point (see
+       "Polarity run").
 
 Figures and goals
 -----------------
@@ -193,17 +210,25 @@ Read budget
 -----------
 
 A buffer read address must reach the PHY symbols in at most 8 link clocks.
-``make read-budget`` measures this on the RTL with the probe build of
-``meet``. For every column read, the probe takes the clock in which
-``rb_read`` registers the column's port B address (L1) and the byte's place
-in its row, counted from the row's record address. It then finds the lane
-and symbol slot in which the eDP monitor decodes that byte on
-``edp_sym_lN``, and the byte must equal the one that the capture flops took.
-The figure is the number of link clocks from the first clock to the second,
-and each run prints its smallest and largest figure.
+``make read-budget`` measures this with probes, built with ``BENCH_PROBES``.
+For every column read, the probe takes the clock in which ``rb_read``
+registers the column's port B address (L1) and the byte's place in its row,
+counted from the row's record address. It then finds the lane and symbol
+slot in which the eDP monitor decodes that byte, checks that the symbol left
+on ``edp_sym_lN`` one clock before, and compares the byte with the one that
+the capture flops took. The figure is the number of link clocks from the
+first clock to the second, and each run prints its smallest and largest
+figure. The probe reads only ``rb_read``: the port B enables and addresses,
+the capture flops, and the row start, row use and record address at its
+ports. Stages that ``tu_pack`` adds ahead of its read decision therefore
+leave the probe working as long as ``rb_read`` keeps its interface.
 
-The check runs the twelve runs of the sign-off bench and ``meet``. A run
-fails if it does not pass, if the probe matches no column, or if a matched
+The check measures every run of the sign-off bench as ``design.json`` lists
+it, ``meet``, and the runs ``one_lane``, ``wuxga2``, ``workload``, ``fill``
+and ``window`` (one, two and four lanes) at ``STAGE_BYTES`` 24, 32 and 48,
+built around the wrapper of the STAGE_BYTES regression. ``RUNS=full_frame``
+measures the full frame alone. A run fails if it does not pass, if the probe
+matches no column, if a matched symbol was not on the lanes or if a matched
 byte differs from its capture. The check fails when the largest figure of a
 run is over 8, and is open while ``signoff/pending`` lists ``read_budget``.
 It then runs ``workload`` and ``flow`` on a copy of the RTL with the patch of
@@ -214,7 +239,37 @@ over 8.
 A column that is read while the staging window is empty leaves after 7
 clocks. The window reads whenever it has room, so most columns wait in it,
 and the largest figure of every run is over 8 (*Design review*, "Column
-reads", and *Runs*, r13).
+reads", and *Runs*, r13). The figures below are those of ``make read-budget``
+with the bench of commit 9e29c7b on the RTL of release 2.0 with the reads of
+release 1.1 (commit ee8fa02), and ``full_frame`` is the run with
+``RUNS=full_frame``. Smallest and largest figures are in link clocks.
+
+=================  =========  =========  ========  =========  =========
+run                columns    RTL        at 24     at 32      at 48
+=================  =========  =========  ========  =========  =========
+``workload``       23,040     9 to 82    8 to 82   8 to 82    9 to 82
+``wuxga2``         92,160     12 to 107  9 to 105  10 to 106  12 to 107
+``one_lane``       17,664     17 to 30   11 to 25  13 to 27   17 to 30
+``fill``           8,640      in ppm     8 to 27   8 to 27    9 to 27
+``window``         1,224      7 to 71    7 to 66   7 to 66    7 to 71
+``errors``         33,120     9 to 83
+``flow``           22,004     7 to 345
+``ppm``, ``fill``  20,160     9 to 63
+``linkup``         46,080     9 to 88
+``rst_dsi``        17,667     9 to 82
+``rst_link``       23,374     9 to 82
+``rst_ring``       34,560     9 to 83
+``polarity``       4,224      17 to 23
+``meet``           7,680      9 to 63
+``full_frame``     1,739,520  12 to 107
+=================  =========  =========  ========  =========  =========
+
+The RTL column is the build of ``brg_vcore`` itself (48 bytes), and the
+others are built around the wrapper, where ``fill`` runs alone. Columns are
+counted in the RTL build, and at 48 bytes for ``fill``. In ``rst_link`` 17
+columns that are read are never sent within 4,096 clocks, and they are left
+out of the figures. The copy with one more stage gives 10 to 83 in
+``workload`` and 8 to 346 in ``flow``, and is caught.
 
 Full frame
 ----------
@@ -229,29 +284,54 @@ the frame period and the average pixel rate. None of this target,
 Polarity run
 ------------
 
-Release 1.1 adds the run ``polarity`` to the patched bench
-(``eco/lane_polarity/tb.patch``). The bench keeps its twelve runs, because
-``fill`` now follows ``ppm`` in one simulation (``+test=ppm +then=fill``). The
-eDP monitor is told the polarity that the link side must load and where, and
-undoes each lane's polarity before it decodes. A word in the wrong polarity,
-an illegal code, a wrong running disparity (kept on the uninverted symbols)
-or a load away from its load point fails the run. The run covers
-``VERSION`` 0x02, the read-back of ``LANE_POLARITY`` with bits 7:4 at 0, a
-write without APPLY, each lane inverted alone and all four together in
+``polarity`` is one of the twelve runs of the sign-off bench, so the
+sign-off command also runs it on the netlists and counts it for coverage and
+mutants. The eDP monitor is told the polarity that the link side must load
+and where, and undoes each lane's polarity before it decodes. A word in the
+wrong polarity, an illegal code, a wrong running disparity (kept on the
+uninverted symbols) or a load away from its load point fails the run. The run
+covers ``VERSION`` 0x03, the read-back of ``LANE_POLARITY`` with bits 7:4 at
+0, a write without APPLY, each lane inverted alone and all four together in
 TPS1, TPS2, the idle pattern and video, the load at once while the link
 trains or idles and at the BS that ends the last active line in video, lane
 count changes at the same load, lanes that leave use and keep the polarity
 of their last word, and each domain's reset alone (review cases P1 and P2 in
 *Design review*).
 
-``tests/regress/run_polarity_faults.sh`` runs ``polarity`` on the release
-1.1 RTL, where it must pass, and on the release 1.0 RTL and seven faulty
-copies of the release 1.1 RTL (``tests/cases/polarity_faults``), where it
-must fail: a polarity that applies one clock early or late, at the arrival of
-the apply, inside a word, with the disparity taken from the inverted symbols,
-with lanes 1 and 2 swapped, and with an unused lane that takes a new
-polarity. Coverage and mutants of the patched RTL are run by the sign-off
-configuration of release 1.1.
+``make polarity-faults`` runs ``polarity`` on ``rtl/``, where it must pass,
+and on designs where it must fail: the release 1.0 RTL, taken from commit
+616eaac, and seven copies of ``rtl/`` with one patch each from
+``tests/cases/polarity_faults``. The patches give a polarity that applies one
+clock early or late, at the arrival of the apply, inside a word, with the
+disparity taken from the inverted symbols, with lanes 1 and 2 swapped, and
+with an unused lane that takes a new polarity. All of them apply to ``rtl/``
+unchanged.
+
+DSI reset release
+-----------------
+
+The ``rst_dsi`` run ends with two releases of the DSI side alone that are
+timed to the byte clock. The byte clock is held low from 200 ns after
+``rst_dsi_n`` falls, ``rst_dsi_n`` rises one period later, and the clock
+starts again 3 us after that. By then the ring side has ended its own
+crossing clear and sent the DSI settings again, so the DSI end alone decides
+when they load. Counted from the first rising edge after the restart, the
+reset synchronizer releases after clock 2, the DSI end of the crossing clear
+(two synchronizing stages and 32 clocks of hold) ends after clock 36, and the
+settings request passes its 3-stage synchronizer and loads after clock 41
+(*Microarchitecture of brg_vcore*, "Crossing rules"), as probes of the RTL
+show. The first burst that the parser takes is then the one whose first word
+the lanes sample at clock 36.
+
+Each release is followed by one burst of a short packet (data type 0x05)
+with a corrected header error, and ``ECC_SINGLE`` is read over the ring. A
+burst from clock 35 must leave it at 0 and a burst from clock 36 at 1. With
+the DSI reset synchronizer bypassed, everything behind it leaves reset as
+``rst_dsi_n`` rises, the crossing clear ends after clock 35, the settings
+load after clock 40 and the burst from clock 35 is taken. ``make
+reset-faults`` runs ``rst_dsi`` on ``rtl/``, where it must pass, and on the
+copy of ``tests/cases/reset_faults``, which ties ``test_mode`` of that
+synchronizer to 1, where it must fail.
 
 Gate equivalence
 ----------------
@@ -327,9 +407,11 @@ STAGE_BYTES regression
 
 The sign-off bench runs the block at the RTL default, ``STAGE_BYTES`` 48. A
 project regression outside it (``tests/regress/run_stage_bytes.sh``) runs the
-``fill``, ``workload``, ``wuxga2`` and ``window`` runs of the same bench at
-``STAGE_BYTES`` 24 and 48. ``STAGES`` and ``RUNS`` in the environment select
-other values and runs. The ``fill`` case is set for the highest fill on
+``one_lane``, ``fill``, ``workload``, ``wuxga2`` and ``window`` runs of the
+same bench, on one, two and four lanes, at ``STAGE_BYTES`` 24, 32 and 48.
+``STAGES`` and ``RUNS`` in the environment select other values and runs.
+The read budget check runs the same builds with its probes, and its run on
+the RTL of commit ee8fa02 passed every one of them. The ``fill`` case is set for the highest fill on
 four lanes: ``TU_VALID`` close to 64 symbols, and ``WATERMARK`` at a whole
 line so that the read never waits for the write. Every row must be exact with
 no underflow, for line starts at all three lane symbol phases and all 16 byte
@@ -357,11 +439,15 @@ test. In CI, mutants run from the first landing whose bench passes and
 coverage from RTL freeze on.
 
 The mutants come from the text of each expression, so the same ones are
-drawn as long as that text stays. Five of them survived the bench until the
-runs that the table names were extended. Three are caught now, and two cannot
-change what the ports show. The window mutant shows only where a late row
-puts a word arrival at those two levels, so a change of the staging window
-can move it out of the flow run's reach.
+drawn as long as that text stays. On the RTL of release 2.0 the sign-off
+``mutants`` check (with the bench of commit 42443ee) catches 30 of 30 over
+all modules and 20 of 20 in control logic, after it has replaced 3 and 1
+that its proof showed equivalent. Five mutants of earlier drafts survived the
+bench until the runs that the table names were extended. Four are caught
+now, and one cannot change what the ports show and is no longer drawn. The
+window mutant shows only where a late row puts a word arrival at those two
+levels, so a change of the staging window can move it out of the flow run's
+reach.
 
 .. list-table::
    :header-rows: 1
@@ -387,13 +473,15 @@ can move it out of the flow run's reach.
      - With ``lclk`` stopped, APPLY bit 0 falls once the DSI side has
        answered, and the second apply flips the request back before the link
        side has seen it.
+   * - ``rst_sync`` of the DSI domain: ``test_mode`` stuck at 1
+     - caught by ``rst_dsi``
+     - The DSI end of the crossing clear ends one byte clock earlier, so the
+       settings load one clock earlier and the burst from byte clock 35
+       after the release is taken (see "DSI reset release").
    * - ``pkt_parse``: ``loop_keep`` stuck at 1 for a payload that starts in
        the word
      - equivalent
-     - See below.
-   * - ``rst_sync`` of the DSI domain: ``test_mode`` stuck at 1
-     - equivalent
-     - See below.
+     - See below. Not drawn from the release 2.0 RTL.
 
 With ``loop_keep`` stuck at 1 for a new payload, the running checksum state is
 also loaded when that payload ends in the word where it starts. The state is
@@ -403,18 +491,6 @@ continues, a second header in the word starts its payload in the next word
 from the seed, and a payload at byte 7 behind a finished one is seeded by
 ``seed_last``, which takes precedence in the same load. No comparison reads
 the extra value.
-
-With ``test_mode`` stuck at 1 in the DSI reset synchronizer, the DSI domain
-leaves reset when ``rst_dsi_n`` rises instead of 2 byte clocks later. Nothing
-that the domain does in those 2 clocks reaches a port. The DSI enable returns
-to 0 in the reset, so every burst is ignored and nothing is counted until the
-ring side applies its registers again, which it does only after the ring end
-of the crossing clear, started from ``rst_dsi_n`` itself, has held for 32 ring
-clocks. The rate buffer, the record queue and the snapshots stay cleared by
-the DSI end of the crossing clear for 32 byte clocks after the release. The
-``rst_dsi`` run shows it: a VSS burst with a corrected header error that
-starts in the first clock after the release is neither taken nor counted,
-with the mutant or without it.
 
 Equivalence is proved by the sign-off command between the final netlist and
 the synthesized netlist and the RTL, in functional mode with ``scan_en`` and
