@@ -1498,10 +1498,9 @@ module brg_vcore_tb;
     end
   endtask
 
-  // first burst taken after rst_dsi_n rises, in byte clocks from the release.
-  // The byte clock stops over the release until the ring side has applied its
-  // registers again, so the DSI end of the crossing clear alone decides when
-  // the settings load.
+  // the byte clock stops over the release until the ring side has applied its
+  // registers again, so the DSI end of the crossing clear alone decides the
+  // clock of the first burst taken, counted from the restart
   localparam int DSI_FIRST_TAKEN = 36;
 
   task automatic dsi_release_trial(int first_edge, bit taken);
