@@ -34,7 +34,9 @@ Testbench
 The testbench (``tb/brg_vcore_tb.sv`` with its eDP monitor) is written from
 the specification, independently of the RTL. It drives the
 PPI lanes as a D-PHY host, the ring as a ring master and the three clocks at
-their periods, and it decodes, descrambles and checks the lanes. Each row on
+their periods, and it decodes, descrambles and checks the lanes. The
+monitor takes the phase of TPS2 from K28.5 D11.6 K28.5 D11.6 alone, so a
+pattern that starts at any of its symbols is checked. Each row on
 the link is compared with the expected row: exact, all zeros (a missing or
 underflowed row) or a stated exception. At the end of each run it reads every
 counter and STATUS over the ring and compares them, and the status pins, with

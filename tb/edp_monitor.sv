@@ -126,6 +126,7 @@ module edp_monitor (
   longint      last_idle_bs [4];
   bit          previous_enable [4];
   int          tps_phase [4];
+  logic [35:0] tps_history [4];
   longint      symbol_index [4];
   bit          gap_seen_be [4];
   bit          vbid_said_active [4];
@@ -303,6 +304,7 @@ module edp_monitor (
       bs_total[lane] = 0;
       last_idle_bs[lane] = -1;
       tps_phase[lane] = -1;
+      tps_history[lane] = '0;
       msa_rows_got[lane] = 0;
     end
   endfunction
@@ -862,9 +864,13 @@ module edp_monitor (
     end
     if (expect_mode == MODE_TPS2) begin
       logic [8:0] want;
-      if (tps_phase[lane] < 0 && k && raw == K_BS)
-        tps_phase[lane] = 0;
-      if (tps_phase[lane] >= 0) begin
+      // the cycle's phase is taken from K28.5 D11.6 K28.5 D11.6 alone, since
+      // the pattern can start at any of its symbols
+      if (tps_phase[lane] < 0) begin
+        tps_history[lane] = {tps_history[lane][26:0], k, raw};
+        if (tps_history[lane] == {1'b1, K_BS, 1'b0, D11_6, 1'b1, K_BS, 1'b0, D11_6})
+          tps_phase[lane] = 4;
+      end else begin
         case (tps_phase[lane])
           0, 2: want = {1'b1, K_BS};
           1, 3: want = {1'b0, D11_6};
@@ -1029,6 +1035,7 @@ module edp_monitor (
           lock_state[lane] = 0;
           sr_known[lane] = 1'b0;
           tps_phase[lane] = -1;
+          tps_history[lane] = '0;
           // a lane that joins a running link starts in step with lane 0
           if (lane > 0 && en[0] && previous_enable[0] && lock_state[0] == 2) begin
             lfsr[lane] = lfsr[0];
