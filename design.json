@@ -40,7 +40,7 @@
     "files": ["tb/edp_monitor.sv", "tb/window_checks.sv", "tb/brg_vcore_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 15,
+    "seconds": 18,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=wuxga2", "+test=one_lane", "+test=errors", "+test=flow",
                  "+test=ppm +then=fill", "+test=linkup", "+test=rst_dsi", "+test=rst_link", "+test=rst_ring",

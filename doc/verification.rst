@@ -45,10 +45,11 @@ watchdog ends a run that hangs.
 
 The bench has at most 12 runs, which together must take under 40 seconds,
 and it does not override parameters. Each run is selected by
-``+test=NAME``. The twelve runs of ``design.json`` took 14.9 s together in
-the sign-off ``bench`` check with the bench of commit 42443ee
-(figure ``rtl_simulation_s``), from 0.4 s (``polarity``) to 2.1 s
-(``flow``), and ``design.json`` states 15 s.
+``+test=NAME``. The twelve runs of ``design.json`` took 14.9, 16.9 and
+18.0 s together (figure ``rtl_simulation_s``) in three sign-off ``bench``
+checks on one machine under changing load, the last with the bench of commit
+e59affe, where single runs took 0.7 s (``polarity``) to 2.3 s (``flow``).
+``design.json`` states the largest, 18 s.
 
 .. list-table::
    :header-rows: 1
