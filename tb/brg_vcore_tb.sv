@@ -2075,10 +2075,13 @@ module brg_vcore_tb;
 
 `ifdef BENCH_PROBES
   // read budget: link clocks from a column address registered in L1 of
-  // rb_read to the clock in which edp_sym_lN carries the column's first byte,
-  // found by its place in the row and checked against the capture flops.
-  // sampled on the falling edge, where every register holds what the last
-  // rising edge loaded
+  // rb_read to the clock in which edp_sym_lN carries the first of the
+  // column's bytes to leave, found by its place in the row and checked
+  // against the capture flops. A transfer unit that ends inside a pixel can
+  // send a column's byte 1 before the fill and its byte 0 after it, so the
+  // column counts from its earliest byte, the clock from which its data must
+  // be in hand. sampled on the falling edge, where every register holds what
+  // the last rising edge loaded
   localparam int READ_BUDGET = 8;
   localparam int READ_WINDOW = 4096;
 
@@ -2087,7 +2090,7 @@ module brg_vcore_tb;
     int         index;
     int         bank;
     int         column;
-    logic [7:0] value;
+    logic [31:0] value;
     bit         captured;
   } column_read_t;
 
@@ -2137,14 +2140,14 @@ module brg_vcore_tb;
         if (`PROBE_ROOT.u_rb_read.b_en[column] === 1'b1) begin
           word = `PROBE_ROOT.u_rb_read.b_addr[column] - row_base;
           read_pending.push_back('{now, 16 * int'(word) + 4 * column, int'(`PROBE_ROOT.u_rb_read.b_addr[column][8]), column,
-                                   8'h00, 1'b0});
+                                   32'h0, 1'b0});
         end
 
-      // first byte of each column as the capture flops took it, two edges later
+      // bytes of each column as the capture flops took them, two edges later
       foreach (read_pending[index])
         if (read_pending[index].launch == now - 2) begin
           read_pending[index].value = `PROBE_ROOT.u_rb_read.cap_data[128 * read_pending[index].bank +
-                                                             32 * read_pending[index].column +: 8];
+                                                             32 * read_pending[index].column +: 32];
           read_pending[index].captured = 1'b1;
         end
 
@@ -2165,7 +2168,7 @@ module brg_vcore_tb;
         if (sym_history[(now - 1) % 16][40 * lane + 10 * slot +: 10] !== monitor.sent[index].code)
           budget_unsampled++;
         for (int entry = 0; entry < read_pending.size() && found < 0; entry++)
-          if (read_pending[entry].index == monitor.sent[index].index)
+          if (read_pending[entry].index == (monitor.sent[index].index & ~3))
             found = entry;
         if (found >= 0) begin
           clocks = int'(now - 1 - read_pending[found].launch);
@@ -2176,14 +2179,14 @@ module brg_vcore_tb;
           if (clocks > READ_BUDGET)
             budget_over++;
           if (monitor.sent[index].known && read_pending[found].captured &&
-              read_pending[found].value !== monitor.sent[index].value)
+              read_pending[found].value[8 * (monitor.sent[index].index & 3) +: 8] !== monitor.sent[index].value)
             budget_wrong++;
           read_pending.delete(found);
         end
       end
       monitor.sent.delete();
 
-      // a column whose first byte has not left within the window is lost
+      // a column none of whose bytes has left within the window is lost
       foreach (read_pending[index])
         if (now - read_pending[index].launch <= READ_WINDOW)
           read_pending[kept++] = read_pending[index];

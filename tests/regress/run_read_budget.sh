@@ -1,6 +1,6 @@
 #!/bin/bash
-# Link clocks from each column read address of the rate buffer to its first
-# byte on edp_sym_lN, measured by probes into the RTL: every run of the
+# Link clocks from each column read address of the rate buffer to the first of
+# its bytes on edp_sym_lN, measured by probes into the RTL: every run of the
 # sign-off bench in design.json and meet, and the STAGE_BYTES regression on
 # one, two and four lanes at each size of STAGES. A largest figure over 8
 # fails, or is open while signoff/pending lists read_budget. RUNS replaces the
