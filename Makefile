@@ -370,7 +370,8 @@ signoff-own: $(B)/6_final.odb
 	DEF_FILE=$(B)/6_final.def SPEF_SLOW=$(B)/6_final.spef SPEF_TYP=$(B)/6_final.spef \
 	  openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl | tee $(B)/reports/clock_report.txt
 	$(PYTHON) scripts/check_trunks.py $(B)/6_final.def | tee $(B)/reports/trunks.txt
-	$(MAKE) scan-shift fourstate gating-report check-placed bench-meet read-budget gate-equivalence
+	$(MAKE) scan-shift fourstate gating-report check-placed bench-meet read-budget gate-equivalence polarity-faults \
+	  reset-faults
 
 # the layout, its views and the project's checks, then the sign-off run; SIGNOFF_RECORD=--record renews
 # its figures in runs/signoff.csv
