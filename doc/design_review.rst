@@ -367,8 +367,9 @@ word 0 come from a copy of the RTL with counters added, which is not kept.
        holds with these early reads. The underflow counts stay at what each
        run causes on purpose (0 in ``workload`` and ``wuxga2``, and over the
        full frame of r10).
-     - ``make read-budget``: open, largest 345 clocks (``flow``), 107
-       (``wuxga2``)
+     - ``make read-budget``: open in release 1.0, largest 345 clocks
+       (``flow``), 107 (``wuxga2``); release 2.0 reads late and measures 7
+       to 8 in every run ("Read budget" below, run r18)
    * - other ``STAGE_BYTES`` values
      - ``fill``, ``workload`` and ``wuxga2`` pass at 27, 28, 32 and 47, and
        ``one_lane`` at 27, 28 and 32. The whole ``window`` run passes at 25,
@@ -666,11 +667,13 @@ on the bench, so those sizes rest on the model alone.
        read before the byte of it that leaves first, and a unit that ends
        after the first symbol of a group sends its other bytes a fill
        later.
-     - Open. The definition of the budget and its measurement must agree,
-       either with the measurement counting to the first byte of a column
-       that leaves, with its reason written, or with the budget recorded as
-       unmet for columns split by a fill.
-     - ``make read-budget`` (OPEN, over 8 in 12 runs), ``test_late_reads``
+     - Fixed in the measurement. A column's data is needed from the clock
+       in which its first byte leaves, whichever byte that is, and that is
+       the clock on which the pacer's margin rests. The probe now counts to
+       the first of the column's bytes to leave and checks that byte
+       against the capture flops, as the model does. Every bench run then
+       measures 7 to 8 link clocks.
+     - ``make read-budget`` (PASS, run r18), ``test_late_reads``
    * - B2
      - high
      - The ``polarity`` run fails at 3f11cc5 with 4,744 link checks and
@@ -685,17 +688,17 @@ on the bench, so those sizes rest on the model alone.
        RTL sends are an unbroken TPS2 cycle, since ``tps_cnt`` counts
        through the load, so the fault lies in the monitor's phase hunt,
        which the extra latency exposes.
-     - Open. The monitor must take the cycle's phase only from K28.5 D11.6
-       K28.5 D11.6, so that it holds for any pipeline depth, and the
-       ``polarity`` run must pass again.
-     - ``polarity`` (sign-off bench, fails)
+     - Fixed in the bench. The monitor takes the cycle's phase only from
+       K28.5 D11.6 K28.5 D11.6, so it holds for any pipeline depth. A
+       pattern with a wrong symbol or without that start still fails
+       ``linkup``.
+     - ``polarity`` and ``linkup`` (sign-off bench, pass)
    * - B3
      - low
      - The ``read_budget`` row of ``signoff/pending`` still gives the
        figures and the cause of run r13 (345 link clocks in ``flow``, reads
        as soon as the window has room), which the change no longer has.
-     - Open. The row must give the figures of B1 and their cause, or leave
-       the list once the measurement passes.
+     - Fixed. The row left the list with the passing measurement of B1.
      - ``make read-budget``
    * - B4
      - low
@@ -705,7 +708,7 @@ on the bench, so those sizes rest on the model alone.
        hold clocks 0 and 1 of unit 2 (12 + 24 + 22 - 32 = 14 bytes against
        12 in view). The 12 clocks before it read nothing, as the table
        says.
-     - Open. The row is the last fill clock.
+     - Fixed. The table names the last fill clock.
      - model trace of ``window_clock`` with ``ahead``
    * - B5
      - low
@@ -717,8 +720,8 @@ on the bench, so those sizes rest on the model alone.
        ``rate_buffer.py`` times each word from the first clock that needs
        any byte of it, and no column of a word is then read earlier than 8
        clocks before that.
-     - Open. The sentence must speak of each column and the first of its
-       bytes to leave, and say why the per-word timing of
+     - Fixed. "Link latency" now speaks of each column and the first of
+       its bytes to leave, and says why the per-word timing of
        ``rate_buffer.py`` stays valid.
      - per-byte copy of ``window_line``
    * - B6
@@ -745,8 +748,8 @@ on the bench, so those sizes rest on the model alone.
        over 8 (8 on four lanes, 7 on one and two). Every unit length after
        every other from a row start (``window_shortfalls`` with ``late``)
        holds at 16, 24, 32 and 48 bytes with the same figures. The unit
-       ends are where B1 is measured over 8.
-     - Holds for the window. The budget is B1.
+       ends are where B1 was measured over 8 before its fix.
+     - Holds.
      - model (``window_line``, ``window_shortfalls``), ``test_late_reads``
    * - B8
      - none
@@ -777,8 +780,8 @@ on the bench, so those sizes rest on the model alone.
        link clocks after the command. The read rule decides each clock on
        the plans that it holds, and a change between P2 and the command
        input falls in the BS and tail, which need no bytes.
-     - Holds. Every load check of the ``polarity`` run passes, and the run
-       fails only on B2.
+     - Holds. Every load check of the ``polarity`` run passes; the run
+       failed only on B2 before its fix.
      - ``polarity`` (30 loads)
    * - B11
      - none

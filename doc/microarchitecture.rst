@@ -348,8 +348,8 @@ before the unit         0      0        0     6       0      8     8
 unit 1, clock 0         0      4        22    22      8      16    12
 unit 1, clock 1         1      4        23    23      12     12    12
 unit 1, clock 2         2      3        23    23      12     12    12
-fill, 12 clocks         2      0        0     0       12     0     12
-fill, second to last    2      0        0     14      12     4     16
+fill, first 12 clocks   2      0        0     0       12     0     12
+fill, last clock        2      0        0     14      12     4     16
 unit 2, clock 0         2      4        24    30      16     16    8
 unit 2, clock 1         0      4        22    22      8      16    12
 ======================  =====  =======  ====  ======  =====  ====  ====

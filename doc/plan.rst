@@ -415,10 +415,14 @@ The packer reads each column as late as the rate allows (*Microarchitecture
 of brg_vcore*, "Staging window"), so every column leaves within 8 link clocks
 of its read address, counted to the first of its bytes on the lanes. The
 model's ``window_shortfalls`` and ``window_line`` (``test_late_reads``,
-``test_window_line_ends``) give at most 8 on four lanes and 7 on one and two.
-Every byte is therefore read no more than 8 clocks before it first leaves,
-and the table above holds as computed: ``WATERMARK`` 4096 keeps 2.04 us
-(1225 bytes of writing) at the last line (``rate_buffer.py``,
+``test_window_line_ends``) give at most 8 on four lanes and 7 on one and two,
+and ``make read-budget`` measures 7 to 8 in every bench run (*Runs*, r18). A
+column's later bytes can leave a transfer unit later, where a unit ends
+inside a pixel, but the column had to be read for its first byte all the
+same. ``rate_buffer.py`` times each buffer word from the first clock that
+needs any byte of it, and no column of a word is read more than 8 clocks
+before that clock, so the table above holds as computed: ``WATERMARK`` 4096
+keeps 2.04 us (1225 bytes of writing) at the last line (``rate_buffer.py``,
 latency 8). The symbols now leave 9 clocks after the raster's command
 instead of 7, which moves every read 2 clocks later against the write side
 and adds about 15 ns, not counted in the figure.
