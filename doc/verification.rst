@@ -215,11 +215,14 @@ Read budget
 A buffer read address must reach the PHY symbols in at most 8 link clocks.
 ``make read-budget`` measures this with probes, built with ``BENCH_PROBES``.
 For every column read, the probe takes the clock in which ``rb_read``
-registers the column's port B address (L1) and the byte's place in its row,
-counted from the row's record address. It then finds the lane and symbol
-slot in which the eDP monitor decodes that byte, checks that the symbol left
-on ``edp_sym_lN`` one clock before, and compares the byte with the one that
-the capture flops took. The figure is the number of link clocks from the
+registers the column's port B address (L1) and the column's place in its
+row, counted from the row's record address. It then finds the lane and
+symbol slot in which the eDP monitor decodes the first of the column's four
+bytes to leave, checks that the symbol left on ``edp_sym_lN`` one clock
+before, and compares the byte with the one that the capture flops took. The
+first byte to leave is not always byte 0: a transfer unit that ends inside a
+pixel sends byte 1 of a column before the fill and byte 0 after it, and the
+column must be in hand for byte 1 all the same. The figure is the number of link clocks from the
 first clock to the second, and each run prints its smallest and largest
 figure. The probe reads only ``rb_read``: the port B enables and addresses,
 the capture flops, and the row start, row use and record address at its
@@ -239,182 +242,48 @@ It then runs ``workload`` and ``flow`` on a copy of the RTL with the patch of
 of ``tu_pack``. Every figure of the copy must be above that of the RTL and
 over 8.
 
-A column that is read while the staging window is empty leaves after 7
-clocks. The window reads whenever it has room, so most columns wait in it,
-and the largest figure of every run is over 8 (*Design review*, "Column
-reads", and *Runs*, r13). The figures below are those of ``make read-budget``
-with the bench of commit 9e29c7b on the RTL of release 2.0 with the reads of
-release 1.1 (commit ee8fa02), and ``full_frame`` is the run with
-``RUNS=full_frame``. Smallest and largest figures are in link clocks.
+The packer reads each column as late as the symbols allow (*Microarchitecture
+of brg_vcore*, "Staging window"), so a column leaves 7 or 8 link clocks after
+its address. The figures below are those of ``make read-budget`` at commit
+712c2f4, and ``full_frame`` is the run with ``RUNS=full_frame``. Smallest
+and largest figures are in link clocks. Before release 2.0 the window read
+whenever it had room, and the largest figure was 30 to 345 clocks a run
+(*Runs*, r13 and r18).
 
 =================  =========  =========  ========  =========  =========
 run                columns    RTL        at 24     at 32      at 48
 =================  =========  =========  ========  =========  =========
-``workload``       23,040     9 to 82    8 to 82   8 to 82    9 to 82
-``wuxga2``         92,160     12 to 107  9 to 105  10 to 106  12 to 107
-``one_lane``       17,664     17 to 30   11 to 25  13 to 27   17 to 30
-``fill``           8,640      in ppm     8 to 27   8 to 27    9 to 27
-``window``         1,224      7 to 71    7 to 66   7 to 66    7 to 71
-``errors``         33,120     9 to 83
-``flow``           22,004     7 to 345
-``ppm``, ``fill``  20,160     9 to 63
-``linkup``         46,080     9 to 88
-``rst_dsi``        17,667     9 to 82
-``rst_link``       23,374     9 to 82
-``rst_ring``       34,560     9 to 83
-``polarity``       4,224      17 to 23
-``meet``           7,680      9 to 63
-``full_frame``     1,739,520  12 to 107
+``workload``       23,040     7 to 8     7 to 8    7 to 8     7 to 8
+``wuxga2``         92,160     7 to 7     7 to 7    7 to 7     7 to 7
+``one_lane``       17,664     7 to 7     7 to 7    7 to 7     7 to 7
+``fill``           8,640      in ppm     7 to 8    7 to 8     7 to 8
+``window``         1,306      7 to 8     7 to 8    7 to 8     7 to 8
+``errors``         33,120     7 to 8
+``flow``           22,139     7 to 8
+``ppm``, ``fill``  20,160     7 to 8
+``linkup``         46,080     7 to 8
+``rst_dsi``        17,642     7 to 8
+``rst_link``       23,361     7 to 8
+``rst_ring``       34,560     7 to 8
+``polarity``       4,224      7 to 8
+``meet``           7,680      7 to 8
+``full_frame``     FULLFRAME
 =================  =========  =========  ========  =========  =========
 
 The RTL column is the build of ``brg_vcore`` itself (48 bytes), and the
 others are built around the wrapper, where ``fill`` runs alone. Columns are
-counted in the RTL build, and at 48 bytes for ``fill``. In ``rst_link`` 17
-columns that are read are never sent within 4,096 clocks, and they are left
-out of the figures. The copy with one more stage gives 10 to 83 in
-``workload`` and 8 to 346 in ``flow``, and is caught.
-
-Full frame
-----------
-
-``make full-frame`` runs ``full_frame``: one whole 1920x1200 frame and the
-start of the next on two lanes, with the timing of ``wuxga2`` and its 35 lines
-of vertical blanking sent in real time. It takes about 17.5 ms of simulated
-time, far beyond the sign-off bench's budget, and prints the underflow count,
-the frame period and the average pixel rate. None of this target,
-``bench-meet`` and ``read-budget`` is part of ``make ci``.
-
-Polarity run
-------------
-
-``polarity`` is one of the twelve runs of the sign-off bench, so the
-sign-off command also runs it on the netlists and counts it for coverage and
-mutants. The eDP monitor is told the polarity that the link side must load
-and where, and undoes each lane's polarity before it decodes. A word in the
-wrong polarity, an illegal code, a wrong running disparity (kept on the
-uninverted symbols) or a load away from its load point fails the run. The run
-covers ``VERSION`` 0x03, the read-back of ``LANE_POLARITY`` with bits 7:4 at
-0, a write without APPLY, each lane inverted alone and all four together in
-TPS1, TPS2, the idle pattern and video, the load at once while the link
-trains or idles and at the BS that ends the last active line in video, lane
-count changes at the same load, lanes that leave use and keep the polarity
-of their last word, and each domain's reset alone (review cases P1 and P2 in
-*Design review*).
-
-``make polarity-faults`` runs ``polarity`` on ``rtl/``, where it must pass,
-and on designs where it must fail: the release 1.0 RTL, taken from commit
-616eaac, and seven copies of ``rtl/`` with one patch each from
-``tests/cases/polarity_faults``. The patches give a polarity that applies one
-clock early or late, at the arrival of the apply, inside a word, with the
-disparity taken from the inverted symbols, with lanes 1 and 2 swapped, and
-with an unused lane that takes a new polarity. All of them apply to ``rtl/``
-unchanged.
-
-DSI reset release
------------------
-
-The ``rst_dsi`` run ends with two releases of the DSI side alone that are
-timed to the byte clock. The byte clock is held low from 200 ns after
-``rst_dsi_n`` falls, ``rst_dsi_n`` rises one period later, and the clock
-starts again 3 us after that. By then the ring side has ended its own
-crossing clear and sent the DSI settings again, so the DSI end alone decides
-when they load. Counted from the first rising edge after the restart, the
-reset synchronizer releases after clock 2, the DSI end of the crossing clear
-(two synchronizing stages and 32 clocks of hold) ends after clock 36, and the
-settings request passes its 3-stage synchronizer and loads after clock 41
-(*Microarchitecture of brg_vcore*, "Crossing rules"), as probes of the RTL
-show. The first burst that the parser takes is then the one whose first word
-the lanes sample at clock 36.
-
-Each release is followed by one burst of a short packet (data type 0x05)
-with a corrected header error, and ``ECC_SINGLE`` is read over the ring. A
-burst from clock 35 must leave it at 0 and a burst from clock 36 at 1. With
-the DSI reset synchronizer bypassed, everything behind it leaves reset as
-``rst_dsi_n`` rises, the crossing clear ends after clock 35, the settings
-load after clock 40 and the burst from clock 35 is taken. ``make
-reset-faults`` runs ``rst_dsi`` on ``rtl/``, where it must pass, and on the
-copy of ``tests/cases/reset_faults``, which ties ``test_mode`` of that
-synchronizer to 1, where it must fail.
-
-Gate equivalence
-----------------
-
-The clock gates of ``lane_enc``, ``lane_merge``, ``evt_count`` and
-``ring_node`` open in every clock in which the next value of their registers
-can differ from the present one (*Microarchitecture of brg_vcore*, "Clock
-gates and resets"). ``tests/regress/run_gate_equivalence.sh RTL_DIR OUT``
-proves each of these units equal at its ports to its ungated form, in which
-every ``icg`` passes its clock straight through, so that every register
-loads its next value on every clock edge. ``make gate-equivalence`` runs it
-on ``rtl/``. ``evt_count`` is proved in both of its configurations in the
-block: four saturating counters (``u_dsi_events``), and three with the last
-one wrapping (``u_link_events``).
-
-Both forms start in reset with ``scan_en`` at 0, and every other input,
-``rst_n`` included, is free at each step after that. The clock is an input of
-the model, so each gate keeps its latch, taken from the kit's model of
-``sg13g2_slgcp_1``, and a clock takes two steps or more. The valid history of
-``ring_node`` has no reset, so the two forms would start with different
-values of it. For that unit the first reset lasts over one rising clock edge,
-as it does behind the reset synchronizer.
-
-Every proof is unbounded. Property directed reachability (PDR) proves the
-outputs equal in every reachable state, so it needs no depth bound. Its
-frames are the deepest that any of its passes reached. A proof that times out
-(``PROOF_TIMEOUT``, 1200 s by default) or ends without a verdict fails the
-run. ``THREADS`` proofs run side by side, and ``UNITS`` and ``FAULTS`` select
-a subset. The target is not part of ``make ci``.
-
-Each unit has faulty copies in ``tests/cases/gate_equivalence``, named after
-the unit, and each of them must end with a counterexample. In every copy but
-the first two of ``lane_enc``, a gate enable misses one case.
-
-=================  ========================================  ======  ======  =====  ========================
-unit               copy                                      method  frames  time   result
-=================  ========================================  ======  ======  =====  ========================
-``ring_node``      as given                                  PDR     72      122 s  proved
-``lane_enc``       as given                                  PDR     14      33 s   proved
-``lane_merge``     as given                                  PDR     16      2 s    proved
-``u_dsi_events``   as given                                  PDR     19      1 s    proved
-``u_link_events``  as given                                  PDR     19      1 s    proved
-``lane_enc``       ``l6_invert`` loaded without ``lane_en``  PDR             4 s    counterexample at step 4
-``lane_enc``       LFSR behind the L6 gate                   PDR             2 s    counterexample at step 6
-``lane_enc``       L7 gate without ``edp_en``                PDR             14 s   counterexample at step 6
-``lane_merge``     lane gate without the last valid          PDR             0 s    counterexample at step 4
-``u_dsi_events``   counter gate without the clear            PDR             0 s    counterexample at step 4
-``u_link_events``  counter gate without the event            PDR             0 s    counterexample at step 2
-``ring_node``      flag gate without ``IRQ_ENABLE`` writes   PDR             19 s   counterexample at step 9
-``ring_node``      copy gate without the snapshot load       PDR             10 s   counterexample at step 7
-=================  ========================================  ======  ======  =====  ========================
-
-The figures come from one run of the script on ``rtl/`` of ee8fa02 with
-``THREADS`` at 2. Steps count from the reset at step 0. The counterexample
-found need not be the shortest, and the time of a proof depends on the load
-of the machine. In three runs ``ring_node`` took 122 to 136 s and
-``lane_enc`` 33 to 78 s, and the whole run took 2 min. The copy with
-``l6_invert`` loaded whenever the L6 gate is open is P1 in *Design review*.
-
-The other gates of the block are load enables. Their registers take a new
-value on every edge of the gated clock and hold only while the gate is
-closed, so their ungated forms differ from the block in state. These are the
-gates of ``cdc_handshake``, ``lane_align``, ``pkt_crc``, ``pkt_parse``,
-``raster``, ``rb_read`` and ``rb_write``, and in ``tu_pack`` the rotator gate
-(``u_rot_gate``, open on ``move_l3.word``) and the window gate
-(``u_win_gate``, open on a word or a shift at L4). The proof above does not
-apply to them and they are not in it. The ungated form of ``tu_pack`` at
-``STAGE_BYTES`` 48 was run through it once and gave a counterexample at step
-24 in 90 s, with a data byte of ``sym_data`` different at the ports.
-
-STAGE_BYTES regression
-----------------------
+counted in the RTL build, and at 48 bytes for ``fill``. In ``rst_link`` 15
+columns that are read are never sent within 4,096 clocks, because a link
+reset takes them, and they are left out of the figures. The copy with one
+more stage gives 8 to 9 in ``workload`` and ``flow``, and is caught.
 
 The sign-off bench runs the block at the RTL default, ``STAGE_BYTES`` 48. A
 project regression outside it (``tests/regress/run_stage_bytes.sh``) runs the
 ``one_lane``, ``fill``, ``workload``, ``wuxga2`` and ``window`` runs of the
 same bench, on one, two and four lanes, at ``STAGE_BYTES`` 24, 32 and 48.
 ``STAGES`` and ``RUNS`` in the environment select other values and runs.
-The read budget check runs the same builds with its probes, and its run on
-the RTL of commit ee8fa02 passed every one of them. The ``fill`` case is set for the highest fill on
+The read budget check runs the same builds with its probes, and its run at
+commit 712c2f4 passed every one of them. The ``fill`` case is set for the highest fill on
 four lanes: ``TU_VALID`` close to 64 symbols, and ``WATERMARK`` at a whole
 line so that the read never waits for the write. Every row must be exact with
 no underflow, for line starts at all three lane symbol phases and all 16 byte
