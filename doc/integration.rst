@@ -106,37 +106,39 @@ standard-cell and SRAM Liberty with its parasitics (rcmax, rcnom, rcmin) and
 the two PHY views of that corner. It stops with an error when any of them is
 missing, when a PHY view is at another voltage than the corner's cells, or
 when a port group has no timed path. ``PORT_SLACK_VIEWS`` names another views
-folder. Against the port budgets of the constraints, the views of the closed
-layout give:
+folder. Against the port budgets of the constraints, the views of the
+release 2.0 layout give:
 
-================================  ===========  ==========  ==========
-ports                             setup, slow  hold, slow  hold, fast
-================================  ===========  ==========  ==========
-``ppi_*``                         +6.345 ns    +0.258 ns   +0.069 ns
-``edp_*``                         +2.719 ns    +0.724 ns   +0.262 ns
-``ring_in_*``                     +14.291 ns   +0.453 ns   +0.136 ns
-``ring_out_*`` and ``sts_*``      +15.216 ns   +0.592 ns   +0.197 ns
-every endpoint                    +0.507 ns    +0.258 ns   +0.069 ns
-================================  ===========  ==========  ==========
+============================  =======  =======  =======  =======  =======  =======
+ports                         setup    hold     setup    hold     setup    hold
+                              slow     slow     typical  typical  fast     fast
+============================  =======  =======  =======  =======  =======  =======
+``ppi_*``                     +6.295   +0.578   +6.800   +0.348   +7.093   +0.221
+``edp_*``                     +3.348   +0.522   +3.676   +0.299   +3.855   +0.175
+``ring_in_*``                 +15.634  +0.362   +16.886  +0.220   +17.576  +0.128
+``ring_out_*`` and ``sts_*``  +16.363  +0.576   +17.377  +0.318   +17.928  +0.182
+every endpoint                +0.795   +0.259   +3.012   +0.142   +3.467   +0.075
+============================  =======  =======  =======  =======  =======  =======
 
 The hold figures count the budgets' minimum delays of 0.0 ns. The second
 table replaces the budgets of the west and east edges by the PHY views'
 own figures, counted from the PHY's clock pin at the block's clock port with
-no chip wire between them. The D-PHY's launch delay of 4.46 to 4.66 ns becomes
-the input delay of ``ppi_*``, and the eDP PHY's setup and hold become the
-output delay of ``edp_*``:
+no chip wire between them. The D-PHY's launch delay becomes the input delay
+of ``ppi_*``, and the eDP PHY's setup and hold become the output delay of
+``edp_*``:
 
-================================  ===========  ==========
-ports                             setup, slow  hold, slow
-================================  ===========  ==========
-``ppi_*`` from the D-PHY view     +8.717 ns    +3.233 ns
-``edp_*`` into the eDP PHY view   +3.504 ns    +2.353 ns
-================================  ===========  ==========
+===============================  =======  =======  =======  =======  =======  =======
+ports                            setup    hold     setup    hold     setup    hold
+                                 slow     slow     typical  typical  fast     fast
+===============================  =======  =======  =======  =======  =======  =======
+``ppi_*`` from the D-PHY view    +8.362   +3.814   +9.954   +2.490   +10.917  +1.691
+``edp_*`` into the eDP PHY view  +4.339   +1.973   +5.424   +1.161   +6.044   +0.695
+===============================  =======  =======  =======  =======  =======  =======
 
-The D-PHY view changes its outputs no earlier than 4.46 ns after its clock
-pin at the slow corner and 1.98 ns at the fast corner, far later than the
-budget's 0.0 ns. ``make port-slack`` prints the same two tables at the
-typical and fast corners, against that corner's PHY views.
+All figures are in ns, from ``make port-slack`` on the layout of commit
+e64c262 (run r19). The D-PHY view changes its outputs no earlier than 4.46 ns
+after its clock pin at the slow corner and 1.98 ns at the fast corner, far
+later than the budget's 0.0 ns.
 
 OpenSTA drops every timing arc of both PHY views when it reads them (warnings
 1212 and 1214), because the arcs are related to the PHY's clock, which is an
@@ -162,16 +164,16 @@ timing, which counts the PHY's clock pin against the block's registers.
 
 Insertion delay from the clock pin at the slow corner with the derates and the
 extracted parasitics, from the project's clock report
-(``scripts/clock_report.tcl``) on the closed layout:
+(``scripts/clock_report.tcl``) on the release 2.0 layout:
 
 =============  ===========  ======  ======  ======  ======
 clock          sinks        count   min     mean    max
 =============  ===========  ======  ======  ======  ======
-lclk           flops        2955    1.857   1.972   2.170
-lclk           SRAM clocks  8       1.851   1.881   1.927
-dsi_byteclk    flops        1907    1.622   1.702   1.821
-dsi_byteclk    SRAM clocks  8       1.597   1.671   1.707
-rclk           flops        708     1.314   1.377   1.431
+lclk           flops        3101    1.620   1.772   1.970
+lclk           SRAM clocks  8       1.528   1.554   1.609
+dsi_byteclk    flops        1907    1.316   1.411   1.520
+dsi_byteclk    SRAM clocks  8       1.287   1.351   1.381
+rclk           flops        716     1.290   1.338   1.399
 =============  ===========  ======  ======  ======  ======
 
 Times are in ns. The SRAM clocks are ``B_CLK`` on ``lclk`` and ``A_CLK`` on
@@ -186,26 +188,26 @@ clock-pin slew of 52.7 ps at the typical corner.
 =============  ========  ========  ========
 clock          slow      typical   fast
 =============  ========  ========  ========
-lclk           1.863     1.166     0.768
-dsi_byteclk    1.609     0.997     0.642
-rclk           1.290     0.808     0.529
+lclk           1.680     1.040     0.670
+dsi_byteclk    1.324     0.833     0.548
+rclk           1.247     0.783     0.515
 =============  ========  ========  ========
 
 The clock trunks, from each root to the buffer level above the leaf drivers,
 are routed with a non-default rule at double width (0.40 um) and spacing on
-Metal4 and Metal5. Trunk wire by layer and width on the closed layout, from the
-project's trunk check (``scripts/check_trunks.py``), in um:
+Metal4 and Metal5. Trunk wire by layer and width on the release 2.0 layout,
+from the project's trunk check (``scripts/check_trunks.py``), in um:
 
 =============  =====  ==============  ==============  ==========  ============
 clock          nets   Metal4 0.40 um  Metal5 0.40 um  trunk       pin access,
                                                                   Metal1-3
 =============  =====  ==============  ==============  ==========  ============
-lclk           94     11252.7         15748.6         27001.3     90.8
-dsi_byteclk    54     5692.0          8785.7          14477.7     56.3
-rclk           13     569.4           1422.7          1992.1      8.5
+lclk           73     10011.7         13159.9         23171.6     76.5
+dsi_byteclk    41     3575.9          7099.3          10675.1     63.4
+rclk           17     1140.6          1422.9          2563.5      6.1
 =============  =====  ==============  ==============  ==========  ============
 
-All 43.5 mm of trunk wire is on Metal4 and Metal5 at double width, and the
+All 36.4 mm of trunk wire is on Metal4 and Metal5 at double width, and the
 trunk check passes. The pin access is wire of the trunk nets on Metal1 to
 Metal3 at single width, in pieces of at most 2 um where a trunk reaches a
 pin, and is not counted as trunk.
@@ -243,23 +245,22 @@ test_mode      1      bypasses the reset synchronizers, held at 0 in functional 
 =======  =============  ======
 chain    clock          flops
 =======  =============  ======
-0        lclk           739
-1        lclk           739
-2        lclk           738
-3        lclk           739
+0        lclk           775
+1        lclk           775
+2        lclk           776
+3        lclk           775
 4        dsi_byteclk    636
 5        dsi_byteclk    636
 6        dsi_byteclk    635
-7        rclk           708
+7        rclk           716
 =======  =============  ======
 
-The eight chains of the closed layout's scan plan hold all 5,570 flops of the
-block, none of them mixing
-clocks, so no lock-up latches are needed and the three clocks need no phase
+The eight chains of the release 2.0 layout's scan plan hold all 5,724 flops
+of the block, none of them mixing clocks, so no lock-up latches are needed and the three clocks need no phase
 relation during shift. In shift, ``test_mode`` and ``scan_en`` are held at 1,
 the three resets are held high (with ``test_mode`` at 1 they act on the flops
 directly, and a low reset clears the chains), and each chain's clock port is
-pulsed at 20 MHz. A full load takes 739 shift clocks on ``lclk``. The scan
+pulsed at 20 MHz. A full load takes 776 shift clocks on ``lclk``. The scan
 inputs and outputs have 20 ns of the 50 ns period outside the block, from the
 mean clock arrival at the registers, as in the ``shift`` constraints. The
 project's scan shift simulation flushes a pattern through every chain of the
@@ -267,7 +268,7 @@ final netlist this way.
 
 In functional mode ``scan_en`` and ``test_mode`` must be tied or driven to 0.
 Every clock gate takes ``scan_en`` as its test enable. The project's gating
-report counts 3,534 of the 5,570 registers (63.4%) behind a clock gate.
+report counts 3,554 of the 5,724 registers (62.1%) behind a clock gate.
 
 Supplies and power grid
 -----------------------
@@ -390,7 +391,7 @@ Hand-off views
 ``make views`` builds the hand-off folder ``build/brg_vcore/views/`` from the
 final database, each view in a layout session of its own, and
 ``make check-views`` reads it back. The figures of this chapter were taken
-from the views of the closed layout.
+from the views of the release 2.0 layout (commit e64c262, run r19).
 
 ==========================  ==============================================================
 file                        content
@@ -453,8 +454,8 @@ The SPEF files come from one extraction with the kit's reference rules
 through ``*C_UNIT``, the spread of the sign-off parasitics, and keep its
 resistance. Each file names its extraction corner in its first line. Timed
 with these files (``make port-slack``, every endpoint), the block's worst
-setup slack at the slow corner is +0.507 ns and its worst hold slack at the
-fast corner +0.069 ns.
+setup slack at the slow corner is +0.795 ns and its worst hold slack at the
+fast corner +0.075 ns.
 
 The SDC files are plain SDC that any timer reads without the project's
 scripts. The port budgets are written out as numbers with a ``-reference_pin``
@@ -506,24 +507,25 @@ chip's floorplan, its PHY wiring or its TopMetal2 grid. Its cells, nets, clock
 tree and scan chains are new, so its netlist, SPEF, Liberty models, SDC files
 and LEF obstructions differ from those of both earlier releases.
 
-The views of release 1.0 and release 1.1 differ as follows:
+The views of the three releases differ as follows:
 
-==================================  ===============================  ===========================================
-item                                release 1.0                      release 1.1
-==================================  ===============================  ===========================================
-registers, all scan flops           5,570                            5,618
-chain lengths 0 to 7                739 739 738 739 636 636 635 708  750 743 755 747 636 636 635 716
-full scan load                      739 shift clocks                 755 shift clocks
-registers behind a clock gate       3,534 (63.4%)                    3,554 (63.3%)
-``lclk`` insertion delay, flops     2.170 ns                         2.172 ns
-``edp_*`` port slack, setup slow    +2.719 ns                        +2.719 ns
-``edp_*`` port slack, hold fast     +0.262 ns                        +0.263 ns
-worst endpoint, setup slow (views)  +0.507 ns                        +0.379 ns
-worst endpoint, hold fast (views)   +0.069 ns                        +0.069 ns
-==================================  ===============================  ===========================================
+==================================  ===============================  ===============================  ===============================
+item                                release 1.0                      release 1.1                      release 2.0
+==================================  ===============================  ===============================  ===============================
+registers, all scan flops           5,570                            5,618                            5,724
+chain lengths 0 to 7                739 739 738 739 636 636 635 708  750 743 755 747 636 636 635 716  775 775 776 775 636 636 635 716
+full scan load                      739 shift clocks                 755 shift clocks                 776 shift clocks
+registers behind a clock gate       3,534 (63.4%)                    3,554 (63.3%)                    3,554 (62.1%)
+``lclk`` insertion delay, flops     2.170 ns                         2.172 ns                         1.970 ns
+``edp_*`` port slack, setup slow    +2.719 ns                        +2.719 ns                        +3.348 ns
+``edp_*`` port slack, hold fast     +0.262 ns                        +0.263 ns                        +0.175 ns
+worst endpoint, setup slow (views)  +0.507 ns                        +0.379 ns                        +0.795 ns
+worst endpoint, hold fast (views)   +0.069 ns                        +0.069 ns                        +0.075 ns
+==================================  ===============================  ===============================  ===============================
 
-The port figures come from ``make port-slack`` and ``make eco-port-slack`` on
-each view set at commit 616eaac. The worst endpoint of the release 1.1 views
+The port figures of releases 1.0 and 1.1 come from ``make port-slack`` and
+``make eco-port-slack`` on each view set at commit 616eaac, those of release
+2.0 from ``make port-slack`` at commit e64c262. The worst endpoint of the release 1.1 views
 is the recovery check of the link reset at a reset leaf that took a new
 register.
 

@@ -267,7 +267,7 @@ run                columns    RTL        at 24     at 32      at 48
 ``rst_ring``       34,560     7 to 8
 ``polarity``       4,224      7 to 8
 ``meet``           7,680      7 to 8
-``full_frame``     FULLFRAME
+``full_frame``     1,739,520  7 to 7
 =================  =========  =========  ========  =========  =========
 
 The RTL column is the build of ``brg_vcore`` itself (48 bytes), and the

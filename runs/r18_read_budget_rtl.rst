@@ -95,7 +95,8 @@ placement with the derates, scan flops and clock gates the link clock kept
 ``h1``). The start utilization at the locked outline rises from 53.4% to
 53.8%, listed open in ``signoff/pending``.
 
-Not run: the full frame on the new RTL with the corrected probe (the byte-0
-probe gave 7 to 17 over its 1,739,520 columns), and the model's figure per
-byte, which the review found up to 39 clocks at a valid count of 1.0, for
-the later bytes of a column split by a fill.
+The full frame (``RUNS=full_frame``, 6 minutes on one thread) gives 7 to 7
+over its 1,739,520 columns, with every row exact and no underflow. Not
+measured on the bench: the figure per byte, which the review found up to 39
+clocks in the model at a valid count of 1.0, for the later bytes of a column
+split by a fill.
