@@ -311,15 +311,17 @@ test. In CI, mutants run from the first landing whose bench passes and
 coverage from RTL freeze on.
 
 The mutants come from the text of each expression, so the same ones are
-drawn as long as that text stays. On the RTL of release 2.0 the sign-off
-``mutants`` check (with the bench of commit 42443ee) catches 30 of 30 over
-all modules and 20 of 20 in control logic, after it has replaced 3 and 1
-that its proof showed equivalent. Five mutants of earlier drafts survived the
-bench until the runs that the table names were extended. Four are caught
-now, and one cannot change what the ports show and is no longer drawn. The
-window mutant shows only where a late row puts a word arrival at those two
-levels, so a change of the staging window can move it out of the flow run's
-reach.
+drawn as long as that text stays. With the bench of commit 42443ee on the
+RTL before the late column reads, the sign-off ``mutants`` check caught 30
+of 30 over all modules and 20 of 20 in control logic. The late reads changed
+the text of ``tu_pack``, and on the RTL of release 2.0 the check draws three
+mutants that survive, and the check passes with 28 of 30 over all modules
+and 19 of 20 in control logic (run r19). No test can catch them, for the
+reasons in the table: two act only on window bytes that the late reads
+never fill at ``STAGE_BYTES`` 48, and the third loads a checksum state that
+nothing reads. They stay listed, and a smaller window in a later release
+would take the first two out of the design. Five mutants of earlier drafts
+survived the bench until the runs that the table names were extended.
 
 .. list-table::
    :header-rows: 1
@@ -330,10 +332,16 @@ reach.
      - how
    * - ``tu_pack``: level bit 2 stuck at 1 in the mask of staging window
        byte 29
-     - caught by ``flow``
-     - On two lanes the level is 26 or 27 when a word arrives only while the
-       read waits for the write, and byte 29 then comes from the window, so a
-       late row has one wrong byte.
+     - survives in release 2.0 (caught by ``flow`` before)
+     - The mask of byte 29 changes only at a level of 26 or 27. With greedy
+       reads the level reached it on two lanes while the read waited for the
+       write. With late reads the level is at most 16 when a word arrives,
+       so the mask never changes.
+   * - ``tu_pack``: window byte 28, bit 2, stuck at 0
+     - survives in release 2.0
+     - The view takes a window byte only below the level, at most 16 bytes
+       with late reads, so byte 28 of the 48-byte window is loaded but never
+       read.
    * - ``pkt_parse``: the seed of a checksum whose payload starts at byte 7
        taken only when no checked payload ends in the word
      - caught by ``errors``
@@ -351,9 +359,9 @@ reach.
        settings load one clock earlier and the burst from byte clock 35
        after the release is taken (see "DSI reset release").
    * - ``pkt_parse``: ``loop_keep`` stuck at 1 for a payload that starts in
-       the word
-     - equivalent
-     - See below. Not drawn from the release 2.0 RTL.
+       the word (``last0 > 7``)
+     - survives in release 2.0, equivalent
+     - See below. Drawn again since the late reads changed the draw.
 
 With ``loop_keep`` stuck at 1 for a new payload, the running checksum state is
 also loaded when that payload ends in the word where it starts. The state is

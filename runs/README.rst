@@ -45,6 +45,16 @@ r15    ECO stage of release 1.1    +0.541 ns    +0.046 ns     0      --         
 r16    release 1.0 and 1.1 from    +0.541 ns    +0.046 ns     0      13 tracks       0    2.394 mm2
        one make signoff, both      (1.1, sign-  (1.1, sign-          (1.0, kept by
        SIGNOFF PASS                off)         off)                 1.1)
+r17    GDS, release 2.0 RTL,       +0.831 ns    +0.058 ns     0      0 before        0    2.394 mm2
+       packer's last stage in a    (sign-off)   (sign-off)           detailed
+       region, cells moved out                                       routing (65 on
+       of the last crowded gcell                                     the release
+                                                                     1.0 flow)
+r18    late column reads: model,   --           --            --     --              --   --
+       bench, read budget 7 to 8
+r19    release 2.0 from one        +0.831 ns    +0.058 ns     0      0 before        0    2.394 mm2
+       make signoff: SIGNOFF       (sign-off)   (sign-off)           detailed
+       PASS                                                          routing
 =====  ==========================  ===========  ============  =====  ==============  ===  ==========
 
 Releases
@@ -59,6 +69,7 @@ release  commit                                                                 
 1.0      e10f746 (figures from the layout of b76843f, whose layout inputs are the same)  ``release3`` (r12)        SIGNOFF PASS
 1.0      9e6bedd (built again beside 1.1, the same DEF as ``release3``)                  ``brg_vcore`` (r16)       SIGNOFF PASS
 1.1      9e6bedd (release 1.0 with the lane polarity ECO)                                ``brg_vcore_eco1`` (r16)  SIGNOFF PASS
+2.0      e64c262 (lane polarity in the RTL, late column reads, new layout)                ``brg_vcore`` (r19)       SIGNOFF PASS
 =======  ==============================================================================  ========================  ============
 
 Records
@@ -82,3 +93,7 @@ Records
 * ``r14_ir_feed.rst``: static IR drop with the chip's TopMetal2 straps every 400 and 800 um.
 * ``r15_eco_lane_polarity.rst``: the lane polarity ECO of release 1.1 on the routed release 1.0 block.
 * ``r16_release_1_1.rst``: release 1.0 and release 1.1 signed off from one clean ``make signoff``.
+* ``r17_overflow.rst``: global-routing overflow of the release 2.0 netlist, the packer's last stage and
+  the last crowded gcell.
+* ``r18_read_budget_rtl.rst``: late column reads, the model's figures and the read budget in every run.
+* ``r19_release_2_0.rst``: release 2.0 signed off from one clean ``make signoff``.
