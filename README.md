@@ -33,8 +33,8 @@ release 1.0.
 Release 2.0 comes from one `make signoff THREADS=8 SIGNOFF_THREADS=7` in a
 clean clone of e64c262: the layout, its views and their read-back check, the
 project's own checks and the sign-off run of `signoff/brg_vcore.toml` (run
-r19). The commits after e64c262 change only documents, run records and the
-picture.
+r19). The commits after e64c262 change only documents, run records, the
+picture and the tool check of the CI script.
 
 Releases 1.0 and 1.1 are built from commit 616eaac, the last commit that
 holds the ECO of release 1.1. In a clean clone, `git checkout 616eaac` and
