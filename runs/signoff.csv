@@ -16,20 +16,3 @@ brg_vcore,setup_slack_ns,0.831247
 brg_vcore,synth_cells,28763
 brg_vcore,timed_endpoints,34165
 brg_vcore,wire_length_um,2.71857e+06
-brg_vcore_eco1,bench_dsi_bytes_per_clk_x100,800
-brg_vcore_eco1,bench_link_symbols_per_clk_x100,1600
-brg_vcore_eco1,bench_underflows,0
-brg_vcore_eco1,bench_wuxga2_underflows,0
-brg_vcore_eco1,cell_area_um2,676091
-brg_vcore_eco1,core_area_um2,2.39379e+06
-brg_vcore_eco1,die_area_um2,2.46327e+06
-brg_vcore_eco1,excepted_endpoints,2742
-brg_vcore_eco1,exceptions,28
-brg_vcore_eco1,hold_slack_ns,0.046053
-brg_vcore_eco1,max_delays_ns,7.4
-brg_vcore_eco1,period_ns,7.407
-brg_vcore_eco1,power_mw,28.3099
-brg_vcore_eco1,setup_slack_ns,0.541067
-brg_vcore_eco1,synth_cells,28246
-brg_vcore_eco1,timed_endpoints,33533
-brg_vcore_eco1,wire_length_um,2.65526e+06
