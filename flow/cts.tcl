@@ -501,7 +501,27 @@ set_max_transition $clock_slew_target -clock_path [all_clocks]
 estimate_parasitics -placement
 source $flow_dir/clock_report.tcl
 
+# cells and area of the setup repair, so its margin can be judged by its cost
+proc cell_totals {} {
+  set count 0
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE"} {
+      incr count
+      set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list $count [expr {$area / double($dbu * $dbu)}]]
+}
+lassign [cell_totals] count_before area_before
+set slack_before [worst_slack -max]
 repair_timing -setup -setup_margin $setup_margin
+lassign [cell_totals] count_after area_after
+puts [format "clock tree: setup repair to %.2f ns from %.3f ns to %.3f ns, %+d cells, %+.1f um2" \
+  $setup_margin $slack_before [worst_slack -max] [expr {$count_after - $count_before}] \
+  [expr {$area_after - $area_before}]]
 repair_timing -hold -hold_margin $hold_margin
 
 # then hold in shift at both corners, with the functional scenes still timed for setup
