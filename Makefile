@@ -150,7 +150,8 @@ $(B)/4_cts.odb: $(B)/stamps/4_cts.sha
 
 # global and detailed routing, antennas and fillers
 $(B)/stamps/5_route.sha: $(B)/4_cts.odb FORCE
-	@$(STAMP) $@ $< flow/route.tcl flow/trunk_ends.tcl flow/trunk_tapers.tcl flow/timing_report.tcl flow/check_supplies.tcl $(FLOW_INPUTS)
+	@$(STAMP) $@ $< flow/route.tcl flow/route_overflow.py flow/trunk_ends.tcl flow/trunk_tapers.tcl flow/timing_report.tcl \
+	  flow/check_supplies.tcl $(FLOW_INPUTS)
 
 $(B)/5_route.odb: $(B)/stamps/5_route.sha
 	$(call layout,route,4_cts,5_route)

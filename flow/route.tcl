@@ -29,14 +29,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The router marks every gcell over its adjusted capacity in the marker category "Global route", with the
+# overflow in tracks, and writes the congestion report from these markers. A route without overflow leaves the
+# markers of the route before it in place, so they go, with the report, before every global route
+set congestion_file $reports_dir/$::env(STAGE_OUTPUT)_congestion.rpt
+proc clear_route_markers {} {
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+  file delete $::congestion_file
+}
+
 # Routes are not weighted by slack: the raster's most critical nets, held to their shortest way, overflowed
 # the corner where the south band meets the east band below the array
-global_route -congestion_report_file $reports_dir/$::env(STAGE_OUTPUT)_congestion.rpt -verbose \
-  -critical_nets_percentage 0
+clear_route_markers
+global_route -congestion_report_file $congestion_file -verbose -critical_nets_percentage 0
 
 # repairs on the global routes' parasitics, with a margin for the detailed routes; cells that move are routed again
 estimate_parasitics -global_routing
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+clear_route_markers
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -53,6 +66,7 @@ repair_timing -hold -hold_margin $hold_margin
 # hold cells and resized drivers can break the slew and capacitance limits again
 estimate_parasitics -global_routing
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+clear_route_markers
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -60,28 +74,19 @@ global_route -end_incremental
 # The band east of the array carries the MSA fields down and the lane feed up on every vertical track.
 # A gcell that is still over capacity there has its Metal2 taken by the pins of the cells in it, so those
 # cells give way to the neighbouring gcells and the nets they touch are routed again
-set congestion_file $reports_dir/$::env(STAGE_OUTPUT)_congestion.rpt
-for {set round 1} {$round <= $congestion_rounds && [file exists $congestion_file]} {incr round} {
-  set report [open $congestion_file r]
-  set over [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} [read $report]]
-  close $report
-  if {[llength $over] == 0} {
+for {set round 1} {$round <= $congestion_rounds} {incr round} {
+  set markers [$block findMarkerCategory "Global route"]
+  if {$markers eq "NULL" || [$markers getMarkerCount] == 0} {
     break
   }
   set keep_outs {}
-  foreach {match x0 y0 x1 y1} $over {
-    lappend keep_outs [odb::dbBlockage_create $block {*}[lmap value [list $x0 $y0 $x1 $y1] \
-      {expr {round($value * [$block getDbUnitsPerMicron])}}]]
+  foreach marker [$markers getAllMarkers] {
+    set box [$marker getBBox]
+    lappend keep_outs [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   puts "route: cells leave [llength $keep_outs] gcells over capacity, round $round"
 
-  # The router writes the markers of an earlier route into the report of one that finds no
-  # overflow, so those markers and the report go first
-  set markers [$block findMarkerCategory "Global route"]
-  if {$markers ne "NULL"} {
-    odb::dbMarkerCategory_destroy $markers
-  }
-  file delete $congestion_file
+  clear_route_markers
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
@@ -101,6 +106,27 @@ check_placement -verbose
 filler_placement $fill_cells
 global_connect
 
+# The last global route before detailed routing is an incremental session without edits. It reroutes only
+# where the routes in memory are over capacity, and its markers give their overflow. ROUTE_OVERFLOW_ALLOWED=1
+# lets a trial go on with an overflow, never with markers that can't be read
+clear_route_markers
+global_route -start_incremental
+global_route -end_incremental
+set overflow_file $reports_dir/$::env(STAGE_OUTPUT)_overflow.tsv
+set markers [$block findMarkerCategory "Global route"]
+set channel [open $overflow_file w]
+puts $channel "markers\t[expr {$markers eq {NULL} ? {none} : [$markers getMarkerCount]}]"
+puts $channel [join {category comment xmin ymin xmax ymax} \t]
+if {$markers ne "NULL"} {
+  foreach marker [$markers getAllMarkers] {
+    set box [$marker getBBox]
+    set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+      {format %.4f [expr {double($value) / [$block getDbUnitsPerMicron]}]}]
+    puts $channel [join [list [[$marker getCategory] getName] [$marker getComment] {*}$corners] \t]
+  }
+}
+close $channel
+
 # the last global route's congestion, kept apart since the routing repairs route again
 set congestion_kept $reports_dir/$::env(STAGE_OUTPUT)_congestion_global.rpt
 if {[file exists $congestion_file]} {
@@ -108,6 +134,17 @@ if {[file exists $congestion_file]} {
 } else {
   close [open $congestion_kept w]
 }
+
+# the figure, and a stop unless it is zero
+set overflow_check [list $::env(PYTHON) $flow_dir/route_overflow.py $overflow_file]
+if {[info exists ::env(ROUTE_OVERFLOW_ALLOWED)] && $::env(ROUTE_OVERFLOW_ALLOWED) eq "1"} {
+  lappend overflow_check --allow
+}
+if {[catch {exec {*}$overflow_check 2>@1} message]} {
+  puts $message
+  fail "overflow of the last global route is not zero or can't be read, see $overflow_file"
+}
+puts $message
 
 # a trial stops here, with the congestion and timing of the last global route
 if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
