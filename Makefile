@@ -280,6 +280,11 @@ check-variants: $(B)/3_2_place.odb
 	$(PYTHON) tests/cases/layout_variants.py $(B)/3_2_place.def $(B)/scan_chains.tsv $(CHECK_DIR)/layout
 	$(PYTHON) tests/cases/trunk_variants.py tests/cases/trunks_small.def $(CHECK_DIR)/trunks
 
+# the routing stage's overflow check on a clean, a congested and unreadable marker files
+.PHONY: check-overflow-variants
+check-overflow-variants:
+	bash tests/cases/overflow_variants.sh
+
 # share of registers behind a clock gate, per unit, and its faulty copies
 GATING_NETLIST ?= $(B)/6_final.v
 
@@ -308,7 +313,7 @@ ci-gating: $(B)/1_synth.v
 	$(MAKE) gating-report gating-variants GATING_NETLIST=$(B)/1_synth.v
 
 ci-layout:
-	$(MAKE) -j 1 ci-flow place check-placed check-variants ci-gating ci-early equivalence
+	$(MAKE) -j 1 ci-flow place check-placed check-variants check-overflow-variants ci-gating ci-early equivalence
 
 ci:
 	$(MAKE) -j 2 --output-sync=target ci-bench ci-layout
@@ -364,15 +369,17 @@ include tools/checks.mk
 
 # the project's own checks of the routed block: insertion delay and clock-pin slew, clock trunks, scan shift,
 # the four-state reset run, the share of gated registers, the floorplan and scan targets with the pin order,
-# the requests that meet in one clock, the read budget and the gate equivalence
+# the requests that meet in one clock, the read budget and the gate equivalence, and the last global route's
+# overflow with the faulty files of its check
 .PHONY: signoff signoff-own
 signoff-own: $(B)/6_final.odb
 	@mkdir -p $(B)/reports
 	DEF_FILE=$(B)/6_final.def SPEF_SLOW=$(B)/6_final.spef SPEF_TYP=$(B)/6_final.spef \
 	  openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl | tee $(B)/reports/clock_report.txt
 	$(PYTHON) scripts/check_trunks.py $(B)/6_final.def | tee $(B)/reports/trunks.txt
+	$(PYTHON) flow/route_overflow.py $(B)/reports/5_route_overflow.tsv
 	$(MAKE) scan-shift fourstate gating-report check-placed bench-meet read-budget gate-equivalence polarity-faults \
-	  reset-faults
+	  reset-faults check-overflow-variants
 
 # the layout, its views and the project's checks, then the sign-off run; SIGNOFF_RECORD=--record renews
 # its figures in runs/signoff.csv

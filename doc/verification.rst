@@ -397,4 +397,17 @@ scripts, and each fails on a missing input, tool or report:
   (``edp_en_lN``, ``ring_out_valid`` and the ``sts_`` pins) is unknown after
   the reset has acted.
 
+The routing stage ends its global routing with an incremental session
+without edits, which reroutes only where the routes in memory are over
+capacity. The router marks every gcell that this last route leaves over its
+adjusted capacity, with the overflow in tracks, and writes no marker when
+none is. The stage writes these markers to ``reports/5_route_overflow.tsv``,
+prints their sum (``route: global route overflow 0 tracks``) and stops before
+detailed routing on an overflow or on a file that can't be read.
+``ROUTE_OVERFLOW_ALLOWED=1`` lets a trial go on past an overflow, never past
+an unreadable file. ``make signoff`` reads the file of the build again, and
+``make check-overflow-variants`` runs the check on the files of
+``tests/cases/overflow``: the clean route passes, while a route 125 tracks
+over, a missing file and six files in other forms fail.
+
 Each own check is made to fail once on a damaged input before it is trusted.
