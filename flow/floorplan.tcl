@@ -92,13 +92,70 @@ close $ports
 exec $::env(PYTHON) $flow_dir/pins.py $build_dir/ports.txt $build_dir/pins.tcl --die $die_width $die_height
 source $build_dir/pins.tcl
 
-# one tie cell for each tied pin; a shared tie net would be buffered by placement, and repair
-# sees no slew on a constant net, so its buffers could stay slow
+# tie cells, one for each tied pin first
 foreach tie $tie_cells {
   lassign [split $tie /] cell port
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
   repair_tie_fanout $library/$cell/$port
 }
+
+# Then tied pins share a tie cell: along one SRAM edge within tie_span, or on the bits of one
+# register. Placement would buffer a shared tie net, and repair sees no slew on a constant net,
+# so those nets are kept from both once the scan chains are stitched.
+set tie_groups [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set tie [lsearch -inline $tie_cells $master/*]
+  if {$tie eq ""} {
+    continue
+  }
+  set net [[$inst findITerm [lindex [split $tie /] 1]] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "floorplan: tie cell [$inst getName] drives [llength $loads] pins"
+  }
+  set load [lindex $loads 0]
+  set load_inst [$load getInst]
+  if {[[$load_inst getMaster] isBlock]} {
+    lassign [$load getAvgXY] found x y
+    set key [list $master -real [$load_inst getName]]
+    set order [expr {$x / double($dbu)}]
+  } else {
+    regsub -all {\\?\[[0-9]+\\?\]|\$.*$} [$load_inst getName] {} register
+    set key [list $master -dictionary $register]
+    set order [$load_inst getName]
+  }
+  dict lappend tie_groups $key [list $order $inst $net $load]
+}
+
+set tie_shared 0
+foreach key [dict keys $tie_groups] {
+  set sort [lindex $key 1]
+  set members [lsort $sort -index 0 [dict get $tie_groups $key]]
+  set keeper {}
+  foreach member $members {
+    lassign $member order inst net load
+    if {$keeper ne {}} {
+      lassign $keeper keeper_order keeper_inst keeper_net
+      set near [expr {$sort ne "-real" || $order - $keeper_order <= $tie_span}]
+      if {[llength [$keeper_net getITerms]] <= $max_fanout && $near} {
+        $load disconnect
+        $load connect $keeper_net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr tie_shared
+        continue
+      }
+    }
+    set keeper $member
+  }
+}
+puts "floorplan: $tie_shared tie cells shared"
 
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -98,6 +98,77 @@ foreach region [$block getRegions] {
 source $flow_dir/scan_stitch.tcl
 global_connect
 
+# Tied pins of cells shared a tie cell by register at the floorplan, where the cells had no place.
+# They are grouped again by place: the pins in one square of tie_reach / 1.5 share a tie cell at their
+# centre, up to the fanout limit. SRAM pins keep their groups along the edge.
+set tie_bin [expr {round($tie_reach / 1.5 * $dbu)}]
+set tie_count 0
+foreach tie $tie_cells {
+  lassign [split $tie /] cell port
+  set master [[ord::get_db] findMaster $cell]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} {
+      continue
+    }
+    set net [[$inst findITerm $port] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      continue
+    }
+    if {[[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      $iterm disconnect
+      dict lappend bins [list [expr {$x / $tie_bin}] [expr {$y / $tie_bin}]] [list $x $y $iterm]
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  foreach bin [dict keys $bins] {
+    set members [lsort -integer -index 0 [dict get $bins $bin]]
+    for {set first 0} {$first < [llength $members]} {incr first $max_fanout} {
+      set group [lrange $members $first [expr {$first + $max_fanout - 1}]]
+      set name tie_[string tolower [string range $port 2 end]]_[incr tie_count]
+      set inst [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      [$inst findITerm $port] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach member $group {
+        lassign $member x y iterm
+        $iterm connect $net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+global_connect
+puts "global place: $tie_count tie cells for the tied pins of cells"
+
+# shared tie nets, kept from buffering and repair
+set tie_nets 0
+foreach inst [$block getInsts] {
+  set tie [lsearch -inline $tie_cells [[$inst getMaster] getName]/*]
+  if {$tie ne ""} {
+    [[$inst findITerm [lindex [split $tie /] 1]] getNet] setDoNotTouch 1
+    incr tie_nets
+  }
+}
+puts "global place: $tie_nets tie nets kept"
+
 source $flow_dir/check_macros.tcl
 set grid_check_options -floorplanning
 source $flow_dir/check_supplies.tcl

@@ -22,6 +22,10 @@ set macro_halo_x 4.8
 # four rows, so the SRAM pin edges have their pin access free of cell pins
 set macro_halo_y 15.12
 set tie_cells {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
+# tied SRAM pins that share a tie cell lie within this span of the first, in um
+set tie_span 20.0
+# every load of a shared tie net lies within this distance of its tie cell once placed, in um
+set tie_reach 60.0
 
 set pin_layer_side Metal3
 set pin_layer_north Metal2

@@ -31,6 +31,7 @@ CHAIN_FLOPS = 800
 SIDES = [("ppi_", "W"), ("dsi_byteclk", "W"), ("edp_", "E"), ("lclk", "E"), ("ring_", "N"), ("sts_", "N"),
          ("rst_", "N"), ("rclk", "N"), ("scan_", "N"), ("test_mode", "N")]
 CLOCK_PORTS = ("lclk", "dsi_byteclk", "rclk")
+TIE_PINS = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}
 
 
 class Report:
@@ -104,6 +105,70 @@ def check_area(report, design, masters, stage):
     aspect = width / height
     report.rule("aspect", ASPECT[0] <= aspect <= ASPECT[1],
                 f"core {aspect:.3f}:1 (width over height), wanted {ASPECT[0]} to {ASPECT[1]}")
+
+
+def check_ties(report, design, masters, settings):
+    """Each tie net: the library's fanout limit, and every load within the reach of its tie cell."""
+    fanout_limit = int(settings["max_fanout"])
+    reach = float(settings["tie_reach"])
+    scale = design.dbu
+
+    def point(name, pin):
+        item = design.components[name]
+        master = masters[item["master"]]
+        width, height = master["size"]
+        x, y = width / 2, height / 2
+        if master["class"] == "BLOCK" and master["pins"].get(pin, {}).get("shapes"):
+            x1, y1, x2, y2 = master["pins"][pin]["shapes"][0][1]
+            x, y = (x1 + x2) / 2, (y1 + y2) / 2
+        x, y = {"N": (x, y), "S": (width - x, height - y), "FN": (width - x, y),
+                "FS": (x, height - y)}[item["orient"]]
+        return item["x"] / scale + x, item["y"] / scale + y
+
+    ties = {name for name, item in design.components.items() if item["master"] in TIE_PINS}
+    nets = 0
+    worst_fanout = 0
+    worst_reach = (0.0, None)
+    problems = []
+    for net in design.nets():
+        drivers = [(name, pin) for name, pin in net["connections"] if name in ties]
+        if not drivers:
+            continue
+        nets += 1
+        if len(drivers) > 1:
+            problems.append(f"{net['name']} has {len(drivers)} tie cells")
+            continue
+        tie, tie_pin = drivers[0]
+        if tie_pin != TIE_PINS[design.components[tie]["master"]]:
+            problems.append(f"{net['name']} is on pin {tie_pin} of {tie}")
+            continue
+        loads = [(name, pin) for name, pin in net["connections"] if name != tie]
+        worst_fanout = max(worst_fanout, len(loads))
+        if not loads:
+            problems.append(f"{net['name']} has no load")
+        if len(loads) > fanout_limit:
+            problems.append(f"{net['name']} drives {len(loads)} pins")
+        origin = point(tie, tie_pin)
+        for name, pin in loads:
+            if name == "PIN":
+                problems.append(f"{net['name']} drives port {pin}")
+                continue
+            x, y = point(name, pin)
+            distance = abs(x - origin[0]) + abs(y - origin[1])
+            if distance > worst_reach[0]:
+                worst_reach = (distance, f"{name}/{pin}")
+            if distance > reach:
+                problems.append(f"{name}/{pin} lies {distance:.1f} um from {tie}")
+    unplaced = [name for name in ties if design.components[name]["status"] not in ("PLACED", "FIXED")]
+    if unplaced:
+        problems.append(f"{len(unplaced)} tie cells unplaced")
+    if nets != len(ties):
+        problems.append(f"{len(ties)} tie cells but {nets} tie nets")
+    detail = (f"{len(ties)} tie cells, fanout at most {worst_fanout} (limit {fanout_limit}), farthest load "
+              f"{worst_reach[0]:.1f} um ({worst_reach[1]}), reach {reach:.0f} um")
+    if problems:
+        detail += "; " + "; ".join(problems[:5]) + (f" and {len(problems) - 5} more" if len(problems) > 5 else "")
+    report.rule("tie cells", not problems and nets > 0, detail)
 
 
 def macro_boxes(design, masters):
@@ -398,6 +463,8 @@ def main():
         check_halos(report, design, masters, boxes, args.stage)
         pin_problems = check_pins(report, design, layers)
         check_layers(report, design, layers, pin_problems, args.stage)
+        if args.stage == "placed":
+            check_ties(report, design, masters, settings)
         if args.chains:
             check_chains(report, design, masters, args.chains, settings)
         elif args.stage == "placed":

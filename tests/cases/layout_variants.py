@@ -117,6 +117,24 @@ def chains_dropped(chains, index):
     return chain_text(header, [row for row in rows if row[0] != str(index)])
 
 
+def tie_moved(text):
+    """The first tie cell moved 600 um along its row."""
+    match = re.search(r"^(\s*- \S+ sg13g2_tie(?:hi|lo) .*?PLACED \( )(\d+) (\d+)", text, re.M)
+    x = int(match.group(2))
+    x = x - 600000 if x > 1000000 else x + 600000
+    return text[:match.start()] + f"{match.group(1)}{x} {match.group(3)}" + text[match.end():]
+
+
+def tie_overloaded(text):
+    """The first tie net given nine more flop reset pins."""
+    flops = re.findall(r"^\s*- (\S+) sg13g2_sdfrbpq?_\d ", text, re.M)[:9]
+    tie = re.search(r"^\s*- (\S+) sg13g2_tie(hi|lo) ", text, re.M)
+    pin = "L_HI" if tie.group(2) == "hi" else "L_LO"
+    match = re.search(r"\( " + re.escape(tie.group(1)) + r" " + pin + r" \)", text)
+    extra = " ".join(f"( {flop} RESET_B )" for flop in flops)
+    return text[:match.end()] + " " + extra + text[match.end():]
+
+
 def run(script, args):
     result = subprocess.run([sys.executable, str(SCRIPTS / script)] + args, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
@@ -151,6 +169,8 @@ def main():
         ("chain_mixed", "check_floorplan.py", "scan chains", text, chains_moved(chains, 1, 5, 0)),
         ("chain_count", "check_floorplan.py", "scan chains", text, chains_dropped(chains, 7)),
         ("settings_layer", "check_floorplan.py", "flow settings", text, chains),
+        ("tie_far", "check_floorplan.py", "tie cells", tie_moved(text), chains),
+        ("tie_fanout", "check_floorplan.py", "tie cells", tie_overloaded(text), chains),
     ]
     settings = (ROOT / "flow/settings.tcl").read_text()
     bad_settings = out / "settings_layer.tcl"
