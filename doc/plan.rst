@@ -161,7 +161,9 @@ clock pin or a clock port, on Metal4 and Metal5 at double width before
 detailed routing, with a via stack at each end, because the router narrows
 the last microns before a pin. A tree buffer left in a channel or across a
 macro row from its loads is moved to their side after the tree is built,
-because a channel net can leave only through a mouth or the column gap.
+because a channel net can leave only through a mouth or the column gap. A
+register left across a row from its leaf buffer is hung on a leaf of the
+same clock or clock gate on its own side for the same reason.
 
 ``scan_en`` is held by case analysis in functional mode, so repair does not
 see it. The flow builds its buffer tree by location instead: leaves of at

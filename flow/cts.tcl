@@ -210,6 +210,50 @@ proc across_macros {x0 y0 x1 y1} {
   return 1
 }
 
+# a clock load whose way to its driver runs round the macros changes over to the driver among others
+# that it reaches by the shortest way and that has room, when that saves the detour
+proc move_round_macros {load net others} {
+  global way_length macro_clock_detour macro_clock_grid max_fanout
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [[$load getInst] getLocation] load_x load_y
+  if {![across_macros $driver_x $driver_y $load_x $load_y]} {
+    return 0
+  }
+  set start [free_way_cell $load_x $load_y]
+  if {$start eq ""} {
+    return 0
+  }
+  way_lengths $start
+  set here [way_cell $driver_x $driver_y]
+  set current [expr {[info exists way_length($here)] ? $way_length($here) : 1e9}]
+  set best ""
+  set best_length $current
+  foreach other $others {
+    if {$other eq $net || [load_count $other] >= $max_fanout} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set key [free_way_cell {*}[[$iterm getInst] getLocation]]
+        if {$key ne "" && [info exists way_length($key)] && $way_length($key) < $best_length} {
+          set best_length $way_length($key)
+          set best $other
+        }
+      }
+    }
+  }
+  if {$best eq "" || $current - $best_length < $macro_clock_detour / $macro_clock_grid} {
+    return 0
+  }
+  $load disconnect
+  $load connect $best
+  puts [format "clock tree: %s from %s to %s, %.0f um round the macros down to %.0f um" \
+    [[$load getInst] getName] [$net getName] [$best getName] \
+    [expr {$current * $macro_clock_grid}] [expr {$best_length * $macro_clock_grid}]]
+  return 1
+}
+
 # The tree builder clusters by straight distance, so it can hang a cell on a driver across a macro
 # row, from a channel to the band above it for example. Metal4 is blocked over the macros and Metal5
 # runs along them, so that wire goes round the row and made a 0.5 ns stage. Such a buffer or clock
@@ -281,47 +325,12 @@ foreach clock_port $clock_ports {
         set driver [$iterm getInst]
       }
     }
-    lassign [$driver getLocation] driver_x driver_y
     foreach load [$net getITerms] {
       if {![$load isInputSignal] || [clock_sink $load] || ![passes_clock $load]} {
         continue
       }
-      lassign [[$load getInst] getLocation] load_x load_y
-      if {![across_macros $driver_x $driver_y $load_x $load_y]} {
-        continue
-      }
-      set start [free_way_cell $load_x $load_y]
-      if {$start eq ""} {
-        continue
-      }
-      way_lengths $start
-      set here [way_cell $driver_x $driver_y]
-      set current [expr {[info exists way_length($here)] ? $way_length($here) : 1e9}]
-      set best ""
-      set best_length $current
-      foreach other [dict get $by_level [dict get $levels $net]] {
-        if {$other eq $net || [info exists gone($other)] || [load_count $other] >= $max_fanout} {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set key [free_way_cell {*}[[$iterm getInst] getLocation]]
-            if {$key ne "" && [info exists way_length($key)] && $way_length($key) < $best_length} {
-              set best_length $way_length($key)
-              set best $other
-            }
-          }
-        }
-      }
-      if {$best eq "" || $current - $best_length < $macro_clock_detour / $macro_clock_grid} {
-        continue
-      }
-      $load disconnect
-      $load connect $best
-      incr moved
-      puts [format "clock tree: %s from %s to %s, %.0f um round the macros down to %.0f um" \
-        [[$load getInst] getName] [$net getName] [$best getName] \
-        [expr {$current * $macro_clock_grid}] [expr {$best_length * $macro_clock_grid}]]
+      set others [lmap other [dict get $by_level [dict get $levels $net]] {expr {[info exists gone($other)] ? [continue] : $other}}]
+      incr moved [move_round_macros $load $net $others]
     }
     if {[load_count $net] == 0} {
       set input [cell_pin $driver in]
@@ -335,6 +344,46 @@ foreach clock_port $clock_ports {
 }
 puts "clock tree: $relocated buffers moved to their loads, $moved cells moved to a driver on their side of the macros,\
   $removed drivers removed"
+
+# The tree builder can also pair a register with a leaf across a macro row, where it was left over
+# from the clusters of its own side. Its leaf wire then goes round the row's end at single width. Such
+# a register takes instead the leaf of the same clock or clock gate, on its side, that it reaches by
+# the shortest way and that has room
+proc leaf_source {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[lindex [cell_pin $driver in] 0] getNet]
+  }
+  return $net
+}
+
+set rehung 0
+foreach clock_port $clock_ports {
+  set leaves [dict create]
+  foreach net [tree_nets [[$block findBTerm $clock_port] getNet]] {
+    if {[leaf_net $net]} {
+      dict lappend leaves [leaf_source $net] $net
+    }
+  }
+  dict for {tree nets} $leaves {
+    foreach net $nets {
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal] && [clock_sink $sink]} {
+          incr rehung [move_round_macros $sink $net $nets]
+        }
+      }
+    }
+  }
+}
+puts "clock tree: $rehung registers moved to a leaf on their side of the macros"
 
 # a trunk net that drives leaf drivers
 proc last_trunk {net} {

@@ -55,6 +55,10 @@ r18    late column reads: model,   --           --            --     --         
 r19    release 2.0 from one        +0.831 ns    +0.058 ns     0      0 before        0    2.394 mm2
        make signoff: SIGNOFF       (sign-off)   (sign-off)           detailed
        PASS                                                          routing
+r21    GDS, registers hung on a    +0.745 ns    +0.053 ns     0      4 gcells        0    2.394 mm2
+       leaf on their side of the   (sign-off)   (sign-off)           before
+       macros: clock-pin slew                                        detailed
+       55.6 ps (sign-off)                                            routing
 =====  ==========================  ===========  ============  =====  ==============  ===  ==========
 
 Releases
