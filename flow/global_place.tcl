@@ -86,7 +86,9 @@ set cone [register_cone $sym_registers]
 hold_in_box sym_stage $cone [expr {$array_x1 + $keep_off}] [$core yMin] [$core xMax] [expr {$array_y0 - $keep_off}]
 puts "global place: [llength $cone] cells of the packer's last stage held below the east band"
 
-global_placement -timing_driven -density $place_density
+# the placer looks at global routes and swells cells where their demand passes 0.9 of the tracks,
+# which leaves the router room at the channel mouths
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $place_density
 
 # the regions have done their work; later stages legalize every cell alike, and the DEFs carry none
 foreach group [$block getGroups] {

@@ -95,6 +95,15 @@ for {set round 1} {$round <= $congestion_rounds} {incr round} {
   }
 }
 
+# An incremental route reroutes only the nets that changed, so an overflow that it leaves among the
+# others takes a full route of every net on the cells' new places
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL" && [$markers getMarkerCount] > 0} {
+  puts "route: [$markers getMarkerCount] gcells still over capacity, every net routed again"
+  clear_route_markers
+  global_route -congestion_report_file $congestion_file -verbose -critical_nets_percentage 0
+}
+
 estimate_parasitics -global_routing
 source $flow_dir/timing_report.tcl
 

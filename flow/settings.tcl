@@ -67,7 +67,9 @@ set scan_enable_root_buffer sg13g2_buf_16
 set scan_enable_leaf_span 120
 
 # placement
-set place_density 0.60
+# At 0.6 the smaller netlist gathered round the middle of the array, and the routes from the
+# channels to the bands above and below overflowed the column gap; at 0.5 the cells reach the corners again
+set place_density 0.50
 # the packer's last stage, placed below the east band and this far from the array's corner, in um
 set sym_registers {u_tu_pack.sym_* u_tu_pack.tps_cnt u_tu_pack.bs_cnt u_tu_pack.lane_en}
 set sym_region_keep_off 15.12
