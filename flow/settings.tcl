@@ -105,7 +105,7 @@ set repair_margin 20
 # rounds in which cells leave the gcells that the last global route leaves over capacity
 set congestion_rounds 3
 # hold slack in ns on the extracted detailed routes
-set routed_hold_margin 0.05
+set routed_hold_margin 0.08
 # keep-out on the trunk layers along the long SRAM edges while routing, in um
 set trunk_edge_keep_out 0.56
 # a trunk's via stack stands this far outside an SRAM, in um, clear of that keep-out by the trunk spacing
