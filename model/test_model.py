@@ -103,12 +103,13 @@ class LinkTest(unittest.TestCase):
         self.assertEqual(model.window_shortfalls(28, 4, read_bytes=16), [])
 
     def test_late_reads(self):
-        # a 16-byte window holds every run, so every STAGE_BYTES does, and no column
-        # leaves later than 8 link clocks after its read
-        for lanes, largest in ((1, 7), (2, 7), (4, 8)):
-            self.assertEqual(model.window_shortfalls(16, lanes, late=True), ([], largest))
-        with self.assertRaises(ValueError):
-            model.window_shortfalls(14, 4, late=True)
+        # the window keeps at most 5, 8 and 16 bytes on one, two and four lanes, so every
+        # STAGE_BYTES holds every run, and no column leaves later than 8 link clocks after its read
+        for lanes, largest, kept in ((1, 7, 5), (2, 7, 8), (4, 8, 16)):
+            with self.subTest(lanes=lanes):
+                self.assertEqual(model.window_shortfalls(kept, lanes, late=True), ([], largest))
+                with self.assertRaises(ValueError):
+                    model.window_shortfalls(kept - 1, lanes, late=True)
 
     def test_window_line_ends(self):
         # every line length up to 200 pixels, the buffer holding the whole line

@@ -1,5 +1,5 @@
 module brg_vcore #(
-  parameter int STAGE_BYTES = 48
+  parameter int STAGE_BYTES = 24
 ) (
   // clocks and resets
   input  logic        lclk,

@@ -1,7 +1,7 @@
 module tu_pack
   import brg_pkg::*;
 #(
-  parameter int STAGE_BYTES = 32
+  parameter int STAGE_BYTES = 24
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
