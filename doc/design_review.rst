@@ -815,8 +815,8 @@ on the bench, so those sizes rest on the model alone.
        bytes a byte clock in, 16.00 symbols a link clock out and 0
        underflows in ``workload`` and ``wuxga2``, and the probe finds no
        wrong captured byte in any run. The read rule keeps at most 16 bytes
-       in view (8 on one and two lanes), so no window from 24 to 48 bytes
-       overflows.
+       in the window (5 on one lane and 8 on two), so no window from 24 to
+       48 bytes overflows.
      - Holds.
      - sign-off bench figures, ``make read-budget``, ``test_late_reads``
    * - B14

@@ -332,9 +332,9 @@ The shortfall against level is rounded up to whole columns and capped at four
 and at the columns that ``rb_read`` has ready. A clock is short only when its
 own need is not in view. A data run on four lanes then reads 16 bytes in
 every clock, a clock before the bytes that the third term asks for, and the
-window keeps at most 16 bytes after any clock (8 on one and two lanes). The
-window is ``STAGE_BYTES`` bytes, of which the late reads use at most 16, so
-every size from 24 to 48 holds the rate.
+window keeps at most 16 bytes after any clock (5 on one lane and 8 on two).
+The window is ``STAGE_BYTES`` bytes, of which the late reads use at most 16,
+so every size from 24 to 48 holds the rate. The RTL default is 24 bytes.
 
 The table follows a unit of 11 data symbols per lane on four lanes from a row
 start, through its fill, into the next unit. Target is the largest of the
@@ -394,14 +394,15 @@ from 1 to 64 data symbols after every window state reachable from a row
 start, with the buffer always ready. With late reads (``late=True``) every
 unit length may follow every other, the unit's last clocks look into the
 next one, and the model follows each column read until the first of its
-bytes is sent. The test ``test_late_reads`` runs it with a 16-byte window,
-which holds every run, and finds no short clock and no column later than
-one clock behind its read. A 14-byte window overflows on four lanes.
+bytes is sent. The test ``test_late_reads`` runs it on each lane count with
+a window of exactly the bytes kept below, which holds every run, and finds
+no short clock and no column later than one clock behind its read. A window
+one byte smaller overflows.
 
 ======  ===========================  =======================
 lanes   largest read-to-symbol       most bytes kept
 ======  ===========================  =======================
-1       7 link clocks                8
+1       7 link clocks                5
 2       7 link clocks                8
 4       8 link clocks                16
 ======  ===========================  =======================

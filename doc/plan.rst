@@ -66,11 +66,13 @@ Area and outline
 ----------------
 
 The first estimate is 31,000 instances, of which about 5,000 are scan flops.
-Synthesis at ``STAGE_BYTES`` 48 gives about 27,000 instances before the
-column reads and the clock gates of the lane encoders and the ring, and
-28,197 with them (5,570 registers), so the plan is sized to that count and
-nothing is added to reach the first estimate. The SRAM LEF gives
-702.83 x 136.97 um per macro.
+The outline was sized from synthesis at ``STAGE_BYTES`` 48, which gave about
+27,000 instances before the column reads and the clock gates of the lane
+encoders and the ring, and 28,197 with them (5,570 registers). With the late
+column reads and the staging window at 24 bytes (see "Staging window" below),
+synthesis gives 27,321 instances, 5,508 registers and 0.476 mm2 of cells
+(*Runs*, r20), so the plan is sized to that count and nothing is added to
+reach the first estimate. The SRAM LEF gives 702.83 x 136.97 um per macro.
 
 ================================  ===================================  ================
 item                              arithmetic                           result
@@ -355,6 +357,33 @@ The window is therefore ``STAGE_BYTES`` bytes over the whole range from 24 to
 need. Column reads cost four read addresses instead of one and eight capture
 groups instead of two. The late reads of release 2.0 keep at most 16 bytes in
 the window, so they hold the rate at every size of the range as well.
+
+With late reads the size no longer sets the rate. The model keeps at most 5,
+8 and 16 bytes in the window on one, two and four lanes (``test_late_reads``
+passes at exactly these sizes and overflows one byte below), and the lane
+mapper reads a window byte only below the level. Every window of 16 bytes or
+more therefore sends the same symbols, and the bytes above the 16th are
+loaded and never read. ``STAGE_BYTES`` is set to 24, the smallest size that
+the specification accepts, for the area below (*Runs*, r20):
+
+===========  ============  =========  =========  =========  ===========
+STAGE_BYTES  window flops  instances  registers  cell area  start
+                                                            utilization
+===========  ============  =========  =========  =========  ===========
+48           384 + 48      28,771     5,724      0.497 mm2  53.8%
+32           256 + 32      27,730     5,580      0.482 mm2  --
+24           192 + 24      27,321     5,508      0.476 mm2  52.9%
+===========  ============  =========  =========  =========  ===========
+
+Window flops are the ``win`` and ``mask`` registers, and the cell area and
+counts are those of synthesis, without the macros. The start utilization is
+that of the floorplan on the frozen outline, with the tie cells.
+
+Against 48 bytes the window at 24 saves 1,450 instances and 0.021 mm2 of
+cells, and the start utilization of the frozen outline falls by 0.9 points.
+The four-lane runs at 24, 32 and 48 bytes send the same rate, and every
+column still leaves within 8 link clocks of its read. A smaller window would
+hold the rate as well, but lies outside the specification's range.
 
 Start watermark and buffer occupancy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -245,7 +245,9 @@ over 8.
 The packer reads each column as late as the symbols allow (*Microarchitecture
 of brg_vcore*, "Staging window"), so a column leaves 7 or 8 link clocks after
 its address. The figures below are those of ``make read-budget`` at commit
-712c2f4, and ``full_frame`` is the run with ``RUNS=full_frame``. Smallest
+712c2f4, where the RTL default was 48 bytes, and ``full_frame`` is the run
+with ``RUNS=full_frame``. With the default at 24 bytes every run gives the
+same columns and figures (*Runs*, r20). Smallest
 and largest figures are in link clocks. Before release 2.0 the window read
 whenever it had room, and the largest figure was 30 to 345 clocks a run
 (*Runs*, r13 and r18).
@@ -270,14 +272,14 @@ run                columns    RTL        at 24     at 32      at 48
 ``full_frame``     1,739,520  7 to 7
 =================  =========  =========  ========  =========  =========
 
-The RTL column is the build of ``brg_vcore`` itself (48 bytes), and the
+The RTL column is the build of ``brg_vcore`` itself, and the
 others are built around the wrapper, where ``fill`` runs alone. Columns are
 counted in the RTL build, and at 48 bytes for ``fill``. In ``rst_link`` 15
 columns that are read are never sent within 4,096 clocks, because a link
 reset takes them, and they are left out of the figures. The copy with one
 more stage gives 8 to 9 in ``workload`` and ``flow``, and is caught.
 
-The sign-off bench runs the block at the RTL default, ``STAGE_BYTES`` 48. A
+The sign-off bench runs the block at the RTL default, ``STAGE_BYTES`` 24. A
 project regression outside it (``tests/regress/run_stage_bytes.sh``) runs the
 ``one_lane``, ``fill``, ``workload``, ``wuxga2`` and ``window`` runs of the
 same bench, on one, two and four lanes, at ``STAGE_BYTES`` 24, 32 and 48.
@@ -319,9 +321,16 @@ mutants that survive, and the check passes with 28 of 30 over all modules
 and 19 of 20 in control logic (run r19). No test can catch them, for the
 reasons in the table: two act only on window bytes that the late reads
 never fill at ``STAGE_BYTES`` 48, and the third loads a checksum state that
-nothing reads. They stay listed, and a smaller window in a later release
-would take the first two out of the design. Five mutants of earlier drafts
-survived the bench until the runs that the table names were extended.
+nothing reads. Five mutants of earlier drafts survived the bench until the
+runs that the table names were extended.
+
+With ``STAGE_BYTES`` at 24 the window has no byte 28 or 29, and the draw
+changes again. The check catches 30 of 30 over all modules and 19 of 20 in
+control logic, after replacing four mutants that it proved equivalent, and
+the one survivor is ``loop_keep`` of ``pkt_parse`` (run r20). Window bytes 16
+to 23 are still loaded and never read, because the late reads keep at most
+16 bytes (``test_late_reads``). A draw that lands on them survives for the
+reason of the two window rows below.
 
 .. list-table::
    :header-rows: 1
@@ -332,13 +341,14 @@ survived the bench until the runs that the table names were extended.
      - how
    * - ``tu_pack``: level bit 2 stuck at 1 in the mask of staging window
        byte 29
-     - survives in release 2.0 (caught by ``flow`` before)
+     - survives in release 2.0 (caught by ``flow`` before), no such byte at
+       24 bytes
      - The mask of byte 29 changes only at a level of 26 or 27. With greedy
        reads the level reached it on two lanes while the read waited for the
        write. With late reads the level is at most 16 when a word arrives,
        so the mask never changes.
    * - ``tu_pack``: window byte 28, bit 2, stuck at 0
-     - survives in release 2.0
+     - survives in release 2.0, no such byte at 24 bytes
      - The view takes a window byte only below the level, at most 16 bytes
        with late reads, so byte 28 of the 48-byte window is loaded but never
        read.
@@ -360,7 +370,7 @@ survived the bench until the runs that the table names were extended.
        after the release is taken (see "DSI reset release").
    * - ``pkt_parse``: ``loop_keep`` stuck at 1 for a payload that starts in
        the word (``last0 > 7``)
-     - survives in release 2.0, equivalent
+     - survives in release 2.0 and at 24 bytes, equivalent
      - See below. Drawn again since the late reads changed the draw.
 
 With ``loop_keep`` stuck at 1 for a new payload, the running checksum state is

@@ -55,6 +55,9 @@ r18    late column reads: model,   --           --            --     --         
 r19    release 2.0 from one        +0.831 ns    +0.058 ns     0      0 before        0    2.394 mm2
        make signoff: SIGNOFF       (sign-off)   (sign-off)           detailed
        PASS                                                          routing
+r20    clock tree, STAGE_BYTES 24  +0.675 ns    +0.100 ns     0      --              --   2.394 mm2
+       (48 beside it: +0.778 ns);
+       lclk insertion 2.932 ns
 r21    GDS, registers hung on a    +0.745 ns    +0.053 ns     0      4 gcells        0    2.394 mm2
        leaf on their side of the   (sign-off)   (sign-off)           before
        macros: clock-pin slew                                        detailed
@@ -101,3 +104,5 @@ Records
   the last crowded gcell.
 * ``r18_read_budget_rtl.rst``: late column reads, the model's figures and the read budget in every run.
 * ``r19_release_2_0.rst``: release 2.0 signed off from one clean ``make signoff``.
+* ``r20_stage_window.rst``: the staging window at 24 bytes: the model's bytes kept, the bench and read
+  budget at 24, 32 and 48, synthesis, floorplan, placement and clock tree at 48 and 24, and the mutants.
