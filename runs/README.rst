@@ -55,9 +55,11 @@ r18    late column reads: model,   --           --            --     --         
 r19    release 2.0 from one        +0.831 ns    +0.058 ns     0      0 before        0    2.394 mm2
        make signoff: SIGNOFF       (sign-off)   (sign-off)           detailed
        PASS                                                          routing
-r20    clock tree, STAGE_BYTES 24  +0.675 ns    +0.100 ns     0      --              --   2.394 mm2
-       (48 beside it: +0.778 ns);
-       lclk insertion 2.932 ns
+r20    routing, STAGE_BYTES 24:    +0.275 ns    +0.060 ns     0      259 tracks      0    2.394 mm2
+       failed on 2 tapered trunk                                     before
+       nets; lclk insertion                                          detailed
+       2.932 ns (48 beside it:                                       routing (1 at
+       routed, +0.557 ns)                                            48)
 r21    GDS, registers hung on a    +0.745 ns    +0.053 ns     0      4 gcells        0    2.394 mm2
        leaf on their side of the   (sign-off)   (sign-off)           before
        macros: clock-pin slew                                        detailed

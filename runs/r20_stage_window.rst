@@ -121,6 +121,7 @@ placed ``lclk`` setup, ideal clocks     +0.120 ns         -0.838 ns
 hold buffers added                      812               562
 ``lclk`` setup after the clock tree     +0.778 ns         +0.675 ns
 hold after the clock tree               +0.100 ns         +0.100 ns
+``lclk`` tree sinks and buffers         3,101 and 800     2,885 and 820
 ``lclk`` tree levels                    9                 11
 ``lclk`` insertion delay, slow          2.034 ns          2.932 ns
 ======================================  ================  ================
@@ -144,9 +145,43 @@ deeper tree is the tree builder's answer to this placement. The layout at
 24 bytes must bring it back within 2.7 ns, with the tree settings, before
 the size can be signed off.
 
+Routing
+-------
+
+``make route`` (four threads) on both clock-tree databases. At 48 the stage
+ends as in release 2.0. At 24 it fails at its last step::
+
+   error: 2 trunk nets still tapered: clknet_3_2__f__00816_, clknet_3_3__f__00816_
+
+======================================  ================  ================
+                                        48                24
+======================================  ================  ================
+first global route, overflow            9 tracks          867 tracks
+last global route before detailed       1 track           259 tracks
+routing, overflow (``GRT-9010``)
+detailed routing                        0 violations      0 violations
+trunk nets left tapered                 0                 2, stage fails
+``lclk`` setup, last global route       +0.557 ns         +0.275 ns
+hold, worst corner                      +0.100 ns         +0.060 ns
+utilization before fillers              62.3%             61.6%
+======================================  ================  ================
+
+Of the 199 congested gcells at 24, most lie in the column gap of the macro
+array (x from 900 to 1,000 um, around the lower channel at y 200 to 400 um
+and the upper one near y 700 to 800 um), with a few at the east mouth near
+x 1,714 um, the places that runs r09, r11 and r17 cleared for the release
+2.0 netlist. The flow of release 2.0 was closed on that netlist's placement
+in six trials (run r17), and the smaller netlist places differently. The
+24-byte layout therefore needs the congestion and the ``lclk`` tree worked
+again. The named nets in the congested gcells are the capture data of
+``rb_read``, the settings (``u_raster.cur``, ``u_link_cfg_xfer``), the
+packer's symbols to the lane encoders (``u_tu_pack.sym_data``) and its plan
+registers, and clock nets, none of them window bytes.
+
 Not run
 -------
 
-Routing, the views and sign-off of the 24-byte netlist were not run, so the
-routed slack, the gate-level runs, the sign-off ``size`` figure and the
-clock-pin slew stay open, as does the deeper ``lclk`` tree above.
+The final stage, the views and sign-off of the 24-byte netlist were not
+run, so the sign-off slack, the gate-level runs, the sign-off ``size``
+figure and the clock-pin slew stay open, beside the routing failure and the
+``lclk`` insertion delay above.

@@ -52,7 +52,8 @@ and corners, recorded in `runs/signoff.csv`), or from the project's own
 scripts on the same layout in the same `make signoff`, unless the row names
 another run. Release 1.1 figures are those of `brg_vcore_eco1` in run r16.
 Both releases were built with `STAGE_BYTES` 48. The RTL default of the tree
-is now 24 (run r20), which has been laid out up to the clock tree only.
+is now 24 (run r20). Its one trial in the release 2.0 flow failed in
+routing, with global-routing overflow and a deeper `lclk` tree.
 
 | target | specification | release 1.1 (`brg_vcore_eco1`, r16) | release 2.0 (`brg_vcore`, r19) | source |
 | --- | --- | --- | --- | --- |
