@@ -99,6 +99,15 @@ release 2.0 had filled them. Less cell area at the same target density
 (0.6) leaves the placer free to pack the logic closer to the middle, and its
 routes to the channels then take the gap.
 
+The placements before (density 0.6) and after (0.5, adopted), and the
+gcells over capacity at the first global route of each, over the SRAM array
+(``flow/congestion_map.py``):
+
+.. image:: images/r22_placement_before.png
+.. image:: images/r22_placement_after.png
+.. image:: images/r22_congestion_before.png
+.. image:: images/r22_congestion_after.png
+
 Trials, each from global placement, first global route in tracks over
 capacity (routability-driven placement from the second row on):
 
