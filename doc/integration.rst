@@ -10,10 +10,10 @@ The outline was fixed at RTL freeze. The die is 1974.72 x 1247.40 um
 (2.463 mm2), with its origin at the lower left corner, and the core is
 1954.56 x 1224.72 um at (10.08, 11.34). The outline, pins, supply straps and
 macro places are the same in every release. The figures of timing, clocks,
-scan, supply and power in this chapter come from the closed layout of release
-1.0 (*Runs*, r11), and from the project's own reports on it, until the
-release 2.0 layout replaces them. Figures of the sign-off command are taken
-from one run of it on that layout, named where they are given.
+scan, supply and power in this chapter belong to the layout of release 2.1
+(commit fe33476) and come from the project's own reports on it and from the
+sign-off run of its ``make signoff`` (run r23), which is named where its
+figures are given. Figures of earlier releases are marked as such.
 
 Pins and sides
 --------------
@@ -107,17 +107,17 @@ the two PHY views of that corner. It stops with an error when any of them is
 missing, when a PHY view is at another voltage than the corner's cells, or
 when a port group has no timed path. ``PORT_SLACK_VIEWS`` names another views
 folder. Against the port budgets of the constraints, the views of the
-release 2.0 layout give:
+release 2.1 layout give:
 
 ============================  =======  =======  =======  =======  =======  =======
 ports                         setup    hold     setup    hold     setup    hold
                               slow     slow     typical  typical  fast     fast
 ============================  =======  =======  =======  =======  =======  =======
-``ppi_*``                     +6.295   +0.578   +6.800   +0.348   +7.093   +0.221
-``edp_*``                     +3.348   +0.522   +3.676   +0.299   +3.855   +0.175
-``ring_in_*``                 +15.634  +0.362   +16.886  +0.220   +17.576  +0.128
-``ring_out_*`` and ``sts_*``  +16.363  +0.576   +17.377  +0.318   +17.928  +0.182
-every endpoint                +0.795   +0.259   +3.012   +0.142   +3.467   +0.075
+``ppi_*``                     +6.193   +0.362   +6.742   +0.207   +7.054   +0.119
+``edp_*``                     +2.745   +0.952   +3.288   +0.584   +3.581   +0.386
+``ring_in_*``                 +15.294  +0.337   +16.669  +0.201   +17.454  +0.105
+``ring_out_*`` and ``sts_*``  +16.267  +0.511   +17.319  +0.286   +17.893  +0.171
+every endpoint                +0.554   +0.282   +2.773   +0.167   +3.336   +0.098
 ============================  =======  =======  =======  =======  =======  =======
 
 The hold figures count the budgets' minimum delays of 0.0 ns. The second
@@ -131,12 +131,12 @@ of ``ppi_*``, and the eDP PHY's setup and hold become the output delay of
 ports                            setup    hold     setup    hold     setup    hold
                                  slow     slow     typical  typical  fast     fast
 ===============================  =======  =======  =======  =======  =======  =======
-``ppi_*`` from the D-PHY view    +8.362   +3.814   +9.954   +2.490   +10.917  +1.691
-``edp_*`` into the eDP PHY view  +4.339   +1.973   +5.424   +1.161   +6.044   +0.695
+``ppi_*`` from the D-PHY view    +8.515   +3.377   +10.040  +2.223   +10.964  +1.515
+``edp_*`` into the eDP PHY view  +3.391   +2.699   +4.826   +1.626   +5.637   +1.020
 ===============================  =======  =======  =======  =======  =======  =======
 
 All figures are in ns, from ``make port-slack`` on the layout of commit
-e64c262 (run r19). The D-PHY view changes its outputs no earlier than 4.46 ns
+fe33476 (run r23). The D-PHY view changes its outputs no earlier than 4.46 ns
 after its clock pin at the slow corner and 1.98 ns at the fast corner, far
 later than the budget's 0.0 ns.
 
@@ -164,50 +164,56 @@ timing, which counts the PHY's clock pin against the block's registers.
 
 Insertion delay from the clock pin at the slow corner with the derates and the
 extracted parasitics, from the project's clock report
-(``scripts/clock_report.tcl``) on the release 2.0 layout:
+(``scripts/clock_report.tcl``) on the release 2.1 layout (commit fe33476,
+run r23):
 
 =============  ===========  ======  ======  ======  ======
 clock          sinks        count   min     mean    max
 =============  ===========  ======  ======  ======  ======
-lclk           flops        3101    1.620   1.772   1.970
-lclk           SRAM clocks  8       1.528   1.554   1.609
-dsi_byteclk    flops        1907    1.316   1.411   1.520
-dsi_byteclk    SRAM clocks  8       1.287   1.351   1.381
-rclk           flops        716     1.290   1.338   1.399
+lclk           flops        2885    1.819   2.105   2.297
+lclk           SRAM clocks  8       1.718   1.821   2.019
+dsi_byteclk    flops        1907    1.481   1.655   1.836
+dsi_byteclk    SRAM clocks  8       1.463   1.618   1.715
+rclk           flops        716     1.445   1.473   1.502
 =============  ===========  ======  ======  ======  ======
 
 Times are in ns. The SRAM clocks are ``B_CLK`` on ``lclk`` and ``A_CLK`` on
-``dsi_byteclk``. The worst clock-pin slew at the typical corner is 54.9 ps in
-the clock report. The mean arrival at the registers, midway between early and
-late, which the port budgets count from, is as follows in the head of the
-functional SDC view of the closed layout. Run ``release3`` of the sign-off
-command gives 1.958, 1.597 and 1.291 ns at the slow corner for ``lclk``,
-``dsi_byteclk`` and ``rclk``, within 0.1 ns of the view, and a worst
-clock-pin slew of 52.7 ps at the typical corner.
+``dsi_byteclk``. The latest ``lclk`` flop is reached 0.33 ns later than in
+release 2.0 (2.297 against 1.970 ns), 0.40 ns under the 2.7 ns bound. The
+worst clock-pin slew at the typical corner is 64.2 ps in the clock report
+(``u_raster.bs_done``). The sign-off run r23 gives a worst clock-pin slew of
+@@R23:clock-pin slew, typical, ps@@ at the typical corner.
+
+The mean arrival at the registers, midway between early and late, which the
+port budgets count from, is as follows in the head of the functional SDC view
+of the release 2.1 layout. The sign-off run r23 gives
+@@R23:lclk mean arrival, slow, ns@@, @@R23:dsi_byteclk mean arrival, slow, ns@@
+and @@R23:rclk mean arrival, slow, ns@@ at the slow corner for ``lclk``,
+``dsi_byteclk`` and ``rclk``.
 
 =============  ========  ========  ========
 clock          slow      typical   fast
 =============  ========  ========  ========
-lclk           1.680     1.040     0.670
-dsi_byteclk    1.324     0.833     0.548
-rclk           1.247     0.783     0.515
+lclk           2.004     1.234     0.795
+dsi_byteclk    1.564     0.967     0.627
+rclk           1.382     0.861     0.560
 =============  ========  ========  ========
 
 The clock trunks, from each root to the buffer level above the leaf drivers,
 are routed with a non-default rule at double width (0.40 um) and spacing on
-Metal4 and Metal5. Trunk wire by layer and width on the release 2.0 layout,
+Metal4 and Metal5. Trunk wire by layer and width on the release 2.1 layout,
 from the project's trunk check (``scripts/check_trunks.py``), in um:
 
 =============  =====  ==============  ==============  ==========  ============
 clock          nets   Metal4 0.40 um  Metal5 0.40 um  trunk       pin access,
                                                                   Metal1-3
 =============  =====  ==============  ==============  ==========  ============
-lclk           73     10011.7         13159.9         23171.6     76.5
-dsi_byteclk    41     3575.9          7099.3          10675.1     63.4
-rclk           17     1140.6          1422.9          2563.5      6.1
+lclk           102    8551.8          13537.4         22089.3     84.5
+dsi_byteclk    59     5530.4          7507.5          13037.9     66.8
+rclk           19     760.5           1334.9          2095.4      9.6
 =============  =====  ==============  ==============  ==========  ============
 
-All 36.4 mm of trunk wire is on Metal4 and Metal5 at double width, and the
+All 37.2 mm of trunk wire is on Metal4 and Metal5 at double width, and the
 trunk check passes. The pin access is wire of the trunk nets on Metal1 to
 Metal3 at single width, in pieces of at most 2 um where a trunk reaches a
 pin, and is not counted as trunk.
@@ -245,30 +251,31 @@ test_mode      1      bypasses the reset synchronizers, held at 0 in functional 
 =======  =============  ======
 chain    clock          flops
 =======  =============  ======
-0        lclk           775
-1        lclk           775
-2        lclk           776
-3        lclk           775
+0        lclk           721
+1        lclk           721
+2        lclk           722
+3        lclk           721
 4        dsi_byteclk    636
 5        dsi_byteclk    636
 6        dsi_byteclk    635
 7        rclk           716
 =======  =============  ======
 
-The eight chains of the release 2.0 layout's scan plan hold all 5,724 flops
-of the block, none of them mixing clocks, so no lock-up latches are needed and the three clocks need no phase
-relation during shift. In shift, ``test_mode`` and ``scan_en`` are held at 1,
-the three resets are held high (with ``test_mode`` at 1 they act on the flops
-directly, and a low reset clears the chains), and each chain's clock port is
-pulsed at 20 MHz. A full load takes 776 shift clocks on ``lclk``. The scan
-inputs and outputs have 20 ns of the 50 ns period outside the block, from the
-mean clock arrival at the registers, as in the ``shift`` constraints. The
-project's scan shift simulation flushes a pattern through every chain of the
-final netlist this way.
+The eight chains of the release 2.1 layout's scan plan hold all 5,508 flops
+of the block, none of them mixing clocks, so no lock-up latches are needed
+and the three clocks need no phase relation during shift. In shift,
+``test_mode`` and ``scan_en`` are held at 1, the three resets are held high
+(with ``test_mode`` at 1 they act on the flops directly, and a low reset
+clears the chains), and each chain's clock port is pulsed at 20 MHz. A full
+load takes 722 shift clocks on ``lclk``. The scan inputs and outputs have 20
+ns of the 50 ns period outside the block, from the mean clock arrival at the
+registers, as in the ``shift`` constraints. The project's scan shift
+simulation flushes a pattern through every chain of the final netlist this
+way.
 
 In functional mode ``scan_en`` and ``test_mode`` must be tied or driven to 0.
 Every clock gate takes ``scan_en`` as its test enable. The project's gating
-report counts 3,554 of the 5,724 registers (62.1%) behind a clock gate.
+report counts 3,362 of the 5,508 registers (61.0%) behind a clock gate.
 
 Supplies and power grid
 -----------------------
@@ -287,12 +294,16 @@ analysis feeds the block at those crossings, with ``VDD`` straps at
 y = 100, 300, ..., 1100 um and ``VSS`` straps at y = 200, 400, ..., 1200 um,
 so each net is fed every 200 um in y and every 50 um in x. With this feed
 pitch the static IR drop is analyzed at the slow corner with the power of the
-workload run (28.03 mW), against the block's 24 mV per rail. Only the figures
-of the sign-off command are given here.
+workload run, against the block's 24 mV per rail. Only the figures of the
+sign-off command are given here. On the release 2.1 layout the sign-off run
+r23 gives @@R23:IR drop VDD, mV@@ on ``VDD`` and @@R23:IR drop VSS, mV@@ on
+``VSS``, at a power of @@R23:power total, mW@@, with the worst points at
+@@R23:worst IR point of VDD and of VSS, um@@.
 
-The same analysis was run on the release 1.0 layout with the same power at
-coarser TopMetal2 pitches, each with the ``VSS`` straps half a pitch above
-the ``VDD`` straps (*Runs*, r14):
+The same analysis was run on the release 1.0 layout with its own power of
+28.03 mW at coarser TopMetal2 pitches, each with the ``VSS`` straps half a
+pitch above the ``VDD`` straps (*Runs*, r14). These figures are those of
+release 1.0 and were not measured again:
 
 =========  ====================  ====================  =======  =======  ===========
 pitch      ``VDD`` straps, y     ``VSS`` straps, y     VDD      VSS      run
@@ -302,28 +313,31 @@ pitch      ``VDD`` straps, y     ``VSS`` straps, y     VDD      VSS      run
 800 um     400, 1200             800                   2.29 mV  3.36 mV  ``feed800``
 =========  ====================  ====================  =======  =======  ===========
 
-Strap positions are in um, and every strap crosses the whole block. At every
-pitch the worst point of ``VDD`` is at (1751.98, 287.77) and that of ``VSS``
-at (1911.72, 283.12), both clock buffers in the east band, about 285 um above
-the south edge. The drop of the chip's own grid from its pads to the block's
-pins adds to the block's drop, so the chip's budget has to leave the block
-its 24 mV. Another feed is analyzed by writing its feed points with ``make
-power-sources`` and running ``make ir-feed`` on the routed build.
+Strap positions are in um, and every strap crosses the whole block. On the
+release 1.0 layout the worst point of ``VDD`` is at (1751.98, 287.77) at
+every pitch and that of ``VSS`` at (1911.72, 283.12), both clock buffers in
+the east band, about 285 um above the south edge. The drop of the chip's own
+grid from its pads to the block's pins adds to the block's drop, so the
+chip's budget has to leave the block its 24 mV. Another feed is analyzed by
+writing its feed points with ``make power-sources`` and running ``make
+ir-feed`` on the routed build.
 
 Power is analyzed at the slow corner on the activity of the workload run
-(four-lane video at the full input rate, 348.8 us). Run ``release3`` of the
-sign-off command gives:
+(four-lane video at the full input rate, 348.8 us). The sign-off run r23 on
+the release 2.1 layout gives:
 
-==========================  =======
+==========================  ======================================
 group                       mW
-==========================  =======
-sequential                  13.46
-clock tree                  6.78
-SRAM macros                 4.04
-combinational               3.76
-total                       28.03
-of which leakage            0.05
-==========================  =======
+==========================  ======================================
+sequential                  @@R23:power sequential, mW@@
+clock tree                  @@R23:power clock tree, mW@@
+SRAM macros                 @@R23:power SRAM macros, mW@@
+combinational               @@R23:power combinational, mW@@
+total                       @@R23:power total, mW@@
+of which leakage            @@R23:power leakage, mW@@
+==========================  ======================================
+
+Release 2.0 drew 28.16 mW in total (run r19).
 
 Memories
 --------
@@ -343,7 +357,13 @@ pins                                  tied to
 ``A_DLY``, ``B_DLY``                  1
 ====================================  ==========================================================
 
-In this release the SRAMs have no test access from outside the block. No
+The pins keep these levels in every release. Since release 2.1 the tied
+pins of one macro share a tie cell, up to eight pins within 20 um of the
+first pin of their group, and the tied inputs of standard cells share one,
+up to eight in a square of 40 um. The tie nets are kept from buffering and
+repair, and every load is within 60 um of its tie cell.
+
+In every release the SRAMs have no test access from outside the block. No
 BIST port of any macro reaches a block pin, and no scan path reaches the
 macros' arrays. The scan chains hold the flops that drive the macros' inputs
 and capture their read data, but there is no scan wrapper or bypass around
@@ -391,7 +411,7 @@ Hand-off views
 ``make views`` builds the hand-off folder ``build/brg_vcore/views/`` from the
 final database, each view in a layout session of its own, and
 ``make check-views`` reads it back. The figures of this chapter were taken
-from the views of the release 2.0 layout (commit e64c262, run r19).
+from the views of the release 2.1 layout (commit fe33476, run r23).
 
 ==========================  ==============================================================
 file                        content
@@ -454,8 +474,8 @@ The SPEF files come from one extraction with the kit's reference rules
 through ``*C_UNIT``, the spread of the sign-off parasitics, and keep its
 resistance. Each file names its extraction corner in its first line. Timed
 with these files (``make port-slack``, every endpoint), the block's worst
-setup slack at the slow corner is +0.795 ns and its worst hold slack at the
-fast corner +0.075 ns.
+setup slack at the slow corner is +0.554 ns and its worst hold slack at the
+fast corner +0.098 ns.
 
 The SDC files are plain SDC that any timer reads without the project's
 scripts. The port budgets are written out as numbers with a ``-reference_pin``
@@ -475,23 +495,27 @@ requires every one of them to fail.
 Releases
 --------
 
-Release 2.0 is the design of this tree. It builds from the RTL, constraints
-and scripts of the repository, and ``make views`` writes its views into
-``build/brg_vcore/views/``. Releases 1.0 and 1.1 are not built from this tree.
-Their views come from commit 616eaac, where ``make signoff`` builds release
-1.0 into ``build/brg_vcore/views/`` and release 1.1, the ECO on the routed
-release 1.0 block, into ``build/brg_vcore_eco1/views/``. A chip takes the
-whole view set of one release and never mixes files of two sets.
+Release 2.1 is the design of this tree. ``make views`` builds its view set
+into ``build/brg_vcore/views/``, and ``make signoff`` builds the layout, the
+views and their read-back check before the sign-off run (run r23 on commit
+fe33476). Each earlier release is built from its own commit in a clean clone
+with ``git checkout`` and ``make signoff``. Release 2.0 is commit e64c262
+(run r19), which writes its views into ``build/brg_vcore/views/``. Releases
+1.0 and 1.1 are commit 616eaac, which builds release 1.0 into
+``build/brg_vcore/views/`` and release 1.1, the ECO on the routed release 1.0
+block, into ``build/brg_vcore_eco1/views/``. A chip takes the whole view set
+of one release and never mixes files of two sets.
 
-===================  ===============================  ===============================  ===============================
-item                 release 1.0                      release 1.1                      release 2.0
-===================  ===============================  ===============================  ===============================
-source               commit 616eaac                   commit 616eaac                   this tree
-views folder         ``build/brg_vcore/views/``       ``build/brg_vcore_eco1/views/``  ``build/brg_vcore/views/``
-``VERSION``          0x01                             0x02                             0x03
-``LANE_POLARITY``    none                             at 0x21                          at 0x21
-PHY Liberty          slow                             slow                             slow, typical, fast
-===================  ===============================  ===============================  ===============================
+===================  ===========================  ===============================  ===========================  ===========================
+item                 release 1.0                  release 1.1                      release 2.0                  release 2.1
+===================  ===========================  ===============================  ===========================  ===========================
+source               commit 616eaac               commit 616eaac                   commit e64c262               this tree (commit fe33476)
+views folder         ``build/brg_vcore/views/``   ``build/brg_vcore_eco1/views/``  ``build/brg_vcore/views/``   ``build/brg_vcore/views/``
+sign-off run         r12, again in r16            r16, ``brg_vcore_eco1``          r19, ``brg_vcore``           r23, ``brg_vcore``
+``VERSION``          0x01                         0x02                             0x03                         0x03
+``LANE_POLARITY``    none                         at 0x21                          at 0x21                      at 0x21
+PHY Liberty          slow                         slow                             slow, typical, fast          slow, typical, fast
+===================  ===========================  ===============================  ===========================  ===========================
 
 Release 1.1 added ``LANE_POLARITY`` (*Interface of brg_vcore*, "Lane
 polarity") by an ECO of 331 cells beside the unchanged cells of release 1.0.
@@ -499,35 +523,91 @@ Release 2.0 has the register in its RTL at the same address and with the same
 function, and ``VERSION`` reads 0x03. Software written for release 1.1 runs on
 release 2.0 unchanged, apart from a check of ``VERSION``.
 
-Release 2.0 is laid out again from its RTL on the outline that was frozen for
-release 1.0. The die, the pins with their layers, places and order, the
-supply straps and the macro places are those given in the sections above, so
-release 2.0 replaces either release 1.x in the chip with no change to the
-chip's floorplan, its PHY wiring or its TopMetal2 grid. Its cells, nets, clock
-tree and scan chains are new, so its netlist, SPEF, Liberty models, SDC files
-and LEF obstructions differ from those of both earlier releases.
+Every release is laid out on the outline that was frozen for release 1.0. The
+die, the pins with their layers, places and order, the supply straps and the
+macro places are those given in the sections above, so any release replaces
+another in the chip with no change to the chip's floorplan, its PHY wiring or
+its TopMetal2 grid. Releases 2.0 and 2.1 are each laid out again from their
+RTL, so their cells, nets, clock trees and scan chains are new, and their
+netlist, SPEF, Liberty models, SDC files and LEF obstructions differ from
+those of every other release. The PHY views are the same files in releases
+2.0 and 2.1.
 
-The views of the three releases differ as follows:
+The views of the four releases differ as follows:
 
-==================================  ===============================  ===============================  ===============================
-item                                release 1.0                      release 1.1                      release 2.0
-==================================  ===============================  ===============================  ===============================
-registers, all scan flops           5,570                            5,618                            5,724
-chain lengths 0 to 7                739 739 738 739 636 636 635 708  750 743 755 747 636 636 635 716  775 775 776 775 636 636 635 716
-full scan load                      739 shift clocks                 755 shift clocks                 776 shift clocks
-registers behind a clock gate       3,534 (63.4%)                    3,554 (63.3%)                    3,554 (62.1%)
-``lclk`` insertion delay, flops     2.170 ns                         2.172 ns                         1.970 ns
-``edp_*`` port slack, setup slow    +2.719 ns                        +2.719 ns                        +3.348 ns
-``edp_*`` port slack, hold fast     +0.262 ns                        +0.263 ns                        +0.175 ns
-worst endpoint, setup slow (views)  +0.507 ns                        +0.379 ns                        +0.795 ns
-worst endpoint, hold fast (views)   +0.069 ns                        +0.069 ns                        +0.075 ns
-==================================  ===============================  ===============================  ===============================
+==================================  ===============================  ===============================  ===============================  ===============================
+item                                release 1.0                      release 1.1                      release 2.0                      release 2.1
+==================================  ===============================  ===============================  ===============================  ===============================
+registers, all scan flops           5,570                            5,618                            5,724                            5,508
+chain lengths 0 to 7                739 739 738 739 636 636 635 708  750 743 755 747 636 636 635 716  775 775 776 775 636 636 635 716  721 721 722 721 636 636 635 716
+full scan load                      739 shift clocks                 755 shift clocks                 776 shift clocks                 722 shift clocks
+registers behind a clock gate       3,534 (63.4%)                    3,554 (63.3%)                    3,554 (62.1%)                    3,362 (61.0%)
+``lclk`` insertion delay, flops     2.170 ns                         2.172 ns                         1.970 ns                         2.297 ns
+``edp_*`` port slack, setup slow    +2.719 ns                        +2.719 ns                        +3.348 ns                        +2.745 ns
+``edp_*`` port slack, hold fast     +0.262 ns                        +0.263 ns                        +0.175 ns                        +0.386 ns
+worst endpoint, setup slow (views)  +0.507 ns                        +0.379 ns                        +0.795 ns                        +0.554 ns
+worst endpoint, hold fast (views)   +0.069 ns                        +0.069 ns                        +0.075 ns                        +0.098 ns
+==================================  ===============================  ===============================  ===============================  ===============================
 
 The port figures of releases 1.0 and 1.1 come from ``make port-slack`` and
 ``make eco-port-slack`` on each view set at commit 616eaac, those of release
-2.0 from ``make port-slack`` at commit e64c262. The worst endpoint of the release 1.1 views
-is the recovery check of the link reset at a reset leaf that took a new
+2.0 from ``make port-slack`` at commit e64c262, and those of release 2.1 from
+``make port-slack`` at commit fe33476. The worst endpoint of the release 1.1
+views is the recovery check of the link reset at a reset leaf that took a new
 register.
+
+Changes from release 2.0
+------------------------
+
+Release 2.1 has the function, the register map and the ports of release 2.0.
+``VERSION`` still reads 0x03, because the register map is unchanged, and
+software written for release 2.0 runs on release 2.1 as it is. The pins,
+their layers, places and order, the outline, the supply straps and the macro
+places are those of release 2.0, so the chip's floorplan, PHY wiring and
+TopMetal2 grid stay as they are.
+
+Inside the block the release recovers cell area to start at 51.7%
+utilization of the frozen core: the packer's staging window holds 24 bytes
+in place of 48 (the late column reads keep at most 16, and the throughput is
+the same), tied pins share tie cells, synthesis maps for area where paths
+have slack, and the smaller netlist is placed at a density of 0.5,
+routability-driven, and routed again (*Runs*, r20 to r22). The chip sees
+this only through the views:
+
+* The timing at the ports, the insertion delays and the mean clock
+  arrivals are new (sections "Port timing" and "Clocks"). Every port budget
+  is still met at the three corners.
+* Every view of the block is new. The PHY views are unchanged.
+* The scan chains are shorter on ``lclk``. The chip's scan patterns must be
+  generated again for the new chains and flop order.
+* The block holds fewer instances and far fewer tie cells.
+
+==================================  ===================================  ===================================
+item                                release 2.0                          release 2.1
+==================================  ===================================  ===================================
+scan flops                          5,724                                5,508
+chain lengths 0 to 7                775 775 776 775 636 636 635 716      721 721 722 721 636 636 635 716
+full scan load                      776 shift clocks                     722 shift clocks
+standard cells, without fill        39,025                               35,196
+cell area, without fill             688,797 um2                          652,489 um2
+tie cells (``tielo``, ``tiehi``)    2,587 (1,776, 811)                   610 (251, 359)
+clock gates                         86                                   86
+SRAM macros                         8                                    8
+``lclk`` insertion delay, max       1.970 ns to flops, 1.609 ns to       2.297 ns to flops, 2.019 ns to
+                                    ``B_CLK``                            ``B_CLK``
+``dsi_byteclk`` insertion, max      1.520 ns to flops, 1.381 ns to       1.836 ns to flops, 1.715 ns to
+                                    ``A_CLK``                            ``A_CLK``
+mean arrival, slow (SDC view)       1.680, 1.324, 1.247 ns               2.004, 1.564, 1.382 ns
+clock-pin slew, typical (report)    98.6 ps                              64.2 ps
+clock trunk wire                    36.4 mm                              37.2 mm
+power, workload, slow               28.16 mW (r19)                       @@R23:power total, mW@@
+==================================  ===================================  ===================================
+
+The cell figures are counted in the netlist view (``brg_vcore.v``) of each
+release, with the sizes of the standard-cell LEF. The mean arrivals are
+those of ``lclk``, ``dsi_byteclk`` and ``rclk``. The figures of release 2.0 belong to
+its layout of commit e64c262 (run r19), those of release 2.1 to the layout of
+commit fe33476 (run r23).
 
 All views are built by the Makefile from the repository and the installed
 tools. The README states whether the block is signed off and lists every open
