@@ -338,10 +338,11 @@ read-budget:
 full-frame:
 	bash tests/regress/run_full_frame.sh
 
-# every gated unit proved equal to its ungated form from reset, and its faulty copies refuted
+# the gated units against their ungated forms from reset, pkt_parse against its copy with the
+# loop_keep mutant, and their faulty copies; tu_pack at STAGE_BYTES, by default the RTL's
 .PHONY: gate-equivalence
 gate-equivalence:
-	bash tests/regress/run_gate_equivalence.sh $(RTL_DIR) $(B)/gate_equivalence
+	STAGE_BYTES=$(STAGE_BYTES) bash tests/regress/run_gate_equivalence.sh $(RTL_DIR) $(B)/gate_equivalence
 
 # feed points of the IR drop analysis, regenerated when the outline or grid changes:
 # the sign-off feed every 200 um and the coarser chip feeds of ir-feed
