@@ -370,7 +370,8 @@ reason of the two window rows below.
        after the release is taken (see "DSI reset release").
    * - ``pkt_parse``: ``loop_keep`` stuck at 1 for a payload that starts in
        the word (``last0 > 7``)
-     - survives in release 2.0 and at 24 bytes, equivalent
+     - survives in release 2.0 and at 24 bytes, argued equivalent, proof
+       undecided after 1,200 s
      - See below. Drawn again since the late reads changed the draw.
 
 With ``loop_keep`` stuck at 1 for a new payload, the running checksum state is
@@ -379,8 +380,29 @@ read only for a payload that continues from the previous word, and each such
 payload loaded it itself in that word. A payload that ends in this word never
 continues, a second header in the word starts its payload in the next word
 from the seed, and a payload at byte 7 behind a finished one is seeded by
-``seed_last``, which takes precedence in the same load. No comparison reads
-the extra value.
+``seed_last``, which takes precedence in the same load. A trial of this
+argument as a property of ``pkt_parse`` alone found one more read. When the
+payload ends at byte 4 and the next word holds fewer than three bytes, the
+header at byte 7 cannot be read, ``next_header`` falls below zero, and the
+rest of the burst is taken as a payload that continues. Its words read the extra value and load values
+derived from it, but none compares: the payload seems to end 131,068 bytes
+later, the words after one of fewer than three bytes hold two bytes at most,
+too few for a checksum, and the end of the burst clears the packet state.
+No comparison reads the extra value.
+
+The equivalence was tried in the gate equivalence (see "Gate equivalence"):
+``pkt_parse`` against its copy with the mutant, both with the kit's clock
+gate cell, every output compared, from reset and without a depth bound. It
+assumes three rules that ``lane_merge`` keeps by its construction, damaged
+bursts included: a word holds 1, 2, 3 or 8 bytes, no word holds more bytes
+than the one before it in its burst, since a lane that has ended stays
+ended, and ``mrg_valid`` and ``mrg_end`` are never high in one clock.
+Without them, longer words after the short one could carry the extra value
+to the comparison at the end of the seeming payload. The proof stopped
+undecided at the bound of 1,200 s (frame 7, in the run of the table in "Gate equivalence"), so the survivor stays listed
+as argued. A copy whose ``loop_keep`` is 0 for a new
+payload that continues, so that the next word reads a stale state, was
+refuted in the same run.
 
 Equivalence is proved by the sign-off command between the final netlist and
 the synthesized netlist and the RTL, in functional mode with ``scan_en`` and
@@ -421,3 +443,91 @@ an unreadable file. ``make signoff`` reads the file of the build again, and
 over, a missing file and six files in other forms fail.
 
 Each own check is made to fail once on a damaged input before it is trusted.
+
+Gate equivalence
+----------------
+
+The clock gates that follow the rule of *Microarchitecture of brg_vcore*,
+"Clock gates and resets", give the gated design the state and outputs of the
+ungated one, and ``make gate-equivalence`` proves this unit by unit. Each
+proof compares two copies of a unit in one model: the ungated form, whose
+``icg`` passes the clock unchanged, and the RTL, whose ``icg`` holds the
+kit's ``sg13g2_slgcp_1`` with its latch. The clock is an input of the model,
+so one clock takes two steps or more. The reset is asserted in the first
+step and free after it, ``scan_en`` is held at 0, and every other input is
+free in every step. Property directed reachability proves that the outputs
+are equal in every reachable state, so a proof needs no depth bound. Every
+unit has a faulty copy in ``tests/cases/gate_equivalence`` that must end in
+a counterexample, and a proof that ends without a verdict fails the check.
+
+Two proofs are bounded attempts: ``tu_pack`` on its outputs, and
+``pkt_parse`` against its copy with the ``loop_keep`` mutant (see
+"Sign-off checks"). Each reports UNDECIDED when it reaches the time-out of
+1,200 s (``PROOF_TIMEOUT``), which does not fail the check, and stays listed
+as unproven. A counterexample or an error in either still fails, and so does
+a faulty copy of either that is not refuted. Both units reset every flop, so
+both copies start from one state, and signal correspondence merges the
+registers that they share before the search.
+
+The figures below come from one ``make gate-equivalence THREADS=3`` at
+commit 7f02594 (1,202 s) and, beside it on the same machine, the same script
+with ``STAGE_BYTES=24 UNITS=tu_pack`` (1,005 s). Frames are the deepest that
+pdr opened, and a step is half a clock or less.
+
+====================================  =========  ======  ==========  ==============================
+job                                   method     frames  time        result
+====================================  =========  ======  ==========  ==============================
+``tu_pack``, ``STAGE_BYTES`` 48       scorr,pdr  20      1,201 s     undecided at the bound
+``tu_pack``, ``STAGE_BYTES`` 24       scorr,pdr  38      933 s       proved
+``pkt_parse`` against the mutant      scorr,pdr  7       1,201 s     undecided at the bound
+``ring_node``                         pdr        77      112 s       proved
+``lane_enc``                          pdr        17      23 s        proved
+``lane_merge``                        pdr        16      1 s         proved
+``evt_count``, DSI events             pdr        19      0 s         proved
+``evt_count``, link events            pdr        19      0 s         proved
+``tu_pack.rot_without_zero``, 48      scorr,pdr  \-      75 s        counterexample at step 22
+``tu_pack.rot_without_zero``, 24      scorr,pdr  \-      71 s        counterexample at step 36
+``pkt_parse_loop_keep.keep_dropped``  scorr,pdr  \-      33 s        counterexample at step 42
+``ring_node``, two faults             pdr        \-      6 and 17 s  counterexample at step 7 and 9
+``lane_enc``, three faults            pdr        \-      2 to 7 s    counterexample at step 4 to 6
+``lane_merge``, one fault             pdr        \-      0 s         counterexample at step 4
+``evt_count``, one fault each         pdr        \-      0 s         counterexample at step 2 and 4
+====================================  =========  ======  ==========  ==============================
+
+The faulty copy of ``tu_pack`` opens its rotator gate only for real
+columns, so that zero columns leave the last word in the rotator. That of
+``pkt_parse`` drops the load of the running checksum for a new payload that
+continues into the next word.
+
+``tu_pack`` gates the byte rotator (``rot``) and the staging window
+(``win``), whose bytes above the window level the ungated registers would
+replace in every clock, so the two forms differ register by register and
+only the outputs are compared. With every input free they differ at the
+outputs as well. In a trial without assumptions, plans with a row start on a
+data clock consumed window bytes that no read had delivered, and the two
+forms handed on different stale bytes. The proof therefore assumes three
+rules of the raster and ``rb_read`` (in
+``tests/cases/gate_equivalence/assumptions``), which stay unproven for them:
+
+* no row starts in a clock with data;
+* the window level plus the columns taken in a clock never falls below the
+  bytes that the plan of that clock consumes;
+* in a clock that takes no column, the level covers the bytes that the plan
+  needs.
+
+The second and third rules are what the read decision and its zero columns
+are built to keep (*Microarchitecture of brg_vcore*, "Staging window"). Each
+was added after a counterexample that broke it, the third after one in which
+a plan needed bytes past the line end with no column ready. Under the three
+rules the outputs are proved equal at ``STAGE_BYTES`` 24, and the proof at
+48, the window of ``brg_vcore`` in release 2.0, stopped undecided at the
+bound (table above). ``make gate-equivalence STAGE_BYTES=24`` runs the check
+at 24 bytes.
+
+The other load-enable gates were not tried, and stay unproven:
+``cdc_handshake`` (hold and capture), ``lane_align`` (buffer entries),
+``pkt_parse`` (word hold, window, decode and output) with ``pkt_crc``
+(running checksum and compare), ``raster`` (settings), ``rb_read``
+(capture) and ``rb_write`` (accumulator and write data). Like those of
+``tu_pack``, their registers hold values that the ungated registers would
+not, so only a proof on the outputs can apply.

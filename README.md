@@ -132,9 +132,12 @@ cannot test the memories; the scramblers of unused lanes run free, because
 a lane-count change need not pass through link training; the `meet`,
 read-budget, fault and full frame runs use probes, copies or lengths that
 the sign-off bench cannot take and run outside the sign-off command and CI;
-the clock gates of `tu_pack` and the other load-enable gates are not proved
-against an ungated form, because they hold data that the ungated registers
-would not; the read budget holds per column, counted to the first of its
+the load-enable gates of `tu_pack` and the other units hold data that the
+ungated registers would not, so they can only be proved on the outputs:
+with three rules of its drivers assumed, `tu_pack` is proved equal to its
+ungated form at `STAGE_BYTES` 24 and stayed undecided after 20 minutes at
+48, and the other units were not tried (*Verification plan*, "Gate
+equivalence"); the read budget holds per column, counted to the first of its
 bytes to leave, and the later bytes of a column that a transfer unit splits
 can wait through the fill (up to 39 link clocks in the model at the lowest
 valid count); three mutants survive the sign-off draw of release 2.0: two act on staging
@@ -162,7 +165,7 @@ PDK under `$PDK_ROOT`.
 | `make signoff` | the layout, its views and the project's own checks (clock report, trunks, scan shift, four-state run, gating report, floorplan and scan targets, pin order, the meet run, the read budget, the gate equivalence, the polarity and DSI reset faulty designs), then the sign-off run; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make port-slack` | slack of every port group against its budget and the PHY views, at the slow, typical and fast corners |
 | `make ir-feed` | static IR drop of a routed build with the chip's TopMetal2 straps every 400 and 800 um |
-| `make full-frame`, `make bench-meet`, `make read-budget`, `make gate-equivalence` | one whole 1920x1200 frame at 60 Hz on two lanes; the requests that meet in one clock; link clocks from each buffer read address to the first byte of it on the lanes; the gated units against their ungated forms |
+| `make full-frame`, `make bench-meet`, `make read-budget`, `make gate-equivalence` | one whole 1920x1200 frame at 60 Hz on two lanes; the requests that meet in one clock; link clocks from each buffer read address to the first byte of it on the lanes; the gated units against their ungated forms, with `tu_pack` (at `STAGE_BYTES`, by default the RTL's) and `pkt_parse` against its `loop_keep` mutant as bounded attempts |
 | `make polarity-faults`, `make reset-faults` | the `polarity` and `rst_dsi` runs against their faulty designs |
 | `tests/regress/run_stage_bytes.sh` | the `one_lane`, `fill`, `workload`, `wuxga2` and `window` runs at `STAGE_BYTES` 24, 32 and 48 |
 
