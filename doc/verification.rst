@@ -524,10 +524,14 @@ rules the outputs are proved equal at ``STAGE_BYTES`` 24, and the proof at
 bound (table above). ``make gate-equivalence STAGE_BYTES=24`` runs the check
 at 24 bytes.
 
-The other load-enable gates were not tried, and stay unproven:
-``cdc_handshake`` (hold and capture), ``lane_align`` (buffer entries),
-``pkt_parse`` (word hold, window, decode and output) with ``pkt_crc``
-(running checksum and compare), ``raster`` (settings), ``rb_read``
-(capture) and ``rb_write`` (accumulator and write data). Like those of
-``tu_pack``, their registers hold values that the ungated registers would
-not, so only a proof on the outputs can apply.
+The other load-enable gates stay unproven. Trials of ``raster``,
+``lane_align`` and ``rb_write`` in the same set-up, with every input free,
+found their outputs different within three clocks, each in seconds
+(``cfg`` at step 2, ``head_data`` at step 4, ``a_din`` at step 6). Their
+gate is the only load enable of registers that drive an output directly, so
+the ungated form shows every new input at once, and a proof on their
+outputs would have to compare each output only where its valid or enable
+says that it is used. ``cdc_handshake`` (two clocks), ``rb_read`` (capture
+flops without a reset) and the gates of ``pkt_parse`` with ``pkt_crc`` (word
+hold, window, decode, output, running checksum and compare) were not
+tried.
