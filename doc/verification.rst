@@ -471,13 +471,15 @@ registers that they share before the search.
 
 The figures below come from one ``make gate-equivalence THREADS=3`` at
 commit 7f02594 (1,202 s) and, beside it on the same machine, the same script
-with ``STAGE_BYTES=24 UNITS=tu_pack`` (1,005 s). Frames are the deepest that
-pdr opened, and a step is half a clock or less.
+with ``STAGE_BYTES=24 UNITS=tu_pack`` (1,005 s). A later run of that script
+with ``STAGE_BYTES=32`` (1,301 s) gave the rows at 32 bytes. Frames are the
+deepest that pdr opened, and a step is half a clock or less.
 
 ====================================  =========  ======  ==========  ==============================
 job                                   method     frames  time        result
 ====================================  =========  ======  ==========  ==============================
 ``tu_pack``, ``STAGE_BYTES`` 48       scorr,pdr  20      1,201 s     undecided at the bound
+``tu_pack``, ``STAGE_BYTES`` 32       scorr,pdr  17      1,201 s     undecided at the bound
 ``tu_pack``, ``STAGE_BYTES`` 24       scorr,pdr  38      933 s       proved
 ``pkt_parse`` against the mutant      scorr,pdr  7       1,201 s     undecided at the bound
 ``ring_node``                         pdr        77      112 s       proved
@@ -486,6 +488,7 @@ job                                   method     frames  time        result
 ``evt_count``, DSI events             pdr        19      0 s         proved
 ``evt_count``, link events            pdr        19      0 s         proved
 ``tu_pack.rot_without_zero``, 48      scorr,pdr  \-      75 s        counterexample at step 22
+``tu_pack.rot_without_zero``, 32      scorr,pdr  \-      98 s        counterexample at step 30
 ``tu_pack.rot_without_zero``, 24      scorr,pdr  \-      71 s        counterexample at step 36
 ``pkt_parse_loop_keep.keep_dropped``  scorr,pdr  \-      33 s        counterexample at step 42
 ``ring_node``, two faults             pdr        \-      6 and 17 s  counterexample at step 7 and 9
@@ -519,9 +522,9 @@ The second and third rules are what the read decision and its zero columns
 are built to keep (*Microarchitecture of brg_vcore*, "Staging window"). Each
 was added after a counterexample that broke it, the third after one in which
 a plan needed bytes past the line end with no column ready. Under the three
-rules the outputs are proved equal at ``STAGE_BYTES`` 24, and the proof at
-48, the window of ``brg_vcore`` in release 2.0, stopped undecided at the
-bound (table above). ``make gate-equivalence STAGE_BYTES=24`` runs the check
+rules the outputs are proved equal at ``STAGE_BYTES`` 24, and the proofs at
+32 and at 48, the window of ``brg_vcore`` in release 2.0, stopped undecided
+at the bound (table above). ``make gate-equivalence STAGE_BYTES=24`` runs the check
 at 24 bytes.
 
 The other load-enable gates stay unproven. Trials of ``raster``,
