@@ -136,7 +136,7 @@ the load-enable gates of `tu_pack` and the other units hold data that the
 ungated registers would not, so they can only be proved on the outputs:
 with three rules of its drivers assumed, `tu_pack` is proved equal to its
 ungated form at `STAGE_BYTES` 24 and stayed undecided after 20 minutes at
-48, the outputs of the raster, `lane_align` and `rb_write` differ from
+32 and 48, the outputs of the raster, `lane_align` and `rb_write` differ from
 those of their ungated forms within three clocks, because the gate is the
 only load enable of registers that drive them, and the other units were not
 tried (*Verification plan*, "Gate equivalence"); the read budget holds per column, counted to the first of its
