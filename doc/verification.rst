@@ -473,7 +473,10 @@ The figures below come from one ``make gate-equivalence THREADS=3`` at
 commit 7f02594 (1,202 s) and, beside it on the same machine, the same script
 with ``STAGE_BYTES=24 UNITS=tu_pack`` (1,005 s). A later run of that script
 with ``STAGE_BYTES=32`` (1,301 s) gave the rows at 32 bytes. Frames are the
-deepest that pdr opened, and a step is half a clock or less.
+deepest that pdr opened, and a step is half a clock or less. A longer run of
+both bounded attempts with ``PROOF_TIMEOUT=2700`` stopped undecided as well,
+``tu_pack`` at 48 bytes at frame 21 and ``pkt_parse`` at frame 7, with both
+faulty copies refuted (2,702 s).
 
 ====================================  =========  ======  ==========  ==============================
 job                                   method     frames  time        result
