@@ -182,13 +182,13 @@ Times are in ns. The SRAM clocks are ``B_CLK`` on ``lclk`` and ``A_CLK`` on
 release 2.0 (2.297 against 1.970 ns), 0.40 ns under the 2.7 ns bound. The
 worst clock-pin slew at the typical corner is 64.2 ps in the clock report
 (``u_raster.bs_done``). The sign-off run r23 gives a worst clock-pin slew of
-@@R23:clock-pin slew, typical, ps@@ at the typical corner.
+62.7 ps (``u_raster.bs_done``) at the typical corner.
 
 The mean arrival at the registers, midway between early and late, which the
 port budgets count from, is as follows in the head of the functional SDC view
 of the release 2.1 layout. The sign-off run r23 gives
-@@R23:lclk mean arrival, slow, ns@@, @@R23:dsi_byteclk mean arrival, slow, ns@@
-and @@R23:rclk mean arrival, slow, ns@@ at the slow corner for ``lclk``,
+mean arrivals of 2.010, 1.546
+and 1.373 ns at the registers on the ports at the slow corner for ``lclk``,
 ``dsi_byteclk`` and ``rclk``.
 
 =============  ========  ========  ========
@@ -296,9 +296,9 @@ so each net is fed every 200 um in y and every 50 um in x. With this feed
 pitch the static IR drop is analyzed at the slow corner with the power of the
 workload run, against the block's 24 mV per rail. Only the figures of the
 sign-off command are given here. On the release 2.1 layout the sign-off run
-r23 gives @@R23:IR drop VDD, mV@@ on ``VDD`` and @@R23:IR drop VSS, mV@@ on
-``VSS``, at a power of @@R23:power total, mW@@, with the worst points at
-@@R23:worst IR point of VDD and of VSS, um@@.
+r23 gives 1.44 mV on ``VDD`` and 1.14 mV on
+``VSS``, at a power of 28.38 mW, with the worst points at
+(1729.5, 529.5) um and (1918.8, 661.9) um.
 
 The same analysis was run on the release 1.0 layout with its own power of
 28.03 mW at coarser TopMetal2 pitches, each with the ``VSS`` straps half a
@@ -324,17 +324,18 @@ ir-feed`` on the routed build.
 
 Power is analyzed at the slow corner on the activity of the workload run
 (four-lane video at the full input rate, 348.8 us). The sign-off run r23 on
-the release 2.1 layout gives:
+the release 2.1 layout gives, with the clock buffers and clock gates as the
+clock tree and the flip-flops and latches as sequential:
 
 ==========================  ======================================
 group                       mW
 ==========================  ======================================
-sequential                  @@R23:power sequential, mW@@
-clock tree                  @@R23:power clock tree, mW@@
-SRAM macros                 @@R23:power SRAM macros, mW@@
-combinational               @@R23:power combinational, mW@@
-total                       @@R23:power total, mW@@
-of which leakage            @@R23:power leakage, mW@@
+sequential                  13.76
+clock tree                  6.58
+SRAM macros                 4.04
+combinational               4.00
+total                       28.38
+of which leakage            0.05
 ==========================  ======================================
 
 Release 2.0 drew 28.16 mW in total (run r19).
@@ -600,7 +601,7 @@ SRAM macros                         8                                    8
 mean arrival, slow (SDC view)       1.680, 1.324, 1.247 ns               2.004, 1.564, 1.382 ns
 clock-pin slew, typical (report)    98.6 ps                              64.2 ps
 clock trunk wire                    36.4 mm                              37.2 mm
-power, workload, slow               28.16 mW (r19)                       @@R23:power total, mW@@
+power, workload, slow               28.16 mW (r19)                       28.38 mW
 ==================================  ===================================  ===================================
 
 The cell figures are counted in the netlist view (``brg_vcore.v``) of each

@@ -69,10 +69,11 @@ The first estimate is 31,000 instances, of which about 5,000 are scan flops.
 The outline was sized from synthesis at ``STAGE_BYTES`` 48, which gave about
 27,000 instances before the column reads and the clock gates of the lane
 encoders and the ring, and 28,197 with them (5,570 registers). With the late
-column reads and the staging window at 24 bytes (see "Staging window" below),
-synthesis gives 27,321 instances, 5,508 registers and 0.476 mm2 of cells
-(*Runs*, r20), so the plan is sized to that count and nothing is added to
-reach the first estimate. The SRAM LEF gives 702.83 x 136.97 um per macro.
+column reads, the staging window at 24 bytes (see "Staging window" below)
+and synthesis at high effort, synthesis gives 25,706 instances, 5,508
+registers and 0.463 mm2 of cells (*Runs*, r20 and r22), so the plan is sized
+to that count and nothing is added to reach the first estimate. With tie
+cells shared among nearby tied pins, the floorplan starts at 51.7%. The SRAM LEF gives 702.83 x 136.97 um per macro.
 
 ================================  ===================================  ================
 item                              arithmetic                           result
@@ -376,8 +377,10 @@ STAGE_BYTES  window flops  instances  registers  cell area  start
 ===========  ============  =========  =========  =========  ===========
 
 Window flops are the ``win`` and ``mask`` registers, and the cell area and
-counts are those of synthesis, without the macros. The start utilization is
-that of the floorplan on the frozen outline, with the tie cells.
+counts are those of synthesis at its default effort, without the macros. The
+start utilization is that of the floorplan on the frozen outline, with one
+tie cell for each tied pin; release 2.1 shares tie cells and synthesizes at
+high effort, and starts at 51.7% (*Runs*, r22).
 
 Against 48 bytes the window at 24 saves 1,450 instances and 0.021 mm2 of
 cells, and the start utilization of the frozen outline falls by 0.9 points.
@@ -507,3 +510,13 @@ placement, so that the MSA fields, the window's bytes and the lane encoders'
 feed no longer meet at the corner below the lower east SRAM. Setup is
 repaired to 0.6 ns of slack after the clock tree, because the region draws
 the pixel pacer away from the settings registers (run r17).
+
+Release 2.1 keeps the function, the register map, the outline, pins, pin
+order and macro placement of release 2.0, and recovers 0.051 mm2 of the
+floorplan's cells to start at 51.7%. The staging window is 24 bytes, tied
+pins share a tie cell within the library's fanout limit, and synthesis runs
+at high effort. The smaller netlist, placed at the density of release 2.0,
+gathered round the middle of the array and overflowed the column gap, so it
+is placed at a density of 0.5 with the placer looking at its routes, and a
+full global route follows the congestion rounds where they leave an overflow
+(run r22).

@@ -476,7 +476,12 @@ with ``STAGE_BYTES=32`` (1,301 s) gave the rows at 32 bytes. Frames are the
 deepest that pdr opened, and a step is half a clock or less. A longer run of
 both bounded attempts with ``PROOF_TIMEOUT=2700`` stopped undecided as well,
 ``tu_pack`` at 48 bytes at frame 21 and ``pkt_parse`` at frame 7, with both
-faulty copies refuted (2,702 s).
+faulty copies refuted (2,702 s). On the release 2.1 tree (``STAGE_BYTES``
+24 by default), one ``make gate-equivalence THREADS=3`` beside a full
+sign-off run on the same machine stopped ``tu_pack`` undecided at the bound
+(1,203 s in all), with every other result as in the table. The proof at 24
+bytes therefore stands on the one run of the table, whose 933 s lie close to
+the bound, and the check does not prove it on each run.
 
 ====================================  =========  ======  ==========  ==============================
 job                                   method     frames  time        result

@@ -64,6 +64,14 @@ r21    GDS, registers hung on a    +0.745 ns    +0.053 ns     0      4 gcells   
        leaf on their side of the   (sign-off)   (sign-off)           before
        macros: clock-pin slew                                        detailed
        55.6 ps (sign-off)                                            routing
+r22    GDS, release 2.1 netlist:   +0.587 ns    +0.054 ns     0      7 first, 0      0    2.394 mm2
+       shared tie cells, 24-byte   (sign-off)   (sign-off)           before
+       window, high synthesis                                        detailed
+       effort, density 0.5;                                          routing (891
+       start utilization 51.7%                                       first at 0.6)
+r23    release 2.1 from one        +0.587 ns    +0.054 ns     0      0 before        0    2.394 mm2
+       make signoff: SIGNOFF       (sign-off)   (sign-off)           detailed
+       PASS                                                          routing
 =====  ==========================  ===========  ============  =====  ==============  ===  ==========
 
 Releases
@@ -79,6 +87,7 @@ release  commit                                                                 
 1.0      9e6bedd (built again beside 1.1, the same DEF as ``release3``)                  ``brg_vcore`` (r16)       SIGNOFF PASS
 1.1      9e6bedd (release 1.0 with the lane polarity ECO)                                ``brg_vcore_eco1`` (r16)  SIGNOFF PASS
 2.0      e64c262 (lane polarity in the RTL, late column reads, new layout)                ``brg_vcore`` (r19)       SIGNOFF PASS
+2.1      fe33476 (area recovery: shared tie cells, 24-byte window, new layout)           ``brg_vcore`` (r23)       SIGNOFF PASS
 =======  ==============================================================================  ========================  ============
 
 Records
@@ -108,3 +117,7 @@ Records
 * ``r19_release_2_0.rst``: release 2.0 signed off from one clean ``make signoff``.
 * ``r20_stage_window.rst``: the staging window at 24 bytes: the model's bytes kept, the bench and read
   budget at 24, 32 and 48, synthesis, floorplan, placement and clock tree at 48 and 24, and the mutants.
+* ``r21_clock_slew.rst``: the clock-pin slew of release 2.0 and the register hung on a leaf across a macro row.
+* ``r22_area_recovery.rst``: the area levers to the 52% start utilization, the setup repair's cost, and the
+  placement density and full global route that the smaller netlist needed.
+* ``r23_release_2_1.rst``: release 2.1 signed off from one clean ``make signoff``.

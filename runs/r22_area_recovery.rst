@@ -151,11 +151,12 @@ was a scan hop (``u_tu_pack.frame_l3[26]`` to the scan input of
 ``u_raster.cur[121]``) at the fast corner. The hold repair on the extracted
 routes now aims at 0.08 ns in place of 0.05, and sign-off reads +0.054 ns
 with setup unchanged. Release 2.0 had +0.831 ns of setup at sign-off. The
-worst path is the packer's read decision (``u_tu_pack.plan_s2`` through 36
-cells to ``u_rb_read.words_left``), with 0.37 ns of clock skew against it;
-the spread placement lengthens its wires, and the repair after the tree
-cannot take it past +0.64 ns. A trial that repeated the repairs after the
-full route ended at +0.354 ns and was dropped.
+flow's worst path is the packer's read decision (``u_tu_pack.plan_s2``
+through 36 cells to ``u_rb_read.words_left``), with 0.37 ns of clock skew
+against it; the spread placement lengthens its wires, and the repair after
+the tree cannot take it past +0.64 ns. Sign-off's worst path is an SRAM
+read (run r23). A trial that repeated the repairs after the full route
+ended at +0.354 ns and was dropped.
 
 Not done
 --------
