@@ -37,8 +37,11 @@ Release 2.1 comes from one `make signoff THREADS=8 SIGNOFF_THREADS=7` in a
 clean clone of fe33476: the layout, its views and their read-back check,
 the project's own checks and the sign-off run of `signoff/brg_vcore.toml`
 (run r23). The build and the project's checks took 31 minutes and the
-sign-off run 66 minutes. The commits after fe33476 change only documents,
-run records, the sign-off record and the picture.
+sign-off run 66 minutes. The commits after fe33476 change documents, run
+records, the sign-off record and the picture, and add the bounded attempts
+of the gate equivalence (its script, cases and make line), which ran on
+their own (run r23). Nothing that the layout or the sign-off run reads
+changed.
 
 Each earlier release is built from its own commit in a clean clone with
 `git checkout COMMIT` and `make signoff THREADS=8 SIGNOFF_THREADS=7`.
