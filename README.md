@@ -79,7 +79,7 @@ release 2.1 and 48 in release 2.0.
 | global routing before detailed routing | (project) 0 tracks over | 0 tracks | 0 tracks (7 at the first route) | route stage (run r22) |
 | DSI input, link output | 8 bytes per byte clock, 16 symbols per link clock | 8.00, 16.00 | 8.00, 16.00 | bench `workload` |
 | underflows | 0 | 0 (`workload`, `wuxga2`; full frame in run r18) | 0 (`workload`, `wuxga2`) | bench; `make read-budget` with `RUNS=full_frame` |
-| read address to PHY symbols | at most 8 link clocks | 7 to 8 in every bench run, at `STAGE_BYTES` 24, 32 and 48, and over a full frame | 7 to 8 in every bench run | `make read-budget` (runs r18, r20) |
+| read address to PHY symbols | at most 8 link clocks | 7 to 8 in every bench run, at `STAGE_BYTES` 24, 32 and 48, and over a full frame | 7 to 8 in every bench run, at `STAGE_BYTES` 24, 32 and 48 | `make read-budget` (runs r18, r20, r23) |
 | size | about 27,000 instances | 28,763 synthesized | 25,698 synthesized | sign-off `size` |
 | layout cells, without fillers | (recorded) | 39,025 cells, 0.689 mm2 | 35,196 cells, 0.652 mm2 | `6_final.def` |
 | die area | <= 2,463,300 um2 (goal) | 2,463,266 um2 | 2,463,266 um2 | sign-off `goals` |
@@ -150,9 +150,9 @@ insertion delay rises from 1.970 to 2.297 ns (0.40 ns under its bound) with
 the spread placement, and the `edp_*` output budget's slack with it, from
 +3.348 to +2.745 ns.
 
-Known weaknesses, the first five also listed in the design review and the
-verification plan: the eight SRAMs have no test access from outside the block (every
-BIST pin is tied inside it and no scan path reaches the arrays), so the chip
+Known weaknesses, the first five also listed in the design review and
+the verification plan: the eight SRAMs have no test access from outside the
+block (every BIST pin is tied inside it and no scan path reaches the arrays), so the chip
 cannot test the memories; the scramblers of unused lanes run free, because
 a lane-count change need not pass through link training; the `meet`,
 read-budget, fault and full frame runs use probes, copies or lengths that
@@ -160,8 +160,8 @@ the sign-off bench cannot take and run outside the sign-off command and CI;
 the load-enable gates of `tu_pack` and the other units hold data that the
 ungated registers would not, so they can only be proved on the outputs, and
 the proof of `tu_pack` rests on assumed rules of its drivers, stayed
-undecided at `STAGE_BYTES` 32 and 48 and in one of two runs at 24, and the outputs of the raster,
-`lane_align` and `rb_write` differ from those of their ungated forms within
+undecided at `STAGE_BYTES` 32 and 48 and in one of two runs at 24, and
+the outputs of the raster, `lane_align` and `rb_write` differ from those of their ungated forms within
 three clocks, while the other units were not tried; the read budget holds
 per column, counted to the first of its bytes to leave, and the later bytes
 of a column that a transfer unit splits can wait through the fill (up to 39
