@@ -182,7 +182,7 @@ PDK under `$PDK_ROOT`.
 
 | command | result |
 | --- | --- |
-| `make ci` | the test command (57 minutes in a clean clone while the full sign-off of run r19 ran beside it, not measured alone since run r12's 24 minutes): sign-off of the lock, design, bench, mutants and coverage, beside the flow through detailed placement, the floorplan, scan and pin-order checks and their faulty variants, the gating report and its faulty copies, the early constraint check on the placed design, and the equivalence proof of the placed netlist |
+| `make ci` | the test command (37 minutes, 2,244 s, alone on the machine in a clean clone of 3314b4a, against an aim of 20 minutes: the sign-off command's bench and coverage took 18 minutes and its mutants 20, most of it in model compiles that use one core): sign-off of the lock, design, bench, mutants and coverage, beside the flow through detailed placement, the floorplan, scan and pin-order checks and their faulty variants, the gating report and its faulty copies, the early constraint check on the placed design, and the equivalence proof of the placed netlist |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow up to that stage, in `build/brg_vcore` |
 | `make views`, `make check-views` | the hand-off views in `build/brg_vcore/views` and their read-back check with its broken copies |
 | `make signoff` | the layout, its views and the project's own checks (clock report, trunks, scan shift, four-state run, gating report, floorplan and scan targets, pin order, the meet run, the read budget, the gate equivalence, the polarity and DSI reset faulty designs), then the sign-off run; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
