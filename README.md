@@ -171,7 +171,7 @@ the zero overflow before detailed routing rests on the placement draw (a
 third draw at the adopted settings left 1,351 tracks, run r22), so a
 netlist change needs it checked again; the placed layout holds 108 more tie
 cells than the floorplan counts, because the pins of cells are grouped
-again by place.
+again by place; CI takes 37 minutes alone, against its aim of 20.
 
 ## Using the repository
 
