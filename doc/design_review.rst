@@ -841,3 +841,85 @@ on the bench, so those sizes rest on the model alone.
        gates was not run, so the start utilization at the locked outline
        is not known here.
      - synthesis of ee8fa02 and 3f11cc5
+
+Memory self-test
+----------------
+
+The memory self-test of release 3.0 was checked against the requirements, the
+limits, the release 2.1 interface and RTL, and the macro's model, Liberty and
+datasheet, and gave the cases M1 to M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M1
+     - high
+     - A start judged on CTRL is taken under live video. After ``rst_ring_n``
+       alone CTRL reads 0 while both sides keep their loaded settings,
+       software can write CTRL = 0 without an apply, a link copy can wait for
+       its load point, and a burst keeps the DSI enable it started with. The
+       BIST enables then rise under traffic, which the macro forbids.
+     - A start is judged on what each side has loaded: link enable 0 on the
+       link side, DSI enable 0 and no burst on the DSI side, and APPLY bits 0
+       and 1 clear on the ring side. Each side confirms through its crossing
+       before any BIST enable rises. Otherwise the start is refused with its
+       reason in MBIST_REASON (*Interface of brg_vcore*, "Memory self-test").
+     - Bench runs that start a test after a ring reset alone with video
+       running, after CTRL = 0 with no apply, and in a burst: each is
+       refused with its reason and the video is undisturbed.
+   * - M2
+     - high
+     - The bench has twelve runs, all in use, and never reaches inside the
+       design. The macro model has no fault hook and its array cannot be
+       forced, so faults cannot be injected from the bench.
+     - Memory test cases join existing runs. Each fault class is a faulty
+       macro model written for the project and planted in one instance by a
+       fault entry of the sign-off configuration, which must fail the bench at
+       RTL and gate level. The signed-off runs keep the kit's model.
+     - The fault entries of the sign-off configuration, one for each fault
+       class, with the sign-off ``faults`` check, and the project's fault runs
+       that check the macro, address and bits reported.
+   * - M3
+     - high
+     - ``B_DOUT`` is timed from ``B_CLK`` only and the BIST clock pins carry
+       only a pulse width check, so sign-off passes whatever drives a BIST
+       clock pin. A BIST clock on a gate or leaf of its own launches reads
+       later than ``B_CLK`` on a path with +0.587 ns of slack and fails at
+       135 MHz.
+     - Both BIST clock pins of every macro are on the same ungated ``lclk``
+       net as its ``B_CLK``, so the ``B_CLK`` arc times every BIST read.
+     - The project's clock report of the arrival difference at the 24 macro
+       clock pins, and sign-off slack on the SRAM read paths.
+   * - M4
+     - high
+     - March C- reads and writes one word in turn. A pipelined controller, or
+       the turn between two elements at the last word, can address one word
+       from both ports in one link clock, which the macro does not handle
+       and the model hides. Port A's BIST enable switches it between two
+       asynchronous clocks.
+     - Word i is read in one link clock and written in the next, with an
+       idle clock at every element turn. Each port is idle for a clock of
+       both clocks before and after its BIST enable changes. Assertions in
+       ``rb_mem`` check that the two ports never access one address in one
+       link clock and that no functional memory enable is high while, or in
+       the link clock before or after, the port's BIST enable is high or
+       changes.
+     - The RTL assertions in every bench run at RTL and gate level.
+   * - M5
+     - medium
+     - ``rst_link_n`` asserts asynchronously and can drop the BIST enables in
+       the middle of an access, ``rst_ring_n`` alone clears the ring
+       registers while the test runs on, and ``rst_dsi_n`` alone clears the
+       buffer pointers while port A is in BIST mode.
+     - The interface states the effect of each reset alone on a test in
+       progress and on its results. A link reset drops the BIST and memory
+       enables together and the word in access may be lost, which the
+       emptied buffer allows.
+     - Bench runs that reset each domain alone during a test, and start a
+       test in the first ring clock after each reset ends.

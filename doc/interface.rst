@@ -315,7 +315,7 @@ Multi-byte registers are little endian. Reset values apply at ``rst_ring_n``.
 address  name           access  reset   content
 =======  =============  ======  ======  ==============================================
 0x00     ID             RO      0xB6    block identifier
-0x01     VERSION        RO      0x03    register map version: 0x01 in release 1.0, 0x02 in release 1.1
+0x01     VERSION        RO      0x04    register map version: 0x01 in release 1.0, 0x02 in release 1.1, 0x03 in release 2.x
 0x02     CTRL           RW      0x00    [0] link enable, [2:1] lane code (0: 1, 1: 2, 2 and 3: 4 lanes), [4:3] pattern (0 video, 1 TPS1, 2 TPS2, 3 idle), [5] DSI enable
 0x03     APPLY          RW      0x00    write [0] = 1: apply; read [0] apply pending, [1] link copy waiting for its load point
 0x04     H_TOTAL        RW      0       16 bits, 0x04 low byte, 0x05 high byte
@@ -341,9 +341,16 @@ address  name           access  reset   content
 0x2C     UNDERFLOW      RO/W    0       lines with an underflow, 8 bits, saturating
 0x2D     MISSING        RO/W    0       active rows without a record, 8 bits, saturating
 0x2E     FRAMES         RO/W    0       frames locked, 8 bits, wrapping
-0x30     STATUS         RO/W1C  0       sticky: [0] underflow, [1] overflow, [2] ECC single, [3] ECC double, [4] CRC, [5] missing row
+0x30     STATUS         RO/W1C  0       sticky: [0] underflow, [1] overflow, [2] ECC single, [3] ECC double, [4] CRC, [5] missing row, [6] memory test failed
 0x31     IRQ_ENABLE     RW      0       mask for ``sts_irq``, bits as STATUS
 0x32     STATE          RO      0x00    [0] link side in reset, [1] DSI side in reset, [2] video locked
+0x33     MBIST_CTRL     W       0x00    write [0] = 1: start a memory test; reads 0x00
+0x34     MBIST_STATUS   RO      0x00    [0] busy, [1] done, [2] fail, [3] refused, [4] aborted
+0x35     MBIST_REASON   RO      0x00    cause of the last refusal or abort, see "Memory self-test"
+0x36     MBIST_FAIL     RO      0x00    bit N: macro N failed
+0x37     MBIST_FIRST    RO      0x00    first failure: [2:0] macro, [3] background, [6:4] March element
+0x38     MBIST_ADDR     RO      0x00    word address of the first failure
+0x39     MBIST_BITS     RO      0       32 bits, 0x39 to 0x3C: read data XOR expected data of the first failing word
 =======  =============  ======  ======  ==============================================
 
 Counters are kept in the domain where their events happen and copied to the
@@ -354,7 +361,113 @@ are set from the same snapshots, so a flag rises when its counter does.
 A write of 1 to a STATUS bit in the ring clock in which the flag is set again
 leaves it set. ``sts_underflow``, ``sts_overflow``, ``sts_ecc_err`` (STATUS
 bit 2 or 3) and ``sts_crc_err`` follow the sticky flags, registered on
-``rclk``.
+``rclk``. ``sts_irq`` is high while any bit of STATUS AND IRQ_ENABLE is set,
+bit 6 included.
+
+Memory self-test
+----------------
+
+The eight rate buffer macros can be tested in place at the link clock through
+their BIST ports. Macro N is ``u_bank0_mN`` for N = 0 to 3 and ``u_bank1_m(N-4)``
+for N = 4 to 7. All eight are tested at once with the same address and data.
+Writes go through port A and reads through port B, both clocked by ``lclk``,
+and the write mask stays all ones.
+
+The test runs March C- over the 256 words of each macro, once with the solid
+background and once with the checkerboard background:
+
+=======  =========  ================
+element  order      operations
+=======  =========  ================
+0        up         w0
+1        up         r0, w1
+2        up         r1, w0
+3        down       r0, w1
+4        down       r1, w0
+5        up         r0
+=======  =========  ================
+
+Data 0 is 0x00000000 for the solid background, and 0x55555555 at even and
+0xAAAAAAAA at odd word addresses for the checkerboard. Data 1 is the inverse
+of data 0. In a step with two operations word i is read in one link clock and
+written in the next. Exactly one idle link clock separates two elements,
+including the turn from the solid to the checkerboard background.
+
+The BIST enables of all sixteen ports are high for exactly 5134 link clocks
+(38.0 us): one idle clock after they rise, 5120 accesses, 11 idle clocks at the
+element turns, and two idle clocks at the end while the last read is compared.
+The bench reports this length as ``FIGURE mbist_cycles``. From the accepted
+start to done the test also spends the request to the DSI side and its
+release, a few byte and ring clocks.
+
+Starting a test
+~~~~~~~~~~~~~~~
+
+A write of 1 to MBIST_CTRL bit 0 asks for a test. The start is taken only when
+every condition below holds, and is otherwise refused:
+
+* APPLY bits 0 and 1 read 0 on the ring side.
+* The link side has loaded link enable 0. Its own loaded copy is judged, not
+  CTRL.
+* The DSI side has loaded DSI enable 0 and no burst is in progress.
+* No test is running.
+
+The ring side checks APPLY and sends the start to the link side. The link
+side checks its loaded link enable and asks the DSI side. The DSI side answers
+yes only when its own conditions hold, and from that byte clock on it takes
+no burst and keeps port A idle until the link side releases it. The BIST
+enables rise only after both answers. A refused start sets MBIST_STATUS bit 3
+and leaves the reason in MBIST_REASON. A refusal keeps the fail results of the
+last test that ran.
+
+======  ==============================================================
+bit     MBIST_REASON
+======  ==============================================================
+0       link enable loaded on the link side
+1       DSI enable loaded or a burst in progress on the DSI side
+2       APPLY bit 0 or 1 set
+3       a test is already running
+4       no answer from the DSI side within 1024 link clocks
+5       test ended by a link enable loaded during the test
+6       test ended by a reset of the DSI side
+======  ==============================================================
+
+Results
+~~~~~~~
+
+An accepted start clears MBIST_STATUS, MBIST_REASON, MBIST_FAIL, MBIST_FIRST,
+MBIST_ADDR and MBIST_BITS and sets busy. Busy stays set until the test has
+ended and the DSI side has been released. A test that runs to its end sets
+done, and sets fail and STATUS bit 6 if any read differed from the expected
+word. MBIST_FIRST, MBIST_ADDR and MBIST_BITS describe the first read that
+differed, at the lowest failing macro number in that clock. The results stay
+readable until the next accepted start. A test that ends early sets aborted
+and its reason, and its fail bits up to that point stay readable, with done
+and fail at 0.
+
+Mode rules during a test
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+While a test runs, a link enable loaded by an apply ends it (aborted, reason
+bit 5). The macros return to function through the normal exit sequence and
+video then starts as after an apply with the link disabled. The DSI side takes
+no burst while it holds, so packets that arrive then are dropped until the
+next VSS after the release.
+
+Around the BIST enables every port is idle for at least one link clock:
+functional memory enables are low for at least one link clock (and for port A
+at least one byte clock) before a BIST enable rises, BIST memory enables are
+low for at least one link clock after it rises and before it falls, and the
+DSI hold is released at least one link clock after the BIST enables fall.
+The two ports never address one word in the same link clock.
+
+After every test, passed, failed or aborted, both sides empty the rate buffer
+(pointers and record queue, as after a reset), so video that follows sends
+the same symbols as it would without the test.
+
+In scan shift (``scan_en`` = 1) every BIST enable, every BIST memory enable
+and both functional memory enables of every macro are held low, so shifting
+never writes an array.
 
 Apply
 -----
@@ -407,6 +520,24 @@ rst_ring_n     Ring registers, the apply image and the ring side counters return
                counters.
 =============  ==================================================================
 
+A reset of one domain alone during a memory test has these effects:
+
+=============  ==================================================================
+reset          effect on a memory test
+=============  ==================================================================
+rst_link_n     The test ends at once and its results are lost. The BIST enables
+               and memory enables fall together, asynchronously, so the word in
+               access may be lost. MBIST_STATUS reads 0 once the link side is
+               out of reset. The DSI side releases its hold when it sees the
+               request fall and empties its side of the buffer.
+rst_dsi_n      The link side sees the DSI answer drop and ends the test through
+               the normal exit sequence (aborted, reason bit 6).
+rst_ring_n     The ring registers reset and the test runs on in the link
+               domain. Busy, done and the results are read from the link domain
+               again after the crossing's 32-clock clear. A start written before
+               the clear has ended is held and sent once the crossing is ready.
+=============  ==================================================================
+
 A crossing whose other end is in reset is held at its cleared state. After
 either end's reset, both ends ignore the crossing for 32 clocks of their own
 and then start from cleared values, so a reset never makes a false apply,
@@ -417,18 +548,28 @@ reset: the PPI is ignored during ``rst_dsi_n`` and the ring during
 Order of coinciding requests
 ----------------------------
 
-=========================================================  ==============================================
-case                                                        outcome
-=========================================================  ==============================================
-ring write to a counter and an event in the same clock     counter reads 1 afterwards
-counter read in the cycle it increments                    the read returns the value before the increment
-STATUS write of 1 and the flag's event in the same clock    flag stays set
-apply arriving in the clock of a frame start                the frame starts with the old settings; the new ones load at the next load point
-apply written while an apply is in flight                  taken after the first completes
-PPI data while rst_dsi_n is low                            ignored
-a burst starting within 2 byte clocks of rst_dsi_n rising  ignored, and nothing in it is counted
-ring bytes while rst_ring_n is low                         lost, ``ring_out_valid`` stays 0
-a word written and read on one rate buffer address         cannot happen: a word is read at least two link clocks after its write completes
-two corrected headers or sync packets in one 8-byte word   both take effect, and both corrections are counted
-apply reaching the DSI side during a burst                 the burst keeps the settings it started with
-=========================================================  ==============================================
+===========================================================  ================================================================================
+case                                                         outcome
+===========================================================  ================================================================================
+ring write to a counter and an event in the same clock       counter reads 1 afterwards
+counter read in the cycle it increments                      the read returns the value before the increment
+STATUS write of 1 and the flag's event in the same clock     flag stays set
+apply arriving in the clock of a frame start                 the frame starts with the old settings; the new ones load at the next load point
+apply written while an apply is in flight                    taken after the first completes
+PPI data while rst_dsi_n is low                              ignored
+a burst starting within 2 byte clocks of rst_dsi_n rising    ignored, and nothing in it is counted
+ring bytes while rst_ring_n is low                           lost, ``ring_out_valid`` stays 0
+a word written and read on one rate buffer address           cannot happen: a word is read at least two link clocks after its write completes
+two corrected headers or sync packets in one 8-byte word     both take effect, and both corrections are counted
+apply reaching the DSI side during a burst                   the burst keeps the settings it started with
+memory test start after ``rst_ring_n`` alone, video running  refused, reason bit 0 (and bit 1 if the DSI side is enabled)
+memory test start after CTRL = 0 written with no apply       refused, reason bit 0 or 1, video undisturbed
+memory test start during a burst                             refused, reason bit 1, the burst is written whole
+memory test start while APPLY reads 1 in bit 0 or 1          refused, reason bit 2
+memory test start while a test runs                          refused, reason bit 3, the running test goes on
+start in the first ring clock after ``rst_ring_n``           held and sent when the crossing is ready
+start in the first link clock after ``rst_link_n``           judged as any start once the crossing is ready
+start in the first byte clock after ``rst_dsi_n``            judged as any start once the crossing is ready
+apply loading link enable 1 in the clock of the last access  the test ends aborted (reason bit 5), results so far kept
+a word read and written on one address by BIST               cannot happen: word i is read in one link clock and written in the next
+===========================================================  ================================================================================

@@ -160,7 +160,7 @@ B_WEN, B_REN                     0, 1
 B_BM, B_DIN                      0
 B_ADDR, B_DOUT                   ``b_addr[J][7:0]``, the macro's 32 bits of ``b_dout``
 A_DLY, B_DLY                     1
-A_BIST_*, B_BIST_*               0
+A_BIST_*, B_BIST_*               from ``mbist``, see "Memory self-test"
 ===============================  ============================================
 
 Pointers count words modulo 1024; bits ``[8:0]`` address the buffer.
@@ -565,3 +565,92 @@ front of the ``edp_sym`` registers, and ``edp_sym_lN`` is still driven by a
 register. The ring node decodes address 0x21 for the write and the read, and
 ``VERSION`` reads 0x03 (0x02 in release 1.1). No clock gate, synchronizer or crossing is added: the
 bits cross with the existing configuration handshake.
+
+Memory self-test
+----------------
+
+The test is run by ``mbist`` in the link domain. It drives one shared set of
+BIST inputs to all eight macros: an 8-bit address, the write data and the
+memory, write and read enables, and one BIST enable for each port. Every
+output is a register, and ``rb_mem`` gates the enables with ``~scan_en`` just
+before the macro pins. Both BIST clock pins of each macro are on the same
+ungated ``lclk`` net as its ``B_CLK``, so the ``B_CLK`` arc times every BIST
+read.
+
+==============  ===================================================================
+state           action
+==============  ===================================================================
+idle            waits for a start from the ring crossing
+ask             checks the loaded link enable, raises the request to the DSI side
+                and waits for its answer, at most 1024 link clocks
+rise            raises the BIST enables with the BIST memory enables low
+march           runs the 12 elements, one idle clock at every element turn
+drain           two clocks with the memory enables low, the last read is compared
+fall            drops the BIST enables and holds the ports idle for one clock
+release         drops the request, empties the buffer and waits for the answer to
+                fall
+==============  ===================================================================
+
+The march uses one counter per step. In an element with two operations the
+low bit of the counter selects read or write, and the address moves up or
+down after the write. The expected word follows the background, the element
+and the address bit 0. The write of word i comes one clock after its read and
+the next read moves to another word, so the ports never meet on one word.
+
+Enable sequencing
+^^^^^^^^^^^^^^^^^
+
+The request crosses to ``dsi_byteclk`` in a two-flop synchronizer. ``rb_write``
+answers with a hold level only when its loaded DSI enable is 0 and no burst
+is open, and with a refusal level otherwise. While the hold is set
+``pkt_parse`` takes no burst and port A's functional enable is forced low. The
+hold answer is registered once more after port A's enable is low, so port A is
+idle for at least one byte clock before the link side sees the answer. Port B's
+functional enables are forced low by ``rb_read`` from the ask state on. A link
+enable loaded during the test moves the sequencer from march to drain at once.
+A fall of the hold answer during the test is treated the same way and recorded
+as a DSI-side reset.
+
+After the release both ends clear the buffer as after a reset: the link side
+clears its read pointer, records and capture state, and ``rb_write`` clears the
+write pointer and drops data until the next VSS.
+
+Compare
+^^^^^^^
+
+The read data is taken from the 256 capture flops of ``rb_read``, whose gates
+are forced on while a BIST read is in flight, so no load is added on the
+``B_DOUT`` pins. A read sampled by the macros at link clock edge t is in the
+capture flops after edge t+1, and the expected word, element, background and
+address follow it in a two-stage pipeline. The difference of each macro is
+registered at edge t+2. The first failing word is stored once, with the lowest
+failing macro number of that clock.
+
+Crossings
+^^^^^^^^^
+
+===============================  ==============  ======================================
+signal                           direction       crossing
+===============================  ==============  ======================================
+start                            ring to link    ``cdc_handshake``, one word
+request                          link to DSI     ``cdc_sync`` level
+hold and refusal answers         DSI to link     ``cdc_sync`` levels
+busy, done and results           link to ring    ``cdc_sync`` of busy and done, results
+                                                 sampled while the synchronized busy is
+                                                 low and stable
+===============================  ==============  ======================================
+
+The results register only changes while busy is high in the link domain, and
+busy falls one clock after the last result is written, so the ring side
+samples results only when the synchronized busy is low, which keeps them
+stable for the two synchronizer clocks. Every new crossing is cleared by
+``xing_reset`` of its two domains, as the existing crossings are. A start written
+while the ring to link crossing is in its clear is held in the ring side until
+the crossing is ready.
+
+Scan and gating
+^^^^^^^^^^^^^^^
+
+The sequencer, the pipeline and the result registers are ordinary scan flops
+and join the ``lclk`` chains. The result and address registers are behind
+``icg`` gates that open only while the sequencer is away from idle.

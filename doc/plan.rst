@@ -492,6 +492,31 @@ the reset ports during test. Clock gates take ``scan_en`` as their test
 enable, so every gated register shifts. No chain ends on a synchronizer's first
 stage.
 
+Memory self-test
+----------------
+
+The memory self-test adds about 200 flops in the link domain (sequencer, step
+counter, the 2-stage compare pipeline and about 70 result bits), about 90 in the
+ring domain (the result copy and the start crossing) and a few synchronizer
+flops in the DSI domain. The compare is 256 XOR gates and eight 32-input OR
+trees, and the first failing word is picked by an 8-way select of 32 bits.
+This comes to about 1,100 cells, 4% of the 25,698 cells of release 2.1, so
+start utilization stays inside 51 to 53% of the frozen outline. The flops go
+into the ``lclk`` chains, which stay under 800 flops each.
+
+One test keeps the BIST enables high for 5134 link clocks: 2 backgrounds of
+2560 accesses (256 for each single-operation element and 512 for each of the
+four read and write elements), 11 element turns, one clock after the enables
+rise and two at the end. That is 38.0 us at 135 MHz.
+
+Every macro is accessed on every link clock of the march, a read on port B and
+a write on port A in alternate clocks, while the workload reads one bank of
+four macros at most every other clock and writes at the input rate. The test
+therefore draws more than the workload, and its power and static IR drop are
+given from an activity file of the test beside the workload's. The chip should
+run the test at start-up or with the display off, never while other blocks on
+the same supply run their own memory tests.
+
 Releases
 --------
 
