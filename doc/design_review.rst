@@ -847,7 +847,9 @@ Memory self-test
 
 The memory self-test of release 3.0 was checked against the requirements, the
 limits, the release 2.1 interface and RTL, and the macro's model, Liberty and
-datasheet, and gave the cases M1 to M5.
+datasheet, and gave the cases M1 to M5. The last column names the test that
+release 3.0 must hold for each case. The memory self-test is specified but
+not yet built in this tree, so none of these tests has run.
 
 .. list-table::
    :header-rows: 1

@@ -21,6 +21,15 @@ wires, and reads each buffer column as late as the symbols that need it
 allow, so that every column leaves on the lanes within 8 link clocks of its
 read address.
 
+Release 3.0 adds a memory self-test of the eight SRAMs through their own
+BIST ports, at the link clock, started and read over the register ring
+(register map `VERSION` 0x04). It is specified in the interface
+(*Interface of brg_vcore*, "Memory self-test"), the microarchitecture and the
+plan, and the design review holds its cases M1 to M5. Its RTL, bench, faulty
+memory models and layout are not yet in this tree: the RTL, the layout and
+every figure below are still those of release 2.1, so `VERSION` reads 0x03
+and the registers from 0x33 up that the interface lists read 0x00.
+
 ![Routed brg_vcore](doc/images/brg_vcore.png)
 
 ## Releases
@@ -103,6 +112,16 @@ came in after fe33476 and ran on the same RTL in a `make
 gate-equivalence` of their own (*Verification plan*, "Gate equivalence").
 
 ## What is closed and what is open
+
+Open for release 3.0, the memory self-test: its specification is in the
+tree, and nothing else of it. Still to do are the RTL (the test unit, the
+BIST port wiring with the BIST clocks on each macro's `B_CLK` net, the hold
+of the DSI side, the registers), the bench cases and faulty memory models
+with their `[[fault]]` entries, the layout with the column gap sized from
+the nets that cross it and the read capture cells placed by their SRAMs,
+zero overflow on three placement draws, the test's power and IR drop, the
+views and the sign-off run. None of the tests that the design review names
+for M1 to M5 has run.
 
 Release 2.1 ends in **SIGNOFF PASS** (run r23) from one `make signoff` in a
 clean clone, and every project script of that run passes. `signoff/pending`
