@@ -925,3 +925,133 @@ not yet built in this tree, so none of these tests has run.
        emptied buffer allows.
      - Bench runs that reset each domain alone during a test, and start a
        test in the first ring clock after each reset ends.
+
+Memory self-test plan
+---------------------
+
+The memory self-test sections of the interface, the microarchitecture and the
+plan were read again against the request, with the macro's model, Liberty and
+datasheet, looking for failures at limits, with errors and at mode changes.
+The cases below are open until their test passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - N1
+     - high
+     - Results of an earlier test are read as the new one. After a first
+       test has ended with done 1, software writes MBIST_CTRL and polls
+       MBIST_STATUS. Done and the old results stay until the start has
+       crossed to the link side, been judged and asked of the DSI side, so
+       the first poll reads done 1, fail 0 and takes the old pass for the new
+       test. A start still in flight (held after ``rst_ring_n``, or in the
+       ask state for up to 1024 link clocks) also reads as neither busy nor
+       refused.
+     - The ring side sets busy and clears its copy of the results in the
+       clock of the MBIST_CTRL write, and busy reads 1 until the link side's
+       answer (accepted, refused or ended) has returned through the crossing.
+     - A bench run that starts a second test right after a passing one, with
+       a fault planted in the second, and checks that no poll before the
+       answer reads done.
+   * - N2
+     - medium
+     - Results are sampled while they change. The ring side samples results
+       whenever the synchronized busy is low, but the link side clears them
+       at an accepted start in the clock that busy rises, and writes the
+       refusal bit and its reason with busy low. For two or three ring clocks
+       the ring copy can take a mix of old and new bits, and keeps it for the
+       whole test.
+     - The link side raises busy when the start arrives, writes refusals and
+       clears results only after busy has been high for three ring clocks at
+       the slowest ring clock, and drops busy after the last write as now.
+     - A sampling assertion in the ring crossing (no result bit changes
+       within three ring clocks of a sample), and a bench run of a refused
+       start that checks MBIST_STATUS and MBIST_REASON together.
+   * - N3
+     - high
+     - An apply lands after the start was judged. The ring side checks APPLY
+       only when it sends the start, and the abort on a loaded link enable is
+       given for the march state only. An apply written while the link side
+       is in the ask or rise state, or the ring's own apply after
+       ``rst_link_n`` racing a start held across that reset (link enable 1
+       and DSI enable 0 during training, start in the first ring clock after
+       the reset), loads link enable 1 with port B in BIST mode or about to
+       enter it.
+     - The ring side holds every apply, its own after a link reset included,
+       from the sent start until busy falls, and sends a held start only
+       after its own apply has completed. The link side refuses with reason 0
+       on a load in the ask or rise state.
+     - Bench runs that write APPLY with link enable 1 in the clock after
+       MBIST_CTRL, and that start a test in the first ring clock after
+       ``rst_link_n`` during training: refused, or ended with reason 5 before
+       any BIST enable rises, and training undisturbed.
+   * - N4
+     - medium
+     - The buffer is emptied on one side only. When the DSI answer comes
+       after the 1024-clock limit, or a refusal turns into a hold because the
+       burst ends while the request is high, the DSI side holds, releases and
+       clears its write pointer, but the link side refused and kept its read
+       pointer. The pointers were equal at a nonzero count, so the link side
+       then sees a nearly full buffer and sends stale words as video.
+     - The DSI side takes its answer once per request and keeps it until the
+       request falls, and both sides empty the buffer after every request
+       that reached the DSI side, refused or timed out included.
+     - A bench run that stops ``dsi_byteclk`` in the ask state past the
+       limit, resumes it, enables video and compares the symbols with the
+       run without the test.
+   * - N5
+     - medium
+     - A stopped byte clock hangs the test. In the release state the link
+       side waits for the DSI answer to fall with no limit, so if
+       ``dsi_byteclk`` stops during a test busy stays set, and every later
+       start is refused with reason 3 until a reset. Port A also needs a byte
+       clock with the port idle after ``A_BIST_EN`` falls, which the
+       interface states as one link clock only.
+     - The release has the same 1024-clock limit as the ask, ends with
+       aborted and a new reason bit, and leaves the DSI side held until it
+       sees the request fall. The interface states the idle rule after the
+       fall in byte clocks as well.
+     - A bench run that stops ``dsi_byteclk`` during the march, checks the
+       reason, resumes the clock and runs a test that passes.
+   * - N6
+     - medium
+     - The BIST pins are not all assigned. The microarchitecture names one
+       shared address, data and enable set, but not ``A_BIST_BM`` and
+       ``B_BIST_BM``, ``A_BIST_REN``, ``B_BIST_WEN`` or ``B_BIST_DIN``. A
+       shared write enable on both ports, or an unassigned ``A_BIST_BM``,
+       writes through port B or masks port A's writes, and a shared memory
+       enable makes the two ports meet on one word in every clock.
+     - The pin table of the rate buffer gives every BIST pin: ``A_BIST_BM``
+       all ones, ``A_BIST_REN`` 0, ``B_BIST_WEN`` 0, ``B_BIST_BM`` and
+       ``B_BIST_DIN`` 0, and separate BIST memory enables for the two ports,
+       never high in one clock.
+     - The lint of tie-offs on the synthesized netlist, and the collision
+       assertion of M4 in every bench run.
+   * - N7
+     - low
+     - STATUS bit 6 is not tied to an event. If it is set from the
+       synchronized fail level it cannot be cleared by a write of 1 until the
+       next test, and if it is set on the edge it stays 0 after
+       ``rst_ring_n`` while MBIST_STATUS reads fail again. A test aborted
+       after a failing read also leaves fail and bit 6 at 0, so the
+       interrupt misses a fault that was found.
+     - Bit 6 is set once, when the ring side sees done or aborted with a
+       failing macro, and the interface states that it is not set again after
+       a ring reset.
+     - A bench run that clears bit 6 after a failing test, resets the ring
+       side and reads bit 6 and MBIST_FAIL.
+   * - N8
+     - low
+     - A link reset leaves no trace. After ``rst_link_n`` during a test,
+       MBIST_STATUS reads 0 as if no test had been started, so software
+       polling done waits for ever.
+     - The ring side records an aborted test with a new reason bit when busy
+       falls without done or aborted from the link side.
+     - The bench run of M5 that resets the link side during a test reads the
+       new reason.
