@@ -22,6 +22,7 @@
     "rtl/tu_pack.sv",
     "rtl/lane_enc.sv",
     "rtl/ring_node.sv",
+    "rtl/mbist.sv",
     "rtl/brg_vcore.sv"
   ],
   "inc": [],

@@ -35,6 +35,21 @@ package brg_pkg;
     logic [9:0]  addr;           // word pointer of the first word
   } line_rec_t;
 
+  // memory test results, sent from the link side to the ring side
+  typedef struct packed {
+    logic        tag;            // tag of the last start taken
+    logic        aborted;
+    logic        refused;
+    logic        fail;
+    logic        done;
+    logic        busy;
+    logic [7:0]  reason;
+    logic [7:0]  fail_map;       // bit N: macro N failed
+    logic [6:0]  first;          // [2:0] macro, [3] background, [6:4] element
+    logic [7:0]  first_addr;
+    logic [31:0] first_bits;
+  } mbist_result_t;
+
   // symbol plan of one link clock, from the raster to the packer
   typedef struct packed {
     logic [3:0] lane_polarity;

@@ -258,6 +258,8 @@ module brg_vcore #(
   logic [1:0]  ev_vss;
   logic [1:0]  ev_hss;
   logic        burst_abort;
+  logic        burst_open;
+  logic        dsi_bist_hold;
   logic        ev_ecc_single;
   logic        ev_ecc_double;
   logic        ev_crc_error;
@@ -267,6 +269,7 @@ module brg_vcore #(
     .rst_n         (rst_dsi_sync_n),
     .scan_en       (scan_en),
     .cfg           (dsi_cfg),
+    .bist_hold     (dsi_bist_hold),
     .mrg_valid     (mrg_valid),
     .mrg_data      (mrg_data),
     .mrg_bytes     (mrg_bytes),
@@ -281,6 +284,7 @@ module brg_vcore #(
     .ev_vss        (ev_vss),
     .ev_hss        (ev_hss),
     .burst_abort   (burst_abort),
+    .burst_open    (burst_open),
     .ev_ecc_single (ev_ecc_single),
     .ev_ecc_double (ev_ecc_double),
     .ev_crc_error  (ev_crc_error)
@@ -296,6 +300,9 @@ module brg_vcore #(
   line_rec_t    rec_wdata;
   logic         rec_full;
   logic         ev_overflow;
+  logic         mbist_request;
+  logic [2:0]   dsi_bist_answer;
+  logic         dsi_buffer_clr;
 
   rb_write u_rb_write (
     .clk          (dsi_byteclk),
@@ -319,23 +326,34 @@ module brg_vcore #(
     .rec_push     (rec_push),
     .rec_data     (rec_wdata),
     .rec_full     (rec_full),
-    .ev_overflow  (ev_overflow)
+    .ev_overflow  (ev_overflow),
+    .bist_req     (mbist_request),
+    .dsi_quiet    (!dsi_cfg.dsi_enable && !burst_open),
+    .bist_hold    (dsi_bist_hold),
+    .bist_answer  (dsi_bist_answer),
+    .buffer_clr   (dsi_buffer_clr)
   );
 
   logic      rec_pop;
   line_rec_t rec_rdata;
   logic      rec_empty;
 
+  // the link side empties its side of the buffer at a DSI reset and after a memory test
+  logic      mbist_buffer_clr;
+  logic      link_buffer_clr;
+
+  assign link_buffer_clr = link_dsi_clr_at_link | mbist_buffer_clr;
+
   rec_fifo u_rec_fifo (
     .wclk   (dsi_byteclk),
     .wrst_n (rst_dsi_sync_n),
-    .wclr   (link_dsi_clr_at_dsi),
+    .wclr   (dsi_buffer_clr),
     .push   (rec_push),
     .wdata  (rec_wdata),
     .full   (rec_full),
     .rclk   (lclk),
     .rrst_n (rst_link_sync_n),
-    .rclr   (link_dsi_clr_at_link),
+    .rclr   (link_buffer_clr),
     .pop    (rec_pop),
     .rdata  (rec_rdata),
     .empty  (rec_empty)
@@ -344,16 +362,32 @@ module brg_vcore #(
   logic [3:0]      b_en;
   logic [3:0][8:0] b_addr;
   logic [255:0]    b_dout;
+  logic            bist_en;
+  logic            bist_a_men;
+  logic            bist_a_wen;
+  logic            bist_b_men;
+  logic            bist_b_ren;
+  logic [7:0]      bist_addr;
+  logic [31:0]     bist_din;
 
   rb_mem u_rb_mem (
-    .a_clk  (dsi_byteclk),
-    .a_en   (a_en),
-    .a_addr (a_addr),
-    .a_din  (a_din),
-    .b_clk  (lclk),
-    .b_en   (b_en),
-    .b_addr (b_addr),
-    .b_dout (b_dout)
+    .a_clk      (dsi_byteclk),
+    .a_en       (a_en),
+    .a_addr     (a_addr),
+    .a_din      (a_din),
+    .b_clk      (lclk),
+    .b_en       (b_en),
+    .b_addr     (b_addr),
+    .b_dout     (b_dout),
+    .rst_n      (rst_link_sync_n),
+    .scan_en    (scan_en),
+    .bist_en    (bist_en),
+    .bist_a_men (bist_a_men),
+    .bist_a_wen (bist_a_wen),
+    .bist_b_men (bist_b_men),
+    .bist_b_ren (bist_b_ren),
+    .bist_addr  (bist_addr),
+    .bist_din   (bist_din)
   );
 
   // rate buffer read side
@@ -373,12 +407,16 @@ module brg_vcore #(
   logic [255:0] cap_data;
   logic [3:0]   cap_bank;
   logic [1:0]   cap_first;
+  logic         mbist_port_off;
+  logic         mbist_capture_on;
 
   rb_read u_rb_read (
     .clk            (lclk),
     .rst_n          (rst_link_sync_n),
-    .clr            (link_dsi_clr_at_link),
+    .clr            (link_buffer_clr),
     .scan_en        (scan_en),
+    .port_off       (mbist_port_off),
+    .capture_on     (mbist_capture_on),
     .wr_ptr_gray    (wr_ptr_gray),
     .rel_ptr_gray   (rel_ptr_gray),
     .b_en           (b_en),
@@ -421,7 +459,7 @@ module brg_vcore #(
   raster u_raster (
     .clk            (lclk),
     .rst_n          (rst_link_sync_n),
-    .clr            (link_dsi_clr_at_link),
+    .clr            (link_buffer_clr),
     .scan_en        (scan_en),
     .cfg_data       (link_cfg_data),
     .cfg_valid      (link_cfg_valid),
@@ -724,42 +762,120 @@ module brg_vcore #(
     .q     ({ring_link_cfg_waiting, ring_link_locked})
   );
 
+  // memory self-test
+  logic          mbist_start_req;
+  logic          mbist_start_tag;
+  logic          mbist_start_busy;
+  logic          mbist_start_valid;
+  logic          mbist_start_tag_link;
+  mbist_result_t mbist_result;
+  logic          mbist_result_take;
+  logic          mbist_result_busy;
+  mbist_result_t ring_mbist_result;
+  logic          ring_mbist_result_valid;
+
+  cdc_handshake #(
+    .WIDTH (1)
+  ) u_mbist_start_xfer (
+    .src_clk   (rclk),
+    .src_rst_n (rst_ring_sync_n),
+    .src_clr   (link_ring_clr_at_ring),
+    .src_req   (mbist_start_req),
+    .src_data  (mbist_start_tag),
+    .src_busy  (mbist_start_busy),
+    .dst_clk   (lclk),
+    .dst_rst_n (rst_link_sync_n),
+    .dst_clr   (link_ring_clr_at_link),
+    .dst_data  (mbist_start_tag_link),
+    .dst_valid (mbist_start_valid),
+    .test_en   (scan_en)
+  );
+
+  mbist u_mbist (
+    .clk         (lclk),
+    .rst_n       (rst_link_sync_n),
+    .scan_en     (scan_en),
+    .ring_clr    (link_ring_clr_at_link),
+    .dsi_clr     (link_dsi_clr_at_link),
+    .start_valid (mbist_start_valid),
+    .start_tag   (mbist_start_tag_link),
+    .link_enable (link_cfg.link_enable),
+    .request     (mbist_request),
+    .answer_raw  (dsi_bist_answer),
+    .port_off    (mbist_port_off),
+    .buffer_clr  (mbist_buffer_clr),
+    .capture_on  (mbist_capture_on),
+    .bist_en     (bist_en),
+    .a_men       (bist_a_men),
+    .a_wen       (bist_a_wen),
+    .b_men       (bist_b_men),
+    .b_ren       (bist_b_ren),
+    .addr        (bist_addr),
+    .din         (bist_din),
+    .cap_data    (cap_data),
+    .result      (mbist_result),
+    .result_take (mbist_result_take),
+    .result_busy (mbist_result_busy)
+  );
+
+  cdc_handshake #(
+    .WIDTH ($bits(mbist_result_t))
+  ) u_mbist_result_xfer (
+    .src_clk   (lclk),
+    .src_rst_n (rst_link_sync_n),
+    .src_clr   (link_ring_clr_at_link),
+    .src_req   (mbist_result_take),
+    .src_data  (mbist_result),
+    .src_busy  (mbist_result_busy),
+    .dst_clk   (rclk),
+    .dst_rst_n (rst_ring_sync_n),
+    .dst_clr   (link_ring_clr_at_ring),
+    .dst_data  (ring_mbist_result),
+    .dst_valid (ring_mbist_result_valid),
+    .test_en   (scan_en)
+  );
+
   // register ring
   ring_node u_ring_node (
-    .clk              (rclk),
-    .rst_n            (rst_ring_sync_n),
-    .scan_en          (scan_en),
-    .ring_in_data     (ring_in_data),
-    .ring_in_valid    (ring_in_valid),
-    .ring_out_data    (ring_out_data),
-    .ring_out_valid   (ring_out_valid),
-    .link_cfg         (ring_link_cfg),
-    .link_cfg_req     (ring_link_cfg_req),
-    .link_cfg_busy    (ring_link_cfg_busy),
-    .dsi_cfg          (ring_dsi_cfg),
-    .dsi_cfg_req      (ring_dsi_cfg_req),
-    .dsi_cfg_busy     (ring_dsi_cfg_busy),
-    .link_clr         (link_ring_clr_at_ring),
-    .dsi_clr          (dsi_ring_clr_at_ring),
-    .dsi_snap_count   (ring_dsi_count),
-    .dsi_snap_seen    (ring_dsi_seen),
-    .dsi_snap_valid   (ring_dsi_snap_valid),
-    .link_snap_count  (ring_link_count),
-    .link_snap_seen   (ring_link_seen),
-    .link_snap_valid  (ring_link_snap_valid),
-    .dsi_clear_mask   (ring_dsi_clear_mask),
-    .dsi_clear_req    (ring_dsi_clear_req),
-    .dsi_clear_busy   (ring_dsi_clear_busy),
-    .link_clear_mask  (ring_link_clear_mask),
-    .link_clear_req   (ring_link_clear_req),
-    .link_clear_busy  (ring_link_clear_busy),
-    .link_locked      (ring_link_locked),
-    .link_cfg_waiting (ring_link_cfg_waiting),
-    .sts_underflow    (sts_underflow),
-    .sts_overflow     (sts_overflow),
-    .sts_ecc_err      (sts_ecc_err),
-    .sts_crc_err      (sts_crc_err),
-    .sts_irq          (sts_irq)
+    .clk                (rclk),
+    .rst_n              (rst_ring_sync_n),
+    .scan_en            (scan_en),
+    .ring_in_data       (ring_in_data),
+    .ring_in_valid      (ring_in_valid),
+    .ring_out_data      (ring_out_data),
+    .ring_out_valid     (ring_out_valid),
+    .link_cfg           (ring_link_cfg),
+    .link_cfg_req       (ring_link_cfg_req),
+    .link_cfg_busy      (ring_link_cfg_busy),
+    .dsi_cfg            (ring_dsi_cfg),
+    .dsi_cfg_req        (ring_dsi_cfg_req),
+    .dsi_cfg_busy       (ring_dsi_cfg_busy),
+    .link_clr           (link_ring_clr_at_ring),
+    .dsi_clr            (dsi_ring_clr_at_ring),
+    .dsi_snap_count     (ring_dsi_count),
+    .dsi_snap_seen      (ring_dsi_seen),
+    .dsi_snap_valid     (ring_dsi_snap_valid),
+    .link_snap_count    (ring_link_count),
+    .link_snap_seen     (ring_link_seen),
+    .link_snap_valid    (ring_link_snap_valid),
+    .dsi_clear_mask     (ring_dsi_clear_mask),
+    .dsi_clear_req      (ring_dsi_clear_req),
+    .dsi_clear_busy     (ring_dsi_clear_busy),
+    .link_clear_mask    (ring_link_clear_mask),
+    .link_clear_req     (ring_link_clear_req),
+    .link_clear_busy    (ring_link_clear_busy),
+    .link_locked        (ring_link_locked),
+    .link_cfg_waiting   (ring_link_cfg_waiting),
+    .mbist_start_req    (mbist_start_req),
+    .mbist_start_tag    (mbist_start_tag),
+    .mbist_start_busy   (mbist_start_busy),
+    .mbist_result       (ring_mbist_result),
+    .mbist_result_valid (ring_mbist_result_valid),
+    .sts_underflow      (sts_underflow),
+    .sts_overflow       (sts_overflow),
+    .sts_ecc_err        (sts_ecc_err),
+    .sts_crc_err        (sts_crc_err),
+    .sts_irq            (sts_irq)
   );
 
   // scan chains are stitched after synthesis

@@ -5,6 +5,7 @@ module pkt_parse
   input  logic        rst_n,
   input  logic        scan_en,
   input  dsi_cfg_t    cfg,
+  input  logic        bist_hold,      // memory test: no burst is taken
 
   // from lane_merge
   input  logic        mrg_valid,
@@ -23,6 +24,7 @@ module pkt_parse
   output logic [1:0]  ev_vss,
   output logic [1:0]  ev_hss,
   output logic        burst_abort,
+  output logic        burst_open,     // a burst taken by the DSI enable is being parsed
 
   // error events
   output logic        ev_ecc_single,
@@ -200,12 +202,14 @@ module pkt_parse
   logic [1:0]  run_vc;
   logic        late_end;
 
+  logic        enable_start;
   logic        enable_now;
   logic [1:0]  vc_now;
   logic        parse;
   logic        word;
 
-  assign enable_now = in_burst ? run_enable : cfg.dsi_enable;
+  assign enable_start = cfg.dsi_enable & ~bist_hold;
+  assign enable_now = in_burst ? run_enable : enable_start;
   assign vc_now = in_burst ? run_vc : cfg.vc;
   assign parse = enable_now & ~dropping;
   assign word = dec_valid & parse;
@@ -408,6 +412,8 @@ module pkt_parse
     end
   end
 
+  assign burst_open = in_burst & run_enable;
+
   // packet state for the next word
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -433,7 +439,7 @@ module pkt_parse
     end else if (dec_valid) begin
       in_burst <= 1'b1;
       if (!in_burst) begin
-        run_enable <= cfg.dsi_enable;
+        run_enable <= enable_start;
         run_vc <= cfg.vc;
       end
       if (ecc_double_now | eot0 | eot1) begin

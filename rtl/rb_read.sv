@@ -5,6 +5,8 @@ module rb_read
   input  logic           rst_n,
   input  logic           clr,             // link end of the link and DSI crossing clear
   input  logic           scan_en,
+  input  logic           port_off,        // memory test: no functional read
+  input  logic           capture_on,      // memory test: every capture flop loads
 
   // rate buffer pointers
   input  logic [9:0]     wr_ptr_gray,     // from rb_write, dsi_byteclk
@@ -223,7 +225,7 @@ module rb_read
       first_l1 <= '0;
     end else begin
       for (int j = 0; j < 4; j++) begin
-        b_en_q[j] <= column_read[j] && !clr;
+        b_en_q[j] <= column_read[j] && !clr && !port_off;
         if (column_read[j]) begin
           b_addr_q[j] <= (2'(j) < rd_column) ? rd_next[8:0] : rd_addr[8:0];
         end
@@ -264,7 +266,7 @@ module rb_read
     for (genvar j = 0; j < 4; j++) begin : g_column
       icg u_cap_gate (
         .clk     (clk),
-        .en      (read_d1[j] && (bank_d1[j] == 1'(b))),
+        .en      ((read_d1[j] && (bank_d1[j] == 1'(b))) || capture_on),
         .test_en (scan_en),
         .gclk    (cap_clk[b][j])
       );

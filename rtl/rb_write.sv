@@ -31,8 +31,65 @@ module rb_write
   output line_rec_t    rec_data,
   input  logic         rec_full,
 
-  output logic         ev_overflow
+  output logic         ev_overflow,
+
+  // memory test: request from the link side and the answers {quiet, refusal, hold}
+  input  logic         bist_req,
+  input  logic         dsi_quiet,
+  output logic         bist_hold,
+  output logic [2:0]   bist_answer,
+  output logic         buffer_clr
 );
+
+  // memory test hold: one answer per request, kept until the request falls;
+  // a hold empties this side of the buffer as a reset does
+  logic bist_req_seen;
+  logic answered;
+  logic held;
+  logic refused;
+  logic buf_clr;
+  logic quiet_now;
+
+  cdc_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_bist_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .clr   (clr),
+    .d     (bist_req),
+    .q     (bist_req_seen)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answered <= 1'b0;
+      held <= 1'b0;
+      refused <= 1'b0;
+      bist_answer <= '0;
+    end else if (clr) begin
+      answered <= 1'b0;
+      held <= 1'b0;
+      refused <= 1'b0;
+      bist_answer <= '0;
+    end else begin
+      if (!bist_req_seen) begin
+        answered <= 1'b0;
+        held <= 1'b0;
+        refused <= 1'b0;
+      end else if (!answered) begin
+        answered <= 1'b1;
+        held <= quiet_now;
+        refused <= !quiet_now;
+      end
+      // the hold answer leaves one clock after port a's enable is low
+      bist_answer <= {quiet_now, refused, held && !a_en};
+    end
+  end
+
+  assign buf_clr = clr | held;
+  assign bist_hold = held;
+  assign buffer_clr = buf_clr;
 
   // frame and line numbers
   logic        synced;
@@ -53,6 +110,8 @@ module rb_write
   logic         flush_pending;
   logic [8:0]   flush_addr;
 
+  assign quiet_now = dsi_quiet & ~line_open & ~flush_pending;
+
   // release pointer from the link side
   logic [9:0]  rel_gray_sync;
   logic [9:0]  rel_bin_next;
@@ -67,7 +126,7 @@ module rb_write
   ) u_rel_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .clr   (clr),
+    .clr   (buf_clr),
     .d     (rel_ptr_gray),
     .q     (rel_gray_sync)
   );
@@ -79,7 +138,7 @@ module rb_write
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rel_bin <= '0;
-    end else if (clr) begin
+    end else if (buf_clr) begin
       rel_bin <= '0;
     end else begin
       rel_bin <= rel_bin_next;
@@ -194,7 +253,7 @@ module rb_write
       synced <= 1'b0;
       frame <= 1'b0;
       line <= '0;
-    end else if (clr) begin
+    end else if (buf_clr) begin
       synced <= 1'b0;
     end else begin
       frame <= frame_next;
@@ -215,7 +274,7 @@ module rb_write
       alloc <= '0;
       flush_pending <= 1'b0;
       flush_addr <= '0;
-    end else if (clr) begin
+    end else if (buf_clr) begin
       line_open <= 1'b0;
       line_drop <= 1'b0;
       rotation <= '0;
@@ -255,7 +314,7 @@ module rb_write
   logic         acc_gclk;
 
   always_comb begin
-    if (clr) begin
+    if (buf_clr) begin
       acc_next = '0;
     end else if (begin_take) begin
       acc_next = head;
@@ -270,7 +329,7 @@ module rb_write
     end
   end
 
-  assign acc_load = clr | begin_take | end_open | begin_full | flush_pending | take_a;
+  assign acc_load = buf_clr | begin_take | end_open | begin_full | flush_pending | take_a;
 
   icg u_acc_icg (
     .clk     (clk),
@@ -311,7 +370,7 @@ module rb_write
     if (!rst_n) begin
       a_en <= 1'b0;
     end else begin
-      a_en <= write & ~clr;
+      a_en <= write & ~buf_clr;
     end
   end
 
@@ -322,7 +381,7 @@ module rb_write
     if (!rst_n) begin
       written <= '0;
       wr_ptr_gray <= '0;
-    end else if (clr) begin
+    end else if (buf_clr) begin
       written <= '0;
       wr_ptr_gray <= '0;
     end else begin
@@ -332,7 +391,7 @@ module rb_write
   end
 
   // line record at the start of every line
-  assign rec_push = begin_take & ~clr;
+  assign rec_push = begin_take & ~buf_clr;
   assign rec_data.frame = frame;
   assign rec_data.line = line;
   assign rec_data.addr = alloc_next;
@@ -341,7 +400,7 @@ module rb_write
     if (!rst_n) begin
       ev_overflow <= 1'b0;
     end else begin
-      ev_overflow <= overflow & ~clr;
+      ev_overflow <= overflow & ~buf_clr;
     end
   end
 

@@ -43,6 +43,13 @@ module ring_node
   input  logic        link_locked,
   input  logic        link_cfg_waiting,
 
+  // memory test start and results
+  output logic        mbist_start_req,
+  output logic        mbist_start_tag,
+  input  logic        mbist_start_busy,
+  input  mbist_result_t mbist_result,
+  input  logic        mbist_result_valid,
+
   // status
   output logic        sts_underflow,
   output logic        sts_overflow,
@@ -53,7 +60,7 @@ module ring_node
 
   localparam logic [6:0] NODE_ADDRESS = 7'h2A;
   localparam logic [7:0] BLOCK_ID = 8'hB6;
-  localparam logic [7:0] MAP_VERSION = 8'h03;
+  localparam logic [7:0] MAP_VERSION = 8'h04;
   localparam logic [7:0] MISC0_RESET = 8'h20;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -66,6 +73,12 @@ module ring_node
   localparam logic [7:0] ADDR_STATUS = 8'h30;
   localparam logic [7:0] ADDR_IRQ_ENABLE = 8'h31;
   localparam logic [7:0] ADDR_STATE = 8'h32;
+  localparam logic [7:0] ADDR_MBIST_CTRL = 8'h33;
+  localparam logic [7:0] ADDR_MBIST_STATUS = 8'h34;
+  localparam logic [7:0] ADDR_MBIST_REASON = 8'h35;
+  localparam logic [7:0] ADDR_MBIST_FAIL = 8'h36;
+  localparam logic [7:0] ADDR_MBIST_FIRST = 8'h37;
+  localparam logic [7:0] ADDR_MBIST_ADDR = 8'h38;
 
   // frame position: command, address, data, status
   logic [1:0] position;
@@ -210,9 +223,11 @@ module ring_node
   logic link_accept;
   logic dsi_accept;
 
+  logic apply_hold;
+
   assign apply_write = write_strobe && address == ADDR_APPLY && write_data[0];
-  assign link_accept = link_pending && !link_cfg_busy && !link_clr;
-  assign dsi_accept = dsi_pending && !dsi_cfg_busy && !dsi_clr;
+  assign link_accept = link_pending && !link_cfg_busy && !link_clr && !apply_hold;
+  assign dsi_accept = dsi_pending && !dsi_cfg_busy && !dsi_clr && !apply_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -336,13 +351,106 @@ module ring_node
     end
   end
 
+  // memory test: a start is held until the link crossing is ready and the
+  // applies in flight, the node's own repeat included, have completed
+  logic          mbist_write;
+  logic          mbist_pending;
+  logic          mbist_waiting;
+  logic          mbist_fresh;
+  logic          mbist_lost;
+  logic          mbist_reported;
+  logic          mbist_busy;
+  logic          mbist_send;
+  logic          mbist_view_on;
+  logic          apply_busy;
+  logic          local_refused;
+  logic [7:0]    local_reason;
+  mbist_result_t mbist_view;
+  logic [7:0]    mbist_status;
+  logic [7:0]    mbist_reason;
+  logic          mbist_fail_seen;
+
+  assign mbist_write = write_strobe && address == ADDR_MBIST_CTRL && write_data[0];
+  assign apply_busy = link_pending || dsi_pending || link_cfg_busy || dsi_cfg_busy || link_cfg_waiting;
+  assign mbist_send = mbist_pending && !link_clr && !link_clr_last && !apply_busy && !mbist_start_busy;
+
+  // results show only from a transfer made after the last crossing clear, and
+  // read 0 from the start write until the link side's answer to it has come back
+  assign mbist_view_on = mbist_fresh && !mbist_waiting && !mbist_pending;
+  assign mbist_view = mbist_view_on ? mbist_result : '0;
+  assign mbist_busy = mbist_pending || mbist_waiting || mbist_view.busy;
+  assign apply_hold = mbist_waiting || mbist_view.busy;
+
+  // STATUS bit 6 is set once for each start, and not again after a ring reset
+  assign mbist_fail_seen = !mbist_reported && (mbist_view.done || mbist_view.aborted) && (mbist_view.fail_map != '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_pending <= 1'b0;
+      mbist_waiting <= 1'b0;
+      mbist_start_tag <= 1'b0;
+      mbist_fresh <= 1'b0;
+      mbist_lost <= 1'b0;
+      mbist_reported <= 1'b1;
+      local_refused <= 1'b0;
+      local_reason <= '0;
+    end else begin
+      if (link_clr) begin
+        mbist_fresh <= 1'b0;
+      end else if (mbist_result_valid) begin
+        mbist_fresh <= 1'b1;
+      end
+
+      // a test, or a start in flight, that a link reset ends leaves no answer
+      if (link_clr) begin
+        mbist_waiting <= 1'b0;
+        mbist_start_tag <= 1'b0;
+        if (!link_clr_last && (mbist_waiting || mbist_view.busy)) begin
+          mbist_lost <= 1'b1;
+        end
+      end else if (mbist_send) begin
+        mbist_waiting <= 1'b1;
+        mbist_start_tag <= !mbist_start_tag;
+      end else if (mbist_waiting && mbist_fresh && mbist_result.tag == mbist_start_tag) begin
+        mbist_waiting <= 1'b0;
+      end
+
+      if (mbist_write) begin
+        if (mbist_busy) begin
+          local_refused <= 1'b1;
+          local_reason[3] <= 1'b1;
+        end else if (!link_clr && apply_busy) begin
+          local_refused <= 1'b1;
+          local_reason <= 8'h04;
+        end else begin
+          mbist_pending <= 1'b1;
+          mbist_lost <= 1'b0;
+          mbist_reported <= 1'b0;
+          local_refused <= 1'b0;
+          local_reason <= '0;
+        end
+      end else if (mbist_send) begin
+        mbist_pending <= 1'b0;
+      end
+
+      if (mbist_fail_seen) begin
+        mbist_reported <= 1'b1;
+      end
+    end
+  end
+
+  assign mbist_start_req = mbist_send;
+  assign mbist_status = {2'd0, mbist_lost, mbist_view.aborted || mbist_lost, mbist_view.refused || local_refused,
+                         mbist_view.fail, mbist_view.done, mbist_busy};
+  assign mbist_reason = mbist_view.reason | local_reason;
+
   // sticky flags and interrupt
-  logic [5:0] status;
-  logic [5:0] status_set;
-  logic [5:0] status_clear;
-  logic [5:0] status_next;
-  logic [5:0] irq_enable;
-  logic [5:0] irq_enable_next;
+  logic [6:0] status;
+  logic [6:0] status_set;
+  logic [6:0] status_clear;
+  logic [6:0] status_next;
+  logic [6:0] irq_enable;
+  logic [6:0] irq_enable_next;
 
   assign status_set[0] = link_snap_valid && link_snap_seen[0];
   assign status_set[1] = dsi_snap_valid && dsi_snap_seen[3];
@@ -350,9 +458,10 @@ module ring_node
   assign status_set[3] = dsi_snap_valid && dsi_snap_seen[1];
   assign status_set[4] = dsi_snap_valid && dsi_snap_seen[2];
   assign status_set[5] = link_snap_valid && link_snap_seen[1];
-  assign status_clear = (write_strobe && address == ADDR_STATUS) ? write_data[5:0] : 6'd0;
+  assign status_set[6] = mbist_fail_seen;
+  assign status_clear = (write_strobe && address == ADDR_STATUS) ? write_data[6:0] : 7'd0;
   assign status_next = (status & ~status_clear) | status_set;
-  assign irq_enable_next = (write_strobe && address == ADDR_IRQ_ENABLE) ? write_data[5:0] : irq_enable;
+  assign irq_enable_next = (write_strobe && address == ADDR_IRQ_ENABLE) ? write_data[6:0] : irq_enable;
 
   // the flags follow STATUS and IRQ_ENABLE, so all four hold unless a flag is
   // set or one of the two registers is written
@@ -464,8 +573,17 @@ module ring_node
       8'h2C: read_data = count_copy[4];
       8'h2D: read_data = count_copy[5];
       8'h2E: read_data = count_copy[6];
-      ADDR_STATUS: read_data = {2'd0, status};
-      ADDR_IRQ_ENABLE: read_data = {2'd0, irq_enable};
+      ADDR_STATUS: read_data = {1'b0, status};
+      ADDR_IRQ_ENABLE: read_data = {1'b0, irq_enable};
+      ADDR_MBIST_STATUS: read_data = mbist_status;
+      ADDR_MBIST_REASON: read_data = mbist_reason;
+      ADDR_MBIST_FAIL: read_data = mbist_view.fail_map;
+      ADDR_MBIST_FIRST: read_data = {1'b0, mbist_view.first};
+      ADDR_MBIST_ADDR: read_data = mbist_view.first_addr;
+      8'h39: read_data = mbist_view.first_bits[7:0];
+      8'h3A: read_data = mbist_view.first_bits[15:8];
+      8'h3B: read_data = mbist_view.first_bits[23:16];
+      8'h3C: read_data = mbist_view.first_bits[31:24];
       ADDR_STATE: read_data = block_state;
       default: read_data = 8'h00;
     endcase

@@ -85,6 +85,39 @@ from = ["u_raster.locked", "u_raster.hold_full"]
 gated_by = ["u_xing_link_ring_at_ring.clr"]
 reason = "registered levels for the STATE and APPLY registers"
 
+# memory self-test: start and results as handshakes, the DSI request and its
+# answers as levels, each synchronizer cleared with its own end of the pair
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_start_xfer.req_toggle", "u_mbist_result_xfer.ack_toggle"]
+stages = 3
+gated_by = ["u_xing_link_ring_at_link.clr"]
+reason = "memory test start request and results acknowledge into the link clock, each through three stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_start_xfer.ack_toggle", "u_mbist_result_xfer.req_toggle"]
+stages = 3
+gated_by = ["u_xing_link_ring_at_ring.clr"]
+reason = "memory test start acknowledge and results request into the ring clock, each through three stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_start_xfer.hold", "u_mbist_result_xfer.hold"]
+reason = "memory test start tag and results word, stable from the request until the acknowledge returns; captured when the synchronized request toggles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.request"]
+gated_by = ["u_xing_link_dsi_at_dsi.clr"]
+reason = "memory test request level into the DSI byte clock; the DSI side answers once per request and keeps the answer until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rb_write.bist_answer"]
+gated_by = ["u_xing_link_dsi_at_link.clr"]
+reason = "memory test answer levels (quiet, refusal, hold) into the link clock; each is registered and held for the whole request"
+
 # scan ports in functional mode, where scan_en holds them off the logic; the
 # constraints give them 40% of their chain's clock period, as in shift
 [[timing.port]]
