@@ -693,7 +693,7 @@ module brg_vcore_tb;
     if (value != 8'hB6)
       fail($sformatf("ID reads %02x", value));
     ring_read(REG_VERSION, value);
-    if (value != 8'h03)
+    if (value != 8'h04)
       fail($sformatf("VERSION reads %02x", value));
     write_settings(cfg, ctrl_of(cfg, 0, 1'b1, 1'b1));
     monitor.cfg_now = cfg;
@@ -1640,7 +1640,7 @@ module brg_vcore_tb;
 
     // register
     repeat (4) @(posedge rclk);
-    expect_register(REG_VERSION, 3, 3, "VERSION");
+    expect_register(REG_VERSION, 4, 4, "VERSION");
     expect_register(REG_LANE_POLARITY, 0, 0, "LANE_POLARITY after reset");
     foreach (writes[index]) begin
       ring_write(REG_LANE_POLARITY, writes[index]);
