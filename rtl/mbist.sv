@@ -296,8 +296,12 @@ module mbist
             state <= ST_DRAIN;
             count <= '0;
           end else if (state == ST_RISE) begin
+            // the first write of element 0 leaves with the end of the idle clock
             state <= ST_MARCH;
-            count <= '0;
+            a_men <= 1'b1;
+            addr <= '0;
+            din_pair <= '0;
+            count <= 10'd1;
             element <= '0;
             background <= 1'b0;
             turn <= 1'b0;

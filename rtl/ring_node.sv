@@ -354,6 +354,7 @@ module ring_node
   // memory test: a start is held until the link crossing is ready and the
   // applies in flight, the node's own repeat included, have completed
   logic          mbist_write;
+  logic          mbist_tag;
   logic          mbist_pending;
   logic          mbist_waiting;
   logic          mbist_fresh;
@@ -388,7 +389,7 @@ module ring_node
     if (!rst_n) begin
       mbist_pending <= 1'b0;
       mbist_waiting <= 1'b0;
-      mbist_start_tag <= 1'b0;
+      mbist_tag <= 1'b0;
       mbist_fresh <= 1'b0;
       mbist_lost <= 1'b0;
       mbist_reported <= 1'b1;
@@ -404,14 +405,14 @@ module ring_node
       // a test, or a start in flight, that a link reset ends leaves no answer
       if (link_clr) begin
         mbist_waiting <= 1'b0;
-        mbist_start_tag <= 1'b0;
+        mbist_tag <= 1'b0;
         if (!link_clr_last && (mbist_waiting || mbist_view.busy)) begin
           mbist_lost <= 1'b1;
         end
       end else if (mbist_send) begin
         mbist_waiting <= 1'b1;
-        mbist_start_tag <= !mbist_start_tag;
-      end else if (mbist_waiting && mbist_fresh && mbist_result.tag == mbist_start_tag) begin
+        mbist_tag <= !mbist_tag;
+      end else if (mbist_waiting && mbist_fresh && mbist_result.tag == mbist_tag) begin
         mbist_waiting <= 1'b0;
       end
 
@@ -439,7 +440,9 @@ module ring_node
     end
   end
 
+  // the start carries the tag that the link side returns with its answer
   assign mbist_start_req = mbist_send;
+  assign mbist_start_tag = !mbist_tag;
   assign mbist_status = {2'd0, mbist_lost, mbist_view.aborted || mbist_lost, mbist_view.refused || local_refused,
                          mbist_view.fail, mbist_view.done, mbist_busy};
   assign mbist_reason = mbist_view.reason | local_reason;
