@@ -1086,3 +1086,94 @@ def join_lanes(lane_data, lanes, pixels):
         index = 3 * (pixel // lanes)
         line += lane_data[lane][index:index + 3]
     return line
+
+
+# registers read back
+BLOCK_ID = 0xB6
+MAP_VERSION = 0x04
+
+MBIST_ELEMENTS = [("up", "w0"), ("up", "r0 w1"), ("up", "r1 w0"), ("down", "r0 w1"), ("down", "r1 w0"),
+                  ("up", "r0")]
+MBIST_MACROS = 8
+MBIST_WORDS = 256
+
+
+def mbist_data(background, address, value):
+    """Word of data 0 or 1 for one address: solid 0, or checkerboard 0x55555555 at even words."""
+    word = 0
+    if background:
+        word = 0xAAAAAAAA if address & 1 else 0x55555555
+    return word ^ (0xFFFFFFFF if value else 0)
+
+
+class MemoryTest:
+    """March C- over the eight macros on both backgrounds, with the MBIST registers it leaves.
+
+    A macro is a list of 256 words; a fault hook may change a word after every write
+    (stuck bits) and returns the word to store."""
+
+    def __init__(self, fault=None):
+        self.arrays = [[0] * MBIST_WORDS for _ in range(MBIST_MACROS)]
+        self.fault = fault or (lambda macro, address, word: word)
+        self.enable_clocks = 0
+        self.fail_map = 0
+        self.first = None
+
+    def run(self):
+        self.enable_clocks = 1
+        for background in (0, 1):
+            for element, (order, operations) in enumerate(MBIST_ELEMENTS):
+                if background or element:
+                    self.enable_clocks += 1
+                addresses = range(MBIST_WORDS) if order == "up" else range(MBIST_WORDS - 1, -1, -1)
+                for address in addresses:
+                    for operation in operations.split():
+                        value = int(operation[1])
+                        self.enable_clocks += 1
+                        if operation[0] == "w":
+                            for macro in range(MBIST_MACROS):
+                                word = mbist_data(background, address, value)
+                                self.arrays[macro][address] = self.fault(macro, address, word)
+                        else:
+                            self.compare(background, element, address, mbist_data(background, address, value))
+        self.enable_clocks += 2
+        return self
+
+    def compare(self, background, element, address, expected):
+        failing = [macro for macro in range(MBIST_MACROS) if self.arrays[macro][address] != expected]
+        for macro in failing:
+            self.fail_map |= 1 << macro
+        if failing and self.first is None:
+            macro = failing[0]
+            self.first = (macro, background, element, address, self.arrays[macro][address] ^ expected)
+
+    def registers(self):
+        """MBIST_STATUS to MBIST_BITS (0x34 to 0x3C) after a test that ran to its end."""
+        fail = 1 if self.fail_map else 0
+        macro, background, element, address, bits = self.first or (0, 0, 0, 0, 0)
+        return {0x34: 0x02 | (fail << 2), 0x35: 0, 0x36: self.fail_map,
+                0x37: macro | (background << 3) | (element << 4), 0x38: address,
+                0x39: bits & 0xFF, 0x3A: (bits >> 8) & 0xFF, 0x3B: (bits >> 16) & 0xFF, 0x3C: bits >> 24}
+
+
+class MemoryTestFlag:
+    """STATUS bit 6: set once for each start, when done or aborted is read with a failing macro."""
+
+    def __init__(self):
+        self.reported = True
+        self.status = 0
+
+    def start(self):
+        self.reported = False
+
+    def results(self, ended, fail_map):
+        if ended and fail_map and not self.reported:
+            self.reported = True
+            self.status |= 0x40
+
+    def write_status(self, value):
+        self.status &= ~value
+
+    def ring_reset(self):
+        self.reported = True
+        self.status = 0

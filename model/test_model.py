@@ -193,5 +193,52 @@ class LinkTest(unittest.TestCase):
             self.assertGreaterEqual(model.line_slack(config), 8, name)
 
 
+class MemoryTestTest(unittest.TestCase):
+    def test_registers(self):
+        self.assertEqual(model.MAP_VERSION, 0x04)
+        self.assertEqual(model.BLOCK_ID, 0xB6)
+
+    def test_clean_run(self):
+        test = model.MemoryTest().run()
+        self.assertEqual(test.enable_clocks, 5134)
+        self.assertEqual(test.registers()[0x34], 0x02)
+        self.assertEqual(test.fail_map, 0)
+
+    def test_stuck_bit(self):
+        # bit 3 of word 0x21 of macro 5 stuck at 1: first seen by the r0 of element 1
+        def stuck(macro, address, word):
+            return word | 0x08 if (macro, address) == (5, 0x21) else word
+
+        registers = model.MemoryTest(stuck).run().registers()
+        self.assertEqual(registers[0x34], 0x06)
+        self.assertEqual(registers[0x36], 0x20)
+        self.assertEqual(registers[0x37], 0x15)
+        self.assertEqual(registers[0x38], 0x21)
+        self.assertEqual([registers[address] for address in range(0x39, 0x3D)], [0x08, 0, 0, 0])
+
+    def test_lowest_macro_first(self):
+        def stuck(macro, address, word):
+            return word & ~0x100 if macro in (2, 6) and address == 7 else word
+
+        test = model.MemoryTest(stuck).run()
+        self.assertEqual(test.fail_map, 0x44)
+        self.assertEqual(test.first[0], 2)
+
+    def test_fail_flag_once(self):
+        flag = model.MemoryTestFlag()
+        flag.start()
+        flag.results(True, 0x20)
+        self.assertEqual(flag.status, 0x40)
+        flag.write_status(0x40)
+        flag.results(True, 0x20)
+        self.assertEqual(flag.status, 0)
+        flag.ring_reset()
+        flag.results(True, 0x20)
+        self.assertEqual(flag.status, 0)
+        flag.start()
+        flag.results(True, 0x20)
+        self.assertEqual(flag.status, 0x40)
+
+
 if __name__ == "__main__":
     unittest.main()
