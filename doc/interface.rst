@@ -345,7 +345,7 @@ address  name           access  reset   content
 0x31     IRQ_ENABLE     RW      0       mask for ``sts_irq``, bits as STATUS
 0x32     STATE          RO      0x00    [0] link side in reset, [1] DSI side in reset, [2] video locked
 0x33     MBIST_CTRL     W       0x00    write [0] = 1: start a memory test; reads 0x00
-0x34     MBIST_STATUS   RO      0x00    [0] busy, [1] done, [2] fail, [3] refused, [4] aborted
+0x34     MBIST_STATUS   RO      0x00    [0] busy, [1] done, [2] fail, [3] refused, [4] aborted, [5] ended by a link reset
 0x35     MBIST_REASON   RO      0x00    cause of the last refusal or abort, see "Memory self-test"
 0x36     MBIST_FAIL     RO      0x00    bit N: macro N failed
 0x37     MBIST_FIRST    RO      0x00    first failure: [2:0] macro, [3] background, [6:4] March element
@@ -412,58 +412,84 @@ every condition below holds, and is otherwise refused:
 * The DSI side has loaded DSI enable 0 and no burst is in progress.
 * No test is running.
 
-The ring side checks APPLY and sends the start to the link side. The link
-side checks its loaded link enable and asks the DSI side. The DSI side answers
-yes only when its own conditions hold, and from that byte clock on it takes
-no burst and keeps port A idle until the link side releases it. The BIST
-enables rise only after both answers. A refused start sets MBIST_STATUS bit 3
-and leaves the reason in MBIST_REASON. A refusal keeps the fail results of the
-last test that ran.
+The ring side judges the first and the last condition in the ring clock of the
+write, and refuses at once with reason bit 2 or 3. While the link crossing
+is in its clear after a reset, the ring side does not judge APPLY but holds
+the start, and sends it once the crossing is ready and every apply in flight,
+its own repeat after ``rst_link_n`` included, has completed. The link side
+checks its loaded link enable and asks the DSI side, after the link and DSI
+crossing has ended its own clear. The DSI side answers once per request, yes
+only when its own conditions hold, and keeps that answer until the request
+falls. From a yes on it takes no burst and keeps port A idle until the link
+side releases it. The BIST enables rise only after both answers. A refused
+start sets MBIST_STATUS bit 3 and leaves the reason in MBIST_REASON. A
+refusal clears done, fail and aborted and keeps MBIST_FAIL, MBIST_FIRST,
+MBIST_ADDR and MBIST_BITS of the last test that ran. Reason bits 2 and 3 of a
+refusal on the ring side are added to the bits that the link side reports,
+until the next start is taken.
 
 ======  ==============================================================
 bit     MBIST_REASON
 ======  ==============================================================
-0       link enable loaded on the link side
+0       link enable loaded on the link side, at the start or during the
+        request, before the first access
 1       DSI enable loaded or a burst in progress on the DSI side
 2       APPLY bit 0 or 1 set
 3       a test is already running
 4       no answer from the DSI side within 1024 link clocks
 5       test ended by a link enable loaded during the test
 6       test ended by a reset of the DSI side
+7       the DSI answer did not fall within 1024 link clocks of the release
 ======  ==============================================================
 
 Results
 ~~~~~~~
 
-An accepted start clears MBIST_STATUS, MBIST_REASON, MBIST_FAIL, MBIST_FIRST,
-MBIST_ADDR and MBIST_BITS and sets busy. Busy stays set until the test has
-ended and the DSI side has been released. A test that runs to its end sets
-done, and sets fail and STATUS bit 6 if any read differed from the expected
+A start written to MBIST_CTRL sets busy in that ring clock, and until the link
+side's answer to it has come back through the crossing MBIST_STATUS reads
+0x01 and MBIST_REASON, MBIST_FAIL, MBIST_FIRST, MBIST_ADDR and MBIST_BITS
+read 0. An accepted start clears all of them on the link side. Busy stays set
+until the test has ended and the DSI side has been released. A test that runs
+to its end sets done, and sets fail if any read differed from the expected
 word. MBIST_FIRST, MBIST_ADDR and MBIST_BITS describe the first read that
 differed, at the lowest failing macro number in that clock. The results stay
-readable until the next accepted start. A test that ends early sets aborted
+readable until the next start is written. A test that ends early sets aborted
 and its reason, and its fail bits up to that point stay readable, with done
 and fail at 0.
+
+STATUS bit 6 is set once for each start, when the ring side first reads done
+or aborted with a bit of MBIST_FAIL set. A write of 1 clears it, and it is not
+set again by the same results, after ``rst_ring_n`` included. The results are
+sent from the link side in one word through a handshake, so a read never
+returns a mix of two tests.
 
 Mode rules during a test
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-While a test runs, a link enable loaded by an apply ends it (aborted, reason
-bit 5). The macros return to function through the normal exit sequence and
-video then starts as after an apply with the link disabled. The DSI side takes
-no burst while it holds, so packets that arrive then are dropped until the
-next VSS after the release.
+From the moment the ring side sends a start until busy falls, the ring side
+holds every apply, its own repeat after ``rst_link_n`` included, and APPLY bit
+0 reads 1 while one waits. A link enable that the link side loads anyway (an
+apply made after ``rst_ring_n``) refuses the start with reason bit 0 if no
+access has been made, and otherwise ends the test (aborted, reason bit 5). The
+macros return to function through the normal exit sequence and video then
+starts as after an apply with the link disabled. The DSI side takes no burst
+while it holds, so packets that arrive then are dropped until the next VSS
+after the release.
 
 Around the BIST enables every port is idle for at least one link clock:
 functional memory enables are low for at least one link clock (and for port A
 at least one byte clock) before a BIST enable rises, BIST memory enables are
 low for at least one link clock after it rises and before it falls, and the
-DSI hold is released at least one link clock after the BIST enables fall.
-The two ports never address one word in the same link clock.
+request to the DSI side falls at least one link clock after the BIST enables
+fall. Port A's functional enable therefore stays low for at least two byte
+clocks after the BIST enables fall, while the fall of the request crosses. The
+two ports never address one word in the same link clock.
 
-After every test, passed, failed or aborted, both sides empty the rate buffer
+After every request that the DSI side has held, passed, failed, aborted or
+refused on the link side after the hold, both sides empty the rate buffer
 (pointers and record queue, as after a reset), so video that follows sends
-the same symbols as it would without the test.
+the same symbols as it would without the test. A request that the DSI side
+refused leaves the buffer as it was.
 
 In scan shift (``scan_en`` = 1) every BIST enable, every BIST memory enable
 and both functional memory enables of every macro are held low, so shifting
@@ -527,8 +553,10 @@ reset          effect on a memory test
 =============  ==================================================================
 rst_link_n     The test ends at once and its results are lost. The BIST enables
                and memory enables fall together, asynchronously, so the word in
-               access may be lost. MBIST_STATUS reads 0 once the link side is
-               out of reset. The DSI side releases its hold when it sees the
+               access may be lost. The ring side sees the link crossing clear
+               with a start in flight or busy set, and MBIST_STATUS reads 0x30
+               (aborted, ended by a link reset) with MBIST_REASON 0 until the
+               next start. The DSI side releases its hold when it sees the
                request fall and empties its side of the buffer.
 rst_dsi_n      The link side sees the DSI answer drop and ends the test through
                the normal exit sequence (aborted, reason bit 6).
@@ -536,6 +564,7 @@ rst_ring_n     The ring registers reset and the test runs on in the link
                domain. Busy, done and the results are read from the link domain
                again after the crossing's 32-clock clear. A start written before
                the clear has ended is held and sent once the crossing is ready.
+               STATUS bit 6 is set only by a start written after the reset.
 =============  ==================================================================
 
 A crossing whose other end is in reset is held at its cleared state. After
@@ -568,8 +597,9 @@ memory test start during a burst                             refused, reason bit
 memory test start while APPLY reads 1 in bit 0 or 1          refused, reason bit 2
 memory test start while a test runs                          refused, reason bit 3, the running test goes on
 start in the first ring clock after ``rst_ring_n``           held and sent when the crossing is ready
-start in the first link clock after ``rst_link_n``           judged as any start once the crossing is ready
-start in the first byte clock after ``rst_dsi_n``            judged as any start once the crossing is ready
-apply loading link enable 1 in the clock of the last access  the test ends aborted (reason bit 5), results so far kept
+start in the first link clock after ``rst_link_n``           held on the ring side until the crossing is ready and the ring's own apply has completed, then judged
+start in the first byte clock after ``rst_dsi_n``            the link side asks the DSI side once the crossing is ready, then judged
+apply written in the clock after MBIST_CTRL                  held until busy falls, the test runs with the loaded settings
+apply loading link enable 1 in the clock of the last access  the test ends aborted (reason bit 5), results so far kept; only an apply made after ``rst_ring_n`` can load then
 a word read and written on one address by BIST               cannot happen: word i is read in one link clock and written in the next
 ===========================================================  ================================================================================

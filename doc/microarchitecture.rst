@@ -151,16 +151,27 @@ follows:
 pin                              driven by
 ===============================  ============================================
 A_CLK, B_CLK                     ``dsi_byteclk``, ``lclk``
-A_MEN                            ``a_en`` and ``a_addr[8]`` selecting the bank
+A_MEN                            ``a_en`` and ``a_addr[8]`` selecting the bank, AND ``~scan_en``
 A_WEN, A_REN                     1, 0
 A_BM                             all ones
 A_ADDR, A_DIN                    ``a_addr[7:0]``, the macro's 32 bits of ``a_din``
-B_MEN                            ``b_en[J]`` and ``b_addr[J][8]`` selecting the bank
+B_MEN                            ``b_en[J]`` and ``b_addr[J][8]`` selecting the bank, AND ``~scan_en``
 B_WEN, B_REN                     0, 1
 B_BM, B_DIN                      0
 B_ADDR, B_DOUT                   ``b_addr[J][7:0]``, the macro's 32 bits of ``b_dout``
 A_DLY, B_DLY                     1
-A_BIST_*, B_BIST_*               from ``mbist``, see "Memory self-test"
+A_BIST_CLK, B_BIST_CLK           ``lclk``, the net of ``B_CLK``
+A_BIST_EN, B_BIST_EN             ``bist_en`` AND ``~scan_en``
+A_BIST_MEN                       ``bist_a_men`` AND ``~scan_en``
+A_BIST_WEN                       ``bist_a_wen``
+A_BIST_REN                       0
+A_BIST_ADDR, A_BIST_DIN          ``bist_addr``, ``bist_din``
+A_BIST_BM                        all ones
+B_BIST_MEN                       ``bist_b_men`` AND ``~scan_en``
+B_BIST_REN                       ``bist_b_ren``
+B_BIST_WEN                       0
+B_BIST_ADDR                      ``bist_addr``
+B_BIST_DIN, B_BIST_BM            0
 ===============================  ============================================
 
 Pointers count words modulo 1024; bits ``[8:0]`` address the buffer.
@@ -569,62 +580,95 @@ bits cross with the existing configuration handshake.
 Memory self-test
 ----------------
 
-The test is run by ``mbist`` in the link domain. It drives one shared set of
-BIST inputs to all eight macros: an 8-bit address, the write data and the
-memory, write and read enables, and one BIST enable for each port. Every
-output is a register, and ``rb_mem`` gates the enables with ``~scan_en`` just
-before the macro pins. Both BIST clock pins of each macro are on the same
-ungated ``lclk`` net as its ``B_CLK``, so the ``B_CLK`` arc times every BIST
-read.
+The test is run by ``mbist`` (``u_mbist``) in the link domain. It drives one
+shared set of BIST inputs to all eight macros: an 8-bit address, the write
+data, a memory enable for each port (``bist_a_men``, ``bist_b_men``, never
+high in one clock), the port A write enable and the port B read enable, and one
+BIST enable for both ports. Every output is a register. The write enable is
+the register of ``bist_a_men`` and the read enable that of ``bist_b_men``. The
+write data come from two registers, one for the even and one for the odd bits
+of the word. ``rb_mem`` gates the enables with ``~scan_en`` just before the
+macro pins. Both BIST clock pins of each macro are on the ``lclk`` net of its
+``B_CLK``, so the ``B_CLK`` arc times every BIST read.
 
 ==============  ===================================================================
 state           action
 ==============  ===================================================================
-idle            waits for a start from the ring crossing
-ask             checks the loaded link enable, raises the request to the DSI side
-                and waits for its answer, at most 1024 link clocks
-rise            raises the BIST enables with the BIST memory enables low
+idle            waits for a start from the ring crossing; a start with the link
+                enable loaded is refused here and no request is raised
+ask             waits for the DSI crossing clear to end, raises the request and
+                waits for the answer, at most 1024 link clocks
+rise            raises the BIST enables with the memory enables low for one clock,
+                and issues the first write at its end
 march           runs the 12 elements, one idle clock at every element turn
-drain           two clocks with the memory enables low, the last read is compared
+drain           the last access and two clocks with the memory enables low while
+                the last read is compared
 fall            drops the BIST enables and holds the ports idle for one clock
-release         drops the request, empties the buffer and waits for the answer to
-                fall
+release         drops the request, empties the link side of the buffer if the DSI
+                side held, and waits for the answer to fall, at most 1024 link
+                clocks
 ==============  ===================================================================
 
-The march uses one counter per step. In an element with two operations the
+The march uses one counter per element. In an element with two operations the
 low bit of the counter selects read or write, and the address moves up or
 down after the write. The expected word follows the background, the element
 and the address bit 0. The write of word i comes one clock after its read and
 the next read moves to another word, so the ports never meet on one word.
 
+A loaded link enable refuses the start with reason 0 in the ask and rise
+states and ends the test with reason 5 in the march. A fall of the hold
+answer in the rise or march state ends it with reason 6. Both move the
+sequencer to drain at once. A release that sees no fall of the answer within
+1024 link clocks ends with aborted and reason 7.
+
 Enable sequencing
 ^^^^^^^^^^^^^^^^^
 
-The request crosses to ``dsi_byteclk`` in a two-flop synchronizer. ``rb_write``
-answers with a hold level only when its loaded DSI enable is 0 and no burst
-is open, and with a refusal level otherwise. While the hold is set
-``pkt_parse`` takes no burst and port A's functional enable is forced low. The
-hold answer is registered once more after port A's enable is low, so port A is
-idle for at least one byte clock before the link side sees the answer. Port B's
-functional enables are forced low by ``rb_read`` from the ask state on. A link
-enable loaded during the test moves the sequencer from march to drain at once.
-A fall of the hold answer during the test is treated the same way and recorded
-as a DSI-side reset.
+The request crosses to ``dsi_byteclk`` in a two-flop synchronizer in
+``rb_write``. ``rb_write`` answers once per request and keeps the answer until
+it sees the request fall: hold when its loaded DSI enable is 0, ``pkt_parse``
+has no burst open that was taken with the DSI enable, and no line is open or
+being flushed, and refusal otherwise. The answer leaves as three registered
+levels (quiet, refusal, hold), and the link side synchronizes them in two
+flops. While the hold is set ``pkt_parse`` takes no burst, port A's functional
+enable is forced low, and the DSI side of the buffer is cleared as at a
+reset. The hold level is registered once more after port A's enable is low,
+so port A is idle for at least one byte clock before the link side sees the
+answer. The quiet level also gives reason bit 1 at a start that the link side
+refuses in the idle state. Port B's functional enables are forced low by
+``rb_read`` from the ask state on.
 
-After the release both ends clear the buffer as after a reset: the link side
-clears its read pointer, records and capture state, and ``rb_write`` clears the
-write pointer and drops data until the next VSS.
+The link side clears its read pointer, record queue end, capture state and
+raster lock in the fall and release states when it has seen the hold, so both
+sides are cleared together while the DSI side still holds, and neither
+pointer synchronizer sees the other side's pointer jump. A refusal by the DSI
+side clears neither side.
 
 Compare
 ^^^^^^^
 
 The read data is taken from the 256 capture flops of ``rb_read``, whose gates
-are forced on while a BIST read is in flight, so no load is added on the
-``B_DOUT`` pins. A read sampled by the macros at link clock edge t is in the
-capture flops after edge t+1, and the expected word, element, background and
-address follow it in a two-stage pipeline. The difference of each macro is
-registered at edge t+2. The first failing word is stored once, with the lowest
-failing macro number of that clock.
+are forced on while a BIST read is in the macros, so no load is added on the
+``B_DOUT`` pins. A read issued at link clock edge t is sampled by the macros at
+edge t+1 and is in the capture flops after edge t+2. Its element, background
+and address follow it through three registers, and the fail map and first
+failure are registered at edge t+3. The first failing word is stored once,
+with the lowest failing macro number of that clock.
+
+Ring side
+^^^^^^^^^
+
+``ring_node`` sets busy in the clock of the MBIST_CTRL write and judges APPLY
+and a test in progress there. A start that it takes waits until the link
+crossing is out of its clear, one clock has passed since (so that the node's
+own repeat of an apply has been raised), and no apply is in flight or
+waiting. It is then sent with a one-bit tag, and every apply is held from then
+until busy falls. The link side copies the tag of every start it takes into
+its results word, and the ring side shows results only when the tag matches
+and the word arrived after the last clear of the crossing; until then the
+MBIST registers read busy and 0. Both ends return the tag to 0 at a reset of
+either end, so the tags stay in step. A clear of the crossing that rises while
+a start is in flight or busy reads 1 sets MBIST_STATUS bit 5 and aborted.
 
 Crossings
 ^^^^^^^^^
@@ -632,25 +676,36 @@ Crossings
 ===============================  ==============  ======================================
 signal                           direction       crossing
 ===============================  ==============  ======================================
-start                            ring to link    ``cdc_handshake``, one word
-request                          link to DSI     ``cdc_sync`` level
-hold and refusal answers         DSI to link     ``cdc_sync`` levels
-busy, done and results           link to ring    ``cdc_sync`` of busy and done, results
-                                                 sampled while the synchronized busy is
-                                                 low and stable
+start and its tag                ring to link    ``cdc_handshake`` ``u_mbist_start_xfer``
+results word (69 bits)           link to ring    ``cdc_handshake`` ``u_mbist_result_xfer``
+request                          link to DSI     ``cdc_sync`` ``u_rb_write.u_bist_req_sync``
+quiet, refusal and hold          DSI to link     ``cdc_sync`` ``u_mbist.u_answer_sync``
 ===============================  ==============  ======================================
 
-The results register only changes while busy is high in the link domain, and
-busy falls one clock after the last result is written, so the ring side
-samples results only when the synchronized busy is low, which keeps them
-stable for the two synchronizer clocks. Every new crossing is cleared by
-``xing_reset`` of its two domains, as the existing crossings are. A start written
-while the ring to link crossing is in its clear is held in the ring side until
-the crossing is ready.
+The link side sends its results word whenever it may have changed since the
+last transfer: while a start arrives, a test runs or the crossing clears, and
+once more after the sequencer returns to idle. The handshake holds the word
+still from the request to the acknowledge, so the ring side never takes a mix
+of old and new bits. The sampling assertion of ``cdc_handshake`` checks that
+the held word does not change while a transfer is in flight. Every new
+crossing is cleared by ``xing_reset`` of its two domains, as the existing
+crossings are.
 
 Scan and gating
 ^^^^^^^^^^^^^^^
 
 The sequencer, the pipeline and the result registers are ordinary scan flops
-and join the ``lclk`` chains. The result and address registers are behind
-``icg`` gates that open only while the sequencer is away from idle.
+and join the ``lclk`` chains. All of them are clocked through one ``icg``
+(``u_mbist.u_run_gate``) that is open only while a start arrives, the
+sequencer is away from idle or the ring crossing clears. The transfer flag and
+the answer synchronizer run on the free clock.
+
+Checks
+^^^^^^
+
+``rb_mem`` holds three concurrent assertions on ``lclk``, disabled during the
+link reset: the two BIST memory enables are never high in one clock (the ports
+share the BIST address, so this is the collision check), no functional memory
+enable is high while the BIST enable is high or in the two clocks after it
+falls, and none is high in the clock before it rises. They run in every
+simulation of the RTL and are dropped by synthesis.

@@ -144,4 +144,9 @@ module cdc_handshake #(
     end
   end
 
+  // sampling check: the held word stays still while a transfer is in flight, so
+  // the destination never takes a mix of two words (simulation only)
+  assert property (@(posedge src_clk) disable iff (!src_rst_n || src_clr) (src_busy && $past(src_busy)) |-> $stable(hold))
+    else $error("cdc_handshake: held word changed during a transfer");
+
 endmodule
