@@ -424,9 +424,9 @@ falls. From a yes on it takes no burst and keeps port A idle until the link
 side releases it. The BIST enables rise only after both answers. A refused
 start sets MBIST_STATUS bit 3 and leaves the reason in MBIST_REASON. A
 refusal clears done, fail and aborted and keeps MBIST_FAIL, MBIST_FIRST,
-MBIST_ADDR and MBIST_BITS of the last test that ran. Reason bits 2 and 3 of a
-refusal on the ring side are added to the bits that the link side reports,
-until the next start is taken.
+MBIST_ADDR and MBIST_BITS of the last test that ran. A refusal on the ring
+side for APPLY reads reason bit 2 alone, and one for a running test adds bit 3
+to the bits that the link side reports, until the next start is taken.
 
 ======  ==============================================================
 bit     MBIST_REASON

@@ -106,7 +106,6 @@ module mbist
   logic [7:0] word;
   logic       op_read;
   logic       op_write;
-  logic       read_one;
   logic       write_one;
   logic       step_last;
   logic       march_last;
@@ -116,7 +115,6 @@ module mbist
   assign word = (two_ops ? count[8:1] : count[7:0]) ^ {8{down}};
   assign op_read = two_ops ? !count[0] : (element == 3'd5);
   assign op_write = !op_read;
-  assign read_one = (element == 3'd2) || (element == 3'd4);
   assign write_one = (element == 3'd1) || (element == 3'd3);
   assign step_last = two_ops ? (count[8:0] == 9'h1FF) : (count[7:0] == 8'hFF);
   assign march_last = step_last && (element == 3'd5) && background;

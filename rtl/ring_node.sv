@@ -256,10 +256,10 @@ module ring_node
   end
 
   assign link_cfg = cfg;
-  assign link_cfg_req = link_pending;
+  assign link_cfg_req = link_pending && !apply_hold;
   assign dsi_cfg.dsi_enable = dsi_enable;
   assign dsi_cfg.vc = dsi_vc;
-  assign dsi_cfg_req = dsi_pending;
+  assign dsi_cfg_req = dsi_pending && !apply_hold;
 
   // counter clears: masks gather while one is in flight, and the copy of a
   // cleared counter skips snapshots until one taken after the clear arrives
@@ -366,6 +366,7 @@ module ring_node
   logic          apply_busy;
   logic          local_refused;
   logic [7:0]    local_reason;
+  logic          local_only;
   mbist_result_t mbist_view;
   logic [7:0]    mbist_status;
   logic [7:0]    mbist_reason;
@@ -395,6 +396,7 @@ module ring_node
       mbist_reported <= 1'b1;
       local_refused <= 1'b0;
       local_reason <= '0;
+      local_only <= 1'b0;
     end else begin
       if (link_clr) begin
         mbist_fresh <= 1'b0;
@@ -423,12 +425,14 @@ module ring_node
         end else if (!link_clr && apply_busy) begin
           local_refused <= 1'b1;
           local_reason <= 8'h04;
+          local_only <= 1'b1;
         end else begin
           mbist_pending <= 1'b1;
           mbist_lost <= 1'b0;
           mbist_reported <= 1'b0;
           local_refused <= 1'b0;
           local_reason <= '0;
+          local_only <= 1'b0;
         end
       end else if (mbist_send) begin
         mbist_pending <= 1'b0;
@@ -445,7 +449,7 @@ module ring_node
   assign mbist_start_tag = !mbist_tag;
   assign mbist_status = {2'd0, mbist_lost, mbist_view.aborted || mbist_lost, mbist_view.refused || local_refused,
                          mbist_view.fail, mbist_view.done, mbist_busy};
-  assign mbist_reason = mbist_view.reason | local_reason;
+  assign mbist_reason = local_only ? local_reason : (mbist_view.reason | local_reason);
 
   // sticky flags and interrupt
   logic [6:0] status;
