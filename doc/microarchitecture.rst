@@ -655,6 +655,14 @@ and address follow it through three registers, and the fail map and first
 failure are registered at edge t+3. The first failing word is stored once,
 with the lowest failing macro number of that clock.
 
+The lowest failing macro is picked in a tree that follows the array, so the
+256 capture outputs never meet in one place. Macros N and N+4 lie in one
+column on either side of one channel, and their capture flops share it, so
+the first step picks between them there. The second step picks between the
+two columns of a channel, and the last between the two channels. Each step
+after the first compares the macro numbers that it carries. Only one 32-bit
+word and its macro number leave each channel for the result registers.
+
 Ring side
 ^^^^^^^^^
 

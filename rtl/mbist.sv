@@ -143,26 +143,44 @@ module mbist
   logic [1:0] din_pair;
 
   // compare of the read in the capture flops
+  typedef struct packed {
+    logic        found;
+    logic [2:0]  macro;
+    logic [31:0] bits;
+  } difference_t;
+
+  function automatic difference_t lower_of(input difference_t first, input difference_t second);
+    lower_of = (first.found && (!second.found || first.macro < second.macro)) ? first : second;
+  endfunction
+
   logic [1:0]  check_pattern;
   logic [31:0] expected;
   logic [7:0]  mismatch;
-  logic [2:0]  lowest;
-  logic [31:0] lowest_bits;
+  difference_t difference [8];
+  difference_t column_pick [4];
+  difference_t channel_pick [2];
+  difference_t first_pick;
 
   assign check_pattern = pattern(check_tag[8], check_tag[0], (check_tag[11:9] == 3'd2) || (check_tag[11:9] == 3'd4));
   assign expected = {16{check_pattern[1], check_pattern[0]}};
 
+  // the lowest failing macro is picked in a tree that follows the array: macros
+  // N and N+4 share a column and a channel, the two columns of a channel come
+  // next, then the two channels, so each step sits by the capture flops it
+  // reads and only one word leaves each channel
   always_comb begin
     for (int m = 0; m < 8; m++) begin
-      mismatch[m] = check_valid && (cap_data[32*m +: 32] != expected);
+      difference[m].bits = cap_data[32*m +: 32] ^ expected;
+      difference[m].found = check_valid && (difference[m].bits != '0);
+      difference[m].macro = 3'(m);
+      mismatch[m] = difference[m].found;
     end
-    lowest = '0;
-    for (int m = 7; m >= 0; m--) begin
-      if (mismatch[m]) begin
-        lowest = 3'(m);
-      end
+    for (int c = 0; c < 4; c++) begin
+      column_pick[c] = difference[c].found ? difference[c] : difference[c + 4];
     end
-    lowest_bits = cap_data[32*lowest +: 32] ^ expected;
+    channel_pick[0] = lower_of(column_pick[0], column_pick[1]);
+    channel_pick[1] = lower_of(column_pick[2], column_pick[3]);
+    first_pick = lower_of(channel_pick[0], channel_pick[1]);
   end
 
   // sequencer
@@ -200,9 +218,9 @@ module mbist
       if (mismatch != '0) begin
         res.fail_map <= res.fail_map | mismatch;
         if (res.fail_map == '0) begin
-          res.first <= {check_tag[11:8], lowest};
+          res.first <= {check_tag[11:8], first_pick.macro};
           res.first_addr <= check_tag[7:0];
-          res.first_bits <= lowest_bits;
+          res.first_bits <= first_pick.bits;
         end
       end
 
