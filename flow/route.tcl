@@ -121,6 +121,7 @@ global_connect
 clear_route_markers
 global_route -start_incremental
 global_route -end_incremental
+write_guides $reports_dir/$::env(STAGE_OUTPUT).guide
 set overflow_file $reports_dir/$::env(STAGE_OUTPUT)_overflow.tsv
 set markers [$block findMarkerCategory "Global route"]
 set channel [open $overflow_file w]
