@@ -131,7 +131,8 @@ set_max_delay 7.4 -ignore_clock_latency -from [get_cells u_rec_fifo.entry*] -to 
 set_false_path -hold -from [get_cells u_rec_fifo.entry*] -to [get_clocks lclk]
 
 # handshakes between the ring and the other two domains
-foreach xfer {u_link_cfg_xfer u_dsi_cfg_xfer u_dsi_snap_xfer u_link_snap_xfer u_dsi_clear_xfer u_link_clear_xfer} {
+foreach xfer {u_link_cfg_xfer u_dsi_cfg_xfer u_dsi_snap_xfer u_link_snap_xfer u_dsi_clear_xfer u_link_clear_xfer
+              u_mbist_start_xfer u_mbist_result_xfer} {
   # request toggle into its three-stage synchronizer
   set_max_delay 7.4 -ignore_clock_latency -from [get_cells $xfer.req_toggle*] -to [get_cells $xfer.u_req_sync.stage*]
   # no hold check across the asynchronous boundary
@@ -145,6 +146,16 @@ foreach xfer {u_link_cfg_xfer u_dsi_cfg_xfer u_dsi_snap_xfer u_link_snap_xfer u_
   # no hold check across the asynchronous boundary
   set_false_path -hold -from [get_cells $xfer.hold*] -to [get_cells $xfer.dst_data*]
 }
+
+# memory test request and answers between the link and DSI sides
+# the request is a level that stays until the answer returns, into a two-stage synchronizer
+set_max_delay 7.4 -ignore_clock_latency -from [get_cells u_mbist.request*] -to [get_cells u_rb_write.u_bist_req_sync.stage*]
+# no hold check across the asynchronous boundary
+set_false_path -hold -from [get_cells u_mbist.request*] -to [get_cells u_rb_write.u_bist_req_sync.stage*]
+# the answers are registered levels held for the whole request, into a two-stage synchronizer
+set_max_delay 7.4 -ignore_clock_latency -from [get_cells u_rb_write.bist_answer*] -to [get_cells u_mbist.u_answer_sync.stage*]
+# no hold check across the asynchronous boundary
+set_false_path -hold -from [get_cells u_rb_write.bist_answer*] -to [get_cells u_mbist.u_answer_sync.stage*]
 
 # link levels for the ring
 # locked and waiting are slow levels from lclk into a two-stage synchronizer
