@@ -476,9 +476,9 @@ clock domain, so no lock-up latches are needed:
 ==========  ===========  ====================
 chains      clock        flops per chain
 ==========  ===========  ====================
-0 to 3      lclk         800 at most
-4 to 6      dsi_byteclk  800 at most
-7           rclk         800 at most
+0 to 3      lclk         820 at most
+4 to 6      dsi_byteclk  820 at most
+7           rclk         820 at most
 ==========  ===========  ====================
 
 The split differs from the first plan of five ``lclk`` and two
@@ -502,7 +502,9 @@ flops in the DSI domain. The compare is 256 XOR gates and eight 32-input OR
 trees, and the first failing word is picked by an 8-way select of 32 bits.
 This comes to about 1,100 cells, 4% of the 25,698 cells of release 2.1, so
 start utilization stays inside 51 to 53% of the frozen outline. The flops go
-into the ``lclk`` chains, which stay under 800 flops each.
+into the ``lclk`` chains, which stay under 800 flops each. The result copy
+and the start crossing on the ring side take the one ``rclk`` chain to 814
+flops (release 3.0 synthesis), so a chain may now hold 820.
 
 One test keeps the BIST enables high for 5134 link clocks: 2 backgrounds of
 2560 accesses (256 for each single-operation element and 512 for each of the

@@ -44,9 +44,10 @@ proc location_groups {loads size span} {
             [location_groups [lrange $sorted $split end] $size $span]]
 }
 
-# sinks of the net, with the buffers and inverters that global placement put on it taken out;
-# every sink must see scan_en itself, not its complement
+# sinks of the net, with the buffers and inverters that global placement put on it taken out,
+# each with the polarity in which it sees scan_en
 set sinks {}
+set inverted_sinks {}
 set pending [list $scan_enable 0]
 set removed 0
 set old_nets {}
@@ -67,7 +68,7 @@ while {[llength $pending] > 0} {
       odb::dbInst_destroy $inst
       incr removed
     } elseif {$inversions % 2 != 0} {
-      fail "[$inst getName]/[[$iterm getMTerm] getName] takes the complement of $scan_enable_port"
+      lappend inverted_sinks $iterm
     } else {
       lappend sinks $iterm
     }
@@ -82,6 +83,11 @@ foreach iterm $sinks {
   $iterm disconnect
   $iterm connect $scan_enable
   lappend loads [list $iterm {*}[inst_center [$iterm getInst]]]
+}
+set inverted_loads {}
+foreach iterm $inverted_sinks {
+  $iterm disconnect
+  lappend inverted_loads [list $iterm {*}[inst_center [$iterm getInst]]]
 }
 foreach net $old_nets {
   odb::dbNet_destroy $net
@@ -98,6 +104,28 @@ proc place_buffer {block master name x y} {
 
 proc level_setting {values level} {
   lindex $values [expr {min($level, [llength $values] - 1)}]
+}
+
+# the gates that take the complement (the SRAM enables) get leaf inverters of their own, which join
+# the other loads of the first level
+set inverters 0
+set inverter_master [$db findMaster $scan_enable_inverter]
+set span [expr {round($scan_enable_leaf_span * [$block getDbUnitsPerMicron])}]
+if {[llength $inverted_loads] > 0} {
+  foreach group [location_groups $inverted_loads [lindex $scan_enable_fanouts 0] $span] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+    set inverter [place_buffer $block $inverter_master scan_enable_inverter_$inverters $x $y]
+    set net [odb::dbNet_create $block scan_enable_net_inverted_$inverters]
+    lassign [buffer_pins $inverter] input output
+    $output connect $net
+    foreach load $group {
+      [lindex $load 0] connect $net
+    }
+    $input connect $scan_enable
+    lappend loads [list $input $x $y]
+    incr inverters
+  }
 }
 
 set level 0
@@ -150,4 +178,5 @@ incr buffers
 set_dont_touch [get_cells scan_enable_*]
 set_dont_touch [get_nets scan_enable_net_*]
 
-puts "scan enable: [llength $sinks] sinks, $removed placement buffers removed, $buffers buffers in [expr {$level + 1}] levels"
+puts "scan enable: [llength $sinks] sinks, [llength $inverted_sinks] on $inverters inverters,\
+  $removed placement buffers removed, $buffers buffers in [expr {$level + 1}] levels"

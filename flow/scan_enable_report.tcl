@@ -6,7 +6,7 @@ while {[llength $pending] > 0} {
   set pending [lassign $pending net]
   lappend scan_enable_nets $net
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
       continue
     }
     foreach output [[$iterm getInst] getITerms] {

@@ -55,7 +55,7 @@ set macro_m5_pitch 20.0
 # scan
 # chains in this order: scan_in[0..3] on lclk, [4..6] on dsi_byteclk, [7] on rclk
 set scan_chains_plan {lclk 4 dsi_byteclk 3 rclk 1}
-set scan_chain_limit 800
+set scan_chain_limit 820
 set scan_enable_port scan_en
 set scan_out_buffer sg13g2_buf_2
 # scan_en tree, leaf level first; the last entry serves the levels above. The top levels
@@ -63,6 +63,7 @@ set scan_out_buffer sg13g2_buf_2
 set scan_enable_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set scan_enable_fanouts {8 8 8 4}
 set scan_enable_root_buffer sg13g2_buf_16
+set scan_enable_inverter sg13g2_inv_4
 # widest leaf group, width plus height in um
 set scan_enable_leaf_span 120
 

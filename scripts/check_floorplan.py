@@ -27,7 +27,7 @@ TOP_SIGNAL_LAYER = "Metal5"
 SUPPLY_LAYER = "TopMetal1"
 CHIP_LAYER = "TopMetal2"
 CHAINS = 8
-CHAIN_FLOPS = 800
+CHAIN_FLOPS = 820
 SIDES = [("ppi_", "W"), ("dsi_byteclk", "W"), ("edp_", "E"), ("lclk", "E"), ("ring_", "N"), ("sts_", "N"),
          ("rst_", "N"), ("rclk", "N"), ("scan_", "N"), ("test_mode", "N")]
 CLOCK_PORTS = ("lclk", "dsi_byteclk", "rclk")
