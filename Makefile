@@ -126,9 +126,13 @@ $(B)/2_3_pdn.odb: $(B)/stamps/2_3_pdn.sha
 	$(call layout,pdn,2_2_scan,2_3_pdn)
 
 # global placement and scan stitching by location
+# PLACE_SEED draws another global placement; empty keeps the placer's default draw
+PLACE_SEED ?=
+export PLACE_SEED
+
 $(B)/stamps/3_1_global_place.sha: $(B)/2_3_pdn.odb FORCE
 	@$(STAMP) $@ $< flow/global_place.tcl flow/scan_stitch.tcl flow/scan_chains.py flow/outline.py \
-	  flow/check_macros.tcl flow/check_supplies.tcl $(FLOW_INPUTS)
+	  flow/check_macros.tcl flow/check_supplies.tcl $(FLOW_INPUTS) --text "PLACE_SEED=$(PLACE_SEED)"
 
 $(B)/3_1_global_place.odb: $(B)/stamps/3_1_global_place.sha
 	$(call layout,global_place,2_3_pdn,3_1_global_place)
@@ -280,6 +284,11 @@ check-variants: $(B)/3_2_place.odb
 	$(PYTHON) tests/cases/layout_variants.py $(B)/3_2_place.def $(B)/scan_chains.tsv $(CHECK_DIR)/layout
 	$(PYTHON) tests/cases/trunk_variants.py tests/cases/trunks_small.def $(CHECK_DIR)/trunks
 
+# the clock report on the routed block and on its faulty copies
+.PHONY: clock-report-variants
+clock-report-variants: $(B)/6_final.odb
+	$(PYTHON) tests/cases/clock_report_variants.py $(B)/6_final.def $(B)/6_final.spef $(CHECK_DIR)/clock_report
+
 # the routing stage's overflow check on a clean, a congested and unreadable marker files
 .PHONY: check-overflow-variants
 check-overflow-variants:
@@ -380,7 +389,7 @@ signoff-own: $(B)/6_final.odb
 	$(PYTHON) scripts/check_trunks.py $(B)/6_final.def | tee $(B)/reports/trunks.txt
 	$(PYTHON) flow/route_overflow.py $(B)/reports/5_route_overflow.tsv
 	$(MAKE) scan-shift fourstate gating-report check-placed bench-meet read-budget gate-equivalence polarity-faults \
-	  reset-faults check-overflow-variants
+	  reset-faults check-overflow-variants clock-report-variants
 
 # the layout, its views and the project's checks, then the sign-off run; SIGNOFF_RECORD=--record renews
 # its figures in runs/signoff.csv

@@ -97,6 +97,7 @@ proc load_count {net} {
 
 # the SRAM clock pins leave their nets while the register tree is built
 set macro_clocks {}
+set bist_clocks [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} {
     continue
@@ -112,6 +113,18 @@ foreach inst [$block getInsts] {
       fail "[$inst getName]/$pin is not on the true clock of a port"
     }
     lappend macro_clocks [list $iterm [lindex $root 0]]
+    $iterm disconnect
+  }
+
+  # The BIST clock pins must reach the array with B_CLK's own edge, because the B_CLK arc times the BIST
+  # reads. They leave the clock net with it and join its leaf net once that is built
+  foreach pin {A_BIST_CLK B_BIST_CLK} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [ungated_root $net] ne $root} {
+      fail "[$inst getName]/$pin is not on the clock net of its B_CLK"
+    }
+    dict lappend bist_clocks [$inst getName] $iterm
     $iterm disconnect
   }
 }
@@ -476,6 +489,11 @@ foreach entry $macro_clocks {
   [cell_pin $buffer in] connect $trunk
   [cell_pin $buffer out] connect $leaf
   $iterm connect $leaf
+  if {[[$iterm getMTerm] getName] eq "B_CLK"} {
+    foreach bist [dict get $bist_clocks [[$iterm getInst] getName]] {
+      $bist connect $leaf
+    }
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   dict lappend taps $port [list $trunk $x $y sram]

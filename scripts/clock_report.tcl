@@ -7,6 +7,7 @@ set sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$root/constra
 set insertion_limit 2.7
 set insertion_clocks {lclk dsi_byteclk}
 set slew_limit_ps 150.0
+set bist_spread_limit 0.02
 
 proc fail {message} {
   puts "clock report: FAIL, $message"
@@ -117,7 +118,7 @@ foreach clock {lclk dsi_byteclk rclk} {
   }
 }
 
-# both clock pins of every macro, each on its own clock; the BIST clocks are tied off
+# both functional clock pins of every macro, each on its own clock
 puts [format "%-28s %-6s %-12s %8s" macro pin clock late_ns]
 foreach pin $macro_pins {
   if {[get_property $pin lib_pin_name] ni {A_CLK B_CLK}} {
@@ -136,6 +137,41 @@ foreach pin $macro_pins {
   if {!$reached} {
     lappend failed "[get_full_name $pin] is reached by no clock"
   }
+}
+
+# B_CLK and both BIST clocks of every macro hang on one lclk leaf net, since the B_CLK arc times the
+# BIST reads; their arrivals must agree within bist_spread_limit
+puts [format "%-28s %9s %11s %11s %9s" macro B_CLK_ns A_BIST_CLK_ns B_BIST_CLK_ns spread_ns]
+set bist_pins 0
+foreach name $macro_names {
+  set leaf [get_full_name [get_nets -of_objects [get_pins $name/B_CLK]]]
+  set times {}
+  foreach pin {B_CLK A_BIST_CLK B_BIST_CLK} {
+    set net [get_full_name [get_nets -of_objects [get_pins $name/$pin]]]
+    if {$net ne $leaf} {
+      lappend failed "$name/$pin is on $net, not on the leaf net of its B_CLK ($leaf)"
+    }
+    set late [late_arrival [get_pins $name/$pin] lclk]
+    if {$late eq ""} {
+      lappend failed "$name/$pin is not reached by lclk"
+      continue
+    }
+    if {$late > $insertion_limit} {
+      lappend failed [format "%s/%s arrival %.3f ns is over %.1f ns" $name $pin $late $insertion_limit]
+    }
+    lappend times $late
+    incr bist_pins
+  }
+  if {[llength $times] == 3} {
+    set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    puts [format "%-28s %9.3f %11.3f %11.3f %9.3f" $name {*}$times $spread]
+    if {$spread > $bist_spread_limit} {
+      lappend failed [format "%s clock pins spread %.3f ns, over %.3f ns" $name $spread $bist_spread_limit]
+    }
+  }
+}
+if {[llength $macro_names] != 8 || $bist_pins != 24} {
+  lappend failed "$bist_pins lclk macro clock pins timed on [llength $macro_names] macros, 24 on 8 expected"
 }
 
 puts [format "worst clock-pin slew at the typical corner: %.1f ps at %s" $slew_worst $slew_pin]

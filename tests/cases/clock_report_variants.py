@@ -3,7 +3,8 @@
 
 Usage: clock_report_variants.py ROUTED.def ROUTED.spef OUTDIR
 
-The routed DEF must pass. The variant takes the clock off one SRAM clock pin and must fail.
+The routed DEF must pass. One variant takes the clock off one SRAM clock pin, another hangs one BIST clock
+pin on the leaf net of another SRAM's B_CLK; each must fail.
 """
 import os
 import pathlib
@@ -21,6 +22,20 @@ def unclock_sram(text):
     return text.replace(match.group(0), "", 1), f"{match.group(1)}/B_CLK"
 
 
+def rehang_bist_clock(text):
+    """Move the first A_BIST_CLK to the net of a B_CLK of another macro."""
+    match = re.search(r"\( (\S+) A_BIST_CLK \)", text)
+    if not match:
+        raise SystemExit("no SRAM A_BIST_CLK pin on any net")
+    macro = match.group(1)
+    other = next((found for found in re.finditer(r"\( (\S+) B_CLK \)", text) if found.group(1) != macro), None)
+    if other is None:
+        raise SystemExit(f"no B_CLK of a macro other than {macro} on any net")
+    text = text.replace(match.group(0), "", 1)
+    text = text.replace(other.group(0), f"{other.group(0)} {match.group(0)}", 1)
+    return text, f"{macro}/A_BIST_CLK is on"
+
+
 def main():
     if len(sys.argv) != 4:
         print(__doc__.strip().splitlines()[2])
@@ -30,9 +45,12 @@ def main():
     text = good.read_text()
     unclocked, pin = unclock_sram(text)
     (out / "sram_unclocked.def").write_text(unclocked)
+    rehung, rehung_message = rehang_bist_clock(text)
+    (out / "bist_clock_elsewhere.def").write_text(rehung)
 
     cases = [("good", good, 0, "clock report: PASS"),
-             ("sram_unclocked", out / "sram_unclocked.def", 1, f"{pin} is reached by no clock")]
+             ("sram_unclocked", out / "sram_unclocked.def", 1, f"{pin} is reached by no clock"),
+             ("bist_clock_elsewhere", out / "bist_clock_elsewhere.def", 1, rehung_message)]
     failures = 0
     for name, path, wanted, message in cases:
         env = dict(os.environ, DEF_FILE=str(path), SPEF_SLOW=str(spef), SPEF_TYP=str(spef))
