@@ -88,7 +88,75 @@ puts "global place: [llength $cone] cells of the packer's last stage held below 
 
 # the placer looks at global routes and swells cells where their demand passes 0.9 of the tracks,
 # which leaves the router room at the channel mouths
-global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $place_density
+# Each read data capture flop stands in the channel row nearest its SRAM's pin edge, centred on its
+# B_DOUT pin, and the placer works round it. Left to the routability-driven placement, the flop of
+# u_bank1_m2 B_DOUT[15] went to the south band and became the worst path
+set captures {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pins_down [expr {[$inst getOrient] eq "R0"}]
+  set row_box ""
+  foreach row [$block getRows] {
+    set candidate [$row getBBox]
+    if {[$candidate xMax] <= [$box xMin] || [$candidate xMin] >= [$box xMax]} {
+      continue
+    }
+    if {$pins_down && [$candidate yMax] <= [$box yMin]} {
+      set distance [expr {[$box yMin] - [$candidate yMax]}]
+    } elseif {!$pins_down && [$candidate yMin] >= [$box yMax]} {
+      set distance [expr {[$candidate yMin] - [$box yMax]}]
+    } else {
+      continue
+    }
+    if {$row_box eq "" || $distance < [lindex $row_box 0]} {
+      set row_box [list $distance $row]
+    }
+  }
+  if {$row_box eq ""} {
+    fail "no row beside the pin edge of [$inst getName]"
+  }
+  set row [lindex $row_box 1]
+  set row_x0 [[$row getBBox] xMin]
+  set row_x1 [[$row getBBox] xMax]
+  set site [[$row getSite] getWidth]
+  foreach iterm [$inst getITerms] {
+    if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set flops [lmap load [[$iterm getNet] getITerms] {
+      expr {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential] ? [$load getInst] : [continue]}
+    }]
+    if {[llength $flops] != 1} {
+      fail "[$inst getName]/[[$iterm getMTerm] getName] drives [llength $flops] flops, expected its capture flop"
+    }
+    set flop [lindex $flops 0]
+    set pin [$iterm getBBox]
+    set width [[$flop getMaster] getWidth]
+    set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+    set x [expr {$row_x0 + (($x - $row_x0) / $site) * $site}]
+    set x [expr {min(max($x, $row_x0), $row_x1 - $width)}]
+    $flop setOrient [$row getOrient]
+    $flop setLocation $x [[$row getBBox] yMin]
+    $flop setPlacementStatus FIRM
+    lappend captures $flop
+  }
+}
+puts "global place: [llength $captures] read capture flops placed at their SRAM pins"
+
+# PLACE_SEED gives another placement draw; empty keeps the placer's own
+set seed_options {}
+if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
+  set seed_options [list -random_seed $::env(PLACE_SEED)]
+}
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $place_density \
+  {*}$seed_options
+
+foreach flop $captures {
+  $flop setPlacementStatus PLACED
+}
 
 # the regions have done their work; later stages legalize every cell alike, and the DEFs carry none
 foreach group [$block getGroups] {
