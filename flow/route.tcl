@@ -44,7 +44,8 @@ proc clear_route_markers {} {
 # Routes are not weighted by slack: the raster's most critical nets, held to their shortest way, overflowed
 # the corner where the south band meets the east band below the array
 clear_route_markers
-global_route -congestion_report_file $congestion_file -verbose -critical_nets_percentage 0
+global_route -congestion_report_file $congestion_file -verbose -critical_nets_percentage 0 \
+  -guide_file $reports_dir/$::env(STAGE_OUTPUT)_first.guide
 
 # repairs on the global routes' parasitics, with a margin for the detailed routes; cells that move are routed again
 estimate_parasitics -global_routing
