@@ -22,7 +22,7 @@ read_sdc -read_dir $::env(SDC_READ_DIR) $::env(SYNTH_SDC)
 # the clock gate wrapper instantiates its cell, so none is inferred here
 set_dont_touch [get_cells -hierarchical -filter "ref_name == $::env(CLOCK_GATE_CELL)"]
 
-synthesize -effort high
+synthesize -effort max -goal area
 report_results > $out/results.rpt
 write_netlist $out/synth.v
 report_cell_usage -flat > $out/cells.rpt
