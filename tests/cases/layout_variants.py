@@ -12,6 +12,8 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent.parent
 SCRIPTS = ROOT / "scripts"
+sys.path.insert(0, str(SCRIPTS))
+from check_floorplan import CHAIN_FLOPS  # noqa: E402
 
 
 def pin_block(text, name):
@@ -165,7 +167,7 @@ def main():
         ("signal_pin_layer", "check_floorplan.py", "routing layers", pin_layer(text, "ring_in_valid", "TopMetal1"), chains),
         ("supply_pin_layer", "check_floorplan.py", "routing layers", pin_layer(text, "VDD", "Metal5"), chains),
         ("top_metal2", "check_floorplan.py", "routing layers", special_on_top_metal2(text), chains),
-        ("chain_long", "check_floorplan.py", "scan chains", text, chains_moved(chains, 801 - chain_length(chains, 0), 1, 0)),
+        ("chain_long", "check_floorplan.py", "scan chains", text, chains_moved(chains, CHAIN_FLOPS + 1 - chain_length(chains, 0), 1, 0)),
         ("chain_mixed", "check_floorplan.py", "scan chains", text, chains_moved(chains, 1, 5, 0)),
         ("chain_count", "check_floorplan.py", "scan chains", text, chains_dropped(chains, 7)),
         ("settings_layer", "check_floorplan.py", "flow settings", text, chains),
