@@ -72,6 +72,11 @@ r22    GDS, release 2.1 netlist:   +0.587 ns    +0.054 ns     0      7 first, 0 
 r23    release 2.1 from one        +0.587 ns    +0.054 ns     0      0 before        0    2.394 mm2
        make signoff: SIGNOFF       (sign-off)   (sign-off)           detailed
        PASS                                                          routing
+r24    first global route,         +0.735 ns    --            --     4,446 first     --   2.394 mm2
+       release 3.0 netlist, 52.7%  (after the                        (1,809 at best
+       start utilization; gap and  tree)                             of 11 trials);
+       channel trials: stopped on                                    not routed
+       congestion
 =====  ==========================  ===========  ============  =====  ==============  ===  ==========
 
 Releases
@@ -121,3 +126,6 @@ Records
 * ``r22_area_recovery.rst``: the area levers to the 52% start utilization, the setup repair's cost, and the
   placement density and full global route that the smaller netlist needed.
 * ``r23_release_2_1.rst``: release 2.1 signed off from one clean ``make signoff``.
+* ``r24_release_3_0_layout.rst``: the release 3.0 netlist to the first global route: crossings, scan enable
+  and chain limit, synthesis for area, BIST clocks on the ``B_CLK`` leaf, capture flops at their pins, and the
+  column gap and channel trials counted from the router's guides.
