@@ -111,6 +111,35 @@ um), and its first failing word takes the 256 capture outputs through an
 8-way select, so the capture data and the shared BIST inputs both cross
 between the channels and the north band through the gap.
 
+Four arrays that keep the channel rows of release 2.1 went on through the
+congestion rounds and the full route to the last global route before
+detailed routing on some draws. Cuts here are counted on the guides of that
+last route, against the usable tracks; setup is the flow's worst slack at
+that route, and insertion the ``lclk`` figure of the clock tree stage.
+
+==========  ==========  =====  ====  ===========  ===========  =======  =======  =======  ======  =========
+build       gap /       halo   draw  first route  last route   gap      lower    upper    setup   insertion
+            channel um  um           tracks over  tracks over  cut      cut      cut      ns      ns
+==========  ==========  =====  ====  ===========  ===========  =======  =======  =======  ======  =========
+r30e        80 / 84     27.72  1     2,417        stopped      --       --       --       --      2.207
+r30e_s2     80 / 84     27.72  2     520          822          227/231  257/267  289/270  -1.90   2.662
+r30e_s3     80 / 84     27.72  3     2,374        987          225/231  289/267  304/270  -2.43   2.188
+r30k        84 / 92     31.5   1     695          1,468        257/244  277/294  312/295  -0.73   2.182
+r30k_s2     84 / 92     31.5   2     1,240        1,243        236/244  269/294  318/295  -1.73   2.350
+r30l        80 / 96     33.4   1     694          767          193/231  280/307  331/308  -2.36   2.592
+r30l_s2     80 / 96     33.4   2     282          369          209/231  286/307  302/308  -1.19   2.542
+==========  ==========  =====  ====  ===========  ===========  =======  =======  =======  ======  =========
+
+The overflow that is left runs along the channels (821 of 822 tracks
+horizontal in ``r30e_s2``, worst in the upper channel at y 777 to 806 um),
+and the upper channel is over its usable tracks in every draw but
+``r30l_s2``, while the lower one fits from 92 um on. Where the worst cut
+fits, the overflow is left on single layers near the pins (Metal3 in the
+channels), so the counts bound the spaces from below only. The flow's repairs do not hold setup on these
+spread layouts (-0.73 to -2.43 ns at the last global route, against +0.6 ns
+aimed at after the tree), and one draw takes ``lclk`` to 2.662 ns of
+insertion, 38 ps under its bound.
+
 Read capture flops
 ------------------
 
@@ -153,14 +182,17 @@ The ``lclk`` insertion delay at the clock tree stage is 2.089 ns (``r30a``).
 What is open
 ------------
 
-No release 3.0 build routes: every array tried overflows the first global
-route by 1,809 tracks or more, and the congestion rounds stop on it. The
-flow therefore keeps the 60 um gap and channels of release 2.1, and none of
-the draws 1 to 3 reaches zero overflow. Not run: detailed routing, the
+No release 3.0 build reaches zero overflow before detailed routing. The
+best is 369 tracks (``r30l_s2``, an 80 um gap and 96 um channels that keep
+their rows), and at the 60 um array of release 2.1, which the flow keeps,
+draws 1 to 3 stop on congestion in the first rounds (4,446, 6,779 and 7,632
+tracks at the first route). Not run: detailed routing, the
 trunk drawing of the leaf nets that now reach three SRAM pins, the sign-off
 ``slack`` and ``electrical`` groups, the clock report on extracted
 parasitics, the trunk check, scan shift and the gate equivalence of the
 release 3.0 netlist. ``make check-placed``, ``check-variants`` and
-``check-overflow-variants`` pass on ``r30a``. The next step is to place the
-memory test's drive registers and its failing-word select by plan, near the
-middle of the array, rather than to widen the array further.
+``check-overflow-variants`` pass on ``r30a``. Holding the memory test beside the
+array's east end (``r30h``, ``r30i``) made the channels' east mouths the
+worst cuts and did not help. Open ways are a wider upper channel alone,
+which is the tighter one in every draw, and the placement of the
+memory test's failing-word select, which takes all 256 capture outputs.
