@@ -72,11 +72,12 @@ r22    GDS, release 2.1 netlist:   +0.587 ns    +0.054 ns     0      7 first, 0 
 r23    release 2.1 from one        +0.587 ns    +0.054 ns     0      0 before        0    2.394 mm2
        make signoff: SIGNOFF       (sign-off)   (sign-off)           detailed
        PASS                                                          routing
-r24    first global route,         +0.735 ns    --            --     4,446 first     --   2.394 mm2
-       release 3.0 netlist, 52.7%  (after the                        (1,809 at best
-       start utilization; gap and  tree)                             of 11 trials);
-       channel trials: stopped on                                    not routed
-       congestion
+r24    global route, release 3.0   +0.735 ns    --            --     4,446 first at  --   2.394 mm2
+       netlist at 52.7% start      (after the                        60 um; 2 to 5
+       utilization; gap and        tree)                             before
+       channel trials, not routed                                    detailed
+                                                                     routing at 80
+                                                                     / 116 um
 =====  ==========================  ===========  ============  =====  ==============  ===  ==========
 
 Releases

@@ -111,7 +111,7 @@ um), and its first failing word takes the 256 capture outputs through an
 8-way select, so the capture data and the shared BIST inputs both cross
 between the channels and the north band through the gap.
 
-Four arrays that keep the channel rows of release 2.1 went on through the
+Six arrays that keep the channel rows of release 2.1 went on through the
 congestion rounds and the full route to the last global route before
 detailed routing on some draws. Cuts here are counted on the guides of that
 last route, against the usable tracks; setup is the flow's worst slack at
@@ -128,9 +128,24 @@ r30k        84 / 92     31.5   1     695          1,468        257/244  277/294 
 r30k_s2     84 / 92     31.5   2     1,240        1,243        236/244  269/294  318/295  -1.73   2.350
 r30l        80 / 96     33.4   1     694          767          193/231  280/307  331/308  -2.36   2.592
 r30l_s2     80 / 96     33.4   2     282          369          209/231  286/307  302/308  -1.19   2.542
+r30m        80 / 108    39.4   1     5            10           212/231  270/343  295/349  +0.258  2.446
+r30m_s2     80 / 108    39.4   2     27           13           211/231  315/343  333/349  +0.147  2.835
+r30m_s3     80 / 108    39.4   3     6            4            200/231  284/343  327/349  -0.043  2.426
+r30n        80 / 116    43.4   1     1            2            213/231  286/370  306/375  +0.049  2.333
+r30n_s2     80 / 116    43.4   2     8            5            190/231  307/370  332/375  +0.123  2.748
+r30n_s3     80 / 116    43.4   3     6            5            224/231  274/370  339/375  +0.090  2.567
 ==========  ==========  =====  ====  ===========  ===========  =======  =======  =======  ======  =========
 
-The overflow that is left runs along the channels (821 of 822 tracks
+From 108 um on, the channels hold their nets in every draw, and what is
+left is a few vertical tracks at the array's east edge beside the lower
+channel's east mouth (x 1,728 to 1,735 um, y 360 to 468 um): 10, 13 and 4
+tracks on draws 1 to 3 at 108 um, and 2, 5 and 5 at 116 um. These arrays
+keep the outline, pins and pin order and pass the floorplan check (52.7%
+start utilization); the bands above and below the array lose 48 to 56 um
+each, and the side bands 10 um. Draw 2 takes ``lclk`` to 2.835 ns (108 um) and 2.748 ns (116 um) of
+insertion at the clock tree stage, over the 2.7 ns bound, so the taller
+array also needs its tree held on every draw. Draw 3 at 116 um leaves
+hold at -0.010 ns at the fast corner. Below 108 um the overflow that is left runs along the channels (821 of 822 tracks
 horizontal in ``r30e_s2``, worst in the upper channel at y 777 to 806 um),
 and the upper channel is over its usable tracks in every draw but
 ``r30l_s2``, while the lower one fits from 92 um on. Where the worst cut
@@ -183,8 +198,10 @@ What is open
 ------------
 
 No release 3.0 build reaches zero overflow before detailed routing. The
-best is 369 tracks (``r30l_s2``, an 80 um gap and 96 um channels that keep
-their rows), and at the 60 um array of release 2.1, which the flow keeps,
+best are 2 to 5 tracks on draws 1 to 3 (``r30n``, an 80 um gap and 116 um
+channels whose halo keeps the rows of release 2.1) and 4 to 13 tracks at
+108 um, and the flow
+still holds the 60 um array of release 2.1, at which
 draws 1 to 3 stop on congestion in the first rounds (4,446, 6,779 and 7,632
 tracks at the first route). Not run: detailed routing, the
 trunk drawing of the leaf nets that now reach three SRAM pins, the sign-off
@@ -193,6 +210,8 @@ parasitics, the trunk check, scan shift and the gate equivalence of the
 release 3.0 netlist. ``make check-placed``, ``check-variants`` and
 ``check-overflow-variants`` pass on ``r30a``. Holding the memory test beside the
 array's east end (``r30h``, ``r30i``) made the channels' east mouths the
-worst cuts and did not help. Open ways are a wider upper channel alone,
-which is the tighter one in every draw, and the placement of the
-memory test's failing-word select, which takes all 256 capture outputs.
+worst cuts and did not help. The next step is an array of
+an 80 um gap and 108 to 116 um channels with halos that keep seven rows in
+each channel, with the last vertical tracks at the array's east edge
+cleared and the insertion delay held on every draw, before it is adopted
+into the settings and the plan.
