@@ -44,7 +44,8 @@ proc clear_route_markers {} {
 # Routes are not weighted by slack: the raster's most critical nets, held to their shortest way, overflowed
 # the corner where the south band meets the east band below the array
 clear_route_markers
-global_route -congestion_report_file $congestion_file -verbose -critical_nets_percentage 0
+global_route -congestion_report_file $congestion_file -verbose -critical_nets_percentage 0 \
+  -guide_file $reports_dir/$::env(STAGE_OUTPUT)_first.guide
 
 # repairs on the global routes' parasitics, with a margin for the detailed routes; cells that move are routed again
 estimate_parasitics -global_routing
@@ -121,6 +122,7 @@ global_connect
 clear_route_markers
 global_route -start_incremental
 global_route -end_incremental
+write_guides $reports_dir/$::env(STAGE_OUTPUT).guide
 set overflow_file $reports_dir/$::env(STAGE_OUTPUT)_overflow.tsv
 set markers [$block findMarkerCategory "Global route"]
 set channel [open $overflow_file w]
