@@ -297,13 +297,21 @@ gating-report:
 gating-variants:
 	$(PYTHON) tests/cases/gating_variants.py $(GATING_NETLIST) $(firstword $(LIB_SLOW)) $(CHECK_DIR)/gating
 
-# continuous integration, the README's test command; the bench and its
-# mutants run beside the layout part, each with its own threads
-.PHONY: ci ci-bench ci-early ci-gating ci-layout
-CI_BENCH_THREADS ?= 8
+# continuous integration, the README's test command: the sign-off command's
+# function checks as three runs of their own beside the layout part, each
+# with its own folder and a fixed thread count
+.PHONY: ci ci-bench ci-mutants ci-coverage ci-early ci-gating ci-layout
+CI_BENCH_THREADS ?= 2
+CI_MUTANT_THREADS ?= 4
+CI_COVERAGE_THREADS ?= 2
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_BENCH_THREADS) \
-	  --out build/signoff/ci_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_BENCH_THREADS) --out build/signoff/ci_bench
+
+ci-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(CI_MUTANT_THREADS) --out build/signoff/ci_mutants
+
+ci-coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(CI_COVERAGE_THREADS) --out build/signoff/ci_coverage
 
 ci-early: $(B)/3_2_place.odb
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --early $(B)/3_2_place.def -j $(THREADS) \
@@ -316,7 +324,7 @@ ci-layout:
 	$(MAKE) -j 1 ci-flow place check-placed check-variants check-overflow-variants ci-gating ci-early equivalence
 
 ci:
-	$(MAKE) -j 2 --output-sync=target ci-bench ci-layout
+	$(MAKE) -j 4 --output-sync=target ci-bench ci-mutants ci-coverage ci-layout
 
 # bench runs outside the sign-off command: the meet run, whose probes into the
 # RTL no netlist has, with the faults it must catch, the read budget measured
