@@ -103,3 +103,43 @@ modes = ["shift"]
 input_ns = [0.0, 20.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# each class of the faulty macro model in tests/cases/sram_faults, planted in
+# macro 6 alone in place of the kit's model; the memory test must find it
+[[fault]]
+patch = "tests/cases/sram_faults/stuck_at_0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/sram_faults/stuck_at_1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/sram_faults/no_rise.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/sram_faults/address_alias.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/sram_faults/bit_coupling.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/sram_faults/word_coupling.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/sram_faults/dout_stuck_at_1.patch"
+fails = "bench"
+
+[[fault]]
+name = "stuck_at_0_gates"
+patch = "tests/cases/sram_faults/stuck_at_0.patch"
+fails = "gatesim"
+
+[[fault]]
+name = "address_alias_gates"
+patch = "tests/cases/sram_faults/address_alias.patch"
+fails = "gatesim"
