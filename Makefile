@@ -321,8 +321,9 @@ ci:
 # bench runs outside the sign-off command: the meet run, whose probes into the
 # RTL no netlist has, with the faults it must catch, the read budget measured
 # by such probes, with its faulty copy, one full frame, and the faulty designs
-# that the polarity and rst_dsi runs must fail on
-.PHONY: bench-meet read-budget full-frame polarity-faults reset-faults
+# that the polarity and rst_dsi runs must fail on, and the memory test against
+# the faulty macro model
+.PHONY: bench-meet read-budget full-frame polarity-faults reset-faults mbist-faults mbist-faults-wrong
 bench-meet:
 	bash tests/regress/run_meet.sh --faults
 
@@ -337,6 +338,13 @@ read-budget:
 
 full-frame:
 	bash tests/regress/run_full_frame.sh
+
+mbist-faults:
+	bash tests/regress/run_mbist_faults.sh
+
+# must end in a wrong outcome (exit 1), since one row of it is wrong
+mbist-faults-wrong:
+	bash tests/regress/run_mbist_faults.sh tests/cases/sram_faults/expected_wrong.txt; test $$? -eq 1
 
 # the gated units against their ungated forms from reset, pkt_parse against its copy with the
 # loop_keep mutant, and their faulty copies; tu_pack at STAGE_BYTES, by default the RTL's
@@ -380,7 +388,7 @@ signoff-own: $(B)/6_final.odb
 	$(PYTHON) scripts/check_trunks.py $(B)/6_final.def | tee $(B)/reports/trunks.txt
 	$(PYTHON) flow/route_overflow.py $(B)/reports/5_route_overflow.tsv
 	$(MAKE) scan-shift fourstate gating-report check-placed bench-meet read-budget gate-equivalence polarity-faults \
-	  reset-faults check-overflow-variants
+	  reset-faults mbist-faults mbist-faults-wrong check-overflow-variants
 
 # the layout, its views and the project's checks, then the sign-off run; SIGNOFF_RECORD=--record renews
 # its figures in runs/signoff.csv
