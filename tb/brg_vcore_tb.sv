@@ -847,6 +847,7 @@ module brg_vcore_tb;
   task automatic run_wuxga2();
     logic [7:0] value;
     void'($value$plusargs("rows=%d", wuxga_rows));
+    mbist_after_reset();
     bring_up(CFG_WUXGA2);
     host_blank_clocks = 16;
     host_rows_limit = wuxga_rows;
@@ -912,6 +913,7 @@ module brg_vcore_tb;
     logic [7:0] value;
     logic [7:0] result [4];
     int         received;
+    mbist_ask_timeout();
     bring_up(CFG_ONE_LANE);
 
     // a frame for another node passes unchanged
@@ -964,12 +966,14 @@ module brg_vcore_tb;
     if (monitor.sr_seen < 2)
       fail($sformatf("%0d SR sequences, expected two or more", monitor.sr_seen));
     check_counters(1'b1);
+    mbist_mode_rules();
   endtask
 
   // header ECC, CRC, early end, virtual channel, skew
   task automatic run_errors();
     logic [7:0] value;
     random_skew = 1'b1;
+    mbist_release_timeout();
     bring_up(CFG_WORKLOAD);
 
     clear_faults();
@@ -1306,6 +1310,7 @@ module brg_vcore_tb;
     if (monitor.cfg_now != CFG_WORKLOAD)
       fail("workload settings not in use at the end");
     check_counters(1'b1);
+    mbist_training();
   endtask
 
   // two back to back frames whose first byte the node samples in its first
@@ -1496,6 +1501,9 @@ module brg_vcore_tb;
       dsi_release_trial(DSI_FIRST_TAKEN - 1, 1'b0);
       dsi_release_trial(DSI_FIRST_TAKEN, 1'b1);
     end
+    if (which == 2)
+      mbist_loaded_enables();
+    mbist_reset(which);
   endtask
 
   // the byte clock stops over the release until the ring side has applied its
@@ -2213,6 +2221,419 @@ module brg_vcore_tb;
   endtask
 `endif
 
+  // memory self-test
+  localparam logic [7:0] REG_MBIST_CTRL = 8'h33;
+  localparam logic [7:0] REG_MBIST_STATUS = 8'h34;
+  localparam logic [7:0] REG_MBIST_REASON = 8'h35;
+  localparam logic [7:0] REG_MBIST_FAIL = 8'h36;
+  localparam logic [7:0] REG_MBIST_FIRST = 8'h37;
+  localparam logic [7:0] REG_MBIST_ADDR = 8'h38;
+  localparam logic [7:0] REG_MBIST_BITS = 8'h39;
+
+  localparam logic [7:0] MBIST_BUSY = 8'h01;
+  localparam logic [7:0] MBIST_DONE = 8'h02;
+  localparam logic [7:0] MBIST_FAILED = 8'h04;
+  localparam logic [7:0] MBIST_REFUSED = 8'h08;
+  localparam logic [7:0] MBIST_ABORTED = 8'h10;
+
+  localparam logic [7:0] REASON_LINK_ENABLE = 8'h01;
+  localparam logic [7:0] REASON_DSI = 8'h02;
+  localparam logic [7:0] REASON_APPLY = 8'h04;
+  localparam logic [7:0] REASON_RUNNING = 8'h08;
+  localparam logic [7:0] REASON_NO_ANSWER = 8'h10;
+  localparam logic [7:0] REASON_LINK_LOADED = 8'h20;
+  localparam logic [7:0] REASON_DSI_RESET = 8'h40;
+  localparam logic [7:0] REASON_NO_RELEASE = 8'h80;
+  localparam logic [7:0] REASON_LINK_RESET = 8'h80;
+
+  // the enables stay high for 5134 link clocks, so start to done is longer
+  localparam int MBIST_CLOCKS = 5134;
+
+  // a faulty macro model makes every test fail; the fault runs say so
+  bit         mbist_faulty = $test$plusargs("mbist_faulty");
+  realtime    mbist_started = 0.0;
+  logic [7:0] mbist_kept [REG_MBIST_FAIL:REG_MBIST_BITS + 3] = '{default: 8'h00};
+
+  task automatic mbist_start();
+    mbist_started = $realtime;
+    ring_write(REG_MBIST_CTRL, 8'h01);
+  endtask
+
+  // polls until busy falls; before the answer every poll reads busy alone,
+  // so neither old results nor a lost start can pass for the answer
+  task automatic mbist_wait(output logic [7:0] status, input bit busy_first, input bit refusal_while_busy,
+                            input string where);
+    int polls = 0;
+    do begin
+      ring_read(REG_MBIST_STATUS, status);
+      polls++;
+      if (polls == 1 && busy_first && status != MBIST_BUSY)
+        fail($sformatf("%s: MBIST_STATUS reads %02x in the first read after the start, expected busy alone",
+                       where, status));
+      if (status[0] && status != MBIST_BUSY && !(refusal_while_busy && status == (MBIST_BUSY | MBIST_REFUSED)))
+        fail($sformatf("%s: MBIST_STATUS reads %02x while busy", where, status));
+    end while (status[0] && polls < 400);
+    if (status[0])
+      fail($sformatf("%s: test still busy %0d reads after the start", where, polls));
+    else if ($countones(status & (MBIST_DONE | MBIST_REFUSED | MBIST_ABORTED)) != 1 && !refusal_while_busy)
+      fail($sformatf("%s: MBIST_STATUS reads %02x at the answer, expected one of done, refused and aborted",
+                     where, status));
+  endtask
+
+  task automatic mbist_results(output logic [7:0] values [REG_MBIST_FAIL:REG_MBIST_BITS + 3]);
+    for (int address = REG_MBIST_FAIL; address <= REG_MBIST_BITS + 3; address++)
+      ring_read(8'(address), values[address]);
+  endtask
+
+  function automatic string mbist_text(logic [7:0] values [REG_MBIST_FAIL:REG_MBIST_BITS + 3]);
+    return $sformatf("fail=%02x first=%02x addr=%02x bits=%02x%02x%02x%02x", values[REG_MBIST_FAIL],
+                     values[REG_MBIST_FIRST], values[REG_MBIST_ADDR], values[REG_MBIST_BITS + 3],
+                     values[REG_MBIST_BITS + 2], values[REG_MBIST_BITS + 1], values[REG_MBIST_BITS]);
+  endfunction
+
+  // a test that runs to its end: a pass, or the fault of a fault run
+  task automatic mbist_expect_end(logic [7:0] status, string where);
+    logic [7:0] values [REG_MBIST_FAIL:REG_MBIST_BITS + 3];
+    logic [7:0] reason;
+    logic [7:0] flags;
+    ring_read(REG_MBIST_REASON, reason);
+    mbist_results(values);
+    ring_read(REG_STATUS, flags);
+    $display("mbist result: %s status=%02x reason=%02x %s", where, status, reason, mbist_text(values));
+    if (!mbist_faulty) begin
+      if (status != MBIST_DONE || reason != 8'h00)
+        fail($sformatf("%s: MBIST_STATUS %02x MBIST_REASON %02x, expected a pass (02, 00)", where, status, reason));
+      for (int address = REG_MBIST_FAIL; address <= REG_MBIST_BITS + 3; address++)
+        if (values[address] != 8'h00)
+          fail($sformatf("%s: register %02x reads %02x after a pass", where, address, values[address]));
+      if (flags[6])
+        fail($sformatf("%s: STATUS bit 6 set after a pass", where));
+    end else begin
+      int lowest = 8;
+      for (int macro = 7; macro >= 0; macro--)
+        if (values[REG_MBIST_FAIL][macro])
+          lowest = macro;
+      if (status != (MBIST_DONE | MBIST_FAILED) || reason != 8'h00)
+        fail($sformatf("%s: MBIST_STATUS %02x MBIST_REASON %02x, expected a failed test (06, 00)", where, status,
+                       reason));
+      if (lowest == 8 || int'(values[REG_MBIST_FIRST][2:0]) != lowest || values[REG_MBIST_FIRST][7] ||
+          {values[REG_MBIST_BITS + 3], values[REG_MBIST_BITS + 2], values[REG_MBIST_BITS + 1],
+           values[REG_MBIST_BITS]} == 32'h0)
+        fail($sformatf("%s: results %s do not describe a failure of the lowest failing macro", where,
+                       mbist_text(values)));
+      if (!flags[6])
+        fail($sformatf("%s: STATUS bit 6 clear after a failed test", where));
+    end
+    mbist_kept = values;
+  endtask
+
+  task automatic mbist_expect_refusal(logic [7:0] status, logic [7:0] required, logic [7:0] allowed, string where);
+    logic [7:0] reason;
+    logic [7:0] values [REG_MBIST_FAIL:REG_MBIST_BITS + 3];
+    // STATUS and REASON are read back to back, so a mix of two answers shows
+    ring_read(REG_MBIST_REASON, reason);
+    if (!status[3] || status[0] || status[4])
+      fail($sformatf("%s: MBIST_STATUS reads %02x, expected a refusal", where, status));
+    if ((reason & required) != required || (reason & ~(required | allowed)) != 8'h00)
+      fail($sformatf("%s: refused with MBIST_REASON %02x, expected %02x (and %02x allowed)", where, reason, required,
+                     allowed));
+    mbist_results(values);
+    if (values != mbist_kept)
+      fail($sformatf("%s: a refusal changed the results of the last test to %s", where, mbist_text(values)));
+  endtask
+
+  task automatic mbist_expect_abort(logic [7:0] status, logic [7:0] reason_bits, string where);
+    logic [7:0] reason;
+    ring_read(REG_MBIST_REASON, reason);
+    if (status != MBIST_ABORTED || reason != reason_bits)
+      fail($sformatf("%s: MBIST_STATUS %02x MBIST_REASON %02x, expected aborted (10, %02x)", where, status, reason,
+                     reason_bits));
+  endtask
+
+  task automatic mbist_pass(string where);
+    logic [7:0] status;
+    mbist_start();
+    mbist_wait(status, 1'b1, 1'b0, where);
+    mbist_expect_end(status, where);
+  endtask
+
+  task automatic mbist_refused(logic [7:0] required, logic [7:0] allowed, string where);
+    logic [7:0] status;
+    mbist_start();
+    mbist_wait(status, 1'b0, 1'b0, where);
+    mbist_expect_refusal(status, required, allowed, where);
+  endtask
+
+  // link and DSI sides loaded with both enables 0, so a start can be taken
+  task automatic mbist_quiet_link();
+    monitor.set_mode(monitor.MODE_OFF);
+    ring_write(REG_CTRL, 8'h00);
+    apply_settings(1'b1);
+  endtask
+
+  function automatic void drive_reset(int which, logic level);
+    if (which == 0)
+      rst_dsi_n = level;
+    else if (which == 1)
+      rst_link_n = level;
+    else
+      rst_ring_n = level;
+  endfunction
+
+  // a ring write whose bytes from one on are sampled after a reset ends:
+  // the reset is released just after the byte is driven
+  task automatic ring_write_after_reset(logic [7:0] address, logic [7:0] data, int which, int byte_index);
+    logic [7:0] bytes [4] = '{{1'b1, 7'(NODE)}, address, data, 8'h40};
+    ring_drive_point();
+    mbist_started = $realtime;
+    ring_rx.delete();
+    for (int index = 0; index < 4; index++) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = bytes[index];
+      if (index == byte_index) begin
+        #(2);
+        drive_reset(which, 1'b1);
+      end
+      ring_drive_point();
+    end
+    ring_in_valid = 1'b0;
+    repeat (3) @(posedge rclk);
+    if (ring_rx.size() != 4 || ring_rx[2] != data || ring_rx[3] != 8'h41)
+      fail($sformatf("ring write %02x in the first ring clock after a reset came back as%s", address,
+                     ring_bytes_text()));
+  endtask
+
+  // the link clock stops so that APPLY bit 0 stays set over the start
+  task automatic mbist_apply_pending(string where);
+    lclk_stopped = 1'b1;
+    ring_write(REG_APPLY, 8'h01);
+    applies++;
+    fork
+      #(3000) lclk_stopped = 1'b0;
+    join_none
+    mbist_refused(REASON_APPLY, 8'h00, where);
+    wait (!lclk_stopped);
+    wait_apply(1'b1);
+  endtask
+
+  // a fault-free test after reset, the link clocks from the start to the
+  // read of done as the figure, and a second start right after it
+  task automatic mbist_after_reset();
+    logic [7:0] status;
+    int         clocks;
+    #(2000);
+    mbist_pass("first test");
+    clocks = int'(($realtime - mbist_started) / lclk_period);
+    if (clocks < MBIST_CLOCKS || clocks > MBIST_CLOCKS + 700)
+      fail($sformatf("test took %0d link clocks from start to done, expected %0d to %0d", clocks, MBIST_CLOCKS,
+                     MBIST_CLOCKS + 700));
+    $display("FIGURE mbist_cycles %0d", clocks);
+    mbist_pass("second test right after the first");
+  endtask
+
+  // no answer from a stopped byte clock, then video as without the request
+  task automatic mbist_ask_timeout();
+    logic [7:0] value;
+    #(2000);
+    ring_read(REG_STATE, value);
+    if (value[1:0] != 2'b00)
+      fail($sformatf("STATE reads %02x before the test", value));
+    dsi_stopped = 1'b1;
+    mbist_refused(REASON_NO_ANSWER, 8'h00, "byte clock stopped in the ask state");
+    #(1000);
+    dsi_stopped = 1'b0;
+    #(2000);
+  endtask
+
+  // byte clock stopped during the march: the release has no answer either
+  task automatic mbist_release_timeout();
+    logic [7:0] status;
+    #(2000);
+    mbist_start();
+    ring_read(REG_MBIST_STATUS, status);
+    if (status != MBIST_BUSY)
+      fail($sformatf("MBIST_STATUS reads %02x after the start, expected busy", status));
+    #(10_000);
+    dsi_stopped = 1'b1;
+    mbist_wait(status, 1'b0, 1'b0, "byte clock stopped in the march");
+    mbist_expect_abort(status, REASON_NO_RELEASE, "byte clock stopped in the march");
+    dsi_stopped = 1'b0;
+    #(2000);
+    mbist_pass("test after the byte clock restarted");
+  endtask
+
+  // starts in the wrong mode, with one-lane video running and the host idle
+  task automatic mbist_mode_rules();
+    logic [7:0] status;
+    logic [7:0] value;
+    int         rows;
+    mbist_refused(REASON_LINK_ENABLE, REASON_DSI, "video running");
+    ring_write(REG_CTRL, 8'h00);
+    mbist_refused(REASON_LINK_ENABLE, REASON_DSI, "CTRL 0 written with no apply");
+    monitor.set_mode(monitor.MODE_OFF);
+    mbist_apply_pending("APPLY pending");
+
+    ring_write(REG_CTRL, 8'h20);
+    apply_settings(1'b1);
+    mbist_refused(REASON_DSI, 8'h00, "DSI enable loaded");
+    ring_write(REG_CTRL, 8'h00);
+    apply_settings(1'b1);
+
+    // a second start while one runs is refused, and the first goes on
+    mbist_start();
+    mbist_start();
+    mbist_wait(status, 1'b0, 1'b1, "start while a test runs");
+    ring_read(REG_MBIST_REASON, value);
+    if (!value[3])
+      fail($sformatf("MBIST_REASON reads %02x after a start during a test, expected bit 3", value));
+    if (status[0] || !status[1] || status[2] || status[4])
+      fail($sformatf("MBIST_STATUS reads %02x at the end of the test that ran on, expected done", status));
+
+    // video enabled by an apply in the march
+    ring_write(REG_CTRL, 8'(ctrl_of(CFG_ONE_LANE, 0, 1'b1, 1'b1)));
+    mbist_start();
+    #(8000);
+    ring_write(REG_APPLY, 8'h01);
+    applies++;
+    mbist_wait(status, 1'b0, 1'b0, "link enable applied in the march");
+    if (status == MBIST_DONE)
+      mbist_expect_end(status, "link enable applied in the march, apply held to the end");
+    else
+      mbist_expect_abort(status, REASON_LINK_LOADED, "link enable applied in the march");
+    wait_apply(1'b1);
+
+    // video then starts as after an apply with the link disabled
+    monitor.cfg_now = CFG_ONE_LANE;
+    monitor.resync = 1'b1;
+    monitor.resync_after = $realtime;
+    monitor.set_mode(monitor.MODE_STREAM);
+    rows = monitor.rows_checked;
+    for (int frame = 0; frame < 2; frame++)
+      host_frame(CFG_ONE_LANE);
+    wait_rows(rows + 16, 200_000.0);
+  endtask
+
+  // a reset of one domain alone in the march, then a start in the first
+  // ring clock after the same reset ends
+  task automatic mbist_reset(int which);
+    logic [7:0] status;
+    string      name = which == 0 ? "rst_dsi_n" : which == 1 ? "rst_link_n" : "rst_ring_n";
+    mbist_quiet_link();
+    mbist_start();
+    #(10_000);
+    pulse_reset(which, 200.0);
+    if (which == 2) begin
+      // the results come back from the link domain after the crossing's clear
+      #(2000);
+      expect_register(REG_CTRL, 0, 0, "CTRL after ring reset in the march");
+      mbist_wait(status, 1'b0, 1'b0, "ring reset in the march");
+      mbist_expect_end(status, "ring reset in the march");
+    end else begin
+      mbist_wait(status, 1'b0, 1'b0, $sformatf("%s in the march", name));
+      mbist_expect_abort(status, which == 0 ? REASON_DSI_RESET : REASON_LINK_RESET, $sformatf("%s in the march", name));
+    end
+
+    drive_reset(which, 1'b0);
+    #(300);
+    ring_write_after_reset(REG_MBIST_CTRL, 8'h01, which, which == 2 ? 0 : 2);
+    mbist_wait(status, 1'b1, 1'b0, $sformatf("start in the first ring clock after %s", name));
+    mbist_expect_end(status, $sformatf("start in the first ring clock after %s", name));
+  endtask
+
+  // a ring reset with video running leaves CTRL at 0 over loaded enables, and
+  // a burst keeps the DSI enable that it started with
+  task automatic mbist_loaded_enables();
+    logic [7:0] value;
+    int         rows;
+    pulse_reset(2, 200.0);
+    #(2000);
+    mbist_refused(REASON_LINK_ENABLE, REASON_DSI, "ring reset with video running");
+    rows = monitor.rows_checked;
+    host_frame(CFG_WORKLOAD);
+    wait_rows(rows + 4, 200_000.0);
+
+    monitor.set_mode(monitor.MODE_OFF);
+    ring_write(REG_CTRL, 8'h20);
+    apply_settings(1'b1);
+    fork
+      host_frame(CFG_WORKLOAD);
+    join_none
+    wait (ppi_active[0] && burst_length > 4000);
+    ring_write(REG_CTRL, 8'h00);
+    apply_settings(1'b0);
+    mbist_refused(REASON_DSI, 8'h00, "start in a burst");
+    if (!ppi_active[0])
+      fail("the burst ended before the start was judged");
+    wait (!host_busy);
+  endtask
+
+  task automatic training_goes_on(string where);
+    int symbols;
+    wait_apply(1'b1);
+    #(500);
+    monitor.set_mode(monitor.MODE_TPS1);
+    symbols = monitor.tps_symbols;
+    #(3000);
+    if (monitor.tps_symbols < symbols + 4 * 4 * 300)
+      fail($sformatf("no training after %s", where));
+  endtask
+
+  // an apply of link enable 1 right behind a start, and a start held over a
+  // link reset in training, whose own apply loads link enable 1 again
+  task automatic mbist_training();
+    logic [7:0] status;
+    logic [7:0] reason;
+    mbist_quiet_link();
+    ring_write(REG_CTRL, 8'(ctrl_of(CFG_WORKLOAD, 1, 1'b1, 1'b0)));
+    mbist_start();
+    ring_write(REG_APPLY, 8'h01);
+    applies++;
+    mbist_wait(status, 1'b0, 1'b0, "apply right after the start");
+    ring_read(REG_MBIST_REASON, reason);
+    if (!(status == MBIST_DONE && reason == 8'h00) && !(status == MBIST_REFUSED && reason != 8'h00 &&
+        (reason & ~(REASON_LINK_ENABLE | REASON_APPLY)) == 8'h00) && !(status == MBIST_ABORTED &&
+        reason == REASON_LINK_LOADED))
+      fail($sformatf("apply right after the start: MBIST_STATUS %02x MBIST_REASON %02x", status, reason));
+    training_goes_on("the apply behind a start");
+
+    rst_link_n = 1'b0;
+    #(300);
+    ring_write_after_reset(REG_MBIST_CTRL, 8'h01, 1, 2);
+    mbist_wait(status, 1'b1, 1'b0, "start in the first ring clock after rst_link_n in training");
+    ring_read(REG_MBIST_REASON, reason);
+    if (!(status == MBIST_REFUSED && reason[0] && (reason & ~(REASON_LINK_ENABLE | REASON_APPLY)) == 8'h00) &&
+        !(status == MBIST_ABORTED && reason == REASON_LINK_LOADED))
+      fail($sformatf("start after rst_link_n in training: MBIST_STATUS %02x MBIST_REASON %02x", status, reason));
+    training_goes_on("the start held over rst_link_n");
+  endtask
+
+  // the fault runs: a failing test, a second one right after it, a refusal
+  // that keeps the results, and STATUS bit 6 over a ring reset
+  task automatic run_mbist_faults();
+    logic [7:0] status;
+    logic [7:0] flags;
+    logic [7:0] values [REG_MBIST_FAIL:REG_MBIST_BITS + 3];
+    logic [7:0] kept [REG_MBIST_FAIL:REG_MBIST_BITS + 3];
+    mbist_after_reset();
+    kept = mbist_kept;
+    mbist_apply_pending("APPLY pending after a test");
+
+    ring_write(REG_STATUS, 8'h40);
+    ring_read(REG_STATUS, flags);
+    if (flags[6])
+      fail("STATUS bit 6 stays set after a write of 1");
+    pulse_reset(2, 200.0);
+    #(3000);
+    ring_read(REG_STATUS, flags);
+    if (flags[6])
+      fail("STATUS bit 6 set again after a ring reset");
+    ring_read(REG_MBIST_STATUS, status);
+    mbist_results(values);
+    if (status[0] || values != kept)
+      fail($sformatf("after a ring reset MBIST_STATUS reads %02x and %s, expected %s", status, mbist_text(values),
+                     mbist_text(kept)));
+  endtask
+
   window_checks window ();
 
   // watchdog
@@ -2254,6 +2675,7 @@ module brg_vcore_tb;
       "meet": run_meet();
 `endif
       "window": window.run();
+      "mbist_faults": run_mbist_faults();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     // a second run in the same simulation keeps the bench within its run count
