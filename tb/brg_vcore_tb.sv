@@ -2235,6 +2235,7 @@ module brg_vcore_tb;
   localparam logic [7:0] MBIST_FAILED = 8'h04;
   localparam logic [7:0] MBIST_REFUSED = 8'h08;
   localparam logic [7:0] MBIST_ABORTED = 8'h10;
+  localparam logic [7:0] MBIST_LOST = 8'h20;
 
   localparam logic [7:0] REASON_LINK_ENABLE = 8'h01;
   localparam logic [7:0] REASON_DSI = 8'h02;
@@ -2244,7 +2245,6 @@ module brg_vcore_tb;
   localparam logic [7:0] REASON_LINK_LOADED = 8'h20;
   localparam logic [7:0] REASON_DSI_RESET = 8'h40;
   localparam logic [7:0] REASON_NO_RELEASE = 8'h80;
-  localparam logic [7:0] REASON_LINK_RESET = 8'h80;
 
   // the enables stay high for 5134 link clocks, so start to done is longer
   localparam int MBIST_CLOCKS = 5134;
@@ -2264,18 +2264,23 @@ module brg_vcore_tb;
   task automatic mbist_wait(output logic [7:0] status, input bit busy_first, input bit refusal_while_busy,
                             input string where);
     int polls = 0;
+    bit mixed = 1'b0;
     do begin
       ring_read(REG_MBIST_STATUS, status);
       polls++;
       if (polls == 1 && busy_first && status != MBIST_BUSY)
         fail($sformatf("%s: MBIST_STATUS reads %02x in the first read after the start, expected busy alone",
                        where, status));
-      if (status[0] && status != MBIST_BUSY && !(refusal_while_busy && status == (MBIST_BUSY | MBIST_REFUSED)))
+      if (status[0] && status != MBIST_BUSY && !(refusal_while_busy && status == (MBIST_BUSY | MBIST_REFUSED)) &&
+          !mixed) begin
         fail($sformatf("%s: MBIST_STATUS reads %02x while busy", where, status));
+        mixed = 1'b1;
+      end
     end while (status[0] && polls < 400);
+    // a refusal may keep done and fail of the test before it
     if (status[0])
       fail($sformatf("%s: test still busy %0d reads after the start", where, polls));
-    else if ($countones(status & (MBIST_DONE | MBIST_REFUSED | MBIST_ABORTED)) != 1 && !refusal_while_busy)
+    else if (!refusal_while_busy && (status[3] ? status[4] : $countones(status & (MBIST_DONE | MBIST_ABORTED)) != 1))
       fail($sformatf("%s: MBIST_STATUS reads %02x at the answer, expected one of done, refused and aborted",
                      where, status));
   endtask
@@ -2342,12 +2347,13 @@ module brg_vcore_tb;
       fail($sformatf("%s: a refusal changed the results of the last test to %s", where, mbist_text(values)));
   endtask
 
-  task automatic mbist_expect_abort(logic [7:0] status, logic [7:0] reason_bits, string where);
+  task automatic mbist_expect_abort(logic [7:0] status, logic [7:0] status_bits, logic [7:0] reason_bits,
+                                    string where);
     logic [7:0] reason;
     ring_read(REG_MBIST_REASON, reason);
-    if (status != MBIST_ABORTED || reason != reason_bits)
-      fail($sformatf("%s: MBIST_STATUS %02x MBIST_REASON %02x, expected aborted (10, %02x)", where, status, reason,
-                     reason_bits));
+    if (status != status_bits || reason != reason_bits)
+      fail($sformatf("%s: MBIST_STATUS %02x MBIST_REASON %02x, expected %02x, %02x", where, status, reason,
+                     status_bits, reason_bits));
   endtask
 
   task automatic mbist_pass(string where);
@@ -2456,7 +2462,7 @@ module brg_vcore_tb;
     #(10_000);
     dsi_stopped = 1'b1;
     mbist_wait(status, 1'b0, 1'b0, "byte clock stopped in the march");
-    mbist_expect_abort(status, REASON_NO_RELEASE, "byte clock stopped in the march");
+    mbist_expect_abort(status, MBIST_ABORTED, REASON_NO_RELEASE, "byte clock stopped in the march");
     dsi_stopped = 1'b0;
     #(2000);
     mbist_pass("test after the byte clock restarted");
@@ -2499,13 +2505,14 @@ module brg_vcore_tb;
     if (status == MBIST_DONE)
       mbist_expect_end(status, "link enable applied in the march, apply held to the end");
     else
-      mbist_expect_abort(status, REASON_LINK_LOADED, "link enable applied in the march");
+      mbist_expect_abort(status, MBIST_ABORTED, REASON_LINK_LOADED, "link enable applied in the march");
     wait_apply(1'b1);
 
     // video then starts as after an apply with the link disabled
     monitor.cfg_now = CFG_ONE_LANE;
     monitor.resync = 1'b1;
     monitor.resync_after = $realtime;
+    monitor.first_frame_free = 1'b1;
     monitor.set_mode(monitor.MODE_STREAM);
     rows = monitor.rows_checked;
     for (int frame = 0; frame < 2; frame++)
@@ -2530,12 +2537,24 @@ module brg_vcore_tb;
       mbist_expect_end(status, "ring reset in the march");
     end else begin
       mbist_wait(status, 1'b0, 1'b0, $sformatf("%s in the march", name));
-      mbist_expect_abort(status, which == 0 ? REASON_DSI_RESET : REASON_LINK_RESET, $sformatf("%s in the march", name));
+      // a link reset leaves no reason of the link side, and the ring side marks the test lost
+      if (which == 0)
+        mbist_expect_abort(status, MBIST_ABORTED, REASON_DSI_RESET, "rst_dsi_n in the march");
+      else
+        mbist_expect_abort(status, MBIST_ABORTED | MBIST_LOST, 8'h00, "rst_link_n in the march");
     end
 
     drive_reset(which, 1'b0);
     #(300);
-    ring_write_after_reset(REG_MBIST_CTRL, 8'h01, which, which == 2 ? 0 : 2);
+    if (which == 2) begin
+      // the node leaves reset through its synchronizer, and the start is
+      // written inside the crossing's clear, where it must be held
+      ring_drive_point();
+      rst_ring_n = 1'b1;
+      @(posedge rclk);
+      mbist_start();
+    end else
+      ring_write_after_reset(REG_MBIST_CTRL, 8'h01, which, 2);
     mbist_wait(status, 1'b1, 1'b0, $sformatf("start in the first ring clock after %s", name));
     mbist_expect_end(status, $sformatf("start in the first ring clock after %s", name));
   endtask

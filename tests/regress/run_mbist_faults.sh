@@ -5,6 +5,7 @@
 # free, where every BIST enable must stay high for exactly 5134 link clocks,
 # and then with each fault class that EXPECTED lists, where the test must
 # report the macro, address, background, element and bits of its row.
+# RTL_DIR names another RTL folder than rtl/.
 # Run from the repository root; exits non-zero when any outcome is wrong.
 set -u
 
@@ -15,7 +16,7 @@ status=0
 
 [ -f "$expected" ] || { echo "missing $expected"; exit 2; }
 mkdir -p "$out"
-SRAM_MODEL=tests/cases/sram_faults/sram_faulty.sv bash tests/regress/build_bench.sh "$out/bench" "$root/rtl" || exit 2
+SRAM_MODEL=tests/cases/sram_faults/sram_faulty.sv bash tests/regress/build_bench.sh "$out/bench" "${RTL_DIR:-$root/rtl}" || exit 2
 
 # 0 pass, 1 the bench fails, 3 no verdict (a crash or a time-out)
 run_bench() {
