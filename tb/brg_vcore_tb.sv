@@ -2511,8 +2511,8 @@ module brg_vcore_tb;
     // video then starts as after an apply with the link disabled
     monitor.cfg_now = CFG_ONE_LANE;
     monitor.resync = 1'b1;
+    monitor.link_reset_event();
     monitor.resync_after = $realtime;
-    monitor.first_frame_free = 1'b1;
     monitor.set_mode(monitor.MODE_STREAM);
     rows = monitor.rows_checked;
     for (int frame = 0; frame < 2; frame++)
