@@ -847,9 +847,9 @@ Memory self-test
 
 The memory self-test of release 3.0 was checked against the requirements, the
 limits, the release 2.1 interface and RTL, and the macro's model, Liberty and
-datasheet, and gave the cases M1 to M5. The last column names the test that
-release 3.0 must hold for each case. The memory self-test is specified but
-not yet built in this tree, so none of these tests has run.
+datasheet, and gave the cases M1 to M5. The last column says which of the
+tests of *Verification plan*, "Memory self-test", ran on the RTL of commit
+1875bdb and what they found.
 
 .. list-table::
    :header-rows: 1
@@ -872,9 +872,12 @@ not yet built in this tree, so none of these tests has run.
        and 1 clear on the ring side. Each side confirms through its crossing
        before any BIST enable rises. Otherwise the start is refused with its
        reason in MBIST_REASON (*Interface of brg_vcore*, "Memory self-test").
-     - Bench runs that start a test after a ring reset alone with video
-       running, after CTRL = 0 with no apply, and in a burst: each is
-       refused with its reason and the video is undisturbed.
+     - The refusals with video running and after CTRL = 0 with no apply
+       (``one_lane``), and after a ring reset alone with video running and in
+       a burst (``rst_ring``), pass their checks, and the rows of
+       ``rst_ring`` after them are exact. Both runs still fail on other
+       cases: N1, N2, and in ``one_lane`` the first frame after an apply held
+       over a test, which has no MSA and a BE after VB-ID 0x01.
    * - M2
      - high
      - The bench has twelve runs, all in use, and never reaches inside the
@@ -884,9 +887,12 @@ not yet built in this tree, so none of these tests has run.
        macro model written for the project and planted in one instance by a
        fault entry of the sign-off configuration, which must fail the bench at
        RTL and gate level. The signed-off runs keep the kit's model.
-     - The fault entries of the sign-off configuration, one for each fault
-       class, with the sign-off ``faults`` check, and the project's fault runs
-       that check the macro, address and bits reported.
+     - ``make mbist-faults`` passes: every class of the faulty model is
+       reported with the macro, address, background, element and bits of
+       ``tests/cases/sram_faults/expected.txt``, and a wrong row is rejected.
+       The sign-off ``faults`` entries are listed, but the sign-off ``bench``
+       fails on the RTL, so none of them has been judged. Gate level has not
+       run.
    * - M3
      - high
      - ``B_DOUT`` is timed from ``B_CLK`` only and the BIST clock pins carry
@@ -896,8 +902,8 @@ not yet built in this tree, so none of these tests has run.
        135 MHz.
      - Both BIST clock pins of every macro are on the same ungated ``lclk``
        net as its ``B_CLK``, so the ``B_CLK`` arc times every BIST read.
-     - The project's clock report of the arrival difference at the 24 macro
-       clock pins, and sign-off slack on the SRAM read paths.
+     - Not run by the bench: the clock report and sign-off slack need a
+       layout of release 3.0.
    * - M4
      - high
      - March C- reads and writes one word in turn. A pipelined controller, or
@@ -912,7 +918,8 @@ not yet built in this tree, so none of these tests has run.
        link clock and that no functional memory enable is high while, or in
        the link clock before or after, the port's BIST enable is high or
        changes.
-     - The RTL assertions in every bench run at RTL and gate level.
+     - The assertions of ``rb_mem`` did not fire in any bench run at RTL.
+       Gate level has not run.
    * - M5
      - medium
      - ``rst_link_n`` asserts asynchronously and can drop the BIST enables in
@@ -923,8 +930,10 @@ not yet built in this tree, so none of these tests has run.
        progress and on its results. A link reset drops the BIST and memory
        enables together and the word in access may be lost, which the
        emptied buffer allows.
-     - Bench runs that reset each domain alone during a test, and start a
-       test in the first ring clock after each reset ends.
+     - ``rst_dsi`` and ``rst_link`` pass: each reset alone in the march,
+       then a start in the first ring clock after it that passes. In
+       ``rst_ring`` the test runs on over the ring reset and passes, but
+       the start held over a second ring reset reads done while busy (N1).
 
 Memory self-test plan
 ---------------------
@@ -932,7 +941,8 @@ Memory self-test plan
 The memory self-test sections of the interface, the microarchitecture and the
 plan were read again against the request, with the macro's model, Liberty and
 datasheet, looking for failures at limits, with errors and at mode changes.
-The cases below are open until their test passes.
+The cases below are open until their test passes. The last column gives the
+bench runs on the RTL of commit 1875bdb.
 
 .. list-table::
    :header-rows: 1
@@ -956,9 +966,10 @@ The cases below are open until their test passes.
      - The ring side sets busy and clears its copy of the results in the
        clock of the MBIST_CTRL write, and busy reads 1 until the link side's
        answer (accepted, refused or ended) has returned through the crossing.
-     - A bench run that starts a second test right after a passing one, with
-       a fault planted in the second, and checks that no poll before the
-       answer reads done.
+     - ``wuxga2`` passes (a second start right after a passing test), and
+       ``mbist_faults`` with each fault class passes (the second test
+       right after a failing one). Open: the start held over ``rst_ring_n``
+       in ``rst_ring`` reads 0x03 while busy.
    * - N2
      - medium
      - Results are sampled while they change. The ring side samples results
@@ -970,9 +981,9 @@ The cases below are open until their test passes.
      - The link side raises busy when the start arrives, writes refusals and
        clears results only after busy has been high for three ring clocks at
        the slowest ring clock, and drops busy after the last write as now.
-     - A sampling assertion in the ring crossing (no result bit changes
-       within three ring clocks of a sample), and a bench run of a refused
-       start that checks MBIST_STATUS and MBIST_REASON together.
+     - Open: ``one_lane`` reads ``MBIST_REASON`` 0x07 for a refusal on APPLY
+       alone, the bits 0 and 1 of the refusal before it kept. The other
+       refusals read their reason alone.
    * - N3
      - high
      - An apply lands after the start was judged. The ring side checks APPLY
@@ -987,10 +998,9 @@ The cases below are open until their test passes.
        from the sent start until busy falls, and sends a held start only
        after its own apply has completed. The link side refuses with reason 0
        on a load in the ask or rise state.
-     - Bench runs that write APPLY with link enable 1 in the clock after
-       MBIST_CTRL, and that start a test in the first ring clock after
-       ``rst_link_n`` during training: refused, or ended with reason 5 before
-       any BIST enable rises, and training undisturbed.
+     - ``linkup`` passes: the apply right behind the start is held until
+       the test is done, the start held over ``rst_link_n`` in training is
+       refused with bit 0, and TPS1 follows both.
    * - N4
      - medium
      - The buffer is emptied on one side only. When the DSI answer comes
@@ -1002,9 +1012,9 @@ The cases below are open until their test passes.
      - The DSI side takes its answer once per request and keeps it until the
        request falls, and both sides empty the buffer after every request
        that reached the DSI side, refused or timed out included.
-     - A bench run that stops ``dsi_byteclk`` in the ask state past the
-       limit, resumes it, enables video and compares the symbols with the
-       run without the test.
+     - The start with ``dsi_byteclk`` stopped in ``one_lane`` is refused
+       with bit 4, and the video after it is exact. The run still fails on
+       N2.
    * - N5
      - medium
      - A stopped byte clock hangs the test. In the release state the link
@@ -1017,8 +1027,9 @@ The cases below are open until their test passes.
        aborted and a new reason bit, and leaves the DSI side held until it
        sees the request fall. The interface states the idle rule after the
        fall in byte clocks as well.
-     - A bench run that stops ``dsi_byteclk`` during the march, checks the
-       reason, resumes the clock and runs a test that passes.
+     - Open: in ``errors`` the test ends aborted with reason bit 7 and the
+       test after the restart passes, but ``MBIST_STATUS`` reads 0x03 (busy
+       and done) for the whole 1024-clock wait.
    * - N6
      - medium
      - The BIST pins are not all assigned. The microarchitecture names one
@@ -1031,8 +1042,8 @@ The cases below are open until their test passes.
        all ones, ``A_BIST_REN`` 0, ``B_BIST_WEN`` 0, ``B_BIST_BM`` and
        ``B_BIST_DIN`` 0, and separate BIST memory enables for the two ports,
        never high in one clock.
-     - The lint of tie-offs on the synthesized netlist, and the collision
-       assertion of M4 in every bench run.
+     - The collision assertion did not fire in any bench run at RTL. The
+       tie-off lint has not run.
    * - N7
      - low
      - STATUS bit 6 is not tied to an event. If it is set from the
@@ -1044,8 +1055,8 @@ The cases below are open until their test passes.
      - Bit 6 is set once, when the ring side sees done or aborted with a
        failing macro, and the interface states that it is not set again after
        a ring reset.
-     - A bench run that clears bit 6 after a failing test, resets the ring
-       side and reads bit 6 and MBIST_FAIL.
+     - ``mbist_faults`` with each fault class passes: bit 6 clears, stays
+       clear over a ring reset, and ``MBIST_FAIL`` reads 0x40 again.
    * - N8
      - low
      - A link reset leaves no trace. After ``rst_link_n`` during a test,
@@ -1053,5 +1064,6 @@ The cases below are open until their test passes.
        polling done waits for ever.
      - The ring side records an aborted test with a new reason bit when busy
        falls without done or aborted from the link side.
-     - The bench run of M5 that resets the link side during a test reads the
-       new reason.
+     - ``rst_link`` passes: a link reset in the march reads
+       ``MBIST_STATUS`` 0x30 (aborted and the new bit 5, lost) with
+       ``MBIST_REASON`` 0. The interface does not give bit 5 yet.

@@ -168,6 +168,148 @@ underflows                     workload    0
 wuxga2_underflows              wuxga2      0
 =============================  ==========  ====================================
 
+Memory self-test
+----------------
+
+The memory self-test of release 3.0 joins the sign-off runs, which stay
+twelve. Each case is added at the start of a run, before its video, or at
+its end, after its own checks, so that every earlier check keeps its
+strength. The bench sees the test only through the ring and the lanes. It
+polls ``MBIST_STATUS`` every 8 ring clocks (one ring read) and requires every
+poll before the answer to read busy alone (0x01), so that neither the results
+of an earlier test nor a start still in flight passes for the answer. A
+passing test must leave ``MBIST_STATUS`` 0x02, ``MBIST_REASON``,
+``MBIST_FAIL``, ``MBIST_FIRST``, ``MBIST_ADDR`` and ``MBIST_BITS`` at 0 and
+STATUS bit 6 clear. A refusal must keep the results of the test before it,
+and ``MBIST_REASON`` is read in the ring frame right after ``MBIST_STATUS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - run
+     - memory test cases
+     - checks
+   * - ``wuxga2``
+     - Before the video: a test after reset, and a second start in the frame
+       after the first one's done.
+     - Both pass, no poll reads done before the answer, and the video after
+       them has every row exact and 0 underflows.
+   * - ``one_lane``
+     - Before the video: a start with ``dsi_byteclk`` stopped. After it:
+       starts with video running, after CTRL = 0 with no apply, with APPLY
+       pending (``lclk`` held so that APPLY bit 0 stays set), with the DSI
+       enable loaded, a second start while a test runs, and an apply of link
+       enable 1 in the march, followed by two frames of video.
+     - Refused with reason bit 4, then video exact. Refused with bit 0 (bit
+       1 allowed), bit 0, bit 2 alone and bit 1 alone. The running test ends
+       with done and ``MBIST_REASON`` bit 3. The apply ends the test with
+       reason bit 5 or is held until done, and the frames after it are
+       exact.
+   * - ``errors``
+     - Before the video: ``dsi_byteclk`` stopped 10 us into the march and
+       restarted after the answer, then a second test.
+     - Aborted with reason bit 7 (no release), then a pass, then the video
+       exact.
+   * - ``rst_dsi``, ``rst_link``, ``rst_ring``
+     - After the run's own checks, with both enables 0 loaded: the run's
+       reset alone for 200 ns, 10 us into the march, then a start in the
+       first ring clock after the same reset ends. ``rst_ring`` first
+       starts a test after a ring reset with video running, checks two more
+       frames, and starts a test in a burst whose DSI enable was cleared by
+       an apply after it began.
+     - ``rst_dsi_n``: aborted, reason bit 6. ``rst_link_n``: aborted and lost
+       (``MBIST_STATUS`` 0x30, reason 0). ``rst_ring_n``: CTRL reads 0 and the
+       test runs on to done. Each start after a reset passes. In ``rst_ring``
+       the starts with video running and in the burst are refused (bit 0,
+       bit 1 alone) and the video stays exact.
+   * - ``linkup``
+     - After the run's own checks: APPLY with link enable 1 and TPS1 in the
+       ring frame after ``MBIST_CTRL``, then ``rst_link_n`` during TPS1 with
+       a start in the first ring clock after it.
+     - The first start is done with the apply held, refused (bit 0 or 2) or
+       aborted (bit 5). The second is refused with bit 0 or aborted with
+       bit 5. TPS1 is sent after each.
+   * - ``mbist_faults``
+     - Outside the sign-off runs: a test after reset, a second one right
+       after it, a start with APPLY pending, a write of 1 to STATUS bit 6
+       and a ring reset.
+     - Done (and failed in a fault run) twice with the same results, the
+       refusal keeps them, bit 6 clears and is not set again by the ring
+       reset, and the results read the same after it.
+
+``FIGURE mbist_cycles`` is the number of link clocks from the start of the
+ring frame that writes ``MBIST_CTRL`` to the ring read that returns done in
+``wuxga2``. It covers the enables' 5134 clocks with the start crossing, the
+DSI request and release, the results crossing and one poll, and must lie
+between 5134 and 5834. The exact length of the BIST enables is counted by
+the faulty macro model below, which the sign-off bench does not use.
+
+Faulty macro model
+^^^^^^^^^^^^^^^^^^
+
+``tests/cases/sram_faults/sram_faulty.sv`` is a behavioural model of
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` written for these tests. It plants one
+fault class in macro 6 (``u_rb_mem.u_bank1_m2``, found by its instance name,
+so the flat names of a netlist match too), and every other instance is
+fault-free. Faults act only on accesses made with the BIST enables high, so
+that only the memory test can find them. Each sign-off ``[[fault]]`` entry
+patches the configuration to use this model with one class and must fail
+``bench``, and the stuck-at 0 and alias classes must fail ``gatesim`` as well.
+The first failure of each class was derived by hand from the March C- of
+*Interface of brg_vcore*, "Memory self-test", in
+``tests/cases/sram_faults/expected.txt``, where each row says how.
+
+=====  ==================================  =======  ==========  =======  ========
+class  fault                               address  background  element  bits
+=====  ==================================  =======  ==========  =======  ========
+1      bit 13 stuck at 0                   0x5A     solid       2        00002000
+2      bit 30 stuck at 1                   0xC3     solid       1        40000000
+3      bit 3 cannot rise                   0x17     solid       2        00000008
+4      address 0x64 reaches word 0x24      0x64     solid       1        FFFFFFFF
+5      rise of bit 16 sets bit 17          0x2E     checker     1        00020000
+6      rise of bit 5 of 0x80 clears 0x81   0x81     solid       4        00000020
+7      ``B_DOUT`` bit 9 stuck at 1         0x00     solid       1        00000200
+=====  ==================================  =======  ==========  =======  ========
+
+``make mbist-faults`` builds the bench once with this model and runs
+``mbist_faults`` fault-free, where each of the 16 BIST enables must be high
+for exactly 5134 link clocks in both tests, and with each class, where both
+tests must report ``MBIST_FAIL`` 0x40 and the row's address, element,
+background and bits. ``make mbist-faults-wrong`` runs it with
+``tests/cases/sram_faults/expected_wrong.txt``, whose one row names the
+wrong background, and must end in a wrong outcome.
+
+Results on the RTL of commit 1875bdb
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The runs below were built with ``tests/regress/build_bench.sh`` (C++ without
+optimization) at the bench of commit f7cc239, except ``one_lane``, whose
+monitor restart before the held apply came later. ``wuxga2`` printed
+``FIGURE mbist_cycles 5657``.
+
+=================  =======  ==============================================================
+run                result   failing check
+=================  =======  ==============================================================
+``wuxga2``         pass
+``one_lane``       fail     ``MBIST_REASON`` reads 0x07 for a refusal on APPLY alone (N2)
+``errors``         fail     ``MBIST_STATUS`` reads 0x03 (busy and done) while the release
+                            waits for the stopped byte clock, before it ends aborted (N5)
+``rst_dsi``        pass
+``rst_link``       pass
+``rst_ring``       fail     the start held over ``rst_ring_n`` reads 0x03 while busy (N1)
+``linkup``         pass
+``mbist_faults``   pass     fault-free, and with each of the seven classes
+=================  =======  ==============================================================
+
+The three failures are differences between the RTL and *Interface of
+brg_vcore*, "Memory self-test", and stay in the bench until the RTL answers
+them. ``make mbist-faults`` passed on the same RTL: 32 BIST enables of 5134
+link clocks, and every class reported as in ``expected.txt``.
+``make mbist-faults-wrong`` rejected the wrong row (``first=1e``, against
+``first=16`` of the row). Gate level has not run, since no netlist of
+release 3.0 has been built.
+
 Meet run
 --------
 
