@@ -2259,8 +2259,8 @@ module brg_vcore_tb;
     ring_write(REG_MBIST_CTRL, 8'h01);
   endtask
 
-  // polls until busy falls; before the answer every poll reads busy alone,
-  // so neither old results nor a lost start can pass for the answer
+  // polls until busy falls; until the march can have ended every poll reads
+  // busy alone, so neither old results nor a lost start pass for the answer
   task automatic mbist_wait(output logic [7:0] status, input bit busy_first, input bit refusal_while_busy,
                             input string where);
     int polls = 0;
@@ -2271,13 +2271,15 @@ module brg_vcore_tb;
       if (polls == 1 && busy_first && status != MBIST_BUSY)
         fail($sformatf("%s: MBIST_STATUS reads %02x in the first read after the start, expected busy alone",
                        where, status));
+      // done and fail may show while the release is still under way, but
+      // never before the march can have ended
       if (status[0] && status != MBIST_BUSY && !(refusal_while_busy && status == (MBIST_BUSY | MBIST_REFUSED)) &&
-          !mixed) begin
+          !((status & ~(MBIST_BUSY | MBIST_DONE | MBIST_FAILED)) == 8'h00 && status[1] &&
+            $realtime - mbist_started > MBIST_CLOCKS * lclk_period) && !mixed) begin
         fail($sformatf("%s: MBIST_STATUS reads %02x while busy", where, status));
         mixed = 1'b1;
       end
     end while (status[0] && polls < 400);
-    // a refusal may keep done and fail of the test before it
     if (status[0])
       fail($sformatf("%s: test still busy %0d reads after the start", where, polls));
     else if (!refusal_while_busy && (status[3] ? status[4] : $countones(status & (MBIST_DONE | MBIST_ABORTED)) != 1))
@@ -2337,8 +2339,8 @@ module brg_vcore_tb;
     logic [7:0] values [REG_MBIST_FAIL:REG_MBIST_BITS + 3];
     // STATUS and REASON are read back to back, so a mix of two answers shows
     ring_read(REG_MBIST_REASON, reason);
-    if (!status[3] || status[0] || status[4])
-      fail($sformatf("%s: MBIST_STATUS reads %02x, expected a refusal", where, status));
+    if (status != MBIST_REFUSED)
+      fail($sformatf("%s: MBIST_STATUS reads %02x, expected a refusal alone (08)", where, status));
     if ((reason & required) != required || (reason & ~(required | allowed)) != 8'h00)
       fail($sformatf("%s: refused with MBIST_REASON %02x, expected %02x (and %02x allowed)", where, reason, required,
                      allowed));
@@ -2495,10 +2497,14 @@ module brg_vcore_tb;
     if (status[0] || !status[1] || status[2] || status[4])
       fail($sformatf("MBIST_STATUS reads %02x at the end of the test that ran on, expected done", status));
 
-    // video enabled by an apply in the march
+    // video enabled by an apply in the march; the monitor restarts before
+    // the apply, since the link may load it at once when the test ends
     ring_write(REG_CTRL, 8'(ctrl_of(CFG_ONE_LANE, 0, 1'b1, 1'b1)));
     mbist_start();
     #(8000);
+    monitor.cfg_now = CFG_ONE_LANE;
+    monitor.link_reset_event();
+    monitor.set_mode(monitor.MODE_STREAM);
     ring_write(REG_APPLY, 8'h01);
     applies++;
     mbist_wait(status, 1'b0, 1'b0, "link enable applied in the march");
@@ -2509,11 +2515,8 @@ module brg_vcore_tb;
     wait_apply(1'b1);
 
     // video then starts as after an apply with the link disabled
-    monitor.cfg_now = CFG_ONE_LANE;
     monitor.resync = 1'b1;
-    monitor.link_reset_event();
     monitor.resync_after = $realtime;
-    monitor.set_mode(monitor.MODE_STREAM);
     rows = monitor.rows_checked;
     for (int frame = 0; frame < 2; frame++)
       host_frame(CFG_ONE_LANE);
