@@ -849,7 +849,7 @@ The memory self-test of release 3.0 was checked against the requirements, the
 limits, the release 2.1 interface and RTL, and the macro's model, Liberty and
 datasheet, and gave the cases M1 to M5. The last column says which of the
 tests of *Verification plan*, "Memory self-test", ran on the RTL of commit
-1875bdb and what they found.
+58dc080 and what they found.
 
 .. list-table::
    :header-rows: 1
@@ -874,10 +874,7 @@ tests of *Verification plan*, "Memory self-test", ran on the RTL of commit
        reason in MBIST_REASON (*Interface of brg_vcore*, "Memory self-test").
      - The refusals with video running and after CTRL = 0 with no apply
        (``one_lane``), and after a ring reset alone with video running and in
-       a burst (``rst_ring``), pass their checks, and the rows of
-       ``rst_ring`` after them are exact. Both runs still fail on other
-       cases: N1, N2, and in ``one_lane`` the first frame after an apply held
-       over a test, which has no MSA and a BE after VB-ID 0x01.
+       a burst (``rst_ring``), pass, and the video after them is exact.
    * - M2
      - high
      - The bench has twelve runs, all in use, and never reaches inside the
@@ -887,12 +884,10 @@ tests of *Verification plan*, "Memory self-test", ran on the RTL of commit
        macro model written for the project and planted in one instance by a
        fault entry of the sign-off configuration, which must fail the bench at
        RTL and gate level. The signed-off runs keep the kit's model.
-     - ``make mbist-faults`` passes: every class of the faulty model is
-       reported with the macro, address, background, element and bits of
-       ``tests/cases/sram_faults/expected.txt``, and a wrong row is rejected.
-       The sign-off ``faults`` entries are listed, but the sign-off ``bench``
-       fails on the RTL, so none of them has been judged. Gate level has not
-       run.
+     - ``make mbist-faults`` reports every class of the faulty model with the
+       macro, address, background, element and bits of ``expected.txt`` and
+       rejects a wrong row, but fails on a refusal that keeps done (N2). The
+       sign-off ``faults`` entries and gate level have not been judged.
    * - M3
      - high
      - ``B_DOUT`` is timed from ``B_CLK`` only and the BIST clock pins carry
@@ -930,10 +925,8 @@ tests of *Verification plan*, "Memory self-test", ran on the RTL of commit
        progress and on its results. A link reset drops the BIST and memory
        enables together and the word in access may be lost, which the
        emptied buffer allows.
-     - ``rst_dsi`` and ``rst_link`` pass: each reset alone in the march,
-       then a start in the first ring clock after it that passes. In
-       ``rst_ring`` the test runs on over the ring reset and passes, but
-       the start held over a second ring reset reads done while busy (N1).
+     - ``rst_dsi``, ``rst_link`` and ``rst_ring`` pass: each reset alone in the
+       march, then a start in the first ring clock after it that passes.
 
 Memory self-test plan
 ---------------------
@@ -942,7 +935,7 @@ The memory self-test sections of the interface, the microarchitecture and the
 plan were read again against the request, with the macro's model, Liberty and
 datasheet, looking for failures at limits, with errors and at mode changes.
 The cases below are open until their test passes. The last column gives the
-bench runs on the RTL of commit 1875bdb.
+bench runs on the RTL of commit 58dc080.
 
 .. list-table::
    :header-rows: 1
@@ -966,10 +959,8 @@ bench runs on the RTL of commit 1875bdb.
      - The ring side sets busy and clears its copy of the results in the
        clock of the MBIST_CTRL write, and busy reads 1 until the link side's
        answer (accepted, refused or ended) has returned through the crossing.
-     - ``wuxga2`` passes (a second start right after a passing test), and
-       ``mbist_faults`` with each fault class passes (the second test
-       right after a failing one). Open: the start held over ``rst_ring_n``
-       in ``rst_ring`` reads 0x03 while busy.
+     - ``wuxga2`` passes (a second start right after a passing test), and so
+       do the second tests of ``mbist_faults``, right after a failing one.
    * - N2
      - medium
      - Results are sampled while they change. The ring side samples results
@@ -981,9 +972,10 @@ bench runs on the RTL of commit 1875bdb.
      - The link side raises busy when the start arrives, writes refusals and
        clears results only after busy has been high for three ring clocks at
        the slowest ring clock, and drops busy after the last write as now.
-     - Open: ``one_lane`` reads ``MBIST_REASON`` 0x07 for a refusal on APPLY
-       alone, the bits 0 and 1 of the refusal before it kept. The other
-       refusals read their reason alone.
+     - ``one_lane`` passes, with ``MBIST_STATUS`` and ``MBIST_REASON`` read
+       together after each refusal. Open: ``mbist_faults`` reads
+       ``MBIST_STATUS`` 0x0A (0x0E after a failed test) for a start refused
+       on APPLY, where the interface clears done and fail.
    * - N3
      - high
      - An apply lands after the start was judged. The ring side checks APPLY
@@ -1012,9 +1004,8 @@ bench runs on the RTL of commit 1875bdb.
      - The DSI side takes its answer once per request and keeps it until the
        request falls, and both sides empty the buffer after every request
        that reached the DSI side, refused or timed out included.
-     - The start with ``dsi_byteclk`` stopped in ``one_lane`` is refused
-       with bit 4, and the video after it is exact. The run still fails on
-       N2.
+     - ``one_lane`` passes: the start with ``dsi_byteclk`` stopped is
+       refused with bit 4, and the video after it is exact.
    * - N5
      - medium
      - A stopped byte clock hangs the test. In the release state the link
@@ -1027,9 +1018,8 @@ bench runs on the RTL of commit 1875bdb.
        aborted and a new reason bit, and leaves the DSI side held until it
        sees the request fall. The interface states the idle rule after the
        fall in byte clocks as well.
-     - Open: in ``errors`` the test ends aborted with reason bit 7 and the
-       test after the restart passes, but ``MBIST_STATUS`` reads 0x03 (busy
-       and done) for the whole 1024-clock wait.
+     - ``errors`` passes: aborted with reason bit 7, and a passing test after
+       the restart. ``MBIST_STATUS`` reads 0x03 for the 1024-clock wait.
    * - N6
      - medium
      - The BIST pins are not all assigned. The microarchitecture names one
@@ -1055,8 +1045,9 @@ bench runs on the RTL of commit 1875bdb.
      - Bit 6 is set once, when the ring side sees done or aborted with a
        failing macro, and the interface states that it is not set again after
        a ring reset.
-     - ``mbist_faults`` with each fault class passes: bit 6 clears, stays
-       clear over a ring reset, and ``MBIST_FAIL`` reads 0x40 again.
+     - ``mbist_faults`` with each fault class: bit 6 clears, stays clear over
+       a ring reset, and ``MBIST_FAIL`` reads 0x40 again. The run still fails
+       on N2.
    * - N8
      - low
      - A link reset leaves no trace. After ``rst_link_n`` during a test,
@@ -1065,5 +1056,4 @@ bench runs on the RTL of commit 1875bdb.
      - The ring side records an aborted test with a new reason bit when busy
        falls without done or aborted from the link side.
      - ``rst_link`` passes: a link reset in the march reads
-       ``MBIST_STATUS`` 0x30 (aborted and the new bit 5, lost) with
-       ``MBIST_REASON`` 0. The interface does not give bit 5 yet.
+       ``MBIST_STATUS`` 0x30 with ``MBIST_REASON`` 0.

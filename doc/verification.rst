@@ -180,8 +180,9 @@ poll before the answer to read busy alone (0x01), so that neither the results
 of an earlier test nor a start still in flight passes for the answer. A
 passing test must leave ``MBIST_STATUS`` 0x02, ``MBIST_REASON``,
 ``MBIST_FAIL``, ``MBIST_FIRST``, ``MBIST_ADDR`` and ``MBIST_BITS`` at 0 and
-STATUS bit 6 clear. A refusal must keep the results of the test before it,
-and ``MBIST_REASON`` is read in the ring frame right after ``MBIST_STATUS``.
+STATUS bit 6 clear. A refusal must read 0x08 and keep ``MBIST_FAIL``,
+``MBIST_FIRST``, ``MBIST_ADDR`` and ``MBIST_BITS`` of the test before it, and
+``MBIST_REASON`` is read in the ring frame right after ``MBIST_STATUS``.
 
 .. list-table::
    :header-rows: 1
@@ -280,35 +281,41 @@ background and bits. ``make mbist-faults-wrong`` runs it with
 ``tests/cases/sram_faults/expected_wrong.txt``, whose one row names the
 wrong background, and must end in a wrong outcome.
 
-Results on the RTL of commit 1875bdb
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Results
+^^^^^^^
 
 The runs below were built with ``tests/regress/build_bench.sh`` (C++ without
-optimization) at the bench of commit f7cc239, except ``one_lane``, whose
-monitor restart before the held apply came later. ``wuxga2`` printed
-``FIGURE mbist_cycles 5657``.
+optimization) from the RTL of commit 58dc080 and the bench of commit 6b6f141,
+and ran side by side, so their times say nothing of the sign-off bench.
+``wuxga2`` printed ``FIGURE mbist_cycles 5657``.
 
 =================  =======  ==============================================================
 run                result   failing check
 =================  =======  ==============================================================
-``wuxga2``         pass
-``one_lane``       fail     ``MBIST_REASON`` reads 0x07 for a refusal on APPLY alone (N2)
-``errors``         fail     ``MBIST_STATUS`` reads 0x03 (busy and done) while the release
-                            waits for the stopped byte clock, before it ends aborted (N5)
-``rst_dsi``        pass
-``rst_link``       pass
-``rst_ring``       fail     the start held over ``rst_ring_n`` reads 0x03 while busy (N1)
-``linkup``         pass
-``mbist_faults``   pass     fault-free, and with each of the seven classes
+the twelve runs    pass
+of ``design.json``
+``mbist_faults``   fail     a start refused for APPLY after a test reads ``MBIST_STATUS``
+                            0x0A, with done kept, where the interface clears done
 =================  =======  ==============================================================
 
-The three failures are differences between the RTL and *Interface of
-brg_vcore*, "Memory self-test", and stay in the bench until the RTL answers
-them. ``make mbist-faults`` passed on the same RTL: 32 BIST enables of 5134
-link clocks, and every class reported as in ``expected.txt``.
-``make mbist-faults-wrong`` rejected the wrong row (``first=1e``, against
-``first=16`` of the row). Gate level has not run, since no netlist of
-release 3.0 has been built.
+The failure is a difference between the RTL and *Interface of brg_vcore*,
+"Memory self-test", and stays in the bench until the RTL answers it. It is
+the only failing check of ``make mbist-faults`` on the RTL of commit
+58dc080, where every BIST enable was high for 5134 link clocks in both tests
+(32 of 32), every class reported the first failure of ``expected.txt``, and
+STATUS bit 6 stayed clear over the ring reset. With the bench of commit
+5a059eb, which still let a refusal keep done, ``make mbist-faults`` passed on
+the RTL of commit 1875bdb. ``make mbist-faults-wrong``
+rejected the wrong row (``first=1e`` against ``first=16`` of the row). Gate
+level has not run, since no netlist of release 3.0 has been built, and no
+sign-off run of the memory test has finished.
+
+The bench accepts done and fail together with busy once the march can have
+ended, because the interface sets done when the test ends and keeps busy
+until the release. When the byte clock stops in the march, ``MBIST_STATUS``
+therefore reads 0x03 for the 1024 clocks of the release wait and then 0x10
+(aborted, reason bit 7), so software must wait for busy to fall before it
+reads done.
 
 Meet run
 --------
