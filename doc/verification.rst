@@ -310,6 +310,14 @@ rejected the wrong row (``first=1e`` against ``first=16`` of the row). Gate
 level has not run, since no netlist of release 3.0 has been built, and no
 sign-off run of the memory test has finished.
 
+Run one after another with the same builds on a shared machine, the twelve
+runs of ``design.json`` took 147 s, against 99 s for the release 2.1 bench
+and RTL of commit b3b1441. The runs without memory test cases grew as well
+(``flow`` from 10.3 to 16.8 s), so part of the growth is the larger RTL. Scaled
+from the 18 s of the last sign-off ``bench`` check, the twelve runs would take
+about 27 s, which is an estimate until a sign-off ``bench`` check of release
+3.0 has finished.
+
 The bench accepts done and fail together with busy once the march can have
 ended, because the interface sets done when the test ends and keeps busy
 until the release. When the byte clock stops in the march, ``MBIST_STATUS``
