@@ -305,7 +305,9 @@ the only failing check of ``make mbist-faults`` on the RTL of commit
 (32 of 32), every class reported the first failure of ``expected.txt``, and
 STATUS bit 6 stayed clear over the ring reset. With the bench of commit
 5a059eb, which still let a refusal keep done, ``make mbist-faults`` passed on
-the RTL of commit 1875bdb. ``make mbist-faults-wrong``
+the RTL of commit 1875bdb. On the RTL of commit 81d78a0, whose first failing
+word is picked in a tree, ``make mbist-faults`` gave the same results as on
+58dc080. ``make mbist-faults-wrong``
 rejected the wrong row (``first=1e`` against ``first=16`` of the row). Gate
 level has not run, since no netlist of release 3.0 has been built, and no
 sign-off run of the memory test has finished.
