@@ -447,8 +447,10 @@ module ring_node
   // the start carries the tag that the link side returns with its answer
   assign mbist_start_req = mbist_send;
   assign mbist_start_tag = !mbist_tag;
-  assign mbist_status = {2'd0, mbist_lost, mbist_view.aborted || mbist_lost, mbist_view.refused || local_refused,
-                         mbist_view.fail, mbist_view.done, mbist_busy};
+  // a refusal on the ring side clears done, fail and aborted of the last test
+  assign mbist_status = {2'd0, mbist_lost, (mbist_view.aborted || mbist_lost) && !local_only,
+                         mbist_view.refused || local_refused, mbist_view.fail && !local_only,
+                         mbist_view.done && !local_only, mbist_busy};
   assign mbist_reason = local_only ? local_reason : (mbist_view.reason | local_reason);
 
   // sticky flags and interrupt
