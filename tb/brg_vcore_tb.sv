@@ -2661,6 +2661,108 @@ module brg_vcore_tb;
   // watchdog
   realtime watchdog_ns = 20_000_000.0;
 
+  // every run body is a process of its own, started by its number, so that
+  // the simulator's model of each stays small enough to compile quickly
+  int run_target = 0;
+  int run_request = 0;
+  int run_reply = 0;
+
+  task automatic run_named(int number);
+    run_target = number;
+    run_request++;
+    wait (run_reply == run_request);
+  endtask
+
+  initial forever begin
+    wait (run_reply != run_request && run_target == 1);
+    run_workload();
+    run_reply = run_request;
+  end
+
+  initial forever begin
+    wait (run_reply != run_request && run_target == 2);
+    run_wuxga2();
+    run_reply = run_request;
+  end
+
+  initial forever begin
+    wait (run_reply != run_request && run_target == 3);
+    run_full_frame();
+    run_reply = run_request;
+  end
+
+  initial forever begin
+    wait (run_reply != run_request && run_target == 4);
+    run_one_lane();
+    run_reply = run_request;
+  end
+
+  initial forever begin
+    wait (run_reply != run_request && run_target == 5);
+    run_errors();
+    run_reply = run_request;
+  end
+
+  initial forever begin
+    wait (run_reply != run_request && run_target == 6);
+    run_flow();
+    run_reply = run_request;
+  end
+
+  initial forever begin
+    wait (run_reply != run_request && run_target == 7);
+    run_ppm();
+    run_reply = run_request;
+  end
+
+  initial forever begin
+    wait (run_reply != run_request && run_target == 8);
+    run_fill();
+    run_reply = run_request;
+  end
+
+  initial forever begin
+    wait (run_reply != run_request && run_target == 9);
+    run_linkup();
+    run_reply = run_request;
+  end
+
+  initial forever begin
+    wait (run_reply != run_request && run_target == 10);
+    run_reset(0);
+    run_reply = run_request;
+  end
+
+  initial forever begin
+    wait (run_reply != run_request && run_target == 11);
+    run_reset(1);
+    run_reply = run_request;
+  end
+
+  initial forever begin
+    wait (run_reply != run_request && run_target == 12);
+    run_reset(2);
+    run_reply = run_request;
+  end
+
+  initial forever begin
+    wait (run_reply != run_request && run_target == 13);
+    run_polarity();
+    run_reply = run_request;
+  end
+
+  initial forever begin
+    wait (run_reply != run_request && run_target == 14);
+    window.run();
+    run_reply = run_request;
+  end
+
+  initial forever begin
+    wait (run_reply != run_request && run_target == 15);
+    run_mbist_faults();
+    run_reply = run_request;
+  end
+
   initial begin
     if ($test$plusargs("test=full_frame"))
       watchdog_ns = 40_000_000.0;
@@ -2680,30 +2782,30 @@ module brg_vcore_tb;
     monitor.run_name = test_name;
     release_resets();
     case (test_name)
-      "workload": run_workload();
-      "wuxga2": run_wuxga2();
-      "full_frame": run_full_frame();
-      "one_lane": run_one_lane();
-      "errors": run_errors();
-      "flow": run_flow();
-      "ppm": run_ppm();
-      "fill": run_fill();
-      "linkup": run_linkup();
-      "rst_dsi": run_reset(0);
-      "rst_link": run_reset(1);
-      "rst_ring": run_reset(2);
-      "polarity": run_polarity();
+      "workload": run_named(1);
+      "wuxga2": run_named(2);
+      "full_frame": run_named(3);
+      "one_lane": run_named(4);
+      "errors": run_named(5);
+      "flow": run_named(6);
+      "ppm": run_named(7);
+      "fill": run_named(8);
+      "linkup": run_named(9);
+      "rst_dsi": run_named(10);
+      "rst_link": run_named(11);
+      "rst_ring": run_named(12);
+      "polarity": run_named(13);
 `ifdef BENCH_PROBES
       "meet": run_meet();
 `endif
-      "window": window.run();
-      "mbist_faults": run_mbist_faults();
+      "window": run_named(14);
+      "mbist_faults": run_named(15);
       default: fail($sformatf("no run named %s", test_name));
     endcase
     // a second run in the same simulation keeps the bench within its run count
     if ($value$plusargs("then=%s", then_name))
       case (then_name)
-        "fill": run_fill();
+        "fill": run_named(8);
         default: fail($sformatf("no run named %s to follow %s", then_name, test_name));
       endcase
 `ifdef BENCH_PROBES
