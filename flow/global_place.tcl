@@ -146,6 +146,68 @@ foreach inst [$block getInsts] {
 }
 puts "global place: [llength $captures] read capture flops placed at their SRAM pins"
 
+# The tie cells of the SRAM pins stand in the next row out, at the middle of their pins. Crowded out
+# of the first row by the capture flops, the placer took one 67 um from its pins, past tie_reach
+set sram_ties {}
+foreach inst [$block getInsts] {
+  if {[lsearch $tie_cells [[$inst getMaster] getName]/*] < 0} {
+    continue
+  }
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  if {$output eq "" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set loads [lmap load [[$output getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+  set macros [lsort -unique [lmap load $loads {[$load getInst] getName}]]
+  if {[llength $macros] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ne $macro_master} {
+    continue
+  }
+  set macro [[lindex $loads 0] getInst]
+  set box [$macro getBBox]
+  set pins_down [expr {[$macro getOrient] eq "R0"}]
+  set distances {}
+  foreach row [$block getRows] {
+    set candidate [$row getBBox]
+    if {[$candidate xMax] <= [$box xMin] || [$candidate xMin] >= [$box xMax]} {
+      continue
+    }
+    if {$pins_down && [$candidate yMax] <= [$box yMin]} {
+      lappend distances [list [expr {[$box yMin] - [$candidate yMax]}] $row]
+    } elseif {!$pins_down && [$candidate yMin] >= [$box yMax]} {
+      lappend distances [list [expr {[$candidate yMin] - [$box yMax]}] $row]
+    }
+  }
+  set levels [lsort -integer -unique [lmap entry $distances {lindex $entry 0}]]
+  if {[llength $levels] < 2} {
+    fail "no second row beside the pin edge of [$macro getName]"
+  }
+  set x_sum 0
+  foreach load $loads {
+    set pin [$load getBBox]
+    incr x_sum [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  }
+  set width [[$inst getMaster] getWidth]
+  set x [expr {$x_sum / [llength $loads] - $width / 2}]
+  set row ""
+  foreach entry $distances {
+    lassign $entry distance candidate
+    set row_box [$candidate getBBox]
+    if {$distance == [lindex $levels 1] && $x >= [$row_box xMin] && $x + $width <= [$row_box xMax]} {
+      set row $candidate
+    }
+  }
+  if {$row eq ""} {
+    fail "no second row under the pins of tie cell [$inst getName]"
+  }
+  set row_x0 [[$row getBBox] xMin]
+  set site [[$row getSite] getWidth]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {$row_x0 + (($x - $row_x0) / $site) * $site}] [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  lappend sram_ties $inst
+}
+puts "global place: [llength $sram_ties] SRAM tie cells placed by their pins"
+
 # PLACE_SEED gives another placement draw; empty keeps the placer's own
 set seed_options {}
 if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
@@ -154,8 +216,8 @@ if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
 global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $place_density \
   {*}$seed_options
 
-foreach flop $captures {
-  $flop setPlacementStatus PLACED
+foreach inst [concat $captures $sram_ties] {
+  $inst setPlacementStatus PLACED
 }
 
 # the regions have done their work; later stages legalize every cell alike, and the DEFs carry none
