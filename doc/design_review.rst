@@ -935,7 +935,9 @@ The memory self-test sections of the interface, the microarchitecture and the
 plan were read again against the request, with the macro's model, Liberty and
 datasheet, looking for failures at limits, with errors and at mode changes.
 The cases below are open until their test passes. The last column gives the
-bench runs on the RTL of commit 58dc080.
+bench runs on the RTL of commit 58dc080. The twelve runs of ``design.json``
+passed again in the sign-off command's ``bench`` check on commit 16bd5a1
+(run r26).
 
 .. list-table::
    :header-rows: 1
@@ -973,9 +975,9 @@ bench runs on the RTL of commit 58dc080.
        clears results only after busy has been high for three ring clocks at
        the slowest ring clock, and drops busy after the last write as now.
      - ``one_lane`` passes, with ``MBIST_STATUS`` and ``MBIST_REASON`` read
-       together after each refusal. Open: ``mbist_faults`` reads
-       ``MBIST_STATUS`` 0x0A (0x0E after a failed test) for a start refused
-       on APPLY, where the interface clears done and fail.
+       together after each refusal, and ``mbist_faults`` reads
+       ``MBIST_STATUS`` 0x08 alone for a start refused on APPLY after a
+       failed test (0x0E until commit 698beaa).
    * - N3
      - high
      - An apply lands after the start was judged. The ring side checks APPLY

@@ -364,7 +364,12 @@ first pin of their group, and the tied inputs of standard cells share one,
 up to eight in a square of 40 um. The tie nets are kept from buffering and
 repair, and every load is within 60 um of its tie cell.
 
-In every release the SRAMs have no test access from outside the block. No
+In release 3.0 the BIST pins are no longer tied: the memory self-test drives
+them, and both BIST clock pins of each macro are on the leaf net of its
+``B_CLK`` (*Microarchitecture of brg_vcore*, "Rate buffer"). The table above
+holds for release 2.1 and earlier.
+
+Up to release 2.1 the SRAMs have no test access from outside the block. No
 BIST port of any macro reaches a block pin, and no scan path reaches the
 macros' arrays. The scan chains hold the flops that drive the macros' inputs
 and capture their read data, but there is no scan wrapper or bypass around
@@ -609,6 +614,34 @@ release, with the sizes of the standard-cell LEF. The mean arrivals are
 those of ``lclk``, ``dsi_byteclk`` and ``rclk``. The figures of release 2.0 belong to
 its layout of commit e64c262 (run r19), those of release 2.1 to the layout of
 commit fe33476 (run r23).
+
+Release 3.0
+-----------
+
+Release 3.0 adds the memory self-test. It is not signed off, and no view of
+it is built: the views of release 2.1 (commit fe33476) are the last valid
+set, and they belong to that release alone. What the chip will see change
+from release 2.1:
+
+* ``VERSION`` reads 0x04. MBIST_CTRL to MBIST_BITS (0x33 to 0x3C) are new,
+  and STATUS and IRQ_ENABLE bit 6 flag a failed test, so ``sts_irq`` can
+  report it. Every other register keeps its address, reset value and
+  meaning (*Interface of brg_vcore*, "Registers").
+* A test keeps the BIST enables high for 5,134 link clocks (38.0 us). From
+  the ring write of the start to the ring read that returns done the bench
+  counts 5,657 link clocks (41.9 us), the start's crossings and the release
+  included.
+* A test is taken only with the link and DSI sides disabled and no burst
+  in progress, so software runs it at start-up or with the display off,
+  after an apply with link enable and DSI enable at 0. After every test the
+  rate buffer starts empty, and video after it needs a new apply. The test
+  should not run while other blocks on the same supply run their own memory
+  tests; its power is not yet measured.
+* The ring side's chain holds 815 flops (the placed design of run r24), so
+  the chains and the full scan load change, and the chip's patterns must be
+  generated again once the layout is closed.
+* Port timing, insertion delays, power and IR drop are open until the
+  release 3.0 layout is signed off.
 
 All views are built by the Makefile from the repository and the installed
 tools. The README states whether the block is signed off and lists every open

@@ -284,41 +284,28 @@ wrong background, and must end in a wrong outcome.
 Results
 ^^^^^^^
 
-The runs below were built with ``tests/regress/build_bench.sh`` (C++ without
-optimization) from the RTL of commit 58dc080 and the bench of commit 6b6f141,
-and ran side by side, so their times say nothing of the sign-off bench.
-``wuxga2`` printed ``FIGURE mbist_cycles 5657``.
+The sign-off command's ``bench``, ``coverage`` and ``mutants`` checks ran on
+commit 16bd5a1 in the ``make ci`` of a clean clone (run r26). All twelve runs
+of ``design.json`` pass in 34.8 s of simulation together (``rtl_simulation_s``,
+against 18 s for release 2.1 and the bound of 40 s), ``wuxga2`` prints
+``FIGURE mbist_cycles 5657``, and the throughput and underflow figures are
+those of release 2.1. Coverage is 97.4% of lines and 95.3% of branches, and
+the benches catch 30 of 30 mutants over all modules and 20 of 20 in control
+logic, six of them in the memory test (``mbist``, its start handshake, the
+BIST enables in ``rb_mem`` and the test's part of ``ring_node``).
 
-=================  =======  ==============================================================
-run                result   failing check
-=================  =======  ==============================================================
-the twelve runs    pass
-of ``design.json``
-``mbist_faults``   fail     a start refused for APPLY after a test reads ``MBIST_STATUS``
-                            0x0A, with done kept, where the interface clears done
-=================  =======  ==============================================================
+``make mbist-faults`` passes on the RTL of commit 698beaa: every BIST enable
+is high for 5134 link clocks in both tests (32 of 32), every class reports
+the first failure of ``expected.txt`` in both tests, STATUS bit 6 stays clear
+over the ring reset, and a start refused on APPLY after a test reads
+``MBIST_STATUS`` 0x08 alone. The same run had failed on that refusal, which
+read 0x0A (0x0E after a failed test) with done and fail kept, until the RTL
+cleared them as the interface states. ``make mbist-faults-wrong`` rejects the
+wrong row (``first=1e`` against ``first=16`` of the row).
 
-The failure is a difference between the RTL and *Interface of brg_vcore*,
-"Memory self-test", and stays in the bench until the RTL answers it. It is
-the only failing check of ``make mbist-faults`` on the RTL of commit
-58dc080, where every BIST enable was high for 5134 link clocks in both tests
-(32 of 32), every class reported the first failure of ``expected.txt``, and
-STATUS bit 6 stayed clear over the ring reset. With the bench of commit
-5a059eb, which still let a refusal keep done, ``make mbist-faults`` passed on
-the RTL of commit 1875bdb. On the RTL of commit 81d78a0, whose first failing
-word is picked in a tree, ``make mbist-faults`` gave the same results as on
-58dc080. ``make mbist-faults-wrong``
-rejected the wrong row (``first=1e`` against ``first=16`` of the row). Gate
-level has not run, since no netlist of release 3.0 has been built, and no
-sign-off run of the memory test has finished.
-
-Run one after another with the same builds on a shared machine, the twelve
-runs of ``design.json`` took 147 s, against 99 s for the release 2.1 bench
-and RTL of commit b3b1441. The runs without memory test cases grew as well
-(``flow`` from 10.3 to 16.8 s), so part of the growth is the larger RTL. Scaled
-from the 18 s of the last sign-off ``bench`` check, the twelve runs would take
-about 27 s, which is an estimate until a sign-off ``bench`` check of release
-3.0 has finished.
+Not run: the sign-off ``faults`` check of the nine fault entries and the
+``gatesim`` check, which need a routed release 3.0 layout, and the gate level
+of the fault runs.
 
 The bench accepts done and fail together with busy once the march can have
 ended, because the interface sets done when the test ends and keeps busy

@@ -11,24 +11,29 @@ one flat level, closed under long-life rules: a 6% aging derate on late cell
 delays on top of 5% OCV, 0.5 ns clock and 1.0 ns data transitions, and clock
 trunks on Metal4 and Metal5 at double width.
 
-Release 2.1 is the design of this tree. It has the function, register map,
-outline, pins, pin order and macro placement of release 2.0, and recovers
-area to start at 51.7% utilization: a staging window of 24 bytes, tie cells
-shared among nearby tied pins, synthesis at high effort, and a new placement
-and routing of the smaller netlist. Release 2.0 holds `LANE_POLARITY`,
-which inverts the symbols of any lane for a board that swaps its P and N
-wires, and reads each buffer column as late as the symbols that need it
-allow, so that every column leaves on the lanes within 8 link clocks of its
-read address.
+Release 3.0 is the RTL of this tree. It adds a memory self-test of the eight
+SRAMs through their own BIST ports, at the link clock, started and read over
+the register ring (register map `VERSION` 0x04): March C- over all 256 words
+with the solid and the checkerboard backgrounds, 5,134 link clocks (38.0 us)
+of BIST enable, with the pass or fail of each macro and the first failing
+macro, address, background and bits (*Interface of brg_vcore*, "Memory
+self-test"). Its RTL, bench cases, faulty memory models and fault runs are
+in the tree and pass. Its layout is open: the test's logic and nets at the
+SRAM array overflow the global route at the array of release 2.1, so no
+release 3.0 layout is routed or signed off, and the layout figures below are
+those of release 2.1.
 
-Release 3.0 adds a memory self-test of the eight SRAMs through their own
-BIST ports, at the link clock, started and read over the register ring
-(register map `VERSION` 0x04). It is specified in the interface
-(*Interface of brg_vcore*, "Memory self-test"), the microarchitecture and the
-plan, and the design review holds its cases M1 to M5. Its RTL, bench, faulty
-memory models and layout are not yet in this tree: the RTL, the layout and
-every figure below are still those of release 2.1, so `VERSION` reads 0x03
-and the registers from 0x33 up that the interface lists read 0x00.
+Release 2.1, the last signed-off release, is commit fe33476. It has the
+function, register map, outline, pins, pin order and macro placement of
+release 2.0, and recovers area to start at 51.7% utilization: a staging
+window of 24 bytes, tie cells shared among nearby tied pins, synthesis at
+high effort, and a new placement and routing of the smaller netlist. Release
+2.0 holds `LANE_POLARITY`, which inverts the symbols of any lane for a board
+that swaps its P and N wires, and reads each buffer column as late as the
+symbols that need it allow, so that every column leaves on the lanes within
+8 link clocks of its read address.
+
+The picture is the routed release 2.1 block.
 
 ![Routed brg_vcore](doc/images/brg_vcore.png)
 
@@ -41,6 +46,7 @@ and the registers from 0x33 up that the interface lists read 0x00.
 | 1.1 | 9e6bedd | `brg_vcore_eco1` (run r16) | SIGNOFF PASS |
 | 2.0 | e64c262 | `brg_vcore` (run r19) | SIGNOFF PASS |
 | 2.1 | fe33476 | `brg_vcore` (run r23) | SIGNOFF PASS |
+| 3.0 | this tree (RTL of 698beaa) | none | open: RTL, bench and fault runs pass (run r26); no routed layout |
 
 Release 2.1 comes from one `make signoff THREADS=8 SIGNOFF_THREADS=7` in a
 clean clone of fe33476: the layout, its views and their read-back check,
@@ -50,11 +56,13 @@ sign-off run 66 minutes. The commits after fe33476 change documents, run
 records, the sign-off record and the picture, and add the bounded attempts
 of the gate equivalence (its script, cases and make line), which ran on
 their own (run r23). Nothing that the layout or the sign-off run reads
-changed.
+changed up to a8b01a1; the commits after it are release 3.0.
 
-Each earlier release is built from its own commit in a clean clone with
+Each signed-off release is built from its own commit in a clean clone with
 `git checkout COMMIT` and `make signoff THREADS=8 SIGNOFF_THREADS=7`.
-Release 2.0 is commit e64c262, with the same sign-off configuration.
+Release 2.1 is commit fe33476 and release 2.0 commit e64c262, each with its
+own sign-off configuration. In this tree, `make signoff` stops at the global
+route of the release 3.0 netlist.
 Releases 1.0 and 1.1 are built from commit 616eaac, the last commit that
 holds the ECO of release 1.1: it builds release 1.0 in `build/brg_vcore`
 and release 1.1, the ECO on that routed block, in `build/brg_vcore_eco1`,
@@ -67,36 +75,40 @@ commit). The releases are also listed in [runs/README.rst](runs/README.rst).
 Release 2.1 figures come from the sign-off run `brg_vcore` of r23 (all modes
 and corners, recorded in `runs/signoff.csv`), or from the project's own
 scripts on the same layout in the same `make signoff`, unless the row names
-another run. Release 2.0 figures are those of r19. `STAGE_BYTES` is 24 in
+another run. Release 2.0 figures are those of r19. Release 3.0 figures come
+from the `make ci` of a clean clone of 16bd5a1 (the sign-off command's
+`bench`, `coverage` and `mutants` checks, run r26) and from the flow's own
+reports of the placed design, and every figure that needs a routed layout is
+open. `STAGE_BYTES` is 24 in
 release 2.1 and 48 in release 2.0.
 
-| target | specification | release 2.0 (r19) | release 2.1 (r23) | source |
-| --- | --- | --- | --- | --- |
-| setup, func mode, slow / typical / fast | slack >= 0 with aging and OCV derates | +0.831 / +2.946 / +3.392 ns | +0.587 / +2.917 / +3.400 ns | sign-off `slack` |
-| hold, func mode, slow / typical / fast | slack >= 0, no aging credit | +0.274 / +0.143 / +0.058 ns | +0.291 / +0.138 / +0.054 ns | sign-off `slack` |
-| setup, shift mode, slow / typical / fast | slack >= 0 | +3.078 / +4.737 / +5.692 ns | +2.762 / +4.552 / +5.565 ns | sign-off `slack` |
-| hold, shift mode, slow / typical / fast | slack >= 0 | +0.274 / +0.143 / +0.058 ns | +0.291 / +0.138 / +0.054 ns | sign-off `slack` |
-| clocks | lclk 135 MHz, dsi_byteclk 75 MHz, rclk 25 MHz | met at 7.407, 13.333 and 40.0 ns | met at 7.407, 13.333 and 40.0 ns | sign-off `sdc`, `slack` |
-| I/O budgets | eDP out 3.0 ns, DSI in 5.3 ns, ring 20 ns | met; `edp_*` setup +3.348 ns, `ppi_*` hold +0.221 ns (fast) | met; `edp_*` setup +2.745 ns, `ppi_*` hold +0.119 ns (fast) | sign-off `constrained`; `make port-slack` at three corners |
-| insertion delay, lclk, max (slow) | <= 2.7 ns to flops and both SRAM clock pins | 1.970 ns to flops, 1.609 ns to `B_CLK` | 2.297 ns to flops, 2.019 ns to `B_CLK` | `scripts/clock_report.tcl` |
-| insertion delay, dsi_byteclk, max (slow) | <= 2.7 ns | 1.520 ns to flops, 1.381 ns to `A_CLK` | 1.836 ns to flops, 1.715 ns to `A_CLK` | `scripts/clock_report.tcl` |
-| clock-pin slew, typical | <= 150 ps | 98.6 ps (sign-off 100.9 ps) | 64.2 ps (sign-off 62.7 ps) | `scripts/clock_report.tcl`; sign-off `clocks` |
-| max transition | 0.5 ns clock, 1.0 ns data | no pin over | no pin over | sign-off `electrical` |
-| clock trunks | Metal4/Metal5 at double width and spacing | 100% of 36.4 mm | 100% of 37.2 mm | `scripts/check_trunks.py` |
-| static IR drop per rail | <= 24 mV | 1.41 mV (`VDD`; `VSS` 1.26 mV) | 1.44 mV (`VDD`; `VSS` 1.14 mV) | sign-off `ir` (TopMetal2 feed every 200 um) |
-| DRC, LVS, antennas, routing | clean | 0 DRC, LVS matched, 0 antenna, 0 router violations | 0 DRC, LVS matched, 0 antenna, 0 router violations | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| global routing before detailed routing | (project) 0 tracks over | 0 tracks | 0 tracks (7 at the first route) | route stage (run r22) |
-| DSI input, link output | 8 bytes per byte clock, 16 symbols per link clock | 8.00, 16.00 | 8.00, 16.00 | bench `workload` |
-| underflows | 0 | 0 (`workload`, `wuxga2`; full frame in run r18) | 0 (`workload`, `wuxga2`) | bench; `make read-budget` with `RUNS=full_frame` |
-| read address to PHY symbols | at most 8 link clocks | 7 to 8 in every bench run, at `STAGE_BYTES` 24, 32 and 48, and over a full frame | 7 to 8 in every bench run, at `STAGE_BYTES` 24, 32 and 48 | `make read-budget` (runs r18, r20, r23) |
-| size | about 27,000 instances | 28,763 synthesized | 25,698 synthesized | sign-off `size` |
-| layout cells, without fillers | (recorded) | 39,025 cells, 0.689 mm2 | 35,196 cells, 0.652 mm2 | `6_final.def` |
-| die area | <= 2,463,300 um2 (goal) | 2,463,266 um2 | 2,463,266 um2 | sign-off `goals` |
-| start utilization | 51 to 53%, 52% aimed | 53.8% (open) | 51.7% | `scripts/check_floorplan.py` |
-| power | (recorded) | 28.2 mW | 28.4 mW | sign-off `power` (workload, slow corner) |
-| coverage, lines / branches | 90% | 98.6% / 96.3% | 98.6% / 96.3% | sign-off `coverage` |
-| mutants, all / control | 85% / 70% | 93.3% / 95.0% (three survivors) | 100.0% / 95.0% (one survivor, below) | sign-off `mutants` |
-| clock gating | (project) | 62.1% (3,554 of 5,724) | 61.0% (3,362 of 5,508) | `scripts/gating_report.py` |
+| target | specification | release 2.0 (r19) | release 2.1 (r23) | release 3.0 | source |
+| --- | --- | --- | --- | --- | --- |
+| setup, func mode, slow / typical / fast | slack >= 0 with aging and OCV derates | +0.831 / +2.946 / +3.392 ns | +0.587 / +2.917 / +3.400 ns | not run (no routed layout) | sign-off `slack` |
+| hold, func mode, slow / typical / fast | slack >= 0, no aging credit | +0.274 / +0.143 / +0.058 ns | +0.291 / +0.138 / +0.054 ns | not run | sign-off `slack` |
+| setup, shift mode, slow / typical / fast | slack >= 0 | +3.078 / +4.737 / +5.692 ns | +2.762 / +4.552 / +5.565 ns | not run | sign-off `slack` |
+| hold, shift mode, slow / typical / fast | slack >= 0 | +0.274 / +0.143 / +0.058 ns | +0.291 / +0.138 / +0.054 ns | not run | sign-off `slack` |
+| clocks | lclk 135 MHz, dsi_byteclk 75 MHz, rclk 25 MHz | met at 7.407, 13.333 and 40.0 ns | met at 7.407, 13.333 and 40.0 ns | not run | sign-off `sdc`, `slack` |
+| I/O budgets | eDP out 3.0 ns, DSI in 5.3 ns, ring 20 ns | met; `edp_*` setup +3.348 ns, `ppi_*` hold +0.221 ns (fast) | met; `edp_*` setup +2.745 ns, `ppi_*` hold +0.119 ns (fast) | not run | sign-off `constrained`; `make port-slack` at three corners |
+| insertion delay, lclk, max (slow) | <= 2.7 ns to flops and both SRAM clock pins | 1.970 ns to flops, 1.609 ns to `B_CLK` | 2.297 ns to flops, 2.019 ns to `B_CLK` | not run; 2.09 ns at the clock tree stage with estimated wires (r24), every SRAM's `B_CLK`, `A_BIST_CLK` and `B_BIST_CLK` on one leaf net | `scripts/clock_report.tcl` |
+| insertion delay, dsi_byteclk, max (slow) | <= 2.7 ns | 1.520 ns to flops, 1.381 ns to `A_CLK` | 1.836 ns to flops, 1.715 ns to `A_CLK` | not run | `scripts/clock_report.tcl` |
+| clock-pin slew, typical | <= 150 ps | 98.6 ps (sign-off 100.9 ps) | 64.2 ps (sign-off 62.7 ps) | not run | `scripts/clock_report.tcl`; sign-off `clocks` |
+| max transition | 0.5 ns clock, 1.0 ns data | no pin over | no pin over | not run | sign-off `electrical` |
+| clock trunks | Metal4/Metal5 at double width and spacing | 100% of 36.4 mm | 100% of 37.2 mm | not run | `scripts/check_trunks.py` |
+| static IR drop per rail | <= 24 mV | 1.41 mV (`VDD`; `VSS` 1.26 mV) | 1.44 mV (`VDD`; `VSS` 1.14 mV) | not run (workload nor memory test) | sign-off `ir` (TopMetal2 feed every 200 um) |
+| DRC, LVS, antennas, routing | clean | 0 DRC, LVS matched, 0 antenna, 0 router violations | 0 DRC, LVS matched, 0 antenna, 0 router violations | not run | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| global routing before detailed routing | (project) 0 tracks over | 0 tracks | 0 tracks (7 at the first route) | open: stops on congestion at the array of release 2.1 (4,446 to 7,632 tracks at the first route, r24); 6 tracks over at an 80 um gap and 116 um channels (r26) | route stage (run r22) |
+| DSI input, link output | 8 bytes per byte clock, 16 symbols per link clock | 8.00, 16.00 | 8.00, 16.00 | 8.00, 16.00 | bench `workload` |
+| underflows | 0 | 0 (`workload`, `wuxga2`; full frame in run r18) | 0 (`workload`, `wuxga2`) | 0 (`workload`, `wuxga2`) | bench; `make read-budget` with `RUNS=full_frame` |
+| read address to PHY symbols | at most 8 link clocks | 7 to 8 in every bench run, at `STAGE_BYTES` 24, 32 and 48, and over a full frame | 7 to 8 in every bench run, at `STAGE_BYTES` 24, 32 and 48 | not run | `make read-budget` (runs r18, r20, r23) |
+| size | about 27,000 instances | 28,763 synthesized | 25,698 synthesized | 27,019 synthesized (synthesis report, r26) | sign-off `size` |
+| layout cells, without fillers | (recorded) | 39,025 cells, 0.689 mm2 | 35,196 cells, 0.652 mm2 | not run | `6_final.def` |
+| die area | <= 2,463,300 um2 (goal) | 2,463,266 um2 | 2,463,266 um2 | same outline | sign-off `goals` |
+| start utilization | 51 to 53%, 52% aimed | 53.8% (open) | 51.7% | 52.8% | `scripts/check_floorplan.py` |
+| power | (recorded) | 28.2 mW | 28.4 mW | not run | sign-off `power` (workload, slow corner) |
+| coverage, lines / branches | 90% | 98.6% / 96.3% | 98.6% / 96.3% | 97.4% / 95.3% (r26) | sign-off `coverage` |
+| mutants, all / control | 85% / 70% | 93.3% / 95.0% (three survivors) | 100.0% / 95.0% (one survivor, below) | 100.0% / 100.0% (r26) | sign-off `mutants` |
+| clock gating | (project) | 62.1% (3,554 of 5,724) | 61.0% (3,362 of 5,508) | 62.3% (3,643 of 5,844, synthesized netlist, r26) | `scripts/gating_report.py` |
 
 The core is 1954.56 x 1224.72 um. In the `make signoff` of r23 the scan
 shift simulation flushes all eight chains (5,508 flops, a full load of 722
@@ -113,15 +125,51 @@ gate-equivalence` of their own (*Verification plan*, "Gate equivalence").
 
 ## What is closed and what is open
 
-Open for release 3.0, the memory self-test: its specification is in the
-tree, and nothing else of it. Still to do are the RTL (the test unit, the
-BIST port wiring with the BIST clocks on each macro's `B_CLK` net, the hold
-of the DSI side, the registers), the bench cases and faulty memory models
-with their `[[fault]]` entries, the layout with the column gap sized from
-the nets that cross it and the read capture cells placed by their SRAMs,
-zero overflow on three placement draws, the test's power and IR drop, the
-views and the sign-off run. None of the tests that the design review names
-for M1 to M5 has run.
+Release 3.0 is not signed off. Closed in it so far:
+
+* The memory self-test in the RTL (`mbist`, the DSI side's hold in
+  `rb_write`, every BIST pin of the eight SRAMs driven in `rb_mem` with the
+  enables gated by `scan_en`, the registers in `ring_node`) and in the model,
+  with the design review's cases M1 to M5 and N1 to N8 answered in the
+  interface and the RTL (*Design review of brg_vcore*, last two sections).
+  RTL assertions check that the two ports never meet on one word and that
+  no functional enable is high around a BIST enable change.
+* The bench cases within the twelve runs, with every release 2.1 check kept.
+  In the sign-off command's `bench` check the twelve runs pass in 34.8 s,
+  coverage is 97.4% of lines and 95.3% of branches, and 30 of 30 mutants and
+  20 of 20 in control logic are caught (run r26).
+* A faulty macro model written for the project with the seven fault classes,
+  planted in macro 6 alone: `make mbist-faults` reports for each class the
+  macro, first failing address, background, March element and bits that
+  `tests/cases/sram_faults/expected.txt` derives from the algorithm, and
+  counts 5,134 link clocks on every BIST enable. Nine `[[fault]]` entries of
+  the sign-off configuration plant the classes (stuck cell and decoder also
+  for `gatesim`).
+* Both BIST clock pins of every SRAM hang on the leaf net of its `B_CLK`, and
+  the clock report lists the 24 pins and fails when one is elsewhere (run
+  r24, at the clock tree stage).
+* The bench's model compiles in about 4 minutes instead of 28, and CI runs
+  the sign-off command's checks as three jobs of their own beside the layout
+  part (run r26).
+
+Open for release 3.0, with the cause where it is known:
+
+* The layout. At the SRAM array of release 2.1 the global route of the 3.0
+  netlist overflows by thousands of tracks on every draw, mostly in the
+  column gap and the channels that the test's nets cross (run r24). Wider
+  spaces with the rows of release 2.1 kept in the channels come close (2 to
+  13 tracks on three draws at 108 and 116 um channels, r24; 6 tracks on the
+  current RTL, r26), but no array is adopted, none is routed, and the flow
+  still holds the array of release 2.1, so `make signoff` stops at the
+  global route. A pick of the first failing word in a tree along the array
+  made the route worse and was not kept (r26).
+* Everything that needs the routed layout: the sign-off run with its
+  `faults` and `gatesim` checks, timing at every corner with the SRAM read
+  against the +0.831 ns of release 2.0, insertion delay and the clock report
+  on extracted wires, the test's power and IR drop from an activity file,
+  the views and the integration notes' figures.
+* The `faults` check of the sign-off command has not judged the nine fault
+  entries, and gate level has not run.
 
 Release 2.1 ends in **SIGNOFF PASS** (run r23) from one `make signoff` in a
 clean clone, and every project script of that run passes. `signoff/pending`
@@ -169,10 +217,8 @@ insertion delay rises from 1.970 to 2.297 ns (0.40 ns under its bound) with
 the spread placement, and the `edp_*` output budget's slack with it, from
 +3.348 to +2.745 ns.
 
-Known weaknesses, the first five also listed in the design review and
-the verification plan: the eight SRAMs have no test access from outside the
-block (every BIST pin is tied inside it and no scan path reaches the arrays), so the chip
-cannot test the memories; the scramblers of unused lanes run free, because
+Known weaknesses, the first four also listed in the design review and
+the verification plan: the scramblers of unused lanes run free, because
 a lane-count change need not pass through link training; the `meet`,
 read-budget, fault and full frame runs use probes, copies or lengths that
 the sign-off bench cannot take and run outside the sign-off command and CI;
