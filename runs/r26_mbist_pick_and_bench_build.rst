@@ -63,6 +63,8 @@ tree                              total   longest job                       mach
 317a374 (2.1 RTL, one process)    2,066 s mutants 2,064 s (28 min compile)  shared with layout trials
 16bd5a1 (3.0, bench split)        534 s   mutants 533 s, the layout part    one layout trial beside it
                                           stopped at 534 s on the tie check
+9ab58e9 (3.0, ties placed)        617 s   mutants 616 s, bench 381 s,       layout trials and a fault run
+                                          coverage 419 s                    beside it (about 12 threads)
 ================================  ======  ================================  ============================
 
 On 16bd5a1 the sign-off jobs took 348 s (``bench``), 381 s (``coverage``) and

@@ -150,7 +150,8 @@ Release 3.0 is not signed off. Closed in it so far:
   r24, at the clock tree stage).
 * The bench's model compiles in about 4 minutes instead of 28, and CI runs
   the sign-off command's checks as three jobs of their own beside the layout
-  part (run r26).
+  part: `make ci` took 617 s in a clean clone, against 2,244 s for release
+  2.1 and the aim of 20 minutes (run r26).
 
 Open for release 3.0, with the cause where it is known:
 
@@ -236,7 +237,7 @@ the zero overflow before detailed routing rests on the placement draw (a
 third draw at the adopted settings left 1,351 tracks, run r22), so a
 netlist change needs it checked again; the placed layout holds 108 more tie
 cells than the floorplan counts, because the pins of cells are grouped
-again by place; CI takes 37 minutes alone, against its aim of 20.
+again by place.
 
 ## Using the repository
 
@@ -247,14 +248,15 @@ PDK under `$PDK_ROOT`.
 
 | command | result |
 | --- | --- |
-| `make ci` | the test command (37 minutes, 2,244 s, alone on the machine in a clean clone of 3314b4a, against an aim of 20 minutes: the sign-off command's bench and coverage took 18 minutes and its mutants 20, most of it in model compiles that use one core): sign-off of the lock, design, bench, mutants and coverage, beside the flow through detailed placement, the floorplan, scan and pin-order checks and their faulty variants, the gating report and its faulty copies, the early constraint check on the placed design, and the equivalence proof of the placed netlist |
+| `make ci` | the test command (10 minutes, 617 s, in a clean clone of 9ab58e9 with other runs on the machine, against an aim of 20 minutes; the mutants job is the longest, 616 s, run r26): the sign-off command's lock, design and bench, its mutants and its coverage as three runs of their own, beside the flow through detailed placement, the floorplan, scan and pin-order checks and their faulty variants, the gating report and its faulty copies, the early constraint check on the placed design, and the equivalence proof of the placed netlist |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow up to that stage, in `build/brg_vcore` |
 | `make views`, `make check-views` | the hand-off views in `build/brg_vcore/views` and their read-back check with its broken copies |
-| `make signoff` | the layout, its views and the project's own checks (clock report, trunks, scan shift, four-state run, gating report, floorplan and scan targets, pin order, the meet run, the read budget, the gate equivalence, the polarity and DSI reset faulty designs), then the sign-off run; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
+| `make signoff` | the layout, its views and the project's own checks (clock report, trunks, scan shift, four-state run, gating report, floorplan and scan targets, pin order, the meet run, the read budget, the gate equivalence, the polarity and DSI reset faulty designs, the memory test's fault runs, the clock report's faulty copies), then the sign-off run; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make port-slack` | slack of every port group against its budget and the PHY views, at the slow, typical and fast corners |
 | `make ir-feed` | static IR drop of a routed build with the chip's TopMetal2 straps every 400 and 800 um |
 | `make full-frame`, `make bench-meet`, `make read-budget`, `make gate-equivalence` | one whole 1920x1200 frame at 60 Hz on two lanes; the requests that meet in one clock; link clocks from each buffer read address to the first byte of it on the lanes; the gated units against their ungated forms, with `tu_pack` (at `STAGE_BYTES`, by default the RTL's) and `pkt_parse` against its `loop_keep` mutant as bounded attempts |
 | `make polarity-faults`, `make reset-faults` | the `polarity` and `rst_dsi` runs against their faulty designs |
+| `make mbist-faults`, `make mbist-faults-wrong` | the memory test against each fault class of the project's faulty macro model, checked against `tests/cases/sram_faults/expected.txt`, with the BIST enable length counted; and the same run against a wrong expectation, which must fail |
 | `tests/regress/run_stage_bytes.sh` | the `one_lane`, `fill`, `workload`, `wuxga2` and `window` runs at `STAGE_BYTES` 24, 32 and 48 |
 
 The hand-off views are the GDS, the netlist with and without fill cells, a
