@@ -78,6 +78,11 @@ r24    global route, release 3.0   +0.735 ns    --            --     4,446 first
        channel trials, not routed                                    detailed
                                                                      routing at 80
                                                                      / 116 um
+r25    80 / 116 um array in the    +0.579 ns    --            --     10, 5 and       --   2.394 mm2
+       flow, not adopted;          (after the                        3,299 before
+       detailed routing stops      tree, draw                        detailed
+       on the trunk ends of SRAM   1)                                routing, draws
+       clock nets with three pins                                    1 to 3
 r26    memory test's pick in a     +0.598 ns    --            --     618 and 1,531   --   2.394 mm2
        tree (reverted), bench      (after the                        (tree), 6
        compile split, CI in        tree)                             (flat) at 80 /
@@ -134,5 +139,8 @@ Records
 * ``r24_release_3_0_layout.rst``: the release 3.0 netlist to the first global route: crossings, scan enable
   and chain limit, synthesis for area, BIST clocks on the ``B_CLK`` leaf, capture flops at their pins, and the
   column gap and channel trials counted from the router's guides.
+* ``r25_release_3_0_array.rst``: the 80 um gap and 116 um channels tried in the flow and not adopted, the
+  east-edge, tie cell and insertion delay trials on three draws, the column gap overflow of the memory test's
+  compare, and the stop in the trunk drawing.
 * ``r26_mbist_pick_and_bench_build.rst``: the memory test's pick of the first failing word in a tree
   along the array, which the global route did not favour, the bench built as one process a run, and CI time.

@@ -156,14 +156,20 @@ Release 3.0 is not signed off. Closed in it so far:
 Open for release 3.0, with the cause where it is known:
 
 * The layout. At the SRAM array of release 2.1 the global route of the 3.0
-  netlist overflows by thousands of tracks on every draw, mostly in the
-  column gap and the channels that the test's nets cross (run r24). Wider
-  spaces with the rows of release 2.1 kept in the channels come close (2 to
-  13 tracks on three draws at 108 and 116 um channels, r24; 6 tracks on the
-  current RTL, r26), but no array is adopted, none is routed, and the flow
-  still holds the array of release 2.1, so `make signoff` stops at the
-  global route. A pick of the first failing word in a tree along the array
-  made the route worse and was not kept (r26).
+  netlist overflows by thousands of tracks on every draw (run r24). An 80 um
+  column gap with 116 um channels that keep seven cell rows comes closest,
+  but no draw of it reaches zero before detailed routing (10, 5 and 3,299
+  tracks on draws 1 to 3, run r25). Eleven of eighteen draws over the arrays
+  tried end with 174 to 3,903 tracks in the column gap, on the nets from the
+  capture flops through the test's compare to its registers in the north
+  band, so the compare's structure or place is the cause to attack next; a
+  pick in a tree along the array made it worse and was not kept (r26). On
+  that array the placed check also fails on the SRAM tie cells (217.6 um
+  against a reach of 60 um), detailed routing stops where the flow draws
+  the trunk ends of the SRAM clock nets, which now reach three pins each,
+  and the `lclk` insertion delay passed 2.7 ns on two draws whose gap
+  overflowed. The flow therefore keeps the array of release 2.1, and
+  `make signoff` stops at the global route.
 * Everything that needs the routed layout: the sign-off run with its
   `faults` and `gatesim` checks, timing at every corner with the SRAM read
   against the +0.831 ns of release 2.0, insertion delay and the clock report
