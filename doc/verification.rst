@@ -303,9 +303,14 @@ read 0x0A (0x0E after a failed test) with done and fail kept, until the RTL
 cleared them as the interface states. ``make mbist-faults-wrong`` rejects the
 wrong row (``first=1e`` against ``first=16`` of the row).
 
-Not run: the sign-off ``faults`` check of the nine fault entries and the
-``gatesim`` check, which need a routed release 3.0 layout, and the gate level
-of the fault runs.
+The sign-off command's ``faults`` check, run alone on commit 9ab58e9 (run
+r26), passed all nine fault entries: each of the seven classes fails the
+``bench`` check, and the stuck cell and the decoder fault fail ``gatesim`` on
+the synthesized netlist, from three random starts and from all ones, with
+the memory test reporting macro 6 and the first failure of ``expected.txt``.
+Its clean ``gatesim`` passed 12 of its 13 items; the last needs the routed
+netlist, which release 3.0 does not have yet, so gate level of the final
+netlist has not run.
 
 The bench accepts done and fail together with busy once the march can have
 ended, because the interface sets done when the test ends and keeps busy

@@ -75,5 +75,17 @@ flops. The flow now places each SRAM tie cell in the next row out, at the
 middle of its pins, before global placement (commit after 698beaa), and the
 check then passed with 45.5 um as its farthest load, on a standard cell.
 
-Not run: the ``faults`` entries of the fault classes through the sign-off
-command, and ``gatesim``, which need a routed release 3.0 layout.
+Fault entries
+-------------
+
+``signoff run signoff/brg_vcore.toml --only faults -j 3`` on 9ab58e9, with
+the synthesized netlist of the flow in the build folder::
+
+   PASS  faults       9 of 9 items passed, 3075 s
+
+Each of the seven classes failed the ``bench`` check of its patched copy.
+``stuck_at_0_gates`` and ``address_alias_gates`` failed ``gatesim`` on the
+synthesized netlist from every start (``fails from seed1, seed2, seed3,
+ones``, with ``fail=40 first=26 addr=5a`` and ``fail=40 first=16 addr=64``).
+The clean ``gatesim`` passed 12 of 13 items and stopped on the missing
+``6_final.def``, so the final netlist was not simulated.

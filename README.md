@@ -143,8 +143,10 @@ Release 3.0 is not signed off. Closed in it so far:
   macro, first failing address, background, March element and bits that
   `tests/cases/sram_faults/expected.txt` derives from the algorithm, and
   counts 5,134 link clocks on every BIST enable. Nine `[[fault]]` entries of
-  the sign-off configuration plant the classes (stuck cell and decoder also
-  for `gatesim`).
+  the sign-off configuration plant the classes, and the sign-off command's
+  `faults` check passed all nine on commit 9ab58e9: each class fails the
+  `bench` check, and the stuck cell and the decoder fault fail `gatesim` on
+  the synthesized netlist from all four starts (run r26).
 * Both BIST clock pins of every SRAM hang on the leaf net of its `B_CLK`, and
   the clock report lists the 24 pins and fails when one is elsewhere (run
   r24, at the clock tree stage).
@@ -175,8 +177,9 @@ Open for release 3.0, with the cause where it is known:
   against the +0.831 ns of release 2.0, insertion delay and the clock report
   on extracted wires, the test's power and IR drop from an activity file,
   the views and the integration notes' figures.
-* The `faults` check of the sign-off command has not judged the nine fault
-  entries, and gate level has not run.
+* Gate level of the final netlist: `gatesim` ran on the synthesized
+  netlist only (12 of its 13 items passed, the last needing the routed
+  netlist), so the two gate-level fault entries were judged there alone.
 
 Release 2.1 ends in **SIGNOFF PASS** (run r23) from one `make signoff` in a
 clean clone, and every project script of that run passes. `signoff/pending`
