@@ -886,8 +886,9 @@ tests of *Verification plan*, "Memory self-test", ran on the RTL of commit
        RTL and gate level. The signed-off runs keep the kit's model.
      - ``make mbist-faults`` reports every class of the faulty model with the
        macro, address, background, element and bits of ``expected.txt`` and
-       rejects a wrong row, but fails on a refusal that keeps done (N2). The
-       sign-off ``faults`` entries and gate level have not been judged.
+       rejects a wrong row. The sign-off ``faults`` check passed its nine
+       entries on commit 9ab58e9, the two gate-level ones on the synthesized
+       netlist only (run r26).
    * - M3
      - high
      - ``B_DOUT`` is timed from ``B_CLK`` only and the BIST clock pins carry
@@ -897,8 +898,10 @@ tests of *Verification plan*, "Memory self-test", ran on the RTL of commit
        135 MHz.
      - Both BIST clock pins of every macro are on the same ungated ``lclk``
        net as its ``B_CLK``, so the ``B_CLK`` arc times every BIST read.
-     - Not run by the bench: the clock report and sign-off slack need a
-       layout of release 3.0.
+     - The clock report lists the three clock pins of every macro on one
+       leaf net, and fails on a copy with one elsewhere, at the clock tree
+       stage only (run r24). Sign-off slack needs a routed layout of
+       release 3.0 and has not run.
    * - M4
      - high
      - March C- reads and writes one word in turn. A pipelined controller, or
