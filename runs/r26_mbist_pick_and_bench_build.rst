@@ -89,3 +89,25 @@ synthesized netlist from every start (``fails from seed1, seed2, seed3,
 ones``, with ``fail=40 first=26 addr=5a`` and ``fail=40 first=16 addr=64``).
 The clean ``gatesim`` passed 12 of 13 items and stopped on the missing
 ``6_final.def``, so the final netlist was not simulated.
+
+Project runs on the release 3.0 RTL
+-----------------------------------
+
+The runs of ``make signoff`` that need no layout, on the RTL of 698beaa with
+the bench of 16bd5a1:
+
+=========================  ======  ==========================================================
+run                        result  figures
+=========================  ======  ==========================================================
+``make read-budget``       pass    7 to 8 link clocks in every run at ``STAGE_BYTES`` 24, 32
+                                   and 48, ``extra_stage`` caught (8 to 9)
+``make bench-meet``        pass    all three faulty designs caught
+``make polarity-faults``   pass    eight faulty designs caught
+``make reset-faults``      pass    ``dsi_sync_bypassed`` caught
+=========================  ======  ==========================================================
+
+The faulty design ``status_clear_wins`` of the meet run no longer applied,
+since STATUS has a seventh bit, so its patch was written again on the new
+line with the same change (a clear of STATUS wins over a flag set in the
+same clock).
+

@@ -100,7 +100,7 @@ release 2.1 and 48 in release 2.0.
 | global routing before detailed routing | (project) 0 tracks over | 0 tracks | 0 tracks (7 at the first route) | open: stops on congestion at the array of release 2.1 (4,446 to 7,632 tracks at the first route, r24); 6 tracks over at an 80 um gap and 116 um channels (r26) | route stage (run r22) |
 | DSI input, link output | 8 bytes per byte clock, 16 symbols per link clock | 8.00, 16.00 | 8.00, 16.00 | 8.00, 16.00 | bench `workload` |
 | underflows | 0 | 0 (`workload`, `wuxga2`; full frame in run r18) | 0 (`workload`, `wuxga2`) | 0 (`workload`, `wuxga2`) | bench; `make read-budget` with `RUNS=full_frame` |
-| read address to PHY symbols | at most 8 link clocks | 7 to 8 in every bench run, at `STAGE_BYTES` 24, 32 and 48, and over a full frame | 7 to 8 in every bench run, at `STAGE_BYTES` 24, 32 and 48 | not run | `make read-budget` (runs r18, r20, r23) |
+| read address to PHY symbols | at most 8 link clocks | 7 to 8 in every bench run, at `STAGE_BYTES` 24, 32 and 48, and over a full frame | 7 to 8 in every bench run, at `STAGE_BYTES` 24, 32 and 48 | 7 to 8 in every bench run, at `STAGE_BYTES` 24, 32 and 48 (r26) | `make read-budget` (runs r18, r20, r23) |
 | size | about 27,000 instances | 28,763 synthesized | 25,698 synthesized | 27,019 synthesized (synthesis report, r26) | sign-off `size` |
 | layout cells, without fillers | (recorded) | 39,025 cells, 0.689 mm2 | 35,196 cells, 0.652 mm2 | not run | `6_final.def` |
 | die area | <= 2,463,300 um2 (goal) | 2,463,266 um2 | 2,463,266 um2 | same outline | sign-off `goals` |
