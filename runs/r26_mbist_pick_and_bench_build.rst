@@ -104,10 +104,15 @@ run                        result  figures
 ``make bench-meet``        pass    all three faulty designs caught
 ``make polarity-faults``   pass    eight faulty designs caught
 ``make reset-faults``      pass    ``dsi_sync_bypassed`` caught
+gate equivalence, without  pass    ``ring_node``, ``lane_enc``, ``lane_merge`` and both
+the bounded attempts               ``evt_count`` equal to their ungated forms, eight faulty
+                                   copies refuted (324 s)
 =========================  ======  ==========================================================
 
 The faulty design ``status_clear_wins`` of the meet run no longer applied,
 since STATUS has a seventh bit, so its patch was written again on the new
 line with the same change (a clear of STATUS wins over a flag set in the
-same clock).
+same clock). The gate equivalence ran with ``UNITS`` set to the five units
+above; the bounded attempts on ``tu_pack`` and the ``loop_keep`` mutant of
+``pkt_parse`` were not run on this RTL.
 
