@@ -135,6 +135,9 @@ Release 3.0 is not signed off. Closed in it so far:
   RTL assertions check that the two ports never meet on one word and that
   no functional enable is high around a BIST enable change.
 * The bench cases within the twelve runs, with every release 2.1 check kept.
+  The diff of `tb/` against fe33476 adds runs and checks and removes none;
+  besides the `VERSION` value it changes only the run dispatcher, which
+  starts each run's body as a process of its own (run r26).
   In the sign-off command's `bench` check the twelve runs pass in 34.8 s,
   coverage is 97.4% of lines and 95.3% of branches, and 30 of 30 mutants and
   20 of 20 in control logic are caught (run r26).
@@ -147,6 +150,12 @@ Release 3.0 is not signed off. Closed in it so far:
   `faults` check passed all nine on commit 9ab58e9: each class fails the
   `bench` check, and the stuck cell and the decoder fault fail `gatesim` on
   the synthesized netlist from all four starts (run r26).
+* The project runs that need no layout pass on the release 3.0 RTL: the
+  read budget (7 to 8 link clocks at `STAGE_BYTES` 24, 32 and 48), the meet
+  run, the polarity and reset faulty designs, and the gate equivalence of
+  `ring_node`, `lane_enc`, `lane_merge` and `evt_count`, each with its faulty
+  copies caught (run r26). The bounded attempts on `tu_pack` and
+  `pkt_parse` were not run.
 * Both BIST clock pins of every SRAM hang on the leaf net of its `B_CLK`, and
   the clock report lists the 24 pins and fails when one is elsewhere (run
   r24, at the clock tree stage).
@@ -172,8 +181,7 @@ Open for release 3.0, with the cause where it is known:
   and the `lclk` insertion delay passed 2.7 ns on two draws whose gap
   overflowed. The flow therefore keeps the array of release 2.1, and
   `make signoff` stops at the global route.
-* Everything that needs the routed layout: the sign-off run with its
-  `faults` and `gatesim` checks, timing at every corner with the SRAM read
+* Everything that needs the routed layout: the full sign-off run, timing at every corner with the SRAM read
   against the +0.831 ns of release 2.0, insertion delay and the clock report
   on extracted wires, the test's power and IR drop from an activity file,
   the views and the integration notes' figures.
