@@ -57,7 +57,7 @@ coverage as three runs of their own beside the layout part
 (``CI_BENCH_THREADS`` 2, ``CI_MUTANT_THREADS`` 4, ``CI_COVERAGE_THREADS`` 2,
 layout ``THREADS`` 4):
 
-==============================  =======  =================================  =============================
+==============================  =======  ===============================  =======  =================================  =============================
 tree                            total    longest job                        machine
 ==============================  =======  =================================  =============================
 317a374 (2.1 RTL, one process)  2,066 s  mutants 2,064 s (28 min compile)   shared with layout trials
@@ -65,6 +65,8 @@ tree                            total    longest job                        mach
                                          stopped at 534 s on the tie check
 9ab58e9 (3.0, ties placed)      617 s    mutants 616 s, bench 381 s,        layout trials and a fault run
                                          coverage 419 s                     beside it (about 12 threads)
+1dc3b98 (3.0, documents)        562 s    mutants 560 s, bench 347 s,        alone
+                                         coverage 380 s
 ==============================  =======  =================================  =============================
 
 On 16bd5a1 the sign-off jobs took 348 s (``bench``), 381 s (``coverage``) and

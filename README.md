@@ -161,8 +161,8 @@ Release 3.0 is not signed off. Closed in it so far:
   r24, at the clock tree stage).
 * The bench's model compiles in about 4 minutes instead of 28, and CI runs
   the sign-off command's checks as three jobs of their own beside the layout
-  part: `make ci` took 617 s in a clean clone, against 2,244 s for release
-  2.1 and the aim of 20 minutes (run r26).
+  part: `make ci` took 562 s alone in a clean clone, against 2,244 s for
+  release 2.1 and the aim of 20 minutes (run r26).
 
 Open for release 3.0, with the cause where it is known:
 
@@ -265,7 +265,7 @@ PDK under `$PDK_ROOT`.
 
 | command | result |
 | --- | --- |
-| `make ci` | the test command (10 minutes, 617 s, in a clean clone of 9ab58e9 with other runs on the machine, against an aim of 20 minutes; the mutants job is the longest, 616 s, run r26): the sign-off command's lock, design and bench, its mutants and its coverage as three runs of their own, beside the flow through detailed placement, the floorplan, scan and pin-order checks and their faulty variants, the gating report and its faulty copies, the early constraint check on the placed design, and the equivalence proof of the placed netlist |
+| `make ci` | the test command (9 minutes, 562 s, alone on the machine in a clean clone of 1dc3b98, against an aim of 20 minutes; the mutants job is the longest, 560 s, beside the bench at 347 s and the coverage at 380 s, run r26): the sign-off command's lock, design and bench, its mutants and its coverage as three runs of their own, beside the flow through detailed placement, the floorplan, scan and pin-order checks and their faulty variants, the gating report and its faulty copies, the early constraint check on the placed design, and the equivalence proof of the placed netlist |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow up to that stage, in `build/brg_vcore` |
 | `make views`, `make check-views` | the hand-off views in `build/brg_vcore/views` and their read-back check with its broken copies |
 | `make signoff` | the layout, its views and the project's own checks (clock report, trunks, scan shift, four-state run, gating report, floorplan and scan targets, pin order, the meet run, the read budget, the gate equivalence, the polarity and DSI reset faulty designs, the memory test's fault runs, the clock report's faulty copies), then the sign-off run; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
