@@ -57,7 +57,7 @@ coverage as three runs of their own beside the layout part
 (``CI_BENCH_THREADS`` 2, ``CI_MUTANT_THREADS`` 4, ``CI_COVERAGE_THREADS`` 2,
 layout ``THREADS`` 4):
 
-==============================  =======  ===============================  =======  =================================  =============================
+==============================  =======  =================================  =============================
 tree                            total    longest job                        machine
 ==============================  =======  =================================  =============================
 317a374 (2.1 RTL, one process)  2,066 s  mutants 2,064 s (28 min compile)   shared with layout trials
