@@ -142,45 +142,71 @@ module mbist
   // write data: every even bit of the word carries din_pair[0] and every odd bit din_pair[1]
   logic [1:0] din_pair;
 
-  // compare of the read in the capture flops
-  typedef struct packed {
-    logic        found;
-    logic [2:0]  macro;
-    logic [31:0] bits;
-  } difference_t;
-
-  function automatic difference_t lower_of(input difference_t first, input difference_t second);
-    lower_of = (first.found && (!second.found || first.macro < second.macro)) ? first : second;
-  endfunction
-
+  // compare of the read in the capture flops. Each channel of the array keeps
+  // the bits of its own first failing read in registers placed with its
+  // capture flops, so that only its mismatch flags and one word leave it: the
+  // upper channel holds macros 0, 1, 4 and 5, the lower one 2, 3, 6 and 7.
+  // The channel that holds the lowest macro of the first failing read has
+  // loaded its word in the same clock, so the result reads the first failing
+  // bits from the channel of the macro in res.first
   logic [1:0]  check_pattern;
   logic [31:0] expected;
+  logic [31:0] difference [8];
   logic [7:0]  mismatch;
-  difference_t difference [8];
-  difference_t column_pick [4];
-  difference_t channel_pick [2];
-  difference_t first_pick;
+  logic [1:0]  channel_seen;
+  logic [31:0] channel_bits [2];
+  logic [31:0] channel_pick [2];
+  logic [2:0]  lowest;
+  logic        results_clear;
 
   assign check_pattern = pattern(check_tag[8], check_tag[0], (check_tag[11:9] == 3'd2) || (check_tag[11:9] == 3'd4));
   assign expected = {16{check_pattern[1], check_pattern[0]}};
 
-  // the lowest failing macro is picked in a tree that follows the array: macros
-  // N and N+4 share a column and a channel, the two columns of a channel come
-  // next, then the two channels, so each step sits by the capture flops it
-  // reads and only one word leaves each channel
   always_comb begin
     for (int m = 0; m < 8; m++) begin
-      difference[m].bits = cap_data[32*m +: 32] ^ expected;
-      difference[m].found = check_valid && (difference[m].bits != '0);
-      difference[m].macro = 3'(m);
-      mismatch[m] = difference[m].found;
+      difference[m] = cap_data[32*m +: 32] ^ expected;
+      mismatch[m] = check_valid && (difference[m] != '0);
     end
-    for (int c = 0; c < 4; c++) begin
-      column_pick[c] = difference[c].found ? difference[c] : difference[c + 4];
+    // lowest failing macro of a channel: macro 2c, 2c+1, 2c+4, then 2c+5
+    for (int c = 0; c < 2; c++) begin
+      if (mismatch[2*c]) begin
+        channel_pick[c] = difference[2*c];
+      end else if (mismatch[2*c+1]) begin
+        channel_pick[c] = difference[2*c+1];
+      end else if (mismatch[2*c+4]) begin
+        channel_pick[c] = difference[2*c+4];
+      end else begin
+        channel_pick[c] = difference[2*c+5];
+      end
     end
-    channel_pick[0] = lower_of(column_pick[0], column_pick[1]);
-    channel_pick[1] = lower_of(column_pick[2], column_pick[3]);
-    first_pick = lower_of(channel_pick[0], channel_pick[1]);
+    lowest = '0;
+    for (int m = 7; m >= 0; m--) begin
+      if (mismatch[m]) begin
+        lowest = 3'(m);
+      end
+    end
+  end
+
+  // first failing word of each channel, cleared with the results at a start
+  assign results_clear = (state == ST_ASK) && !link_enable && !dsi_clr && request && hold;
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_seen <= '0;
+      channel_bits[0] <= '0;
+      channel_bits[1] <= '0;
+    end else if (results_clear) begin
+      channel_seen <= '0;
+      channel_bits[0] <= '0;
+      channel_bits[1] <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (!channel_seen[c] && (mismatch[2*c +: 2] != '0 || mismatch[2*c+4 +: 2] != '0)) begin
+          channel_seen[c] <= 1'b1;
+          channel_bits[c] <= channel_pick[c];
+        end
+      end
+    end
   end
 
   // sequencer
@@ -218,9 +244,8 @@ module mbist
       if (mismatch != '0) begin
         res.fail_map <= res.fail_map | mismatch;
         if (res.fail_map == '0) begin
-          res.first <= {check_tag[11:8], first_pick.macro};
+          res.first <= {check_tag[11:8], lowest};
           res.first_addr <= check_tag[7:0];
-          res.first_bits <= first_pick.bits;
         end
       end
 
@@ -273,7 +298,6 @@ module mbist
             res.fail_map <= '0;
             res.first <= '0;
             res.first_addr <= '0;
-            res.first_bits <= '0;
             state <= ST_RISE;
             bist_en <= 1'b1;
           end else if (request && refuse) begin
@@ -412,7 +436,11 @@ module mbist
     end
   end
 
-  assign result = res;
+  // the first failing bits come from the channel of the first failing macro
+  always_comb begin
+    result = res;
+    result.first_bits = channel_bits[res.first[1]];
+  end
   assign result_take = dirty && !result_busy && !ring_clr;
 
 endmodule

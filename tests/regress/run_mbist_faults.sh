@@ -4,7 +4,9 @@
 # Builds the bench once with that model in place of the kit's, runs it fault
 # free, where every BIST enable must stay high for exactly 5134 link clocks,
 # and then with each fault class that EXPECTED lists, where the test must
-# report the macro, address, background, element and bits of its row.
+# report the macro, address, background, element and bits of its row. A row
+# may list the macros to plant faults in (NAME:CLASS[:BIT],...); by default
+# its class sits in its macro alone.
 # RTL_DIR names another RTL folder than rtl/.
 # Run from the repository root; exits non-zero when any outcome is wrong.
 set -u
@@ -51,9 +53,11 @@ fi
 # one row per class: class name macro address background element bits fail first
 rows=$(grep -v -e '^#' -e '^ *$' "$expected")
 [ -n "$rows" ] || { echo "no fault class in $expected"; exit 2; }
-while read -r class name macro address background element bits fail first; do
+while read -r class name macro address background element bits fail first plant; do
   log=$out/$name.log
-  if ! run_bench "$log" +sram_fault="$class" +mbist_faulty; then
+  # the fault sits in the row's macro unless the row lists where to plant it
+  plant=${plant:-bank$((macro / 4))_m$((macro % 4)):$class}
+  if ! run_bench "$log" +sram_fault="$class" +sram_plant="$plant" +mbist_faulty; then
     echo "$name: FAIL, the bench did not pass, see $log"
     status=1
     continue

@@ -66,6 +66,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   integer    fault;
   reg        planted;
   integer    index;
+  integer    dout_bit;
+  string     plant;
 
   // the fault sits in one macro only, found by its instance name, so that
   // the flat names of a netlist match as well as the RTL hierarchy
@@ -74,6 +76,14 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     if ($value$plusargs("sram_fault=%d", fault))
       ;
     planted = name_has("bank1_m2", $sformatf("%m"));
+    dout_bit = DOUT_BIT;
+    // +sram_plant=NAME:CLASS[:BIT],... plants each listed class in the macro
+    // whose instance name holds NAME instead, BIT moving the stuck output bit
+    // of class 7, so that several macros can fail in one read
+    if ($value$plusargs("sram_plant=%s", plant)) begin
+      planted = 1'b0;
+      plant_from(plant, $sformatf("%m"));
+    end
     for (index = 0; index < 256; index = index + 1)
       array[index] = 32'h0;
     a_data = 32'h0;
@@ -88,6 +98,37 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
         return 1'b1;
     return 1'b0;
   endfunction
+
+  task automatic plant_entry(input string entry, input string where);
+    int first;
+    int second;
+    first = -1;
+    second = -1;
+    for (int place = 0; place < entry.len(); place++)
+      if (entry.getc(place) == 8'h3a) begin
+        if (first < 0)
+          first = place;
+        else
+          second = place;
+      end
+    if (first > 0 && name_has(entry.substr(0, first - 1), where)) begin
+      planted = 1'b1;
+      fault = entry.substr(first + 1, (second < 0 ? entry.len() : second) - 1).atoi();
+      if (second > 0)
+        dout_bit = entry.substr(second + 1, entry.len() - 1).atoi();
+    end
+  endtask
+
+  task automatic plant_from(input string spec, input string where);
+    int start;
+    start = 0;
+    for (int place = 0; place <= spec.len(); place++)
+      if (place == spec.len() || spec.getc(place) == 8'h2c) begin
+        if (place > start)
+          plant_entry(spec.substr(start, place - 1), where);
+        start = place + 1;
+      end
+  endtask
 
   // port inputs, with the BIST set taken while its enable is high
   wire       a_bist = A_BIST_EN;
@@ -170,7 +211,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     access(1'b1, b_men, b_wen, b_ren, b_addr, b_din, b_bm, b_bist);
 
   assign A_DOUT = a_data;
-  assign B_DOUT = (planted && fault == 7 && b_bist) ? (b_data | (32'h1 << DOUT_BIT)) : b_data;
+  assign B_DOUT = (planted && fault == 7 && b_bist) ? (b_data | (32'h1 << dout_bit)) : b_data;
 
   // length of each BIST enable in clocks of its BIST clock, printed at its fall
   integer a_bist_clocks;
