@@ -651,17 +651,21 @@ The read data is taken from the 256 capture flops of ``rb_read``, whose gates
 are forced on while a BIST read is in the macros, so no load is added on the
 ``B_DOUT`` pins. A read issued at link clock edge t is sampled by the macros at
 edge t+1 and is in the capture flops after edge t+2. Its element, background
-and address follow it through three registers, and the fail map and first
-failure are registered at edge t+3. The first failing word is stored once,
-with the lowest failing macro number of that clock.
+and address follow it through registers, and the expected pattern is
+registered with them at edge t+2, so each channel compares against a register
+and not against logic on the tag.
 
-The lowest failing macro is picked in a tree that follows the array, so the
-256 capture outputs never meet in one place. Macros N and N+4 lie in one
-column on either side of one channel, and their capture flops share it, so
-the first step picks between them there. The second step picks between the
-two columns of a channel, and the last between the two channels. Each step
-after the first compares the macro numbers that it carries. Only one 32-bit
-word and its macro number leave each channel for the result registers.
+Each channel of the array keeps the first failing word of its own four macros
+(macros 0, 1, 4 and 5 in the upper channel, 2, 3, 6 and 7 in the lower one)
+in 32 registers loaded at edge t+3, the lowest failing macro of the channel
+first. The eight mismatch flags are registered at edge t+3 as well, and only
+these flags and the two channel words leave the array. The fail map, the first
+failing macro (the lowest of its clock) and its address are registered from
+the flags at edge t+4, and the result word takes the failing bits from the
+channel of that macro. The channel that holds the lowest failing macro has
+loaded its word in the same clock as the flags, so the two always agree. The
+flags of the last read reach the fail map in the fall state, and the fail
+flag set there includes them.
 
 Ring side
 ^^^^^^^^^

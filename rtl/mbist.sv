@@ -148,8 +148,12 @@ module mbist
   // upper channel holds macros 0, 1, 4 and 5, the lower one 2, 3, 6 and 7.
   // The channel that holds the lowest macro of the first failing read has
   // loaded its word in the same clock, so the result reads the first failing
-  // bits from the channel of the macro in res.first
+  // bits from the channel of the macro in res.first. The expected pattern is
+  // registered with the tag, and the mismatch flags are registered before
+  // they cross the array to the results, which follow one clock later
   logic [1:0]  check_pattern;
+  logic [7:0]  mismatch_q;
+  logic [11:0] verdict_tag;
   logic [31:0] expected;
   logic [31:0] difference [8];
   logic [7:0]  mismatch;
@@ -159,7 +163,6 @@ module mbist
   logic [2:0]  lowest;
   logic        results_clear;
 
-  assign check_pattern = pattern(check_tag[8], check_tag[0], (check_tag[11:9] == 3'd2) || (check_tag[11:9] == 3'd4));
   assign expected = {16{check_pattern[1], check_pattern[0]}};
 
   always_comb begin
@@ -181,7 +184,7 @@ module mbist
     end
     lowest = '0;
     for (int m = 7; m >= 0; m--) begin
-      if (mismatch[m]) begin
+      if (mismatch_q[m]) begin
         lowest = 3'(m);
       end
     end
@@ -230,6 +233,9 @@ module mbist
       sample_tag <= '0;
       check_valid <= 1'b0;
       check_tag <= '0;
+      check_pattern <= '0;
+      mismatch_q <= '0;
+      verdict_tag <= '0;
       res <= '0;
     end else begin
       a_men <= 1'b0;
@@ -239,13 +245,16 @@ module mbist
       sample_tag <= issue_tag;
       check_valid <= sample_valid;
       check_tag <= sample_tag;
+      check_pattern <= pattern(sample_tag[8], sample_tag[0], (sample_tag[11:9] == 3'd2) || (sample_tag[11:9] == 3'd4));
+      mismatch_q <= mismatch;
+      verdict_tag <= check_tag;
 
       // first failing read, lowest macro of its clock
-      if (mismatch != '0) begin
-        res.fail_map <= res.fail_map | mismatch;
+      if (mismatch_q != '0) begin
+        res.fail_map <= res.fail_map | mismatch_q;
         if (res.fail_map == '0) begin
-          res.first <= {check_tag[11:8], lowest};
-          res.first_addr <= check_tag[7:0];
+          res.first <= {verdict_tag[11:8], lowest};
+          res.first_addr <= verdict_tag[7:0];
         end
       end
 
@@ -372,7 +381,8 @@ module mbist
           end
         end
 
-        // the last access, then two idle clocks while the last read is compared
+        // the last access, then two idle clocks while the last read is compared; its
+        // registered mismatch flags reach the results with the fall
         ST_DRAIN: begin
           count <= count + 10'd1;
           if (count == 10'd2) begin
@@ -384,7 +394,7 @@ module mbist
         ST_FALL: begin
           if (!res.aborted && !res.refused) begin
             res.done <= 1'b1;
-            res.fail <= res.fail_map != '0;
+            res.fail <= (res.fail_map | mismatch_q) != '0;
           end
           state <= ST_RELEASE;
           request <= 1'b0;
