@@ -69,9 +69,12 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 
 # the cells of a cone are placed inside a box only
-proc hold_in_box {name cells x0 y0 x1 y1} {
+proc hold_in_box {name cells x0 y0 x1 y1 {rise 0}} {
   set region [odb::dbRegion_create [ord::get_db_block] $name]
   odb::dbBox_create $region $x0 $y0 $x1 $y1
+  if {$rise > 0} {
+    odb::dbBox_create $region $x0 $y1 $x1 [expr {$y1 + $rise}]
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst $cells {
     $group addInst $inst
@@ -80,10 +83,13 @@ proc hold_in_box {name cells x0 y0 x1 y1} {
 
 # The packer's last stage takes the window's bytes from the south band, the MSA fields of the link
 # settings from the north and feeds the lane encoders in the east band. Left to itself it straddles
-# the corner below the lower east SRAM, and all three buses turned round that corner
+# the corner below the lower east SRAM, and all three buses turned round that corner. With the array
+# of release 3.0 reaching 56 um lower, the region also rises along the east band beside the array, so
+# the nets to the lane encoders leave it over a wider edge
 set keep_off [expr {round($sym_region_keep_off * $dbu)}]
 set cone [register_cone $sym_registers]
-hold_in_box sym_stage $cone [expr {$array_x1 + $keep_off}] [$core yMin] [$core xMax] [expr {$array_y0 - $keep_off}]
+hold_in_box sym_stage $cone [expr {$array_x1 + $keep_off}] [$core yMin] [$core xMax] [expr {$array_y0 - $keep_off}] \
+  [expr {round($sym_region_rise * $dbu)}]
 puts "global place: [llength $cone] cells of the packer's last stage held below the east band"
 
 # the placer looks at global routes and swells cells where their demand passes 0.9 of the tracks,
@@ -146,8 +152,10 @@ foreach inst [$block getInsts] {
 }
 puts "global place: [llength $captures] read capture flops placed at their SRAM pins"
 
-# The tie cells of the SRAM pins stand in the next row out, at the middle of their pins. Crowded out
-# of the first row by the capture flops, the placer took one 67 um from its pins, past tie_reach
+# The tie cells of the SRAM pins stand in the next row out, at the middle of their pins, and keep
+# their places through every later legalization. Crowded out of the first row by the capture flops,
+# the placer took one 67 um from its pins, past tie_reach, and with 43.4 um halos the legalizer
+# moved them up to 18 um along the row
 set sram_ties {}
 foreach inst [$block getInsts] {
   if {[lsearch $tie_cells [[$inst getMaster] getName]/*] < 0} {
@@ -201,8 +209,25 @@ foreach inst [$block getInsts] {
   }
   set row_x0 [[$row getBBox] xMin]
   set site [[$row getSite] getWidth]
+  set x [expr {$row_x0 + (($x - $row_x0) / $site) * $site}]
+  set row_y [[$row getBBox] yMin]
+  if {![info exists tie_taken($row_y)]} {
+    set tie_taken($row_y) {}
+  }
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach taken $tie_taken($row_y) {
+      lassign $taken x0 x1
+      if {$x < $x1 && $x + $width > $x0} {
+        set x $x1
+        set moved 1
+      }
+    }
+  }
+  lappend tie_taken($row_y) [list $x [expr {$x + $width}]]
   $inst setOrient [$row getOrient]
-  $inst setLocation [expr {$row_x0 + (($x - $row_x0) / $site) * $site}] [[$row getBBox] yMin]
+  $inst setLocation $x $row_y
   $inst setPlacementStatus FIRM
   lappend sram_ties $inst
 }
@@ -216,7 +241,7 @@ if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
 global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $place_density \
   {*}$seed_options
 
-foreach inst [concat $captures $sram_ties] {
+foreach inst $captures {
   $inst setPlacementStatus PLACED
 }
 

@@ -15,15 +15,18 @@ set core_margin_y 11.34
 
 set macro_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set macro_count 8
-set macro_channel 60.0
+# the channels and the column gap are sized from the nets that cross them in the router's guides
+set macro_channel 116.0
 set macro_bank_gap 20.0
-set macro_column_gap 60.0
+set macro_column_gap 80.0
 set macro_halo_x 4.8
-# four rows, so the SRAM pin edges have their pin access free of cell pins
-set macro_halo_y 15.12
+# the channel keeps seven rows of cells in its middle; the rest leaves the SRAM pin edges and their
+# pin access free of cell pins
+set macro_halo_y 43.4
 set tie_cells {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
-# tied SRAM pins that share a tie cell lie within this span of the first, in um
-set tie_span 20.0
+# tied SRAM pins that share a tie cell lie within this span of the first, in um; the tie cell stands
+# a halo away from the pins, so the span leaves the rest of tie_reach
+set tie_span 10.0
 # every load of a shared tie net lies within this distance of its tie cell once placed, in um
 set tie_reach 60.0
 
@@ -74,6 +77,8 @@ set place_density 0.50
 # the packer's last stage, placed below the east band and this far from the array's corner, in um
 set sym_registers {u_tu_pack.sym_* u_tu_pack.tps_cnt u_tu_pack.bs_cnt u_tu_pack.lane_en}
 set sym_region_keep_off 15.12
+# the region also reaches this far up the east band, beside the array, in um
+set sym_region_rise 80.0
 set report_paths 10
 
 # clock tree
