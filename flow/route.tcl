@@ -41,10 +41,17 @@ proc clear_route_markers {} {
   file delete $::congestion_file
 }
 
+# ROUTE_OVERFLOW_ALLOWED=1 also lets a trial go on from a full route that stays over capacity, so that
+# detailed routing can be tried on a congested draw
+set congestion_options {}
+if {[info exists ::env(ROUTE_OVERFLOW_ALLOWED)] && $::env(ROUTE_OVERFLOW_ALLOWED) eq "1"} {
+  lappend congestion_options -allow_congestion
+}
+
 # Routes are not weighted by slack: the raster's most critical nets, held to their shortest way, overflowed
 # the corner where the south band meets the east band below the array
 clear_route_markers
-global_route -congestion_report_file $congestion_file -verbose -critical_nets_percentage 0 \
+global_route -congestion_report_file $congestion_file -verbose -critical_nets_percentage 0 {*}$congestion_options \
   -guide_file $reports_dir/$::env(STAGE_OUTPUT)_first.guide
 
 # repairs on the global routes' parasitics, with a margin for the detailed routes; cells that move are routed again
@@ -74,7 +81,12 @@ global_route -end_incremental
 
 # The band east of the array carries the MSA fields down and the lane feed up on every vertical track.
 # A gcell that is still over capacity there has its Metal2 taken by the pins of the cells in it, so those
-# cells give way to the neighbouring gcells and the nets they touch are routed again
+# cells give way to the neighbouring gcells and the nets they touch are routed again. On a draw far over
+# capacity these rounds drive cells out of thousands of gcells, the SRAM leaf buffers to the far side of
+# their macros among them, so a trial can set ROUTE_CONGESTION_ROUNDS to fewer rounds
+if {[info exists ::env(ROUTE_CONGESTION_ROUNDS)] && $::env(ROUTE_CONGESTION_ROUNDS) ne ""} {
+  set congestion_rounds $::env(ROUTE_CONGESTION_ROUNDS)
+}
 for {set round 1} {$round <= $congestion_rounds} {incr round} {
   set markers [$block findMarkerCategory "Global route"]
   if {$markers eq "NULL" || [$markers getMarkerCount] == 0} {
@@ -102,7 +114,7 @@ set markers [$block findMarkerCategory "Global route"]
 if {$markers ne "NULL" && [$markers getMarkerCount] > 0} {
   puts "route: [$markers getMarkerCount] gcells still over capacity, every net routed again"
   clear_route_markers
-  global_route -congestion_report_file $congestion_file -verbose -critical_nets_percentage 0
+  global_route -congestion_report_file $congestion_file -verbose -critical_nets_percentage 0 {*}$congestion_options
 }
 
 estimate_parasitics -global_routing
