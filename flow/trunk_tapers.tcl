@@ -2,7 +2,9 @@
 # mostly where a Metal5 run hugs an SRAM edge and drops to Metal4 within the spacing of the macro's
 # blockage, or next to the via stacks of the grid. Such a net is routed again with a small keep-out
 # over each tapered piece, which moves the jog off that track. The keep-outs stay for later rounds and
-# go once the trunks are clean. A trunk end into an SRAM clock pin or a clock port is drawn again instead
+# go once the trunks are clean. A net drawn in full into SRAM clock pins or a clock port is drawn again
+# instead, every pin in one wire. A run below the trunk layers ends at a via or a new path, as in the
+# trunk check
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
