@@ -266,10 +266,15 @@ proc block_trunk {owner plan} {
   block_pieces $owner $pieces
 }
 
+# A piece on Metal4 or Metal5 blocks its whole double width, so that the next trunk piece keeps the
+# trunk spacing to its edge and not only to its middle
 proc block_pieces {owner pieces} {
+  set grow [$::trunk_layer getWidth]
   foreach piece $pieces {
     lassign $piece layer x0 y0 x1 y1
-    add_block $layer [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}] $owner
+    set edge [expr {$layer in [list [$::trunk_layer getName] [$::jog_layer getName]] ? $grow : 0}]
+    add_block $layer [expr {min($x0, $x1) - $edge}] [expr {min($y0, $y1) - $edge}] [expr {max($x0, $x1) + $edge}] \
+      [expr {max($y0, $y1) + $edge}] $owner
     dict lappend ::trunk_pieces $owner $piece
   }
 }
@@ -395,10 +400,9 @@ foreach name [dict keys $trunk_pieces] {
     dict unset trunk_pieces $name
     continue
   }
-  foreach piece [dict get $trunk_pieces $name] {
-    lassign $piece layer x0 y0 x1 y1
-    add_block $layer [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}] $name
-  }
+  set pieces [dict get $trunk_pieces $name]
+  dict unset trunk_pieces $name
+  block_pieces $name $pieces
 }
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
@@ -413,14 +417,30 @@ foreach net [$block getNets] {
   }
 }
 
-set access_limit [expr {round($trunk_access_length * $dbu)}]
-set drawn 0
-set missed {}
+# Nets into several pins of one SRAM go first: the A_CLK end of a net drawn before them could take the
+# only room for the stack of A_BIST_CLK beside it
+set several {}
+set single {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule eq "NULL" || [$rule getName] ne $clock_trunk_rule || [$net getWire] ne "NULL"} {
     continue
   }
+  set count [llength [lmap iterm [$net getITerms] {
+    expr {[[[$iterm getInst] getMaster] getType] eq "BLOCK" ? $iterm : [continue]}
+  }]]
+  if {$count > 1} {
+    lappend several $net
+  } else {
+    lappend single $net
+  }
+}
+
+set access_limit [expr {round($trunk_access_length * $dbu)}]
+set drawn 0
+set missed {}
+foreach net [concat $several $single] {
+  set rule [$net getNonDefaultRule]
   set name [$net getName]
   set far ""
   set srams {}
