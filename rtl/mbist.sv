@@ -133,7 +133,6 @@ module mbist
   logic [11:0] issue_tag;
   logic        sample_valid;
   logic [11:0] sample_tag;
-  logic        check_valid;
   logic [11:0] check_tag;
 
   // results
@@ -148,13 +147,15 @@ module mbist
   // upper channel holds macros 0, 1, 4 and 5, the lower one 2, 3, 6 and 7.
   // The channel that holds the lowest macro of the first failing read has
   // loaded its word in the same clock, so the result reads the first failing
-  // bits from the channel of the macro in res.first. The expected pattern is
-  // registered with the tag, and the mismatch flags are registered before
-  // they cross the array to the results, which follow one clock later
-  logic [1:0]  check_pattern;
+  // bits from the channel of the macro in res.first. Each channel has its own
+  // copy of the expected pattern and of the read strobe, registered with the
+  // tag, and the mismatch flags are registered before they cross the array to
+  // the results, which follow one clock later
+  logic [1:0]  check_pattern [2];
+  logic [1:0]  check_live;
   logic [7:0]  mismatch_q;
   logic [11:0] verdict_tag;
-  logic [31:0] expected;
+  logic [31:0] expected [2];
   logic [31:0] difference [8];
   logic [7:0]  mismatch;
   logic [1:0]  channel_seen;
@@ -163,12 +164,13 @@ module mbist
   logic [2:0]  lowest;
   logic        results_clear;
 
-  assign expected = {16{check_pattern[1], check_pattern[0]}};
+  assign expected[0] = {16{check_pattern[0]}};
+  assign expected[1] = {16{check_pattern[1]}};
 
   always_comb begin
     for (int m = 0; m < 8; m++) begin
-      difference[m] = cap_data[32*m +: 32] ^ expected;
-      mismatch[m] = check_valid && (difference[m] != '0);
+      difference[m] = cap_data[32*m +: 32] ^ expected[m[1]];
+      mismatch[m] = check_live[m[1]] && (difference[m] != '0);
     end
     // lowest failing macro of a channel: macro 2c, 2c+1, 2c+4, then 2c+5
     for (int c = 0; c < 2; c++) begin
@@ -231,9 +233,10 @@ module mbist
       issue_tag <= '0;
       sample_valid <= 1'b0;
       sample_tag <= '0;
-      check_valid <= 1'b0;
       check_tag <= '0;
-      check_pattern <= '0;
+      check_pattern[0] <= '0;
+      check_pattern[1] <= '0;
+      check_live <= '0;
       mismatch_q <= '0;
       verdict_tag <= '0;
       res <= '0;
@@ -243,9 +246,11 @@ module mbist
       issue_valid <= 1'b0;
       sample_valid <= issue_valid;
       sample_tag <= issue_tag;
-      check_valid <= sample_valid;
       check_tag <= sample_tag;
-      check_pattern <= pattern(sample_tag[8], sample_tag[0], (sample_tag[11:9] == 3'd2) || (sample_tag[11:9] == 3'd4));
+      for (int c = 0; c < 2; c++) begin
+        check_pattern[c] <= pattern(sample_tag[8], sample_tag[0], (sample_tag[11:9] == 3'd2) || (sample_tag[11:9] == 3'd4));
+      end
+      check_live <= {2{sample_valid}};
       mismatch_q <= mismatch;
       verdict_tag <= check_tag;
 
