@@ -28,14 +28,14 @@ reason = "asynchronous reset ports, asserted at once and released through a sync
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_rb_write.wr_ptr_gray", "u_rec_fifo.wr_gray"]
-gated_by = ["u_xing_link_dsi_at_link.clr"]
-reason = "Gray write pointers into the link clock"
+gated_by = ["u_xing_link_dsi_at_link.clr", "u_mbist.hold_seen", "u_mbist.state"]
+reason = "Gray write pointers into the link clock; the memory test's buffer clear, a link clock register, clears them after a test"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_rb_read.rel_gray", "u_rec_fifo.rd_gray"]
-gated_by = ["u_xing_link_dsi_at_dsi.clr"]
-reason = "Gray release and read pointers into the DSI byte clock; the release pointer moves one word a link clock, so one bit changes at a time"
+gated_by = ["u_xing_link_dsi_at_dsi.clr", "u_rb_write.held"]
+reason = "Gray release and read pointers into the DSI byte clock; the release pointer moves one word a link clock, so one bit changes at a time. The DSI side's hold for the memory test, a byte clock register, clears them"
 
 [[crossing]]
 scheme = "qualified"
