@@ -283,6 +283,7 @@ check-variants: $(B)/3_2_place.odb
 	@rm -rf $(CHECK_DIR) && mkdir -p $(CHECK_DIR)
 	$(PYTHON) tests/cases/layout_variants.py $(B)/3_2_place.def $(B)/scan_chains.tsv $(CHECK_DIR)/layout
 	$(PYTHON) tests/cases/trunk_variants.py tests/cases/trunks_small.def $(CHECK_DIR)/trunks
+	$(PYTHON) tests/cases/clock_trunks_variants.py $(CHECK_DIR)/clock_trunks
 
 # the clock report on the routed block and on its faulty copies
 .PHONY: clock-report-variants

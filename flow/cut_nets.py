@@ -150,7 +150,9 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
-    adjustment = float(settings["route_adjustment"])
+    adjustment = {layer: float(settings["route_adjustment"]) for layer in VERTICAL + HORIZONTAL}
+    for layer in (settings["clock_trunk_bottom"], settings["clock_trunk_top"]):
+        adjustment[layer] = float(settings["route_adjustment_upper"])
     dbu, die, components = read_def(args.def_file)
     text = Path(args.def_file).read_text()
     tracks = read_tracks(text, dbu)
@@ -170,7 +172,7 @@ def main():
         else:
             capacity = {layer: tracks_in(tracks, straps, layer, "Y", y0, y1) for layer in layers}
             size = y1 - y0
-        usable = sum(capacity.values()) * (1 - adjustment)
+        usable = sum(capacity[layer] * (1 - adjustment[layer]) for layer in layers)
         counts = count_cuts(nets, space, along, args.gcell, 0.0)
         if not counts:
             raise SystemExit(f"error: no gcell edge crosses the {name}")
@@ -183,7 +185,7 @@ def main():
               f"against {usable:.0f} usable tracks ({100 * totals[worst] / usable:.0f}%)")
         for layer in layers:
             busiest = max(counts, key=lambda cut: len(counts[cut][layer]))
-            print(f"{'':14s} {layer}: worst {len(counts[busiest][layer])} of {capacity[layer] * (1 - adjustment):.0f} "
+            print(f"{'':14s} {layer}: worst {len(counts[busiest][layer])} of {capacity[layer] * (1 - adjustment[layer]):.0f} "
                   f"usable tracks at {axis} {busiest:.1f} um")
     if args.table:
         with open(args.table, "w") as table:

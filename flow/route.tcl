@@ -7,6 +7,7 @@ set_max_transition $data_slew_target [current_design]
 # signals on Metal1 to Metal5; clock trunks on Metal4 and Metal5
 set_routing_layers -signal $signal_layer_route_bottom-$signal_layer_top -clock $clock_trunk_bottom-$clock_trunk_top
 set_global_routing_layer_adjustment $signal_layer_route_bottom-$signal_layer_top $route_adjustment
+set_global_routing_layer_adjustment $clock_trunk_bottom-$clock_trunk_top $route_adjustment_upper
 run_hook route
 
 # The first Metal5 track outside a long SRAM edge is too close to the macro's blockage for a trunk's
@@ -109,12 +110,27 @@ for {set round 1} {$round <= $congestion_rounds} {incr round} {
 }
 
 # An incremental route reroutes only the nets that changed, so an overflow that it leaves among the
-# others takes a full route of every net on the cells' new places
-set markers [$block findMarkerCategory "Global route"]
-if {$markers ne "NULL" && [$markers getMarkerCount] > 0} {
+# others takes a full route of every net on the cells' new places. A full route that still leaves a
+# gcell over capacity has the cells leave it once more before the next one
+for {set round 0} {$round <= $congestion_rounds} {incr round} {
+  set markers [$block findMarkerCategory "Global route"]
+  if {$markers eq "NULL" || [$markers getMarkerCount] == 0} {
+    break
+  }
+  set keep_outs {}
+  if {$round > 0} {
+    foreach marker [$markers getAllMarkers] {
+      set box [$marker getBBox]
+      lappend keep_outs [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    detailed_placement
+  }
   puts "route: [$markers getMarkerCount] gcells still over capacity, every net routed again"
   clear_route_markers
   global_route -congestion_report_file $congestion_file -verbose -critical_nets_percentage 0 {*}$congestion_options
+  foreach keep_out $keep_outs {
+    odb::dbBlockage_destroy $keep_out
+  }
 }
 
 estimate_parasitics -global_routing

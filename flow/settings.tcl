@@ -103,6 +103,8 @@ set setup_margin 0.6
 
 # routing
 set route_adjustment 0.3
+# Metal4 and Metal5 hold no cell pins, so the router keeps less of them in hand for detailed routing
+set route_adjustment_upper 0.15
 # slew limit from global routing on, with the flow's nominal extraction; the slow corner's wider RC
 # took detoured nets from 0.91 to 1.12 ns at sign-off
 set data_slew_target 0.85
