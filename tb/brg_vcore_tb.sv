@@ -2436,6 +2436,8 @@ module brg_vcore_tb;
       fail($sformatf("test took %0d link clocks from start to done, expected %0d to %0d", clocks, MBIST_CLOCKS,
                      MBIST_CLOCKS + 700));
     $display("FIGURE mbist_cycles %0d", clocks);
+    $display("FIGURE mbist_start_ns %0d", int'(mbist_started));
+    $display("FIGURE mbist_done_ns %0d", int'($realtime));
     mbist_pass("second test right after the first");
   endtask
 
