@@ -277,7 +277,14 @@ class  fault                               address  background  element  bits
 ``mbist_faults`` fault-free, where each of the 16 BIST enables must be high
 for exactly 5134 link clocks in both tests, and with each class, where both
 tests must report ``MBIST_FAIL`` 0x40 and the row's address, element,
-background and bits. ``make mbist-faults-wrong`` runs it with
+background and bits. Eight more rows plant faults elsewhere with
+``+sram_plant``, since the compare keeps the first failing word of each
+channel of the array on its own: stuck bits in macros 1 and 4 of the upper
+channel, and class 7 in two macros at once with a different stuck output bit
+in each, so that both fail in the first read. The pairs lie within the upper
+channel (0 and 1, 4 and 5), within the lower one (2 and 7, 6 and 7) and
+across both (3 and 4, 5 and 6), and the test must report the lower macro,
+its bits and the fail map of both. ``make mbist-faults-wrong`` runs it with
 ``tests/cases/sram_faults/expected_wrong.txt``, whose one row names the
 wrong background, and must end in a wrong outcome.
 
@@ -294,8 +301,9 @@ the benches catch 30 of 30 mutants over all modules and 20 of 20 in control
 logic, six of them in the memory test (``mbist``, its start handshake, the
 BIST enables in ``rb_mem`` and the test's part of ``ring_node``).
 
-``make mbist-faults`` passes on the RTL of commit 698beaa: every BIST enable
-is high for 5134 link clocks in both tests (32 of 32), every class reports
+``make mbist-faults`` passes on the RTL of commit 698beaa, and with its
+fifteen rows on that of commit ef6d64c: every BIST enable
+is high for 5134 link clocks in both tests (32 of 32), every row reports
 the first failure of ``expected.txt`` in both tests, STATUS bit 6 stays clear
 over the ring reset, and a start refused on APPLY after a test reads
 ``MBIST_STATUS`` 0x08 alone. The same run had failed on that refusal, which

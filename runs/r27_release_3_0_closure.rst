@@ -1,6 +1,108 @@
 r27: release 3.0 layout closure
 ===============================
 
+This run took the release 3.0 netlist from the overflowing global routes of
+r24 to r26 to a routed layout. The memory test's compare was rebuilt so that
+few of its nets leave the SRAM array, the array of r25 (80 um column gap, 116
+um channels, 43.4 um pin-edge halos) was adopted, and the tie cells, the
+packer's region, the trunk ends and the router's margins were mended on it.
+Every trial ran ``make route ROUTE_STOP=global ROUTE_OVERFLOW_ALLOWED=1`` at
+3 or 4 threads from its own synthesis, on placement draws 1 to 3
+(``PLACE_SEED`` empty, 2 and 3). Overflow is that of the last global route
+before detailed routing, setup the worst ``lclk`` slack at the slow corner
+on that route's parasitics, insertion the flow's ``lclk`` figure after the
+clock tree.
+
+Compare of the memory test
+--------------------------
+
+Run r26 records the pick of the first failing word in a tree (81d78a0) as
+reverted, but the merge that was to revert it (ddbaba0) took the tree from
+both of its parents, so the RTL of r25 and r26 still held it. The compare is
+now built by channel (db59983): each channel keeps the first failing word of
+its own four macros in 32 registers placed with its capture flops, and only
+the eight mismatch flags and the two channel words leave the array. The
+result takes its bits from the channel of the first failing macro. On the
+release 2.1 array this was not enough: all three draws stopped at the first
+global route (GRT-0232), with 219 nets against 174 usable tracks at the
+worst cut of the 60 um column gap. On the array of r25 the same RTL left 6,
+4 and 15 tracks, against 10, 5 and 3,299 with the tree, and no draw
+overflowed the column gap again. The guide counts of draw 1 give 198 nets
+against 231 usable tracks at the worst cut of the gap and 77% of the
+channels' tracks, at the 30% margin of that route.
+
+The new paths then led the timing at global route. From the tag register
+through the expected pattern to the 256 compares and the channel words, draw
+2 read -0.564 ns, and the mismatch flags crossed the array into the results
+in the same clock. The expected pattern is now registered with the tag, the
+flags are registered before they leave the channel, and the results follow
+one clock later (1116bce). A shared pattern register still drove both
+channels (-0.318 ns on draw 1 with the layout changes below), so each
+channel has its own copy of the pattern and read strobe (ef6d64c). The BIST
+enables still last 5,134 clocks.
+
+``make mbist-faults`` gained rows in both channels and rows with two macros
+that fail in the same read, within a channel and across both, where the
+test must report the lower macro and its bits. The faulty model plants
+classes in any macros (``+sram_plant``). Its 15 rows and the fault-free run
+pass on the RTL of ef6d64c, as do the sign-off ``bench`` (17 of 17) and
+``mutants`` (2 of 2, 846 s at three threads).
+
+Array, tie cells and the packer's region
+----------------------------------------
+
+The r25 array left one- and two-track overflows at the array's corners and
+channel mouths in the east band, and the placed check failed on the tie
+cells. Three changes came in (4b21ff9):
+
+* The SRAM tie cells keep their places by their pins through every
+  legalization, and share over 10 um of edge instead of 20. Freed after
+  global placement, the legalizer had moved some up to 18 um along crowded
+  rows, 69.4 um from a pin. The placed check now passes (765 tie cells,
+  farthest load 56.4 um, reach 60 um).
+* The packer's last stage, held below the east band since release 2.0, also
+  reaches 80 um up the east band beside the array. The array of r25 ends 56
+  um lower than that of release 2.1, and the nets from that stage to the lane
+  encoders overflowed the gcells above its region (15 tracks on draw 3, 3
+  with the region raised).
+* Moving the array so that its east edge meets a gcell boundary gave that
+  gcell column all its tracks, and the router filled them (11 tracks on draw
+  1), so the array stays centred.
+
+Global routing margins
+----------------------
+
+With these changes the three draws left 8, 13 and 12 tracks, every marker a
+gcell with free physical tracks beside the array's east and west edges. The
+flow kept 30% of every layer in hand for detailed routing. Metal4 and Metal5
+hold no cell pins, so 15% of them is now kept there (330e0d0), as the kit's
+flow notes suggest for layers above Metal3. The draws then left 1, 0 and 1
+tracks. A full route that still leaves a gcell over capacity now has the
+cells leave it before the next full route, up to the three congestion
+rounds.
+
+=====  ==============================  ===========  =========  =========
+draw   flow                            tracks over  setup ns   insertion
+=====  ==============================  ===========  =========  =========
+1      r25 array, tree pick (r25)      10           -0.216     2.409
+2                                      5            -0.227     2.508
+3                                      3,299        -7.090     2.412
+1      channel words, 30% margin       8            -0.067     2.277
+2                                      13           +0.026     2.384
+3                                      12           +0.271     2.542
+1      15% on Metal4 and Metal5        1            +0.442     2.277
+2                                      0            +0.195     2.384
+3                                      1            +0.277     2.542
+1      and rounds after full routes    0            +0.442     2.277
+2      (330e0d0, adopted)              0            +0.195     2.384
+3                                      7            +0.294     2.542
+=====  ==============================  ===========  =========  =========
+
+Draw 3 does not reach zero: its rounds went from 1 to 7 tracks, at the
+south-east corner of the array (worst 2 tracks at 1,742.4, 345.6 um). It is
+listed as open.
+
+
 Trunk ends of the SRAM leaf nets
 --------------------------------
 
