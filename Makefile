@@ -387,6 +387,11 @@ ir-feed:
 	  signoff run signoff/brg_vcore_feed.toml -D build=$(BUILD_DIR) -D pitch=$$pitch --only ir -j $(THREADS) \
 	    --out build/signoff/feed$$pitch || exit 1; done
 
+# power and static IR drop while the memory self-test runs, from the first test of the wuxga2 run
+.PHONY: bist-power
+bist-power: $(B)/6_final.odb
+	signoff run signoff/brg_vcore_bist.toml -D build=$(BUILD_DIR) --only power,ir -j $(THREADS) --out build/signoff/bist
+
 # small picture of the routed block for the README
 doc/images/brg_vcore.png: $(B)/6_final.odb
 	@mkdir -p doc/images

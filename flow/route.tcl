@@ -111,7 +111,8 @@ for {set round 1} {$round <= $congestion_rounds} {incr round} {
 
 # An incremental route reroutes only the nets that changed, so an overflow that it leaves among the
 # others takes a full route of every net on the cells' new places. A full route that still leaves a
-# gcell over capacity has the cells leave it once more before the next one
+# gcell over capacity has the cells leave it and the gcells around it before the next one, since
+# routes through the gcell need the Metal2 that the pins of its neighbours take as well
 for {set round 0} {$round <= $congestion_rounds} {incr round} {
   set markers [$block findMarkerCategory "Global route"]
   if {$markers eq "NULL" || [$markers getMarkerCount] == 0} {
@@ -121,7 +122,10 @@ for {set round 0} {$round <= $congestion_rounds} {incr round} {
   if {$round > 0} {
     foreach marker [$markers getAllMarkers] {
       set box [$marker getBBox]
-      lappend keep_outs [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set dx [expr {[$box xMax] - [$box xMin]}]
+      set dy [expr {[$box yMax] - [$box yMin]}]
+      lappend keep_outs [odb::dbBlockage_create $block [expr {[$box xMin] - $dx}] [expr {[$box yMin] - $dy}] \
+        [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
     }
     detailed_placement
   }

@@ -20,13 +20,13 @@ set macro_channel 116.0
 set macro_bank_gap 20.0
 set macro_column_gap 80.0
 set macro_halo_x 4.8
-# the channel keeps seven rows of cells in its middle; the rest leaves the SRAM pin edges and their
-# pin access free of cell pins
-set macro_halo_y 43.4
+# the channel keeps nine rows of cells in its middle; the rest leaves the SRAM pin edges and their
+# pin access free of cell pins, and the tie cells beside them within tie_reach of their pins
+set macro_halo_y 39.62
 set tie_cells {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
 # tied SRAM pins that share a tie cell lie within this span of the first, in um; the tie cell stands
 # a halo away from the pins, so the span leaves the rest of tie_reach
-set tie_span 10.0
+set tie_span 20.0
 # every load of a shared tie net lies within this distance of its tie cell once placed, in um
 set tie_reach 60.0
 
