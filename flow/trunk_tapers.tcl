@@ -82,6 +82,18 @@ proc tapered_trunks {} {
   return $found
 }
 
+proc drawn_end {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set keep_outs {}
 for {set round 1} {$round <= $trunk_taper_rounds} {incr round} {
   set found [tapered_trunks]
@@ -94,8 +106,9 @@ for {set round 1} {$round <= $trunk_taper_rounds} {incr round} {
     foreach fault $faults {
       lassign $fault kind layer x0 y0 x1 y1
       puts "  [$net getName] $kind on $layer at [format {%.2f %.2f} [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]"
-      # a long access stays free to reach its pin, so it is only routed again
-      if {$kind ne "taper"} {
+      # a long access stays free to reach its pin, so it is only routed again, and a net whose ends
+      # are drawn again keeps no keep-out, which would bar its own ends from the next drawing
+      if {$kind ne "taper" || [drawn_end $net]} {
         continue
       }
       foreach keep_layer $trunk_layers {
