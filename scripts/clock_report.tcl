@@ -143,11 +143,18 @@ foreach pin $macro_pins {
 # BIST reads; their arrivals must agree within bist_spread_limit
 puts [format "%-28s %9s %11s %11s %9s" macro B_CLK_ns A_BIST_CLK_ns B_BIST_CLK_ns spread_ns]
 set bist_pins 0
+proc pin_net {pin} {
+  set nets [get_nets -of_objects $pin]
+  if {[llength $nets] == 0 || $nets eq "NULL"} {
+    return "no net"
+  }
+  return [get_full_name $nets]
+}
 foreach name $macro_names {
-  set leaf [get_full_name [get_nets -of_objects [get_pins $name/B_CLK]]]
+  set leaf [pin_net [get_pins $name/B_CLK]]
   set times {}
   foreach pin {B_CLK A_BIST_CLK B_BIST_CLK} {
-    set net [get_full_name [get_nets -of_objects [get_pins $name/$pin]]]
+    set net [pin_net [get_pins $name/$pin]]
     if {$net ne $leaf} {
       lappend failed "$name/$pin is on $net, not on the leaf net of its B_CLK ($leaf)"
     }
