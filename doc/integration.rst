@@ -8,8 +8,9 @@ everything from TopMetal2 up is left to the chip.
 
 The outline was fixed at RTL freeze. The die is 1974.72 x 1247.40 um
 (2.463 mm2), with its origin at the lower left corner, and the core is
-1954.56 x 1224.72 um at (10.08, 11.34). The outline, pins, supply straps and
-macro places are the same in every release. The figures of timing, clocks,
+1954.56 x 1224.72 um at (10.08, 11.34). The outline, pins and supply straps
+are the same in every release, and the macro places in every release before
+3.0 (see "Release 3.0"). The figures of timing, clocks,
 scan, supply and power in this chapter belong to the layout of release 2.1
 (commit fe33476) and come from the project's own reports on it and from the
 sign-off run of its ``make signoff`` (run r23), which is named where its
@@ -618,10 +619,10 @@ commit fe33476 (run r23).
 Release 3.0
 -----------
 
-Release 3.0 adds the memory self-test. It is not signed off, and no view of
-it is built: the views of release 2.1 (commit fe33476) are the last valid
-set, and they belong to that release alone. What the chip will see change
-from release 2.1:
+Release 3.0 adds the memory self-test. Its views are built by ``make views``
+from commit 57b662a in the ``make signoff`` of run r28, and they belong to
+that release alone; the views of release 2.1 (commit fe33476) stay valid for
+release 2.1. What the chip sees change from release 2.1:
 
 * ``VERSION`` reads 0x04. MBIST_CTRL to MBIST_BITS (0x33 to 0x3C) are new,
   and STATUS and IRQ_ENABLE bit 6 flag a failed test, so ``sts_irq`` can
@@ -634,14 +635,40 @@ from release 2.1:
 * A test is taken only with the link and DSI sides disabled and no burst
   in progress, so software runs it at start-up or with the display off,
   after an apply with link enable and DSI enable at 0. After every test the
-  rate buffer starts empty, and video after it needs a new apply. The test
-  should not run while other blocks on the same supply run their own memory
-  tests; its power is not yet measured.
-* The ring side's chain holds 815 flops (the placed design of run r24), so
-  the chains and the full scan load change, and the chip's patterns must be
-  generated again once the layout is closed.
-* Port timing, insertion delays, power and IR drop are open until the
-  release 3.0 layout is signed off.
+  rate buffer starts empty, and video after it needs a new apply.
+* While the test runs, the block draws 32.7 mW at the slow corner,
+  averaged from the start write to the read of done in the ``wuxga2`` run,
+  against 28.0 mW for the video workload, and its static IR drop is
+  1.30 mV against 24 mV (``make bist-power``, run r28). About 520 of the
+  window's 5,657 link clocks lie outside the BIST enables, so the test alone
+  draws up to a tenth more. The chip should not start it while other blocks
+  on the same supply run their own memory tests or heavy traffic.
+* The macros moved: the array now has an 80 um column gap and 116 um
+  channels, so the lower left corners of the SRAMs lie at x 244.32 and
+  1026.72 um and y 223.71, 476.68, 633.65 and 886.62 um on the die (run
+  r27). The block's outline, pins and supply straps are unchanged, and its
+  LEF obstructions follow the new array.
+* The scan chains hold 793, 793, 794, 793, 638, 638, 639 and 815 flops
+  (5,903 in all), so the full scan load is 815 shift clocks, and the chip's
+  patterns must be generated again.
+
+==================================  ===============================
+item                                release 3.0
+==================================  ===============================
+registers, all scan flops           5,903
+chain lengths 0 to 7                793 793 794 793 638 638 639 815
+full scan load                      815 shift clocks
+``lclk`` insertion delay, flops     2.177 ns
+``lclk`` insertion delay, SRAMs     1.858 ns (``B_CLK`` and both BIST clock pins)
+``edp_*`` port slack, setup slow    +3.265 ns
+``edp_*`` port slack, hold fast     +0.172 ns
+``ppi_*`` port slack, hold fast     +0.091 ns
+worst endpoint, setup slow (views)  +0.752 ns
+worst endpoint, hold fast (views)   +0.086 ns
+==================================  ===============================
+
+The port figures come from ``make port-slack`` on the layout of run r28, the
+clock figures from its clock report.
 
 All views are built by the Makefile from the repository and the installed
 tools. The README states whether the block is signed off and lists every open

@@ -84,9 +84,17 @@ r25    80 / 116 um array in the    +0.579 ns    --            --     10, 5 and  
        on the trunk ends of SRAM   1)                                routing, draws
        clock nets with three pins                                    1 to 3
 r26    memory test's pick in a     +0.598 ns    --            --     618 and 1,531   --   2.394 mm2
-       tree (reverted), bench      (after the                        (tree), 6
+       tree (stayed, r27), bench   (after the                        (tree), 6
        compile split, CI in        tree)                             (flat) at 80 /
        three sign-off jobs                                           116 um
+r27    compare by channel, 80 /    +0.262 ns    +0.111 ns     --     0, 0 and 0      0    2.394 mm2
+       116 um array, tie cells,    (last GR,                         before
+       packer region, routing      draw 1)                           detailed
+       margins, trunk ends                                           routing, draws
+                                                                     1 to 3
+r28    release 3.0 from one make   +0.796 ns    +0.069 ns     0      0 before        0    2.394 mm2
+       signoff: open, faults       (sign-off)   (sign-off)           detailed
+       unfinished                                                    routing
 =====  ==========================  ===========  ============  =====  ==============  ===  ==========
 
 Releases
@@ -103,6 +111,7 @@ release  commit                                                                 
 1.1      9e6bedd (release 1.0 with the lane polarity ECO)                                ``brg_vcore_eco1`` (r16)  SIGNOFF PASS
 2.0      e64c262 (lane polarity in the RTL, late column reads, new layout)                ``brg_vcore`` (r19)       SIGNOFF PASS
 2.1      fe33476 (area recovery: shared tie cells, 24-byte window, new layout)           ``brg_vcore`` (r23)       SIGNOFF PASS
+3.0      57b662a (memory self-test, wider SRAM array, new layout)                        ``brg_vcore`` (r28)       open
 =======  ==============================================================================  ========================  ============
 
 Records
@@ -144,3 +153,7 @@ Records
   compare, and the stop in the trunk drawing.
 * ``r26_mbist_pick_and_bench_build.rst``: the memory test's pick of the first failing word in a tree
   along the array, which the global route did not favour, the bench built as one process a run, and CI time.
+* ``r27_release_3_0_closure.rst``: the memory test's compare kept by array channel, the adopted array, tie
+  cells, packer region and routing margins over three placement draws, and the trunk ends of SRAM leaf nets
+  with three pins.
+* ``r28_release_3_0.rst``: release 3.0 from one make signoff.

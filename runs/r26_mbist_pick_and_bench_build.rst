@@ -31,8 +31,8 @@ flat (58dc08)  80 / 116    43.4      1     2            6            1728.0, 468
 With the tree, the worst gcells lie in the column gap (x 972 to 1,015 um),
 which the words of both channels climb to reach the result registers in the
 north band. With the flat pick, the same array leaves 6 tracks at the
-array's east edge, as in r24. The tree was reverted (ddbaba0), and the flat
-pick stays.
+array's east edge, as in r24. The tree was to be reverted in ddbaba0, but
+that merge kept it; run r27 found it still in the RTL and replaced it.
 
 Bench build time
 ----------------

@@ -56,10 +56,14 @@ channel mouths in the east band, and the placed check failed on the tie
 cells. Three changes came in (4b21ff9):
 
 * The SRAM tie cells keep their places by their pins through every
-  legalization, and share over 10 um of edge instead of 20. Freed after
-  global placement, the legalizer had moved some up to 18 um along crowded
-  rows, 69.4 um from a pin. The placed check now passes (765 tie cells,
-  farthest load 56.4 um, reach 60 um).
+  legalization. Freed after global placement, the legalizer had moved some
+  up to 18 um along crowded rows, 69.4 um from a pin. Shared over 10 um of
+  edge instead of 20, every load came within reach (56.4 um), but the 688
+  tie cells of the floorplan took the start utilization to 53.03%, over the
+  specification's 53%. The pin-edge halos are therefore one row narrower
+  (39.62 um) and the ties share over 20 um again (ac3e6db): 464 SRAM tie
+  cells at the floorplan, 52.96% start utilization, and the placed check
+  passes with the farthest load 58.6 um from its tie cell.
 * The packer's last stage, held below the east band since release 2.0, also
   reaches 80 um up the east band beside the array. The array of r25 ends 56
   um lower than that of release 2.1, and the nets from that stage to the lane
@@ -98,10 +102,44 @@ draw   flow                            tracks over  setup ns   insertion
 3                                      7            +0.294     2.542
 =====  ==============================  ===========  =========  =========
 
-Draw 3 does not reach zero: its rounds went from 1 to 7 tracks, at the
-south-east corner of the array (worst 2 tracks at 1,742.4, 345.6 um). It is
-listed as open.
+With the narrower halos of ac3e6db the placement draws differ again. The
+rounds after full routes now keep cells out of the gcells around a crowded
+one as well, since the routes through it need the Metal2 that its
+neighbours' pins take. Draw 1 went from 4 gcells to 1, 3 and then 0 in its
+rounds; draws 2 and 3 needed none.
 
+=====  ==============================  ===========  =========  =========
+draw   flow of ac3e6db (adopted)       tracks over  setup ns   insertion
+=====  ==============================  ===========  =========  =========
+1      halos 39.62 um, ties over 20    0            +0.262     2.246
+2      um, wider rounds                0            +0.666     2.462
+3                                      0            +0.245     3.283
+=====  ==============================  ===========  =========  =========
+
+All three draws end with zero overflow before detailed routing. Draw 3
+takes ``lclk`` to 3.283 ns at the clock tree stage, over the 2.7 ns bound,
+as two draws of r25 did, and is listed as open; draw 1 is the adopted
+layout.
+
+Sign-off of a trial layout
+--------------------------
+
+Draw 1 of the 30% margin (8 tracks over, run on with
+``ROUTE_OVERFLOW_ALLOWED=1``) was routed to GDS with its views and put
+through the whole sign-off run on the RTL of ef6d64c, to find what else the
+release 3.0 netlist would fail. Every check passed but ``crossings``, which
+failed the two pointer synchronizers::
+
+   fail synchroniser/u_rb_write.wr_ptr_gray: ... logic between stage 1 (u_rb_read.u_wr_sync.stage[0]) and u_rb_read.u_wr_sync.stage[10] takes u_mbist.hold_seen, u_mbist.state[0], u_mbist.state[1] and 1 more (a clear or an enable goes under gated_by)
+   fail synchroniser/u_rb_read.rel_gray: ... takes u_rb_write.held (a clear or an enable goes under gated_by)
+
+The memory test empties the buffer on both sides after a test, so the link
+side's clear (``hold_seen`` in the fall and release states) and the DSI
+side's hold clear these synchronizers, each in its own clock. Both are now
+named among the synchronizers' gates in ``signoff/brg_vcore.common.toml``
+(07846af), and ``crossings`` passed 17 of 17 on the same layout. The same
+layout gave the first figures of the memory test's power over its run in
+``wuxga2``: 32.5 mW and 1.55 mV (04c80be).
 
 Trunk ends of the SRAM leaf nets
 --------------------------------
