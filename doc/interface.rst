@@ -580,7 +580,7 @@ Order of coinciding requests
 ===========================================================  ================================================================================
 case                                                         outcome
 ===========================================================  ================================================================================
-ring write to a counter and an event in the same clock       counter reads 1 afterwards
+ring write to a counter and an event in the same clock       counter reads the number of events of that clock afterwards (1 or 2)
 counter read in the cycle it increments                      the read returns the value before the increment
 STATUS write of 1 and the flag's event in the same clock     flag stays set
 apply arriving in the clock of a frame start                 the frame starts with the old settings; the new ones load at the next load point

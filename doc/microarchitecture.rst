@@ -81,7 +81,8 @@ Wrapper ports
      input  logic           clk,
      input  logic           rst_n,
      input  logic           scan_en,      // test enable of the counter gates
-     input  logic [N-1:0]   event_pulse,  // one pulse per event
+     input  logic [N-1:0]   event_pulse,  // one pulse per clock with events
+     input  logic [N-1:0]   event_two,    // the pulse stands for two events
      input  logic [N-1:0]   clear,        // one pulse per clear request
      output logic [N*8-1:0] count,        // saturating, counter i in [8i+7:8i]
      input  logic           take,         // pulse: a snapshot is taken, seen bits clear
@@ -90,7 +91,7 @@ Wrapper ports
 ``xing_reset`` catches the far reset asynchronously in a first flop that
 feeds two synchronizing flops, so a pulse of any width is seen and the clear
 that leaves the unit is synchronous to ``clk``. A clear and an event in the
-same clock leave a counter at 1. The frames counter wraps instead of
+same clock leave a counter at the number of events. The frames counter wraps instead of
 saturating; it is given as the last counter of the link bank and the
 ``evt_count`` parameter ``WRAP_LAST`` selects that.
 
@@ -197,6 +198,11 @@ address can then run ahead of the write pointer, and the release pointer
 stops at the write pointer, so the write side never counts unwritten words
 as free.
 
+While the link side's clear is high, ``rb_read`` offers no columns, gives the
+line as done and shows no record head. The packer and the raster therefore
+take nothing in the clear's first clock from flags and records that were
+registered before it, when port B already reads nothing.
+
 .. code-block:: systemverilog
 
    module rec_fifo (
@@ -221,14 +227,16 @@ Unit boundaries
 ``pix_bytes[3:0]`` valid bytes from byte 0, ``line_begin`` (pulse at the start
 of an RGB888 payload) with ``pix_start[2:0]`` and ``pix_stop[3:0]``,
 ``line_end`` (pulse after its last payload byte), ``ev_vss[1:0]``,
-``ev_hss[1:0]``, ``burst_abort`` (pulse when a burst is dropped) and the event
-pulses ``ev_ecc_single``, ``ev_ecc_double``, ``ev_crc_error``.
+``ev_hss[1:0]``, ``burst_abort`` (pulse when a burst is dropped) and the error
+events ``ev_ecc_single[1:0]``, ``ev_ecc_double`` and ``ev_crc_error[1:0]``.
 ``rb_write`` numbers lines from the sync events and gives ``ev_overflow``.
 
 A word can hold two packet headers. ``ev_vss`` and ``ev_hss`` are therefore two
 bits wide, bit 0 for the first header of the word and bit 1 for the second.
-When both headers of a word are corrected, the second ``ev_ecc_single`` pulse
-follows one clock after the first, so the counter sees both. ``line_begin``
+``ev_ecc_single`` and ``ev_crc_error`` give the number of corrected headers
+and of checksum errors in the word, 0 to 2, and the counter adds both in one
+clock. A packet with a checksum spans at least 6 bytes, so no word ends more
+than two checksums. ``line_begin``
 comes with the word that holds the first payload byte of an RGB888 packet, in
 which the line's bytes are ``pix_start`` to ``pix_stop - 1``. ``rb_write``
 queues a record only after it has seen a VSS. The crossing clear also clears
@@ -245,7 +253,8 @@ those 2 clocks. Lane code 3 is taken as four lanes throughout. The raster
 gives ``tu_pack`` one registered ``link_cmd_t`` per clock, which names the
 kind of the clock's symbols (off, TPS1, TPS2, blank, BS, tail, BE or data),
 the step of the tail after BS, the MSA and VB-ID flags, and a row start with
-whether the row has a record.
+whether the row has a record. During the hold, the BS of the held line waits
+until an MSA that the hold has started is sent whole.
 
 ``tu_pack`` gives each ``lane_enc`` one registered word per clock:
 

@@ -260,9 +260,9 @@ module brg_vcore #(
   logic        burst_abort;
   logic        burst_open;
   logic        dsi_bist_hold;
-  logic        ev_ecc_single;
+  logic [1:0]  ev_ecc_single;
   logic        ev_ecc_double;
-  logic        ev_crc_error;
+  logic [1:0]  ev_crc_error;
 
   pkt_parse u_pkt_parse (
     .clk           (dsi_byteclk),
@@ -591,7 +591,8 @@ module brg_vcore #(
     .clk         (dsi_byteclk),
     .rst_n       (rst_dsi_sync_n),
     .scan_en     (scan_en),
-    .event_pulse ({ev_overflow, ev_crc_error, ev_ecc_double, ev_ecc_single}),
+    .event_pulse ({ev_overflow, |ev_crc_error, ev_ecc_double, |ev_ecc_single}),
+    .event_two   ({1'b0, ev_crc_error[1], 1'b0, ev_ecc_single[1]}),
     .clear       (dsi_clear),
     .count       (dsi_count),
     .take        (dsi_snap_take),
@@ -606,6 +607,7 @@ module brg_vcore #(
     .rst_n       (rst_link_sync_n),
     .scan_en     (scan_en),
     .event_pulse ({ev_frame, ev_missing, ev_underflow}),
+    .event_two   (3'b000),
     .clear       (link_clear),
     .count       (link_count),
     .take        (link_snap_take),

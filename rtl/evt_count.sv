@@ -6,6 +6,7 @@ module evt_count #(
   input  logic           rst_n,
   input  logic           scan_en,
   input  logic [N-1:0]   event_pulse,
+  input  logic [N-1:0]   event_two,     // the pulse stands for two events
   input  logic [N-1:0]   clear,
   output logic [N*8-1:0] count,
   input  logic           take,
@@ -14,15 +15,18 @@ module evt_count #(
 
   for (genvar i = 0; i < N; i++) begin : g_counter
     logic [7:0] value;
-    logic       hold;
+    logic [8:0] sum;
+    logic [7:0] next;
     logic       active;
     logic       count_clk;
 
+    assign sum = {1'b0, value} + {7'd0, event_two[i], !event_two[i]};
+
     // the last counter may wrap instead of saturating
     if (WRAP_LAST && i == N - 1) begin : g_wrap
-      assign hold = 1'b0;
+      assign next = sum[7:0];
     end else begin : g_saturate
-      assign hold = &value;
+      assign next = sum[8] ? 8'hFF : sum[7:0];
     end
 
     // a counter moves only on its event or clear; the gate also opens in reset, so
@@ -40,9 +44,9 @@ module evt_count #(
       if (!rst_n) begin
         value <= '0;
       end else if (clear[i]) begin
-        value <= {7'd0, event_pulse[i]};
-      end else if (event_pulse[i] && !hold) begin
-        value <= value + 8'd1;
+        value <= {6'd0, event_pulse[i] & event_two[i], event_pulse[i] & !event_two[i]};
+      end else if (event_pulse[i]) begin
+        value <= next;
       end
     end
 

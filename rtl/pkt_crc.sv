@@ -22,7 +22,7 @@ module pkt_crc (
   input  logic [2:0]  fix1_end,
   input  logic        fix1_last,
 
-  output logic        ev_crc_error
+  output logic [1:0]  ev_crc_error
 );
 
   localparam logic [15:0] SEED = 16'hFFFF;
@@ -94,8 +94,6 @@ module pkt_crc (
   logic        fix1_error_q;
   logic        loop_error;
   logic [1:0]  errors;
-  logic [2:0]  total;
-  logic [1:0]  pending;
 
   // payload bytes of this word, others count as zeros
   logic [7:0] byte_mask;
@@ -194,7 +192,7 @@ module pkt_crc (
 
   assign loop_error = loop_check_q & (result_q != loop_expect_q);
 
-  // two errors can come in one word, the second pulse follows a clock later
+  // a packet with a checksum spans at least 6 bytes, so at most two checksums end in a word
   always_comb begin
     case ({loop_error, fix0_error_q, fix1_error_q})
       3'b000: errors = 2'd0;
@@ -205,21 +203,11 @@ module pkt_crc (
     endcase
   end
 
-  assign total = {1'b0, pending} + {1'b0, errors};
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending <= '0;
-      ev_crc_error <= 1'b0;
+      ev_crc_error <= '0;
     end else begin
-      ev_crc_error <= (total != 3'd0);
-      if (total == 3'd0) begin
-        pending <= 2'd0;
-      end else if (total > 3'd3) begin
-        pending <= 2'd3;
-      end else begin
-        pending <= 2'(total - 3'd1);
-      end
+      ev_crc_error <= errors;
     end
   end
 

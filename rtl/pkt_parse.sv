@@ -27,9 +27,9 @@ module pkt_parse
   output logic        burst_open,     // a burst taken by the DSI enable is being parsed
 
   // error events
-  output logic        ev_ecc_single,
+  output logic [1:0]  ev_ecc_single,   // corrected headers of the word, 0 to 2
   output logic        ev_ecc_double,
-  output logic        ev_crc_error
+  output logic [1:0]  ev_crc_error     // payload checksum errors of the word, 0 to 2
 );
 
   localparam logic [5:0] DT_VSS = 6'h01;
@@ -481,8 +481,6 @@ module pkt_parse
   logic        c_fix1_valid;
   logic [2:0]  c_fix1_end;
   logic        c_fix1_last;
-  logic [1:0]  single_pending;
-  logic [2:0]  single_total;
 
   icg u_out_icg (
     .clk     (clk),
@@ -555,22 +553,11 @@ module pkt_parse
 
   assign pix_data = out_data[63:0];
 
-  // two corrected headers can share a word, the second pulse follows a clock later
-  assign single_total = {1'b0, single_pending} + {1'b0, ecc_single_count};
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      single_pending <= '0;
-      ev_ecc_single <= 1'b0;
+      ev_ecc_single <= '0;
     end else begin
-      ev_ecc_single <= single_total != 3'd0;
-      if (single_total == 3'd0) begin
-        single_pending <= 2'd0;
-      end else if (single_total > 3'd3) begin
-        single_pending <= 2'd3;
-      end else begin
-        single_pending <= 2'(single_total - 3'd1);
-      end
+      ev_ecc_single <= ecc_single_count;
     end
   end
 

@@ -272,7 +272,8 @@ module raster
 
   // symbol plan events
   assign be_evt = (state == ST_RUN) && ev_ok && row_active && !be_done && at_be;
-  assign bs_evt = ev_ok && !bs_done && at_bs && !be_evt;
+  // the held line's BS waits for an MSA that the hold has started
+  assign bs_evt = ev_ok && !bs_done && at_bs && !be_evt && !((state == ST_HOLD) && tail_on && tail_msa);
   assign hold_start = video && (state == ST_HOLD) && msa_due && !tail_on && !bs_evt && !be_evt;
   assign bs_now = bs_evt || hold_start || ((idle_mode || (video && (state == ST_WAIT))) && (idle_cnt == '0));
   assign bs_msa = ((state == ST_RUN) && row_last) || ((state == ST_HOLD) && msa_due);

@@ -174,9 +174,12 @@ module rb_read
     end
   end
 
-  // a read that runs into the next word needs that word written and inside the line
+  // a read that runs into the next word needs that word written and inside the line;
+  // the flags of the clock before a clear would offer columns that port B does not read
   always_comb begin
-    if (ready_two_q) begin
+    if (clr) begin
+      ready_columns = '0;
+    end else if (ready_two_q) begin
       ready_columns = 3'd4;
     end else if (ready_one_q) begin
       ready_columns = 3'd4 - {1'b0, rd_column};
@@ -185,8 +188,8 @@ module rb_read
     end
   end
 
-  assign ready_end = ready_one_q && (words_left == 14'd1);
-  assign line_done = done_q;
+  assign ready_end = ready_one_q && (words_left == 14'd1) && !clr;
+  assign line_done = done_q || clr;
 
   // release pointer, one word a clock and never past the written words
   assign diff_rel_rd = rd_addr - rel_bin;
@@ -308,7 +311,8 @@ module rb_read
     end
   end
 
-  assign rec_head_valid = head_valid_q;
+  // the head read before a clear is gone in its first clock
+  assign rec_head_valid = head_valid_q && !clr;
   assign rec_head = head_q;
   assign rec_head_fill = head_fill_q;
 
