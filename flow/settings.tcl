@@ -112,8 +112,10 @@ set data_slew_target 0.85
 set repair_margin 20
 # rounds in which cells leave the gcells that the last global route leaves over capacity
 set congestion_rounds 3
-# hold slack in ns on the extracted detailed routes
-set routed_hold_margin 0.08
+# hold slack in ns on the extracted detailed routes. The sign-off's fast corner, on its own extraction
+# at min RC, put the gated capture trees of the configuration crossing up to 0.12 ns later than the
+# flow's nominal one, and six scan inputs missed hold by up to 22 ps at a margin of 0.08
+set routed_hold_margin 0.15
 # keep-out on the trunk layers along the long SRAM edges while routing, in um
 set trunk_edge_keep_out 0.56
 # a trunk's via stack stands this far outside an SRAM, in um, clear of that keep-out by the trunk spacing
