@@ -412,13 +412,17 @@ signoff-own: $(B)/6_final.odb
 	  openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl | tee $(B)/reports/clock_report.txt
 	$(PYTHON) scripts/check_trunks.py $(B)/6_final.def | tee $(B)/reports/trunks.txt
 	$(PYTHON) flow/route_overflow.py $(B)/reports/5_route_overflow.tsv
-	$(MAKE) scan-shift fourstate gating-report check-placed bench-meet read-budget gate-equivalence polarity-faults \
+	$(MAKE) -j 1 scan-shift fourstate gating-report check-placed bench-meet read-budget gate-equivalence polarity-faults \
 	  reset-faults mbist-faults mbist-faults-wrong check-overflow-variants clock-report-variants
 
-# the layout, its views and the project's checks, then the sign-off run; SIGNOFF_RECORD=--record renews
-# its figures in runs/signoff.csv
+# the layout and its views, then the project's checks beside the sign-off run, since both only read the
+# routed build; SIGNOFF_RECORD=--record renews the run's figures in runs/signoff.csv
+.PHONY: signoff-run
 SIGNOFF_RECORD ?=
 SIGNOFF_THREADS ?= $(THREADS)
 signoff:
-	$(MAKE) gds views check-views signoff-own
+	$(MAKE) gds views check-views
+	$(MAKE) -j 2 --output-sync=target signoff-own signoff-run
+
+signoff-run: $(B)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/brg_vcore
