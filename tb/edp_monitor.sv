@@ -64,6 +64,8 @@ module edp_monitor (
   bit          resync = 1'b1;
   realtime     resync_after = 0;
   realtime     dsi_reset_at = -1.0e9;
+  int          reset_seq = -1;
+  int          reset_row = 0;
   bit          check_line_timing = 1'b1;
 
   // scoreboard of host frames
@@ -108,6 +110,7 @@ module edp_monitor (
   int          msa_rows_got [4];
   int          msa_lanes [4];
   int          msa_pos [4];
+  int          msa_rows_run [4];
   logic [7:0]  msa_buffer [4][4][9];
   bit          msa_valid [4];
   int          tu_pos [4];
@@ -135,6 +138,15 @@ module edp_monitor (
   int          bs_total [4];
   int          tail_fill_at [4];
   longint      video_bs_at = -1;
+
+  // lane 0 BS sequences, and the BS that each MSA follows
+  int          bs_count = 0;
+  realtime     bs_at = 0.0;
+  realtime     bs_before = 0.0;
+  bit          msa_after_bs = 1'b0;
+  int          msa_count = 0;
+  realtime     msa_bs_at = 0.0;
+  realtime     msa_bs_before = 0.0;
 
   bit          counting = 1'b0;
 
@@ -178,6 +190,8 @@ module edp_monitor (
       previous_enable[lane] = 1'b0;
       symbol_index[lane] = 0;
       msa_rows_got[lane] = 0;
+      msa_rows_run[lane] = 0;
+      msa_lanes[lane] = 1;
       line_open[lane] = 1'b0;
       line_done[lane] = 1'b0;
       for (int mode = 0; mode <= MODE_STREAM; mode++)
@@ -257,14 +271,20 @@ module edp_monitor (
     row_arg[seq % FRAME_SLOTS][active_row] = argument;
   endfunction
 
-  // a dsi reset loses the row in progress and the rest of the frame
+  // a dsi reset empties the buffer: the row in progress keeps only the bytes
+  // read before the clear, and the rest of the frame is zeros. In horizontal
+  // blanking the next row counts as in progress, since its line may have
+  // started and read its first words.
   function automatic void dsi_reset_event();
     dsi_reset_at = $realtime;
     if (in_frame && !frame_gap && frame_seq >= 0) begin
       int v_active = cfg_word(cfg_of_frame, 8'h10);
-      if (line_pending)
-        set_row(frame_seq, row, ROW_ANY, 0);
-      for (int r = row + 1; r < v_active && r < MAX_ROWS; r++)
+      int current = line_pending ? row : row + 1;
+      reset_seq = frame_seq;
+      reset_row = current;
+      if (current < v_active && current < MAX_ROWS)
+        set_row(frame_seq, current, ROW_SOFT, 0);
+      for (int r = current + 1; r < v_active && r < MAX_ROWS; r++)
         set_row(frame_seq, r, ROW_ZERO, 0);
     end
     resync = 1'b1;
@@ -290,6 +310,7 @@ module edp_monitor (
       bs_total[lane] = 0;
       last_idle_bs[lane] = -1;
       msa_rows_got[lane] = 0;
+      msa_rows_run[lane] = 0;
     end
   endfunction
 
@@ -306,6 +327,7 @@ module edp_monitor (
       tps_phase[lane] = -1;
       tps_history[lane] = '0;
       msa_rows_got[lane] = 0;
+      msa_rows_run[lane] = 0;
     end
   endfunction
 
@@ -420,8 +442,6 @@ module edp_monitor (
     end
     mode = int'(row_mode[slot][row]);
     argument = row_arg[slot][row];
-    if (mode == ROW_ZERO && dsi_reset_at > 0 && $realtime - dsi_reset_at < 2000.0)
-      mode = ROW_ANY;
     rows_checked++;
     if (mode == ROW_ANY)
       return;
@@ -467,7 +487,10 @@ module edp_monitor (
         bad++;
       end
     end
-    if (bad > 0)
+    if (bad > 0 && frame_seq == reset_seq && row >= reset_row)
+      fail($sformatf("host frame %0d row %0d after rst_dsi_n: %0d bytes differ, first at byte %0d: got %02x expected %02x; the row in progress may keep only its own bytes, and later rows are zeros until the next frame lock",
+                     frame_seq, row, bad, first_bad, got_first, want_first));
+    else if (bad > 0)
       fail($sformatf("host frame %0d row %0d (%s): %0d bytes differ, first at byte %0d: got %02x expected %02x",
                      frame_seq, row, mode == ROW_ZERO ? "zeros" : "image", bad, first_bad, got_first, want_first));
     else if (mode == ROW_ZERO)
@@ -530,6 +553,11 @@ module edp_monitor (
     end
 
     if (k && (value == K_BS || value == K_SR || value == K_BE)) begin
+      if (s != S_HUNT && s != S_MSA && msa_lanes[lane] > 0 && msa_rows_run[lane] > 0 &&
+          msa_rows_run[lane] < 4 / msa_lanes[lane])
+        fail($sformatf("lane %0d: MSA cut by %s after %0d of its %0d rows", lane, value == K_BE ? "BE" : "BS",
+                       msa_rows_run[lane], 4 / msa_lanes[lane]));
+      msa_rows_run[lane] = 0;
       if (value == K_BE) begin
         if (s != S_BLANK && s != S_HUNT)
           fail($sformatf("lane %0d: BE in state %0d", lane, s));
@@ -539,7 +567,8 @@ module edp_monitor (
         if (s == S_ACTIVE || s == S_FILL || s == S_TAIL)
           lane_line_end(lane, here);
         if (s == S_MSA)
-          fail($sformatf("lane %0d: MSA row cut by BS", lane));
+          fail($sformatf("lane %0d: MSA row cut by BS at its symbol %0d, an MSA row is SS SS, nine bytes and SE",
+                         lane, msa_pos[lane]));
         if (s != S_HUNT)
           lane_bs(lane, here, value == K_SR);
         else if (value == K_SR) begin
@@ -552,6 +581,12 @@ module edp_monitor (
       end
       if (value != K_BE)
         bs_start[lane] = here;
+      if (value != K_BE && lane == 0) begin
+        bs_before = bs_at;
+        bs_at = $realtime;
+        bs_count++;
+        msa_after_bs = 1'b0;
+      end
       seq_from_hunt[lane] = s == S_HUNT;
       seq_kind[lane] = value;
       seq_pos[lane] = 1;
@@ -600,10 +635,17 @@ module edp_monitor (
           int lanes = en[0] + en[1] + en[2] + en[3];
           state[lane] = S_MSA;
           msa_pos[lane] = 1;
-          // rows kept from an MSA on another lane count belong to no frame
-          if (lanes > 0 && (msa_rows_got[lane] >= 4 / lanes || lanes != msa_lanes[lane]))
+          // each MSA starts after its BS; rows kept from an MSA on another
+          // lane count belong to no frame
+          if (lanes > 0 && (msa_rows_got[lane] >= 4 / lanes || lanes != msa_lanes[lane] || msa_rows_run[lane] == 0))
             msa_rows_got[lane] = 0;
           msa_lanes[lane] = lanes;
+          if (lane == 0 && !msa_after_bs) begin
+            msa_after_bs = 1'b1;
+            msa_bs_at = bs_at;
+            msa_bs_before = bs_before;
+            msa_count++;
+          end
         end else if (k)
           fail($sformatf("lane %0d: control %02x in blanking", lane, value));
         else if (known && value != 8'h00)
@@ -623,6 +665,7 @@ module edp_monitor (
             fail($sformatf("lane %0d: MSA row not closed by SE", lane));
           if (msa_rows_got[lane] < 4)
             msa_rows_got[lane]++;
+          msa_rows_run[lane]++;
           if (lane == 0) begin
             msa_seen++;
             msa_in_gap = 1'b1;
@@ -1036,6 +1079,7 @@ module edp_monitor (
           sr_known[lane] = 1'b0;
           tps_phase[lane] = -1;
           tps_history[lane] = '0;
+          msa_rows_run[lane] = 0;
           // a lane that joins a running link starts in step with lane 0
           if (lane > 0 && en[0] && previous_enable[0] && lock_state[0] == 2) begin
             lfsr[lane] = lfsr[0];
