@@ -54,6 +54,7 @@ module brg_vcore_tb;
   localparam logic [7:0] REG_CTRL = 8'h02;
   localparam logic [7:0] REG_APPLY = 8'h03;
   localparam logic [7:0] REG_MISC0 = 8'h1E;
+  localparam logic [7:0] REG_MISC1 = 8'h1F;
   localparam logic [7:0] REG_LANE_POLARITY = 8'h21;
   localparam logic [7:0] REG_ECC_SINGLE = 8'h28;
   localparam logic [7:0] REG_ECC_DOUBLE = 8'h29;
@@ -646,6 +647,24 @@ module brg_vcore_tb;
     end
   endtask
 
+  // a ring write whose request lands at a given time: the ring clock
+  // is stretched once, then the write starts at the edge delay before it
+  task automatic ring_write_timed(logic [7:0] address, logic [7:0] data, realtime toggle_at, realtime delay,
+                                  output bit sent);
+    realtime start = toggle_at - delay;
+    realtime ahead;
+    int      whole;
+    @(posedge rclk);
+    ahead = start - $realtime;
+    sent = ahead >= 2.0 * rclk_period;
+    if (!sent)
+      return;
+    whole = int'($floor(ahead / rclk_period));
+    rclk_stretch = ahead - whole * rclk_period;
+    repeat (whole) @(posedge rclk);
+    ring_write(address, data);
+  endtask
+
   // settings
   task automatic write_settings(int cfg, int ctrl);
     for (int address = 8'h04; address <= 8'h1F; address++)
@@ -967,6 +986,102 @@ module brg_vcore_tb;
       fail($sformatf("%0d SR sequences, expected two or more", monitor.sr_seen));
     check_counters(1'b1);
     mbist_mode_rules();
+
+    // loads in the frame lock hold that the held line's BS would cut
+    hold_delay = -1.0;
+    hold_loads(CFG_ONE_LANE, '{-1, 1, 3, 6, 9, 12});
+    hold_loads(CFG_SMALL_L2, '{2, 5});
+    hold_loads(CFG_SMALL_L4, '{1, 2, 3});
+  endtask
+
+  // With the host stopped the raster holds and repeats its last back porch
+  // line, with a BS every line. A load then sends a BS and the whole MSA at
+  // once, so a load less than one MSA before the held line's next BS is a
+  // hit when no BS cuts the MSA. Each trial aims its APPLY so that the load
+  // falls the given number of link clocks before that BS, with the delay
+  // from the write to the load's BS measured in a first trial (-1). The MSA
+  // must carry the MISC1 written for the trial.
+  realtime hold_delay = -1.0;
+
+  task automatic hold_loads(int cfg, int clocks_ahead [$]);
+    int  lanes = monitor.cfg_lanes(cfg);
+    real line = real'(cfg_word(cfg, 8'h04)) * real'(monitor.cfg_nvid(cfg)) / (4.0 * real'(monitor.cfg_mvid(cfg)));
+    int  msa_clocks = (3 + 12 * 4 / lanes + 3) / 4;
+    int  hits = 0;
+
+    // another lane count starts from a disabled link with one frame
+    if (cfg != monitor.cfg_now) begin
+      int rows = monitor.rows_checked;
+      restart_video(cfg);
+      host_line_clocks = 56;
+      host_frame(cfg);
+      host_line_clocks = 0;
+      wait_rows(rows + cfg_word(cfg, 8'h10), 100_000.0);
+    end
+
+    // the raster reaches its hold within the vertical blanking after the
+    // last row, and an apply from then on loads at once
+    #(real'(cfg_word(cfg, 8'h0C) - cfg_word(cfg, 8'h10) + 1) * line * lclk_period);
+    foreach (clocks_ahead[trial]) begin
+      logic [7:0] misc1 = 8'(8'hC3 + 16 * trial + lanes);
+      realtime    held;
+      realtime    gap;
+      int         msas;
+      int         count;
+      int         lane = 3 % lanes;
+      int         msa_row = 3 / lanes;
+
+      ring_write(REG_MISC1, misc1);
+
+      // a BS of the held line, which no MSA follows
+      do begin
+        count = monitor.bs_count;
+        while (monitor.bs_count == count)
+          @(posedge lclk);
+        held = monitor.bs_at;
+        msas = monitor.msa_count;
+        repeat (3) @(posedge lclk);
+      end while (monitor.msa_count != msas);
+
+      if (clocks_ahead[trial] < 0 || hold_delay < 0.0) begin
+        realtime start;
+        @(posedge rclk);
+        start = $realtime;
+        ring_write(REG_APPLY, 8'h01);
+        while (monitor.msa_count == msas)
+          @(posedge lclk);
+        hold_delay = monitor.msa_bs_at - start;
+      end else begin
+        realtime target = held + (line - clocks_ahead[trial]) * lclk_period;
+        bit      sent = 1'b0;
+        while (!sent) begin
+          ring_write_timed(REG_APPLY, 8'h01, target, hold_delay, sent);
+          target += line * lclk_period;
+        end
+        while (monitor.msa_count == msas)
+          @(posedge lclk);
+      end
+      applies++;
+
+      // link clocks from the held BS before the load's BS
+      gap = (monitor.msa_bs_at - monitor.msa_bs_before) / lclk_period;
+      if (gap > line - msa_clocks && gap < line)
+        hits++;
+      $display("hold load on %0d lanes: BS %0.1f link clocks after the held BS, one MSA %0d clocks, a line %0.1f",
+               lanes, gap, msa_clocks, line);
+      wait_apply(1'b1);
+      count = monitor.bs_count;
+      while (monitor.bs_count == count)
+        @(posedge lclk);
+      if (monitor.msa_buffer[lane][msa_row][7] !== misc1)
+        fail($sformatf("MSA of a load in the hold carries MISC1 %02x, expected the new %02x",
+                       monitor.msa_buffer[lane][msa_row][7], misc1));
+    end
+    $display("hold loads on %0d lanes: %0d of %0d within one MSA before the held BS", lanes, hits, clocks_ahead.size());
+    if (hits == 0)
+      fail($sformatf("no load in the hold on %0d lanes fell within one MSA before the held line's BS", lanes));
+    ring_write(REG_MISC1, 8'(cfg_byte(cfg, REG_MISC1)));
+    apply_settings(1'b1);
   endtask
 
   // header ECC, CRC, early end, virtual channel, skew
@@ -1050,6 +1165,65 @@ module brg_vcore_tb;
 
     sweep_coincidence(0, 0, 9, 12);
     sweep_coincidence(1, 6, 0, 24);
+
+    // two events in one word, short and long bursts, and saturation
+    count_in_one_burst(REG_ECC_SINGLE, 8, 2, 1'b1);
+    count_in_one_burst(REG_ECC_SINGLE, 10, 2, 1'b1);
+    count_in_one_burst(REG_ECC_SINGLE, 16, 1, 1'b1);
+    count_in_one_burst(REG_ECC_SINGLE, 16, 2, 1'b1);
+    count_in_one_burst(REG_ECC_SINGLE, 40, 2, 1'b1);
+    count_in_one_burst(REG_ECC_SINGLE, 254, 2, 1'b1);
+    count_in_one_burst(REG_ECC_SINGLE, 2, 2, 1'b0);
+    count_in_one_burst(REG_ECC_SINGLE, 300, 2, 1'b1);
+    count_in_one_burst(REG_CRC_ERROR, 16, 0, 1'b1);
+    count_in_one_burst(REG_CRC_ERROR, 40, 0, 1'b1);
+    count_in_one_burst(REG_CRC_ERROR, 300, 0, 1'b1);
+  endtask
+
+  // one burst on all four lanes at once, of count packets back to back.
+  // ECC_SINGLE: 4-byte short packets, each with one of its 30 header and ECC
+  // bits inverted (per_word 2), or every other one (per_word 1), on every
+  // virtual channel. CRC_ERROR: null packets with no payload and a wrong
+  // checksum, 6 bytes each. Events in one word must all count, up to 255.
+  task automatic count_in_one_burst(logic [7:0] address, int count, int per_word, bit clear);
+    logic [7:0] start_count;
+    logic [7:0] value;
+    int         expected;
+    string      name = "ECC_SINGLE";
+    string      events = "corrected headers";
+    if (address == REG_CRC_ERROR) begin
+      name = "CRC_ERROR";
+      events = "bad checksums";
+    end
+    random_skew = 1'b0;
+    lane_skew = '{0, 0, 0, 0};
+    lane_lead = '{0, 0, 0, 0};
+    if (clear) begin
+      ring_write(address, 8'h00);
+      #(2000);
+    end
+    ring_read(address, start_count);
+    burst_length = 0;
+    for (int index = 0; index < count; index++) begin
+      if (address == REG_CRC_ERROR) begin
+        put_long_filler(8'h09, host_vc, 0);
+        burst[burst_length - 2] ^= 8'(index % 255 + 1);
+      end else begin
+        int flip = per_word == 2 || index % 2 == 0 ? (7 * index + 3) % 30 : -1;
+        put_header(index % 3 == 2 ? 8'h21 : 8'h02, (host_vc + index) % 4, 0, flip, -1);
+      end
+    end
+    put_short(8'h08, host_vc);
+    send_burst();
+    #(3000);
+    ring_read(address, value);
+    expected = int'(start_count) + (address == REG_CRC_ERROR || per_word == 2 ? count : (count + 1) / 2);
+    if (expected > 255)
+      expected = 255;
+    $display("%s after a burst of %0d: %0d, expected %0d", name, count, value, expected);
+    if (int'(value) != expected)
+      fail($sformatf("%s reads %0d, expected %0d from %0d and a burst of %0d %s: events in one word all count, up to 255",
+                     name, value, expected, start_count, count, events));
   endtask
 
 
@@ -1504,6 +1678,64 @@ module brg_vcore_tb;
     if (which == 2)
       mbist_loaded_enables();
     mbist_reset(which);
+    if (which == 0)
+      dsi_reset_in_row(CFG_ONE_LANE, '{2, 6, 11, 17, 24, 31});
+  endtask
+
+  // video from a disabled link with other settings, as after power-up
+  task automatic restart_video(int cfg);
+    monitor.set_mode(monitor.MODE_OFF);
+    ring_write(REG_CTRL, 8'h00);
+    apply_settings(1'b1);
+    write_settings(cfg, ctrl_of(cfg, 0, 1'b1, 1'b1));
+    monitor.cfg_now = cfg;
+    monitor.cfg_next = -1;
+    monitor.link_reset_event();
+    monitor.set_mode(monitor.MODE_STREAM);
+    apply_settings(1'b1);
+    monitor.resync = 1'b1;
+    monitor.resync_after = $realtime;
+  endtask
+
+  // rst_dsi_n for 6 byte clocks in row 1 of a frame, the given number of link
+  // clocks after its BE and before half of its active period; the monitor
+  // takes the rest of that row as zeros or its own bytes, the later rows as
+  // zeros, and the next frame exact
+  bit row_reset_host_stop = 1'b0;
+
+  task automatic dsi_reset_in_row(int cfg, int after_be [$]);
+    int rows;
+    row_reset_host_stop = 1'b0;
+    restart_video(cfg);
+    fork
+      while (!row_reset_host_stop)
+        host_frame(cfg);
+    join_none
+
+    foreach (after_be[trial]) begin
+      int frames = monitor.frames_seen;
+      while (!(monitor.frames_seen > frames && monitor.row == 1 && monitor.line_pending))
+        @(posedge lclk);
+      repeat (after_be[trial]) @(posedge lclk);
+      @(posedge dsi_byteclk);
+      #(dsi_period / 2.0);
+      monitor.dsi_reset_event();
+      rst_dsi_n = 1'b0;
+      repeat (6) @(posedge dsi_byteclk);
+      #(dsi_period / 2.0);
+      rst_dsi_n = 1'b1;
+      monitor.resync_after = $realtime;
+    end
+
+    // the frame after the last reset is whole
+    wait_frame_start(100_000.0);
+    rows = monitor.rows_exact;
+    wait_frame_start(100_000.0);
+    if (monitor.rows_exact - rows != cfg_word(cfg, 8'h10))
+      fail($sformatf("%0d exact rows in the frame after rst_dsi_n, expected %0d", monitor.rows_exact - rows,
+                     cfg_word(cfg, 8'h10)));
+    row_reset_host_stop = 1'b1;
+    wait (host_busy == 1'b0);
   endtask
 
   // the byte clock stops over the release until the ring side has applied its
@@ -1887,24 +2119,6 @@ module brg_vcore_tb;
       frame_monitor_index.push_back(monitor.frames_seen);
     end
   end
-
-  // a ring write whose request toggle lands at a given time: the ring clock
-  // is stretched once, then the write starts at the edge delay before it
-  task automatic ring_write_timed(logic [7:0] address, logic [7:0] data, realtime toggle_at, realtime delay,
-                                  output bit sent);
-    realtime start = toggle_at - delay;
-    realtime ahead;
-    int      whole;
-    @(posedge rclk);
-    ahead = start - $realtime;
-    sent = ahead >= 2.0 * rclk_period;
-    if (!sent)
-      return;
-    whole = int'($floor(ahead / rclk_period));
-    rclk_stretch = ahead - whole * rclk_period;
-    repeat (whole) @(posedge rclk);
-    ring_write(address, data);
-  endtask
 
   // apply in the clock of a frame start: frame m starts with the old
   // settings, and the MSA ahead of frame m + 1 carries the new ones
