@@ -38,10 +38,15 @@ their periods, and it decodes, descrambles and checks the lanes. The
 monitor takes the phase of TPS2 from K28.5 D11.6 K28.5 D11.6 alone, so a
 pattern that starts at any of its symbols is checked. Each row on
 the link is compared with the expected row: exact, all zeros (a missing or
-underflowed row) or a stated exception. At the end of each run it reads every
-counter and STATUS over the ring and compares them, and the status pins, with
-what the run caused. A run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a
-watchdog ends a run that hangs.
+underflowed row) or a stated exception. After ``rst_dsi_n`` the row in
+progress may carry only zeros or its own bytes at their own places, and every
+later row of the frame must be zeros. When the reset falls in horizontal
+blanking, the next row counts as the row in progress, because its line may
+have started. Every MSA must be whole on each lane in use (SS SS, nine bytes
+and SE, in each of its 4 / L rows) before the next BS or BE. At the end of
+each run it reads every counter and STATUS over the ring and compares them,
+and the status pins, with what the run caused. A run ends with ``BENCH
+PASS`` or ``BENCH FAIL``, and a watchdog ends a run that hangs.
 
 The bench has at most 12 runs, which together must take under 40 seconds,
 and it does not override parameters. Each run is selected by
@@ -69,19 +74,33 @@ e59affe, where single runs took 0.7 s (``polarity``) to 2.3 s (``flow``).
        watermark and buffer occupancy".
      - Rows exact. Prints ``wuxga2_underflows``.
    * - ``one_lane``
-     - One lane, a 640-pixel format, with all four MSA rows on lane 0.
+     - One lane, a 640-pixel format, with all four MSA rows on lane 0. At the
+       end, with the host stopped and the raster in its frame lock hold,
+       loads of a new ``MISC1`` aimed at 1, 3, 6, 9 and 12 link clocks
+       before the held line's BS, where one MSA lasts 13 clocks. The same
+       follows on two and four lanes (64-pixel formats after one frame, 7 and
+       4 clocks), aimed at 2 and 5 and at 1, 2 and 3 clocks. A first load
+       measures the delay from the APPLY write to its BS, and each later
+       write is aimed by stretching one low phase of ``rclk``.
      - Rows exact, MSA order, unused lanes send D10.2 with ``edp_en_lN``
-       low.
+       low. Every MSA of a load whole and carrying the new ``MISC1``. The run
+       prints how many loads on each lane count fell within one MSA before
+       the held line's BS, and fails if none did.
    * - ``errors``
      - ECC single and double errors, a CRC error, an early end of
        transmission in mid-frame, a packet on another virtual channel, lane
        skew of up to 3 byte clocks, and a lost first line of a frame. Pixel
        headers at several offsets of a word, one of them right after a
        checked payload whose last byte is byte 0 of a word, so that the next
-       payload starts in the word where the checksum before it ends.
+       payload starts in the word where the checksum before it ends. At the
+       end, bursts on four lanes without skew: 8 to 300 short packets back to
+       back, two headers in each word, each header with one of its 24 header
+       and 6 ECC bits inverted, one burst with every other header corrected,
+       and 16 to 300 null packets with no payload and a wrong checksum.
      - The line after a damaged one is exact, rows without a record are zeros,
        and ``ECC_SINGLE``, ``ECC_DOUBLE``, ``CRC_ERROR`` and ``MISSING``
-       count exactly.
+       count exactly. Each burst adds its number of corrected headers or bad
+       checksums to ``ECC_SINGLE`` or ``CRC_ERROR``, up to 255.
    * - ``flow``
      - A raster slower than the host (overflow), and a raster that reads
        ahead of the host with a low watermark (underflow). Then two lanes at
@@ -112,11 +131,16 @@ e59affe, where single runs took 0.7 s (``polarity``) to 2.3 s (``flow``).
        Gray bits change, and as a 1 ns pulse. The reset ends in the first
        clock of a VSS burst whose header carries a corrected error. Then two
        releases with the byte clock stopped, each followed by one burst
-       (see "DSI reset release").
+       (see "DSI reset release"). At the end, one-lane video in which
+       ``rst_dsi_n`` is asserted between two byte clock edges and held for 6
+       byte clocks in row 1 of six frames, 2, 6, 11, 17, 24 and 31 link
+       clocks after its BE, in the first half of its 64-clock active period.
      - The outcome of *Interface of brg_vcore*, "Resets": no false apply,
        count or frame start, and exact rows from the next frame lock on. The
        VSS burst is neither taken nor counted. The first burst taken after
-       the release is the one from byte clock 36.
+       the release is the one from byte clock 36. In the one-lane frames the
+       rest of the row holds zeros or its own bytes, the later rows zeros,
+       and the frame after the last reset is exact.
    * - ``rst_link``
      - ``rst_link_n`` alone in the same ways.
      - D10.2 with the enables low during the reset, settings applied again
