@@ -177,6 +177,16 @@ e59affe, where single runs took 0.7 s (``polarity``) to 2.3 s (``flow``).
        0, and every word in the polarity loaded at its load point (see
        "Polarity run").
 
+Three runs also have faulty designs that they must fail on, each a patch of
+the RTL in ``tests/cases``. ``make count-faults`` runs ``errors`` on the
+counters that take one event a clock and keep the rest in a backlog of at
+most three (``count_faults``). ``make reset-faults`` runs ``rst_dsi`` on the
+DSI reset synchronizer bypassed in test mode and on ``rb_read`` offering, in
+the first clock of the link side's clear, the columns and the record head
+registered before it (``reset_faults``). ``make hold-faults`` runs
+``one_lane`` on a raster whose held line's BS does not wait for an MSA of the
+hold (``hold_faults``). Each also runs the RTL, which must pass.
+
 Figures and goals
 -----------------
 

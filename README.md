@@ -273,12 +273,12 @@ PDK under `$PDK_ROOT`.
 | `make ci` | the test command (9 minutes, 562 s, alone on the machine in a clean clone of 1dc3b98, against an aim of 20 minutes; the mutants job is the longest, 560 s, beside the bench at 347 s and the coverage at 380 s, run r26): the sign-off command's lock, design and bench, its mutants and its coverage as three runs of their own, beside the flow through detailed placement, the floorplan, scan and pin-order checks and their faulty variants, the gating report and its faulty copies, the early constraint check on the placed design, and the equivalence proof of the placed netlist |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow up to that stage, in `build/brg_vcore` |
 | `make views`, `make check-views` | the hand-off views in `build/brg_vcore/views` and their read-back check with its broken copies |
-| `make signoff` | the layout, its views and the project's own checks (clock report, trunks, scan shift, four-state run, gating report, floorplan and scan targets, pin order, the meet run, the read budget, the gate equivalence, the polarity and DSI reset faulty designs, the memory test's fault runs, the clock report's faulty copies), then the sign-off run; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
+| `make signoff` | the layout, its views and the project's own checks (clock report, trunks, scan shift, four-state run, gating report, floorplan and scan targets, pin order, the meet run, the read budget, the gate equivalence, the faulty designs of the polarity, DSI reset, error count and frame lock hold runs, the memory test's fault runs, the clock report's faulty copies) beside the sign-off run; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make bist-power` | power and static IR drop of the routed block over the first memory test of the `wuxga2` run |
 | `make port-slack` | slack of every port group against its budget and the PHY views, at the slow, typical and fast corners |
 | `make ir-feed` | static IR drop of a routed build with the chip's TopMetal2 straps every 400 and 800 um |
 | `make full-frame`, `make bench-meet`, `make read-budget`, `make gate-equivalence` | one whole 1920x1200 frame at 60 Hz on two lanes; the requests that meet in one clock; link clocks from each buffer read address to the first byte of it on the lanes; the gated units against their ungated forms, with `tu_pack` (at `STAGE_BYTES`, by default the RTL's) and `pkt_parse` against its `loop_keep` mutant as bounded attempts |
-| `make polarity-faults`, `make reset-faults` | the `polarity` and `rst_dsi` runs against their faulty designs |
+| `make polarity-faults`, `make reset-faults`, `make count-faults`, `make hold-faults` | the `polarity`, `rst_dsi`, `errors` and `one_lane` runs against their faulty designs |
 | `make mbist-faults`, `make mbist-faults-wrong` | the memory test against each fault class of the project's faulty macro model, checked against `tests/cases/sram_faults/expected.txt`, with the BIST enable length counted; and the same run against a wrong expectation, which must fail |
 | `tests/regress/run_stage_bytes.sh` | the `one_lane`, `fill`, `workload`, `wuxga2` and `window` runs at `STAGE_BYTES` 24, 32 and 48 |
 
