@@ -9,12 +9,13 @@ everything from TopMetal2 up is left to the chip.
 The outline was fixed at RTL freeze. The die is 1974.72 x 1247.40 um
 (2.463 mm2), with its origin at the lower left corner, and the core is
 1954.56 x 1224.72 um at (10.08, 11.34). The outline, pins and supply straps
-are the same in every release, and the macro places in every release before
-3.0 (see "Release 3.0"). The figures of timing, clocks,
-scan, supply and power in this chapter belong to the layout of release 2.1
-(commit fe33476) and come from the project's own reports on it and from the
-sign-off run of its ``make signoff`` (run r23), which is named where its
-figures are given. Figures of earlier releases are marked as such.
+are the same in every release. The macro places are the same in every
+release before 3.0, and again in releases 3.0 and 3.1. The figures of
+timing, clocks, scan, supply and power in this chapter belong to the layout
+of release 2.1 (commit fe33476) and come from the project's own reports on
+it and from the sign-off run of its ``make signoff`` (run r23), which is
+named where its figures are given, except in "Release 3.0" and "Release
+3.1", which give the figures of those releases.
 
 Pins and sides
 --------------
@@ -669,6 +670,47 @@ worst endpoint, hold fast (views)   +0.086 ns
 
 The port figures come from ``make port-slack`` on the layout of run r28, the
 clock figures from its clock report.
+
+Release 3.1
+-----------
+
+Release 3.1 mends three faults of release 3.0 in the RTL and is laid out
+again. Its views are built by ``make views`` from commit a744552 in the
+``make signoff`` of run r29. What the chip sees change from release 3.0:
+
+* ``ECC_SINGLE`` and ``CRC_ERROR`` count both events of an 8-byte word in
+  every such word. In release 3.0 a run of words with two events lost one
+  event a word from the fourth on.
+* After ``rst_dsi_n`` the rest of the row in progress carries zeros or its
+  own bytes. In release 3.0 it could carry bytes sent earlier.
+* A load during the frame lock hold sends its MSA whole. In release 3.0 the
+  held line's BS could cut it.
+* Outline, pins, pin order, supply straps, macro places, registers and
+  ``VERSION`` (0x04) are those of release 3.0. The scan chains hold 793, 793,
+  794, 793, 638, 638, 637 and 815 flops (5,901 in all), so the chip's
+  patterns must be generated again.
+
+==================================  ===============================
+item                                release 3.1
+==================================  ===============================
+registers, all scan flops           5,901
+chain lengths 0 to 7                793 793 794 793 638 638 637 815
+full scan load                      815 shift clocks
+``lclk`` insertion delay, flops     2.332 ns
+``lclk`` insertion delay, SRAMs     1.844 ns (``B_CLK`` and both BIST clock pins)
+``dsi_byteclk`` insertion, flops    1.581 ns
+``edp_*`` port slack, setup slow    +2.946 ns
+``edp_*`` port slack, hold fast     +0.241 ns
+``ppi_*`` port slack, hold fast     +0.175 ns
+worst endpoint, setup slow (views)  +0.909 ns
+worst endpoint, hold fast (views)   +0.146 ns
+power, workload, slow corner        28.0 mW
+power over the memory test          32.3 mW, static IR drop 1.56 mV
+==================================  ===============================
+
+The port figures come from ``make port-slack`` on the layout of run r29, the
+clock figures from its clock report, and the power figures from its sign-off
+run and ``make bist-power``.
 
 All views are built by the Makefile from the repository and the installed
 tools. The README states whether the block is signed off and lists every open

@@ -326,14 +326,13 @@ Results
 ^^^^^^^
 
 The sign-off command's ``bench``, ``coverage`` and ``mutants`` checks ran on
-commit 16bd5a1 in the ``make ci`` of a clean clone (run r26). All twelve runs
-of ``design.json`` pass in 34.8 s of simulation together (``rtl_simulation_s``,
-against 18 s for release 2.1 and the bound of 40 s), ``wuxga2`` prints
+commit a744552 in the ``make signoff`` of a clean clone (run r29). All twelve
+runs of ``design.json`` pass in 18.3 s of simulation together
+(``rtl_simulation_s``, against the bound of 40 s), ``wuxga2`` prints
 ``FIGURE mbist_cycles 5657``, and the throughput and underflow figures are
-those of release 2.1. Coverage is 97.4% of lines and 95.3% of branches, and
+those of release 2.1. Coverage is 97.2% of lines and 95.5% of branches, and
 the benches catch 30 of 30 mutants over all modules and 20 of 20 in control
-logic, six of them in the memory test (``mbist``, its start handshake, the
-BIST enables in ``rb_mem`` and the test's part of ``ring_node``).
+logic.
 
 ``make mbist-faults`` passes on the RTL of commit 698beaa, and with its
 fifteen rows on that of commit ef6d64c: every BIST enable
@@ -350,9 +349,9 @@ r26), passed all nine fault entries: each of the seven classes fails the
 ``bench`` check, and the stuck cell and the decoder fault fail ``gatesim`` on
 the synthesized netlist, from three random starts and from all ones, with
 the memory test reporting macro 6 and the first failure of ``expected.txt``.
-Its clean ``gatesim`` passed 12 of its 13 items; the last needs the routed
-netlist, which release 3.0 does not have yet, so gate level of the final
-netlist has not run.
+In the ``make signoff`` of run r29 (release 3.1) it passed all nine again
+(2,415 s), with ``gatesim`` passing every run on the synthesized and the
+final netlist.
 
 The bench accepts done and fail together with busy once the march can have
 ended, because the interface sets done when the test ends and keeps busy
@@ -675,6 +674,12 @@ sign-off run on the same machine stopped ``tu_pack`` undecided at the bound
 (1,203 s in all), with every other result as in the table. The proof at 24
 bytes therefore stands on the one run of the table, whose 933 s lie close to
 the bound, and the check does not prove it on each run.
+
+On release 3.1, whose ``evt_count`` adds up to two events in a clock, the
+``make signoff`` of run r29 proved ``tu_pack`` at 24 bytes in 694 s (frame
+40) beside the sign-off run, and both ``evt_count`` proofs in 1 s or less
+(frames 17 and 18), with every faulty copy refuted; the ``loop_keep`` attempt
+stayed undecided at 1,201 s.
 
 ====================================  =========  ======  ==========  ==============================
 job                                   method     frames  time        result

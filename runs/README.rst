@@ -95,6 +95,10 @@ r27    compare by channel, 80 /    +0.262 ns    +0.111 ns     --     0, 0 and 0 
 r28    release 3.0 from one make   +0.796 ns    +0.069 ns     0      0 before        0    2.394 mm2
        signoff: open, faults       (sign-off)   (sign-off)           detailed
        unfinished                                                    routing
+r29    release 3.1, three RTL      +0.887 ns    +0.053 ns     0      0 before        0    2.394 mm2
+       faults mended, draw 2,      (sign-off)   (sign-off)           detailed
+       one make signoff: SIGNOFF                                     routing (4 on
+       PASS                                                          draw 1)
 =====  ==========================  ===========  ============  =====  ==============  ===  ==========
 
 Releases
@@ -112,6 +116,7 @@ release  commit                                                                 
 2.0      e64c262 (lane polarity in the RTL, late column reads, new layout)                ``brg_vcore`` (r19)       SIGNOFF PASS
 2.1      fe33476 (area recovery: shared tie cells, 24-byte window, new layout)           ``brg_vcore`` (r23)       SIGNOFF PASS
 3.0      57b662a (memory self-test, wider SRAM array, new layout)                        ``brg_vcore`` (r28)       open
+3.1      a744552 (release 3.0 with three RTL faults mended, new layout)                  ``brg_vcore`` (r29)       SIGNOFF PASS
 =======  ==============================================================================  ========================  ============
 
 Records
@@ -157,3 +162,6 @@ Records
   cells, packer region and routing margins over three placement draws, and the trunk ends of SRAM leaf nets
   with three pins.
 * ``r28_release_3_0.rst``: release 3.0 from one make signoff.
+* ``r29_release_3_1.rst``: release 3.1, the error counts, the rows after ``rst_dsi_n`` and the MSA in the
+  hold mended, laid out on placement draw 2 with a routed hold margin of 0.15 ns, signed off from one
+  clean ``make signoff``.

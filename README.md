@@ -11,15 +11,26 @@ one flat level, closed under long-life rules: a 6% aging derate on late cell
 delays on top of 5% OCV, 0.5 ns clock and 1.0 ns data transitions, and clock
 trunks on Metal4 and Metal5 at double width.
 
-Release 3.0 is this tree. It adds a memory self-test of the eight SRAMs
+Release 3.1 is this tree. It is release 3.0 with three faults of the RTL
+mended: `ECC_SINGLE` and `CRC_ERROR` count both events of an 8-byte word
+however many such words follow, the rest of a row after `rst_dsi_n` carries
+zeros or its own bytes only, and a load during the frame lock hold sends its
+MSA whole before the held line's BS. Function, register map (`VERSION`
+0x04), outline, pins and macro places are those of release 3.0. Its layout,
+views, project checks and sign-off run come from one `make signoff` in a
+clean clone of a744552, which ends in **SIGNOFF PASS** (run r29).
+
+Release 3.0 is commit 57b662a. It adds a memory self-test of the eight SRAMs
 through their own BIST ports, at the link clock, started and read over the
-register ring (register map `VERSION` 0x04): March C- over all 256 words
-with the solid and the checkerboard backgrounds, 5,134 link clocks (38.0 us)
-of BIST enable, with the pass or fail of each macro and the first failing
-macro, address, background and bits (*Interface of brg_vcore*, "Memory
-self-test"). The SRAM array is wider than in release 2.1 (an 80 um column
-gap and 116 um channels), and the test keeps the first failing word of each
-channel of the array in registers of that channel. Its layout, views and project checks come from one `make signoff` in a clean clone of 57b662a (run r28), and every check of its sign-off run that had ended passed; the `faults` check (with the gate-level runs of the final netlist) and the `record` check had not ended when this was written, so release 3.0 is not yet signed off. `make signoff` stopped in the project's checks at the clock report's faulty copies, whose check crashed on an SRAM clock pin with no net; after its fix (c1e9178, a script that neither the layout nor the sign-off run reads) the variant check and the sign-off run ran in the same clone as commands of their own (run r28).
+register ring: March C- over all 256 words with the solid and the
+checkerboard backgrounds, 5,134 link clocks (38.0 us) of BIST enable, with the
+pass or fail of each macro and the first failing macro, address, background
+and bits (*Interface of brg_vcore*, "Memory self-test"). The SRAM array is
+wider than in release 2.1 (an 80 um column gap and 116 um channels), and the
+test keeps the first failing word of each channel of the array in registers
+of that channel. Release 3.0 is not signed off: in its `make signoff` (run
+r28) every sign-off check that ended passed, and the `faults` and `record`
+checks had not ended when the run had to stop.
 
 Release 2.1 is commit fe33476. It has the
 function, register map, outline, pins, pin order and macro placement of
@@ -31,7 +42,7 @@ that swaps its P and N wires, and reads each buffer column as late as the
 symbols that need it allow, so that every column leaves on the lanes within
 8 link clocks of its read address.
 
-The picture is the routed release 3.0 block (run r28).
+The picture is the routed release 3.1 block (run r29).
 
 ![Routed brg_vcore](doc/images/brg_vcore.png)
 
@@ -45,12 +56,20 @@ The picture is the routed release 3.0 block (run r28).
 | 2.0 | e64c262 | `brg_vcore` (run r19) | SIGNOFF PASS |
 | 2.1 | fe33476 | `brg_vcore` (run r23) | SIGNOFF PASS |
 | 3.0 | 57b662a | `brg_vcore` (run r28) | not signed off: every ended check passed, `faults` and `record` unfinished |
+| 3.1 | a744552 | `brg_vcore` (run r29) | SIGNOFF PASS |
 
-Release 3.0 comes from one `make signoff THREADS=4 SIGNOFF_THREADS=10
-SIGNOFF_RECORD=--record` in a clean clone of 57b662a (run r28): the layout,
-its views and their read-back check, the project's own checks and the
-sign-off run. Synthesis and layout took 5 minutes, the views 2, the project's checks 64 (40 of them the two bounded proofs), and the sign-off run had not ended after 70 minutes. `make signoff` stopped in the project's checks at the clock report's faulty copies, whose check crashed on an SRAM clock pin with no net; after its fix (c1e9178, a script that neither the layout nor the sign-off run reads) the variant check and the sign-off run ran in the same clone as commands of their own (run r28). The commits after 57b662a change the clock report
-script (c1e9178), documents, run records and the picture.
+Release 3.1 comes from one `make signoff THREADS=4 SIGNOFF_THREADS=10
+SIGNOFF_RECORD=--record` in a clean clone of a744552 (run r29): the layout,
+its views and their read-back check, then the project's own checks beside the
+sign-off run. It took 65 minutes. The commits after a744552 change documents,
+run records, the sign-off record and the pictures.
+
+Release 3.0 comes from the `make signoff` of a clean clone of 57b662a (run
+r28). It stopped in the project's checks at the clock report's faulty copies,
+whose check crashed on an SRAM clock pin with no net; after the fix
+(c1e9178, a script that neither the layout nor the sign-off run reads) the
+variant check and the sign-off run ran in the same clone as commands of their
+own, and the sign-off run had not ended when the work stopped.
 
 Release 2.1 comes from one `make signoff THREADS=8 SIGNOFF_THREADS=7` in a
 clean clone of fe33476: the layout, its views and their read-back check,
@@ -64,7 +83,7 @@ changed up to a8b01a1; the commits after it are release 3.0.
 
 Each release is built from its own commit in a clean clone with
 `git checkout COMMIT` and `make signoff THREADS=8 SIGNOFF_THREADS=7`
-(release 3.0 was built with `THREADS=4`).
+(releases 3.0 and 3.1 were built with `THREADS=4 SIGNOFF_THREADS=10`).
 Release 2.1 is commit fe33476 and release 2.0 commit e64c262, each with its
 own sign-off configuration.
 Releases 1.0 and 1.1 are built from commit 616eaac, the last commit that
@@ -76,60 +95,81 @@ commit). The releases are also listed in [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
-Release 2.1 figures come from the sign-off run `brg_vcore` of r23 (all modes
+Release 3.1 figures come from the sign-off run `brg_vcore` of r29 (all modes
 and corners, recorded in `runs/signoff.csv`), or from the project's own
 scripts on the same layout in the same `make signoff`, unless the row names
-another run. Release 2.0 figures are those of r19. Release 3.0 figures come
-from the `make ci` of a clean clone of 16bd5a1 (the sign-off command's
-`bench`, `coverage` and `mutants` checks, run r26) and from the flow's own
-reports of the placed design, and every figure that needs a routed layout is
-open. `STAGE_BYTES` is 24 in
-release 2.1 and 48 in release 2.0.
+another run. Release 3.0 figures are those of r28 and release 2.1 figures
+those of r23. `STAGE_BYTES` is 24 in all three.
 
-| target | specification | release 2.0 (r19) | release 2.1 (r23) | release 3.0 | source |
+| target | specification | release 2.1 (r23) | release 3.0 (r28) | release 3.1 (r29) | source |
 | --- | --- | --- | --- | --- | --- |
-| setup, func mode, slow / typical / fast | slack >= 0 with aging and OCV derates | +0.831 / +2.946 / +3.392 ns | +0.587 / +2.917 / +3.400 ns | +0.796 / +2.951 / +3.418 ns | sign-off `slack` |
-| hold, func mode, slow / typical / fast | slack >= 0, no aging credit | +0.274 / +0.143 / +0.058 ns | +0.291 / +0.138 / +0.054 ns | +0.322 / +0.177 / +0.069 ns | sign-off `slack` |
-| setup, shift mode, slow / typical / fast | slack >= 0 | +3.078 / +4.737 / +5.692 ns | +2.762 / +4.552 / +5.565 ns | +2.636 / +4.493 / +5.543 ns | sign-off `slack` |
-| hold, shift mode, slow / typical / fast | slack >= 0 | +0.274 / +0.143 / +0.058 ns | +0.291 / +0.138 / +0.054 ns | +0.322 / +0.177 / +0.078 ns | sign-off `slack` |
+| setup, func mode, slow / typical / fast | slack >= 0 with aging and OCV derates | +0.587 / +2.917 / +3.400 ns | +0.796 / +2.951 / +3.418 ns | +0.887 / +2.952 / +3.415 ns | sign-off `slack` |
+| hold, func mode, slow / typical / fast | slack >= 0, no aging credit | +0.291 / +0.138 / +0.054 ns | +0.322 / +0.177 / +0.069 ns | +0.431 / +0.192 / +0.053 ns | sign-off `slack` |
+| setup, shift mode, slow / typical / fast | slack >= 0 | +2.762 / +4.552 / +5.565 ns | +2.636 / +4.493 / +5.543 ns | +3.063 / +4.714 / +5.663 ns | sign-off `slack` |
+| hold, shift mode, slow / typical / fast | slack >= 0 | +0.291 / +0.138 / +0.054 ns | +0.322 / +0.177 / +0.078 ns | +0.431 / +0.192 / +0.053 ns | sign-off `slack` |
 | clocks | lclk 135 MHz, dsi_byteclk 75 MHz, rclk 25 MHz | met at 7.407, 13.333 and 40.0 ns | met at 7.407, 13.333 and 40.0 ns | met at 7.407, 13.333 and 40.0 ns | sign-off `sdc`, `slack` |
-| I/O budgets | eDP out 3.0 ns, DSI in 5.3 ns, ring 20 ns | met; `edp_*` setup +3.348 ns, `ppi_*` hold +0.221 ns (fast) | met; `edp_*` setup +2.745 ns, `ppi_*` hold +0.119 ns (fast) | met; `edp_*` setup +3.265 ns, `ppi_*` hold +0.091 ns (fast) | sign-off `constrained`; `make port-slack` at three corners |
-| insertion delay, lclk, max (slow) | <= 2.7 ns to flops and both SRAM clock pins | 1.970 ns to flops, 1.609 ns to `B_CLK` | 2.297 ns to flops, 2.019 ns to `B_CLK` | 2.177 ns to flops, 1.858 ns to `B_CLK`, both BIST clock pins of every SRAM within 1 ps of it | `scripts/clock_report.tcl` |
-| insertion delay, dsi_byteclk, max (slow) | <= 2.7 ns | 1.520 ns to flops, 1.381 ns to `A_CLK` | 1.836 ns to flops, 1.715 ns to `A_CLK` | 1.606 ns to flops, 1.534 ns to `A_CLK` | `scripts/clock_report.tcl` |
-| clock-pin slew, typical | <= 150 ps | 98.6 ps (sign-off 100.9 ps) | 64.2 ps (sign-off 62.7 ps) | 52.5 ps (sign-off sign-off `clocks` passed) | `scripts/clock_report.tcl`; sign-off `clocks` |
+| I/O budgets | eDP out 3.0 ns, DSI in 5.3 ns, ring 20 ns | met; `edp_*` setup +2.745 ns, `ppi_*` hold +0.119 ns (fast) | met; `edp_*` setup +3.265 ns, `ppi_*` hold +0.091 ns (fast) | met; `edp_*` setup +2.946 ns, `ppi_*` hold +0.175 ns (fast) | sign-off `constrained`; `make port-slack` at three corners |
+| insertion delay, lclk, max (slow) | <= 2.7 ns to flops and both SRAM clock pins | 2.297 ns to flops, 2.019 ns to `B_CLK` | 2.177 ns to flops, 1.858 ns to `B_CLK`, both BIST clock pins of every SRAM within 1 ps of it | 2.332 ns to flops, 1.844 ns to `B_CLK`, both BIST clock pins of every SRAM within 1 ps of it | `scripts/clock_report.tcl` |
+| insertion delay, dsi_byteclk, max (slow) | <= 2.7 ns | 1.836 ns to flops, 1.715 ns to `A_CLK` | 1.606 ns to flops, 1.534 ns to `A_CLK` | 1.581 ns to flops, 1.494 ns to `A_CLK` | `scripts/clock_report.tcl` |
+| clock-pin slew, typical | <= 150 ps | 64.2 ps (sign-off 62.7 ps) | 52.5 ps (sign-off `clocks` passed) | 53.3 ps (sign-off `clocks` passed) | `scripts/clock_report.tcl`; sign-off `clocks` |
 | max transition | 0.5 ns clock, 1.0 ns data | no pin over | no pin over | no pin over | sign-off `electrical` |
-| clock trunks | Metal4/Metal5 at double width and spacing | 100% of 36.4 mm | 100% of 37.2 mm | 100% of 42.8 mm | `scripts/check_trunks.py` |
-| static IR drop per rail | <= 24 mV | 1.41 mV (`VDD`; `VSS` 1.26 mV) | 1.44 mV (`VDD`; `VSS` 1.14 mV) | 1.50 mV (`VDD`; `VSS` 1.28 mV); 1.30 mV over the memory test (`make bist-power`) | sign-off `ir` (TopMetal2 feed every 200 um) |
+| clock trunks | Metal4/Metal5 at double width and spacing | 100% of 37.2 mm | 100% of 42.8 mm | 100% of 41.0 mm | `scripts/check_trunks.py` |
+| static IR drop per rail | <= 24 mV | 1.44 mV (`VDD`; `VSS` 1.14 mV) | 1.50 mV (`VDD`; `VSS` 1.28 mV); 1.30 mV over the memory test (`make bist-power`) | 1.64 mV (`VDD`; `VSS` 1.31 mV); 1.56 mV over the memory test (`make bist-power`) | sign-off `ir` (TopMetal2 feed every 200 um) |
 | DRC, LVS, antennas, routing | clean | 0 DRC, LVS matched, 0 antenna, 0 router violations | 0 DRC, LVS matched, 0 antenna, 0 router violations | 0 DRC, LVS matched, 0 antenna, 0 router violations | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| global routing before detailed routing | (project) 0 tracks over | 0 tracks | 0 tracks (7 at the first route) | 0 tracks on draws 1 to 3 (run r27) | route stage (run r22) |
+| global routing before detailed routing | (project) 0 tracks over | 0 tracks (7 at the first route) | 0 tracks on draws 1 to 3 (run r27) | 0 tracks on draw 2 (4 on draw 1, run r29) | route stage (run r22) |
 | DSI input, link output | 8 bytes per byte clock, 16 symbols per link clock | 8.00, 16.00 | 8.00, 16.00 | 8.00, 16.00 | bench `workload` |
-| underflows | 0 | 0 (`workload`, `wuxga2`; full frame in run r18) | 0 (`workload`, `wuxga2`) | 0 (`workload`, `wuxga2`) | bench; `make read-budget` with `RUNS=full_frame` |
-| read address to PHY symbols | at most 8 link clocks | 7 to 8 in every bench run, at `STAGE_BYTES` 24, 32 and 48, and over a full frame | 7 to 8 in every bench run, at `STAGE_BYTES` 24, 32 and 48 | 7 to 8 in every bench run, at `STAGE_BYTES` 24, 32 and 48 (r28) | `make read-budget` (runs r18, r20, r23) |
-| size | about 27,000 instances | 28,763 synthesized | 25,698 synthesized | 27,232 synthesized | sign-off `size` |
-| layout cells, without fillers | (recorded) | 39,025 cells, 0.689 mm2 | 35,196 cells, 0.652 mm2 | 36,576 cells, 0.684 mm2 | `6_final.def` |
+| underflows | 0 | 0 (`workload`, `wuxga2`) | 0 (`workload`, `wuxga2`) | 0 (`workload`, `wuxga2`; full frame, run r29) | bench; `make read-budget` with `RUNS=full_frame` |
+| read address to PHY symbols | at most 8 link clocks | 7 to 8 in every bench run, at `STAGE_BYTES` 24, 32 and 48 | 7 to 8 in every bench run, at `STAGE_BYTES` 24, 32 and 48 (r28) | 7 to 8 in every bench run, at `STAGE_BYTES` 24, 32 and 48 (r29) | `make read-budget` (runs r18, r20, r23) |
+| size | about 27,000 instances | 25,698 synthesized | 27,232 synthesized | 27,214 synthesized | sign-off `size` |
+| layout cells, without fillers | (recorded) | 35,196 cells, 0.652 mm2 | 36,576 cells, 0.684 mm2 | 37,179 cells, 0.696 mm2 | `6_final.def` |
 | die area | <= 2,463,300 um2 (goal) | 2,463,266 um2 | 2,463,266 um2 | 2,463,266 um2 | sign-off `goals` |
-| start utilization | 51 to 53%, 52% aimed | 53.8% (open) | 51.7% | 52.96% | `scripts/check_floorplan.py` |
-| power | (recorded) | 28.2 mW | 28.4 mW | 28.0 mW (the memory test: 32.7 mW, `make bist-power`) | sign-off `power` (workload, slow corner) |
-| coverage, lines / branches | 90% | 98.6% / 96.3% | 98.6% / 96.3% | 96.9% / 95.0% | sign-off `coverage` |
-| mutants, all / control | 85% / 70% | 93.3% / 95.0% (three survivors) | 100.0% / 95.0% (one survivor, below) | 100.0% / 100.0% (30 of 30, 20 of 20) | sign-off `mutants` |
-| clock gating | (project) | 62.1% (3,554 of 5,724) | 61.0% (3,362 of 5,508) | 62.7% (3,702 of 5,903) | `scripts/gating_report.py` |
+| start utilization | 51 to 53%, 52% aimed | 51.7% | 52.96% | 52.998% | `scripts/check_floorplan.py` |
+| power | (recorded) | 28.4 mW | 28.0 mW (the memory test: 32.7 mW, `make bist-power`) | 28.0 mW (the memory test: 32.3 mW, `make bist-power`) | sign-off `power` (workload, slow corner) |
+| coverage, lines / branches | 90% | 98.6% / 96.3% | 96.9% / 95.0% | 97.2% / 95.5% | sign-off `coverage` |
+| mutants, all / control | 85% / 70% | 100.0% / 95.0% (one survivor, below) | 100.0% / 100.0% (30 of 30, 20 of 20) | 100.0% / 100.0% (30 of 30, 20 of 20) | sign-off `mutants` |
+| clock gating | (project) | 61.0% (3,362 of 5,508) | 62.7% (3,702 of 5,903) | 62.7% (3,702 of 5,901) | `scripts/gating_report.py` |
 
-The core is 1954.56 x 1224.72 um. In the `make signoff` of r23 the scan
-shift simulation flushes all eight chains (5,508 flops, a full load of 722
+The core is 1954.56 x 1224.72 um. In the `make signoff` of r29 the scan
+shift simulation flushes all eight chains (5,901 flops, a full load of 815
 shift clocks), the four-state run finds no unknown control output after
 reset, the requests that meet in one clock (`make bench-meet`) come out as
 the interface states, the read budget holds in every run with its faulty
-copy caught, the `polarity` and `rst_dsi` runs fail on each of their faulty
-designs, the floorplan check passes with the tie cells within their fanout
-and reach, and the gated units `lane_enc`, `lane_merge`, `evt_count` and
-`ring_node` are proved equal to their ungated forms with one faulty copy of
-each refuted. The bounded attempts on `tu_pack` and the `loop_keep` mutant
-came in after fe33476 and ran on the same RTL in a `make
-gate-equivalence` of their own (*Verification plan*, "Gate equivalence").
+copy caught, the `polarity`, `rst_dsi`, `errors` and `one_lane` runs fail on
+each of their faulty designs, the floorplan check passes with the tie cells
+within their fanout and reach, the gated units `lane_enc`, `lane_merge`,
+`evt_count` and `ring_node` are proved equal to their ungated forms with one
+faulty copy of each refuted, and `tu_pack` is proved at `STAGE_BYTES` 24 in
+694 s while the `loop_keep` attempt stays undecided at 1,200 s
+(*Verification plan*, "Gate equivalence").
 
 ## What is closed and what is open
 
-Release 3.0 is not yet signed off (run r28). Closed in it:
+Release 3.1 ends in **SIGNOFF PASS** (run r29) from one `make signoff` in a
+clean clone, and every project script of that run passes, with the
+`loop_keep` attempt reported as an undecided bounded attempt.
+`signoff/pending` is empty. Closed in release 3.1:
+
+* `ECC_SINGLE` and `CRC_ERROR` count every corrected header and bad checksum
+  of a word, up to 255, however many words with two follow; the counter adds
+  up to two events in one clock (run r29).
+* After `rst_dsi_n`, and after the memory test's buffer clear, the link side
+  takes no column and no line record in the clear's first clock, so the rest
+  of the row is zeros or its own bytes (run r29).
+* A load during the frame lock hold, and the first lock, send their MSA whole
+  before the held line's BS (run r29).
+* The bench's `errors`, `rst_dsi` and `one_lane` runs check these three cases
+  from the ports, and `make count-faults`, `make reset-faults` and `make
+  hold-faults` show each failing on a patch that restores the RTL lines of
+  ff0467c. The twelve runs take 18.3 s of simulation together.
+* The layout of the changed netlist: placement draw 2 ends the last global
+  route with 0 tracks over, and the routed hold repair aims at 0.15 ns, which
+  leaves +0.053 ns at the sign-off's fast corner (run r29).
+* `make signoff` runs the project's checks beside the sign-off run, 65
+  minutes in all; `make full-frame` passes on the RTL of release 3.1 (1,208
+  rows exact), and `bash .ci/run` passed in 363 s in a clean clone of
+  a744552.
+
+Closed in release 3.0, with its own figures (runs r27, r28):
 
 * The memory self-test in the RTL (`mbist`, the DSI side's hold in
   `rb_write`, every BIST pin of the eight SRAMs driven in `rb_mem` with the
@@ -150,7 +190,8 @@ Release 3.0 is not yet signed off (run r28). Closed in it:
   address, background, March element and bits that
   `tests/cases/sram_faults/expected.txt` derives from the algorithm (15
   rows), and counts 5,134 link clocks on every BIST enable. Nine `[[fault]]`
-  entries of the sign-off configuration plant the classes: the sign-off `faults` check passed all nine on commit 9ab58e9 (run r26); in run r28 it had not ended when this was written, with eight of its nine entries judged.
+  entries of the sign-off configuration plant the classes, and the sign-off
+  `faults` check passed all nine in run r29.
 * The layout on the wider array: an 80 um column gap and 116 um channels with
   39.62 um pin-edge halos, the read capture flops and the SRAM tie cells at
   their pins, the packer's last stage in a region that also rises 80 um up
@@ -179,23 +220,45 @@ Release 3.0 is not yet signed off (run r28). Closed in it:
   beside it (562 s alone on 1dc3b98, run r26), against the aim of 20
   minutes.
 
-Open for release 3.0, with the cause where it is known:
+Open for release 3.1, with the cause where it is known:
 
-* Placement draw 3 of the adopted flow reaches 0 tracks before detailed
-  routing, but its clock tree takes `lclk` to 3.283 ns at the clock tree
-  stage, over the 2.7 ns bound (run r27), as two draws of run r25 did. The
-  cause was not traced; the signed-off layout is draw 1 (2.177 ns on the
-  extracted layout).
+* Only placement draw 2 of the changed netlist closes. Draw 1 leaves 4 tracks
+  over in the east band, where the raster's settings cross down to the
+  packer, and draw 3 takes `lclk` to 2.90 ns at the clock tree stage, over
+  the 2.7 ns bound; the cause of the long trees (also seen on draw 3 of
+  release 3.0 and two draws of run r25) was not traced.
+* The flow's routed hold repair works on nominal extraction, and the
+  sign-off's fast corner at min RC finds the gated capture tree of the
+  configuration crossing up to 0.12 ns later, so the flow aims at 0.15 ns to
+  keep +0.053 ns at sign-off.
+* The start utilization is 52.998%, 0.002 points below the specification's
+  53%.
 * The memory test's power is averaged over the bench's window from the start
   write to the read of done, which holds about 520 link clocks outside the
   BIST enables, so the test alone draws up to a tenth more than the figure.
-* The bounded proofs of `tu_pack` and of the `loop_keep` mutant stayed
-  undecided at 1,200 s in the `make signoff` of run r28, as in release 2.1.
-* `make full-frame` and `make ir-feed` did not run on release 3.0.
+* The bounded proof of the `loop_keep` mutant stays undecided at 1,200 s.
+* `make ir-feed` did not run on release 3.0 or 3.1.
+* A reset in row 1 of the four-lane 64-pixel format gave later frames whose
+  rows did not match the host's, on the RTL of ff0467c and on that of
+  release 3.1 alike. It was not traced, and the bench's four-lane reset
+  case is the older one of the `rst_dsi` run.
+* The interface gives 2 byte clocks after `rst_dsi_n` rises for a burst to be
+  ignored, but says nothing of later bursts; a VSS burst 45 byte clocks after
+  the release was not taken in the bench, which therefore sends its next VSS
+  about 5 us after the release.
+* The bench does not reset during vertical blanking between the hold and the
+  first active row, does not start a host frame in the clock of a load in the
+  hold, and checks the first lock's MSA only by the monitor's rule for every
+  MSA. Its aim at the held line's BS is measured, not exact: in the sign-off
+  run of r29, 5 of 6 one-lane loads fell within the window (2 of 2 on two
+  lanes, 3 of 3 on four).
+* If the blanking after the held line's BS were shorter than an MSA, a BS
+  held back for the MSA would fall past the line's end and that line would
+  send no BS. No setting of the bench is that short; this follows from the
+  RTL and was not simulated.
 
-Release 2.1 ends in **SIGNOFF PASS** (run r23) from one `make signoff` in a
-clean clone, and every project script of that run passes. `signoff/pending`
-is empty.
+Release 2.1 ended in **SIGNOFF PASS** (run r23) from one `make signoff` in a
+clean clone, and every project script of that run passed.
 
 Closed in release 2.1:
 
@@ -223,7 +286,7 @@ Closed in release 2.1:
   so the survivor stays listed as argued. `tu_pack` was proved equal to its
   ungated form on its outputs at `STAGE_BYTES` 24 in one run (933 s), with
   three rules of the raster and the read side assumed, and one faulty copy
-  refuted; a run on this tree beside the sign-off run stopped undecided at
+  refuted; a run on the release 2.1 tree beside the sign-off run stopped undecided at
   the 1,200 s bound, so the check treats it as a bounded attempt
   (*Verification plan*, "Gate equivalence").
 
@@ -254,12 +317,11 @@ per column, counted to the first of its bytes to leave, and the later bytes
 of a column that a transfer unit splits can wait through the fill (up to 39
 link clocks in the model at the lowest valid count); staging window bytes 16
 to 23 are loaded and never read, so a mutant drawn on them would survive;
-the zero overflow before detailed routing holds on three placement draws
-of release 3.0, but each netlist change draws them anew, and one of the
-three took `lclk` over its bound at the clock tree stage (run r27); the placed layout holds 108 more tie
-cells than the floorplan counts, because the pins of cells are grouped
-again by place; the start utilization of 52.96% leaves 0.04 points below the
-specification's 53%.
+the zero overflow before detailed routing holds on placement draws 2 and 3
+of release 3.1 but not on draw 1 (on draws 1 to 3 of release 3.0), and each
+netlist change draws them anew; the placed layout holds more tie cells than the floorplan
+counts, because the pins of cells are grouped again by place; the start
+utilization of 52.998% leaves 0.002 points below the specification's 53%.
 
 ## Using the repository
 
@@ -270,7 +332,7 @@ PDK under `$PDK_ROOT`.
 
 | command | result |
 | --- | --- |
-| `make ci` | the test command (9 minutes, 562 s, alone on the machine in a clean clone of 1dc3b98, against an aim of 20 minutes; the mutants job is the longest, 560 s, beside the bench at 347 s and the coverage at 380 s, run r26): the sign-off command's lock, design and bench, its mutants and its coverage as three runs of their own, beside the flow through detailed placement, the floorplan, scan and pin-order checks and their faulty variants, the gating report and its faulty copies, the early constraint check on the placed design, and the equivalence proof of the placed netlist |
+| `make ci` | the test command (6 minutes, 363 s in a clean clone of a744552 with an empty `HOME`, run r29, against an aim of 20 minutes): the sign-off command's lock, design and bench, its mutants and its coverage as three runs of their own, beside the flow through detailed placement, the floorplan, scan and pin-order checks and their faulty variants, the gating report and its faulty copies, the early constraint check on the placed design, and the equivalence proof of the placed netlist |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow up to that stage, in `build/brg_vcore` |
 | `make views`, `make check-views` | the hand-off views in `build/brg_vcore/views` and their read-back check with its broken copies |
 | `make signoff` | the layout, its views and the project's own checks (clock report, trunks, scan shift, four-state run, gating report, floorplan and scan targets, pin order, the meet run, the read budget, the gate equivalence, the faulty designs of the polarity, DSI reset, error count and frame lock hold runs, the memory test's fault runs, the clock report's faulty copies) beside the sign-off run; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
