@@ -706,11 +706,15 @@ worst endpoint, setup slow (views)  +0.909 ns
 worst endpoint, hold fast (views)   +0.146 ns
 power, workload, slow corner        28.0 mW
 power over the memory test          32.3 mW, static IR drop 1.56 mV
+IR drop, 200 um feed, VDD / VSS     1.64 / 1.31 mV
+IR drop, 400 um feed, VDD / VSS     1.79 / 1.51 mV
+IR drop, 800 um feed, VDD / VSS     2.35 / 2.64 mV
 ==================================  ===============================
 
 The port figures come from ``make port-slack`` on the layout of run r29, the
-clock figures from its clock report, and the power figures from its sign-off
-run and ``make bist-power``.
+clock figures from its clock report, the power figures from its sign-off
+run and ``make bist-power``, and the IR drop at the 400 and 800 um feeds from
+``make ir-feed`` on the same build, with the straps of the table in "Supplies and power grid".
 
 All views are built by the Makefile from the repository and the installed
 tools. The README states whether the block is signed off and lists every open

@@ -166,8 +166,9 @@ clean clone, and every project script of that run passes, with the
   leaves +0.053 ns at the sign-off's fast corner (run r29).
 * `make signoff` runs the project's checks beside the sign-off run, 65
   minutes in all; `make full-frame` passes on the RTL of release 3.1 (1,208
-  rows exact), and `bash .ci/run` passed in 363 s in a clean clone of
-  a744552.
+  rows exact), `make ir-feed` gives 2.35 mV (`VDD`) and 2.64 mV (`VSS`) with
+  the chip's TopMetal2 straps every 800 um, and `bash .ci/run` passed in
+  363 s in a clean clone of a744552.
 
 Closed in release 3.0, with its own figures (runs r27, r28):
 
@@ -237,7 +238,6 @@ Open for release 3.1, with the cause where it is known:
   write to the read of done, which holds about 520 link clocks outside the
   BIST enables, so the test alone draws up to a tenth more than the figure.
 * The bounded proof of the `loop_keep` mutant stays undecided at 1,200 s.
-* `make ir-feed` did not run on release 3.0 or 3.1.
 * A reset in row 1 of the four-lane 64-pixel format gave later frames whose
   rows did not match the host's, on the RTL of ff0467c and on that of
   release 3.1 alike. It was not traced, and the bench's four-lane reset
