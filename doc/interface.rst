@@ -49,11 +49,21 @@ byte clock, the earlier in ``[7:0]``. ``ppi_sync_lN`` marks the first word of a
 burst and ``ppi_active_lN`` stays high until the end of the burst. A
 ``ppi_sync_lN`` on a lane whose burst has already started is taken as data.
 The lanes may start up to 3 byte clocks apart, and the block accepts up to 6.
-If a lane has not started 7 byte clocks after the first lane of the burst, or
+If a lane has not started 8 byte clocks after the first lane of the burst, or
 the 8-word alignment buffer of a lane overruns, the burst ends at that point.
+A buffer overruns when its lane is 7 words ahead of another, so a lane that
+starts 7 byte clocks late ends the burst when the first lane has delivered a
+word in every clock.
 The bytes passed on before it are parsed as a burst that ended there, and the
-rest of the burst is ignored. Bytes after the last packet of a burst and
-before the fall of ``ppi_active_lN`` are ignored.
+rest of the burst is ignored.
+
+``ppi_valid_lN`` may fall inside a burst. A lane delivers no bytes in such a
+clock, and the lanes must stay less than 7 words apart. Between two bursts
+every ``ppi_active_lN`` must be low together for at least one byte clock.
+Without an end of transmission packet, the bytes after the last packet of a
+burst are parsed as packets, so they must be zeros, which parse as ignored
+short packets of data type 0x00. Fewer than 4 bytes left at the end of a
+burst are ignored.
 
 The DSI enable (CTRL bit 5) and ``DSI_VC`` are sampled at the first word of
 each burst and hold for the whole burst, so a new value takes effect from the
@@ -99,6 +109,14 @@ multiple of 3, in the order red, green, blue. Each line starts on a new
 128-bit word of the rate buffer, and the last word of a line is written padded
 with zeros. An RGB888 packet with a word count below 3, or one whose burst
 ends before its first payload byte, makes no line and no line record.
+
+Line numbers come only from sync packets. An HSS lost to a double-bit error,
+which drops the rest of its burst, numbers the later lines of its frame one
+lower. Each later row then shows the line after its own, and the last row
+goes out as zeros and is counted in ``MISSING``. A lost VSS leaves the frame
+parity and the line count of the frame before, so the hold discards the
+records of that frame as records of the frame just sent, and the frame is
+not shown.
 
 eDP output
 ----------
@@ -163,7 +181,9 @@ After each BS sequence, each lane sends VB-ID, Mvid[7:0] and Maud[7:0] (0x00)
 as the first three symbols of the next link clock. VB-ID is 0x08 (bit 3 only)
 while no video is sent. While video is sent, VB-ID is 0x00 after a BS that is
 followed by an active line (the BS that ends an active line other than the
-last, and the BS that ends the hold), and 0x01 after every other BS.
+last, and the BS that ends the hold), and 0x01 after every other BS. This
+includes the BS at which an apply of pattern 3 loads, which the MSA of the new
+setting follows.
 Vertical blanking starts at the BS that ends the last active line of a frame.
 The MSA follows that BS, the BS that starts video after the first frame lock,
 and the BS sent for a load during the hold (see "Raster and pacing" and
@@ -210,7 +230,7 @@ side, and a new polarity reaches such a lane with its first word in use. A
 reset of the link side returns the polarity to 0 with the other link
 settings. A write to ``LANE_POLARITY`` takes effect through APPLY, or through
 the apply that the ring side repeats after ``rst_link_n`` once an apply has
-been made. The bits 7:4 of the register read 0 and ignore writes.
+been made.
 
 Raster and pacing
 -----------------
@@ -245,9 +265,10 @@ read then either, so a host that sends video meanwhile fills the buffer and
 the 8-entry record queue, and later lines are counted in ``OVERFLOW``.
 
 A byte that the packer needs beyond the written data is sent as zero and the
-line is counted once in ``UNDERFLOW``. The read does not wait for such a
-word: it goes out as 16 zero bytes and the read moves past it, so the rest of
-the row keeps its place.
+line is counted once in ``UNDERFLOW``. The read does not wait. In a clock in
+which the written columns do not cover what the packer needs, the 4-byte
+columns that it takes go out as zeros, written or not, and the read moves
+past them, so the rest of the row keeps its place.
 
 Frame lock: at the end of the last back porch line (line ``V_START - 1``, or
 line ``V_TOTAL - 1`` when ``V_START`` is 0) the raster holds until the first
@@ -256,19 +277,19 @@ that record's line is exactly ``V_START``, it also waits until ``WATERMARK``
 bytes of that line are written. Records of the frame just sent and records of
 lines below ``V_START`` are discarded during the hold. A held raster repeats
 that line, with a BS sequence at ``H_START + H_ACTIVE`` every ``H_TOTAL``
-pixels, and starts line ``V_START`` with a pixel count of 0 in the clock after
-the hold ends. If the condition is met when the line ends, line ``V_START``
-follows without a hold. After a reset or a clear of the buffer, the first
+pixels. Line ``V_START`` starts as every line does, with the pixel count less
+``H_TOTAL`` (0 to 5 pixels). If the condition is met when the line ends, line
+``V_START`` follows without a hold. After a reset or a clear of the buffer, the first
 record of either parity with a line of ``V_START`` or more ends the hold, and
-the DSI side writes nothing until its first VSS. A lost first line therefore
-ends the hold with the record of the next line, and only the lost line goes
-out as zeros.
+the DSI side writes nothing until its first VSS. A first line whose pixel
+packet is lost therefore ends the hold with the record of the next line, and
+only the lost line goes out as zeros.
 
 When video starts (link enabled with pattern 0), the lanes send the idle
 sequence of "eDP output" until the first frame lock condition is met. Records
 of lines below ``V_START`` are discarded meanwhile. The raster then enters the
-hold, sends a BS sequence with VB-ID 0x01 and the MSA at once, and starts line
-``V_START`` when the MSA has ended.
+hold and sends a BS sequence with VB-ID 0x01 and the MSA at once. After the
+MSA the hold ends as below.
 
 The hold ends at a BS. When the lock condition is met during the last back
 porch line before its BS, that BS carries VB-ID 0x00 and the next line is
@@ -288,9 +309,10 @@ Register ring
 -------------
 
 A ring frame is four consecutive bytes with ``ring_in_valid`` high:
-command, address, data and status. ``ring_in_valid`` low ends any frame early,
-and the partial frame is passed on unchanged. Every byte leaves on
-``ring_out_data`` one ``rclk`` after it arrived.
+command, address, data and status. Every byte leaves on ``ring_out_data`` one
+``rclk`` after it arrived. ``ring_in_valid`` low ends any frame early. The
+bytes of a partial frame leave as in a whole frame, so the data byte of a read
+may already be replaced, and a write takes effect only with its status byte.
 
 =======  ============================================================
 byte     content
@@ -310,6 +332,7 @@ Registers
 ---------
 
 Multi-byte registers are little endian. Reset values apply at ``rst_ring_n``.
+Bits above a register's stated width read 0 and ignore writes.
 
 =======  =============  ======  ======  ==============================================
 address  name           access  reset   content
@@ -356,8 +379,11 @@ address  name           access  reset   content
 Counters are kept in the domain where their events happen and copied to the
 ring side by a continuous snapshot handshake, so a read returns a value at
 most about 1 us old. A write of any value to a counter clears it. A clear and
-an event in the same source clock leave the counter at 1. The status flags
-are set from the same snapshots, so a flag rises when its counter does.
+an event in the same source clock leave the counter at 1. A status flag is set
+by a snapshot that holds an event of its counter, so a flag is set by every
+event, also while its counter is saturated. After ``rst_ring_n`` the counters
+read their sources' counts again without setting a flag, and an event during
+the reset sets its flag.
 A write of 1 to a STATUS bit in the ring clock in which the flag is set again
 leaves it set. ``sts_underflow``, ``sts_overflow``, ``sts_ecc_err`` (STATUS
 bit 2 or 3) and ``sts_crc_err`` follow the sticky flags, registered on
@@ -409,7 +435,8 @@ every condition below holds, and is otherwise refused:
 * APPLY bits 0 and 1 read 0 on the ring side.
 * The link side has loaded link enable 0. Its own loaded copy is judged, not
   CTRL.
-* The DSI side has loaded DSI enable 0 and no burst is in progress.
+* The DSI side has loaded DSI enable 0 and no burst is in progress. A burst
+  that the disabled DSI side ignores is not in progress.
 * No test is running.
 
 The ring side judges the first and the last condition in the ring clock of the
@@ -468,13 +495,15 @@ Mode rules during a test
 
 From the moment the ring side sends a start until busy falls, the ring side
 holds every apply, its own repeat after ``rst_link_n`` included, and APPLY bit
-0 reads 1 while one waits. A link enable that the link side loads anyway (an
-apply made after ``rst_ring_n``) refuses the start with reason bit 0 if no
-access has been made, and otherwise ends the test (aborted, reason bit 5). The
-macros return to function through the normal exit sequence and video then
-starts as after an apply with the link disabled. The DSI side takes no burst
-while it holds, so packets that arrive then are dropped until the next VSS
-after the release.
+0 reads 1 while one waits. After ``rst_ring_n`` the ring side holds applies
+again only once MBIST_STATUS reads busy from the link domain, a few ring
+clocks after the crossing's clear. An apply written from the end of the reset
+until then is sent as soon as the clear has ended. A link enable that it loads
+refuses the start with reason bit 0 if no access has been made, and otherwise
+ends the test (aborted, reason bit 5). The macros return to function through
+the normal exit sequence and video then starts as after an apply with the link
+disabled. The DSI side takes no burst while it holds, so packets that arrive
+then are dropped until the next VSS after the release.
 
 Around the BIST enables every port is idle for at least one link clock:
 functional memory enables are low for at least one link clock (and for port A
@@ -531,11 +560,14 @@ rst_dsi_n      The DSI side stops taking bursts and drops the burst in progress.
                synchronizers clear in both domains. The link side sees an empty
                buffer: the current row and those after it go out as zeros until
                the next frame lock. Ring registers and link settings are kept.
+               ``ECC_SINGLE``, ``ECC_DOUBLE``, ``CRC_ERROR`` and ``OVERFLOW``
+               clear.
 rst_link_n     The lanes send D10.2 with ``edp_en_lN`` low. The link settings
                return to their reset values, the rate buffer and record queue
                clear in both domains, and the DSI side drops data until the next
                VSS. Once the reset ends, the ring side applies its registers
-               again, and the raster waits for frame lock.
+               again, and the raster waits for frame lock. ``UNDERFLOW``,
+               ``MISSING`` and ``FRAMES`` clear.
 rst_ring_n     Ring registers, the apply image and the ring side counters return
                to their reset values. The link and DSI sides keep the settings
                that they last loaded, and video goes on. A copy that the link
@@ -600,6 +632,6 @@ start in the first ring clock after ``rst_ring_n``           held and sent when 
 start in the first link clock after ``rst_link_n``           held on the ring side until the crossing is ready and the ring's own apply has completed, then judged
 start in the first byte clock after ``rst_dsi_n``            the link side asks the DSI side once the crossing is ready, then judged
 apply written in the clock after MBIST_CTRL                  held until busy falls, the test runs with the loaded settings
-apply loading link enable 1 in the clock of the last access  the test ends aborted (reason bit 5), results so far kept; only an apply made after ``rst_ring_n`` can load then
+apply loading link enable 1 in the clock of the last access  the test ends aborted (reason bit 5), results so far kept; only an apply written after ``rst_ring_n`` before busy reads 1 can load then
 a word read and written on one address by BIST               cannot happen: word i is read in one link clock and written in the next
 ===========================================================  ================================================================================
