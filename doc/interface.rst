@@ -181,9 +181,10 @@ After each BS sequence, each lane sends VB-ID, Mvid[7:0] and Maud[7:0] (0x00)
 as the first three symbols of the next link clock. VB-ID is 0x08 (bit 3 only)
 while no video is sent. While video is sent, VB-ID is 0x00 after a BS that is
 followed by an active line (the BS that ends an active line other than the
-last, and the BS that ends the hold), and 0x01 after every other BS. This
-includes the BS at which an apply of pattern 3 loads, which the MSA of the new
-setting follows.
+last, and the BS that ends the hold), and 0x01 after every other BS. When an
+apply of pattern 3 loads at the BS that starts vertical blanking, a second BS
+sequence follows in the next link clock, with VB-ID 0x08 and the MSA of the
+new setting.
 Vertical blanking starts at the BS that ends the last active line of a frame.
 The MSA follows that BS, the BS that starts video after the first frame lock,
 and the BS sent for a load during the hold (see "Raster and pacing" and
