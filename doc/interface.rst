@@ -380,7 +380,8 @@ address  name           access  reset   content
 Counters are kept in the domain where their events happen and copied to the
 ring side by a continuous snapshot handshake, so a read returns a value at
 most about 1 us old. A write of any value to a counter clears it. A clear and
-an event in the same source clock leave the counter at 1. A status flag is set
+events in the same source clock leave the counter at their number (1, or 2
+for two corrections in one word). A status flag is set
 by a snapshot that holds an event of its counter, so a flag is set by every
 event, also while its counter is saturated. After ``rst_ring_n`` the counters
 read their sources' counts again without setting a flag, and an event during
