@@ -252,6 +252,14 @@ Open for release 3.1, with the cause where it is known:
   MSA. Its aim at the held line's BS is measured, not exact: in the sign-off
   run of r29, 5 of 6 one-lane loads fell within the window (2 of 2 on two
   lanes, 3 of 3 on four).
+* Found in reading the RTL and not tested: a frame whose VSS is lost may fill
+  the rate buffer while the raster holds, since discarded records do not
+  move the read address, and whether the next frame then ends the hold was
+  not checked; after `rst_ring_n` during a memory test, `MBIST_STATUS` reads
+  0x00 until the link side's results return, so a poll that stops on busy
+  low sees no result; the lane skew counter allows a start 7 byte clocks
+  late while the alignment buffer overruns at 7 words, so with continuous
+  data the block accepts up to 6 (*Interface of brg_vcore*, "DSI input").
 * If the blanking after the held line's BS were shorter than an MSA, a BS
   held back for the MSA would fall past the line's end and that line would
   send no BS. No setting of the bench is that short; this follows from the
