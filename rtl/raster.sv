@@ -98,6 +98,8 @@ module raster
   logic              bs_msa;
   logic              bs_vblank;
   logic              hold_start;
+  logic              idle_on;
+  logic              idle_bs;
   logic              wait_lock;
   logic [10:0]       idle_cnt;
 
@@ -272,10 +274,12 @@ module raster
 
   // symbol plan events
   assign be_evt = (state == ST_RUN) && ev_ok && row_active && !be_done && at_be;
-  // the held line's BS waits for an MSA that the hold has started
-  assign bs_evt = ev_ok && !bs_done && at_bs && !be_evt && !((state == ST_HOLD) && tail_on && tail_msa);
+  // no BS starts while the VB-ID or MSA of the BS before it is still owed
+  assign bs_evt = ev_ok && !bs_done && at_bs && !be_evt && !tail_on;
   assign hold_start = video && (state == ST_HOLD) && msa_due && !tail_on && !bs_evt && !be_evt;
-  assign bs_now = bs_evt || hold_start || ((idle_mode || (video && (state == ST_WAIT))) && (idle_cnt == '0));
+  assign idle_on = idle_mode || (video && (state == ST_WAIT));
+  assign idle_bs = idle_on && (idle_cnt == '0) && !tail_on;
+  assign bs_now = bs_evt || hold_start || idle_bs;
   assign bs_msa = ((state == ST_RUN) && row_last) || ((state == ST_HOLD) && msa_due);
   // the BS ahead of the first active line clears VB-ID bit 0, so the lock is
   // decided at the hold line's BS and kept until the line ends
@@ -350,10 +354,10 @@ module raster
       ev_missing <= 1'b0;
       new_line_q <= 1'b0;
 
-      // idle cadence
-      if ((idle_mode || (video && (state == ST_WAIT))) && (idle_cnt != 11'd2047)) begin
+      // idle cadence; its first BS waits at a count of 0 for the tail before it
+      if (idle_on && (idle_cnt != 11'd2047) && ((idle_cnt != '0) || idle_bs)) begin
         idle_cnt <= idle_cnt + 11'd1;
-      end else begin
+      end else if (!idle_on || (idle_cnt == 11'd2047)) begin
         idle_cnt <= '0;
       end
 

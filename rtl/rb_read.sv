@@ -84,6 +84,7 @@ module rb_read
   line_rec_t    head_q;
   logic         head_valid_q;
   logic [9:0]   head_fill_q;
+  logic         skip_on;
 
   // write pointer crossing
   cdc_sync #(
@@ -157,6 +158,9 @@ module rb_read
       ready_one_q <= line_use && (line_words != '0) && avail_line[0];
       ready_two_q <= line_use && (line_words > 14'd1) && avail_line[1];
       done_q <= !line_use || (line_words == '0);
+    end else if (skip_on) begin
+      rd_addr <= line_addr;
+      rd_column <= '0;
     end else if (take && carry) begin
       rd_addr <= rd_next;
       rd_column <= column_sum[1:0];
@@ -290,6 +294,19 @@ module rb_read
   // record head
   assign rec_pop = (rec_drop || rec_use) && !clr;
 
+  // from a discard until the next use, the line address follows the first
+  // record still queued and the read address follows it, so the words ahead
+  // of that record are released
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip_on <= 1'b0;
+    end else if (clr || rec_use) begin
+      skip_on <= 1'b0;
+    end else if (rec_drop) begin
+      skip_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_q <= '0;
@@ -305,7 +322,7 @@ module rb_read
       head_q <= rec_rdata;
       head_valid_q <= !rec_empty && !rec_pop;
       head_fill_q <= wr_bin - rec_rdata.addr;
-      if (rec_use) begin
+      if (rec_use || rec_drop || (skip_on && head_valid_q)) begin
         line_addr <= head_q.addr;
       end
     end
