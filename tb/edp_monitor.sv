@@ -148,6 +148,13 @@ module edp_monitor (
   realtime     msa_bs_at = 0.0;
   realtime     msa_bs_before = 0.0;
 
+  // lane 0 symbols of the BS that ends the last active row, of the SE that
+  // ends the MSA after it and of the last idle BS
+  longint      vblank_bs_at = -1;
+  logic [7:0]  vblank_vbid = 8'h00;
+  longint      vblank_msa_end_at = -1;
+  longint      idle_bs_at = -1;
+
   bit          counting = 1'b0;
 
   // lane polarity, taught by the testbench: the loaded value, each lane's
@@ -553,6 +560,11 @@ module edp_monitor (
     end
 
     if (k && (value == K_BS || value == K_SR || value == K_BE)) begin
+      string kind = value == K_BE ? "BE" : (value == K_SR ? "SR" : "BS");
+      string owed [3] = '{"VB-ID", "Mvid[7:0]", "Maud[7:0]"};
+      if (s == S_AFTER)
+        fail($sformatf("lane %0d: %s sequence where the %s of the BS before it is due", lane, kind,
+                       owed[after_count[lane]]));
       if (s != S_HUNT && s != S_MSA && msa_lanes[lane] > 0 && msa_rows_run[lane] > 0 &&
           msa_rows_run[lane] < 4 / msa_lanes[lane])
         fail($sformatf("lane %0d: MSA cut by %s after %0d of its %0d rows", lane, value == K_BE ? "BE" : "BS",
@@ -606,7 +618,11 @@ module edp_monitor (
           if (lane > 0 && value != vbid[0])
             fail($sformatf("lane %0d: VB-ID %02x, lane 0 sent %02x", lane, value, vbid[0]));
           vbid_said_active[lane] = value[0] == 1'b0 && value[3] == 1'b0;
+          if (lane == 0 && bs_start[0] == vblank_bs_at)
+            vblank_vbid = value;
           if (value[3]) begin
+            if (lane == 0)
+              idle_bs_at = bs_start[0];
             if (last_idle_bs[lane] >= 0 && bs_start[lane] - last_idle_bs[lane] != 8192)
               fail($sformatf("lane %0d: idle BS interval %0d symbols, expected 8192", lane,
                              bs_start[lane] - last_idle_bs[lane]));
@@ -669,6 +685,8 @@ module edp_monitor (
           if (lane == 0) begin
             msa_seen++;
             msa_in_gap = 1'b1;
+            if (msa_rows_run[0] == 4 / msa_lanes[0] && bs_start[0] == vblank_bs_at)
+              vblank_msa_end_at = here;
           end
           state[lane] = S_BLANK;
         end
@@ -765,8 +783,13 @@ module edp_monitor (
       check_timing(be_index[0], here);
       previous_be = be_index[0];
       // the BS that ends the last active line is the load point
-      if (polarity_load == LOAD_VIDEO && cfg_of_frame >= 0 && row + 1 >= cfg_word(cfg_of_frame, 8'h10))
-        polarity_due = 1'b1;
+      if (cfg_of_frame >= 0 && row + 1 >= cfg_word(cfg_of_frame, 8'h10)) begin
+        vblank_bs_at = here;
+        vblank_vbid = 8'hxx;
+        vblank_msa_end_at = -1;
+        if (polarity_load == LOAD_VIDEO)
+          polarity_due = 1'b1;
+      end
     end
   endfunction
 
