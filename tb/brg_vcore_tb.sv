@@ -990,8 +990,74 @@ module brg_vcore_tb;
     // loads in the frame lock hold that the held line's BS would cut
     hold_delay = -1.0;
     hold_loads(CFG_ONE_LANE, '{-1, 1, 3, 6, 9, 12});
+    idle_load(CFG_ONE_LANE, 0);
     hold_loads(CFG_SMALL_L2, '{2, 5});
+    idle_load(CFG_SMALL_L2, 56);
     hold_loads(CFG_SMALL_L4, '{1, 2, 3});
+    idle_load(CFG_SMALL_L4, 56);
+  endtask
+
+  // The idle pattern applied in the active lines loads at the BS that ends
+  // the last one. Its VB-ID and any MSA must follow that BS whole before the
+  // first idle BS, and idle BSes then repeat every 2048 link clocks.
+  task automatic idle_load(int cfg, int line_clocks);
+    int         lanes = monitor.cfg_lanes(cfg);
+    int         seen;
+    bit         complete = 1'b1;
+    longint     idle_at [3];
+    longint     vblank_at;
+    longint     msa_end_at;
+    logic [7:0] value;
+
+    ring_write(REG_CTRL, 8'(ctrl_of(cfg, 3, 1'b1, 1'b1)));
+    host_line_clocks = line_clocks;
+    fork
+      host_frame(cfg);
+    join_none
+    wait_frame_start(100_000.0);
+    ring_write(REG_APPLY, 8'h01);
+    applies++;
+    ring_read(REG_APPLY, value);
+    if (value[1] !== 1'b1)
+      fail($sformatf("APPLY reads %02x in the active lines, expected the link copy waiting", value));
+    seen = monitor.idle_bs_seen;
+    wait_apply(1'b1);
+
+    // the first idle BS and two more
+    for (int count = 0; count < 3; count++) begin
+      realtime start = $realtime;
+      while (monitor.idle_bs_seen == seen && $realtime - start < 4096.0 * lclk_period)
+        @(posedge lclk);
+      if (monitor.idle_bs_seen == seen) begin
+        fail($sformatf("idle pattern on %0d lanes: %0d idle BS sequences, expected 3", lanes, count));
+        complete = 1'b0;
+        break;
+      end
+      seen = monitor.idle_bs_seen;
+      idle_at[count] = monitor.idle_bs_at / 4;
+    end
+    wait (host_busy == 1'b0);
+    host_line_clocks = 0;
+    if (!complete)
+      return;
+
+    // link clocks of the BS, the last SE of its MSA and the idle BSes
+    vblank_at = monitor.vblank_bs_at / 4;
+    msa_end_at = monitor.vblank_msa_end_at / 4;
+    if (idle_at[0] <= (monitor.vblank_msa_end_at >= 0 ? msa_end_at : vblank_at + 1))
+      fail($sformatf("idle pattern on %0d lanes: first idle BS in link clock %0d, before the VB-ID or MSA of the BS in clock %0d",
+                     lanes, idle_at[0], vblank_at));
+    for (int count = 1; count < 3; count++)
+      if (idle_at[count] - idle_at[count - 1] != 2048)
+        fail($sformatf("idle pattern on %0d lanes: idle BS %0d link clocks after the one before, expected 2048",
+                       lanes, idle_at[count] - idle_at[count - 1]));
+    if (monitor.vblank_msa_end_at >= 0)
+      $display("idle load on %0d lanes: VB-ID %02x after the BS that ends the last active line, its MSA ends %0d link clocks after that BS, the first idle BS comes %0d link clocks after the MSA's last SE, then idle BSes %0d and %0d link clocks apart",
+               lanes, monitor.vblank_vbid, msa_end_at - vblank_at, idle_at[0] - msa_end_at, idle_at[1] - idle_at[0],
+               idle_at[2] - idle_at[1]);
+    else
+      $display("idle load on %0d lanes: VB-ID %02x after the BS that ends the last active line, no MSA, the first idle BS comes %0d link clocks after that BS, then idle BSes %0d and %0d link clocks apart",
+               lanes, monitor.vblank_vbid, idle_at[0] - vblank_at, idle_at[1] - idle_at[0], idle_at[2] - idle_at[1]);
   endtask
 
   // With the host stopped the raster holds and repeats its last back porch
