@@ -79,6 +79,12 @@ def configurations():
         # one row per frame read from the first written word at 105% of the rate of a
         # host whose byte clock is slowed to 18.75 MHz (a line of 350 byte clocks lasts 2520 link clocks)
         ("chase", timing(4, 980, 18, 960, 8, 5, 2, 1, 1, 7, 72, 350, watermark=16, margin=0.05)),
+        # 262 words a line, so a frame of 7 lines whose VSS is lost holds 1834
+        # words, more than the buffer, while the hold discards it
+        ("lost_vss", timing(2, 1944, 112, 1393, 32, 10, 1, 7, 1, 1, 2, 540, watermark=970)),
+        # pixels on back porch line 1, whose 360 words and the 200 of the
+        # watermark overfill the buffer unless the discarded line is released
+        ("back_porch", timing(4, 2080, 112, 1920, 32, 4, 2, 2, 1, 13 * 1024, 36 * 1024, 800, watermark=3200)),
     ]
 
 

@@ -4,6 +4,7 @@ module brg_vcore_tb;
 
   localparam int NODE = 7'h2A;
   localparam int CONFIG_BYTES = 128;
+  localparam int CONFIGS = 18;
 
   // configuration records in tests/cases/configs.hex
   localparam int CFG_WORKLOAD = 0;
@@ -231,7 +232,7 @@ module brg_vcore_tb;
   endfunction
 
   // configuration records
-  logic [7:0] configs [0:16*CONFIG_BYTES-1];
+  logic [7:0] configs [0:CONFIGS*CONFIG_BYTES-1];
   logic [31:0] image [0:11519];
 
   initial begin

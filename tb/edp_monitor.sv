@@ -7,7 +7,7 @@ module edp_monitor (
   input logic [3:0]   en
 );
 
-  localparam int CONFIGS = 16;
+  localparam int CONFIGS = 18;
   localparam int CONFIG_BYTES = 128;
   localparam int MAX_ROWS = 1280;
   localparam int FRAME_SLOTS = 16;
