@@ -45,7 +45,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=wuxga2", "+test=one_lane", "+test=errors", "+test=flow",
                  "+test=ppm +then=fill", "+test=linkup", "+test=rst_dsi", "+test=rst_link", "+test=rst_ring",
-                 "+test=window", "+test=polarity"]
+                 "+test=window +then=discard", "+test=polarity"]
   },
   "spec": "doc/interface.rst",
   "model": "model/brg_model.py",

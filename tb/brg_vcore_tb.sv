@@ -20,6 +20,8 @@ module brg_vcore_tb;
   localparam int CFG_FILL = 11;
   localparam int CFG_POLARITY = 12;
   localparam int CFG_TWO_LANE_CATCH = 13;
+  localparam int CFG_LOST_VSS = 16;
+  localparam int CFG_BACK_PORCH = 17;
 
   localparam int ROW_EXACT = 0;
   localparam int ROW_ZERO = 1;
@@ -464,6 +466,9 @@ module brg_vcore_tb;
   int     line_expect_argument [0:2047];
   int     host_vc = 0;
   int     vss_single_seq = -1;
+  int     vss_double_seq = -1;
+  int     host_lines = 0;
+  bit     porch_pixels = 1'b0;
   int     host_seq = 0;
   int     host_line_clocks = 0;
   int     host_blank_clocks = 0;
@@ -488,7 +493,7 @@ module brg_vcore_tb;
   endfunction
 
   task automatic host_frame(int cfg);
-    int     v_total = cfg_word(cfg, 8'h0C);
+    int     v_total = host_lines > 0 ? host_lines : cfg_word(cfg, 8'h0C);
     int     v_start = cfg_word(cfg, 8'h0E);
     int     v_active = cfg_word(cfg, 8'h10);
     int     pixels = cfg_word(cfg, 8'h42);
@@ -520,8 +525,12 @@ module brg_vcore_tb;
       burst_length = 0;
       if (fault == FAULT_SYNC_SINGLE || (line == 0 && seq == vss_single_seq))
         put_header(line == 0 ? 8'h01 : 8'h21, host_vc, 0, 9, -1);
+      else if (line == 0 && seq == vss_double_seq)
+        put_header(8'h01, host_vc, 0, 2, 20);
       else
         put_short(line == 0 ? 8'h01 : 8'h21, host_vc);
+      if (porch_pixels && line > 0 && line < v_start)
+        put_pixels(seq, 0, pixels, host_vc, FAULT_NONE, 0);
       if (active) begin
         if (fault == FAULT_LAYOUT)
           put_layout(argument, host_vc);
@@ -1461,6 +1470,72 @@ module brg_vcore_tb;
       host_frame(CFG_SHORT);
     end
     wait_rows(24, 200_000.0);
+    check_counters(1'b1);
+  endtask
+
+  // Records that the hold discards, with more words than the buffer holds: a
+  // frame whose VSS is lost, then pixels on a back porch line. After another
+  // run in the same simulation the counters are cleared and video restarts.
+  task automatic run_discard();
+    int frames;
+    int rows;
+    int checked;
+
+    if (monitor.frames_seen == 0)
+      bring_up(CFG_LOST_VSS);
+    else begin
+      for (int address = 8'h28; address <= 8'h2E; address++)
+        ring_write(8'(address), 8'h00);
+      clear_status();
+      frames_base = monitor.frames_seen;
+      restart_video(CFG_LOST_VSS);
+    end
+    for (int address = 8'h28; address <= 8'h2E; address++)
+      expect_counter(8'(address), 0, 0);
+
+    // host frame 3 loses its VSS to a double error, so its lines carry the
+    // parity and line count of frame 2 and the hold discards all of them
+    host_lines = 11;
+    vss_double_seq = host_seq + 2;
+    frames = monitor.frames_seen;
+    rows = monitor.rows_exact;
+    checked = monitor.rows_checked;
+    for (int frame = 0; frame < 9; frame++) begin
+      if (frame == 3) begin
+        monitor.resync = 1'b1;
+        monitor.resync_after = $realtime;
+      end
+      host_frame(CFG_LOST_VSS);
+    end
+    wait_rows(checked + 8 * 7, 200_000.0);
+    if (monitor.frames_seen - frames != 8 || monitor.rows_exact - rows != 8 * 7)
+      fail($sformatf("lost VSS: %0d frames with %0d exact rows on the link, expected 8 with 56",
+                     monitor.frames_seen - frames, monitor.rows_exact - rows));
+    vss_double_seq = -1;
+    expect_counter(REG_ECC_DOUBLE, 1, 1);
+    check_counters(1'b1);
+
+    // empty the buffer, so that the case below starts clean after a failure above
+    monitor.dsi_reset_event();
+    pulse_reset(0, 200.0);
+    clear_status();
+    expect_counter(REG_ECC_DOUBLE, 0, 0);
+
+    // back porch line 1 is discarded before the first lock and in every hold
+    restart_video(CFG_BACK_PORCH);
+    host_lines = 5;
+    porch_pixels = 1'b1;
+    frames = monitor.frames_seen;
+    rows = monitor.rows_exact;
+    checked = monitor.rows_checked;
+    repeat (3)
+      host_frame(CFG_BACK_PORCH);
+    wait_rows(checked + 3 * 2, 200_000.0);
+    if (monitor.frames_seen - frames != 3 || monitor.rows_exact - rows != 3 * 2)
+      fail($sformatf("back porch pixels: %0d frames with %0d exact rows on the link, expected 3 with 6",
+                     monitor.frames_seen - frames, monitor.rows_exact - rows));
+    porch_pixels = 1'b0;
+    host_lines = 0;
     check_counters(1'b1);
   endtask
 
@@ -3046,6 +3121,12 @@ module brg_vcore_tb;
     run_reply = run_request;
   end
 
+  initial forever begin
+    wait (run_reply != run_request && run_target == 16);
+    run_discard();
+    run_reply = run_request;
+  end
+
   initial begin
     if ($test$plusargs("test=full_frame"))
       watchdog_ns = 40_000_000.0;
@@ -3083,12 +3164,14 @@ module brg_vcore_tb;
 `endif
       "window": run_named(14);
       "mbist_faults": run_named(15);
+      "discard": run_named(16);
       default: fail($sformatf("no run named %s", test_name));
     endcase
     // a second run in the same simulation keeps the bench within its run count
     if ($value$plusargs("then=%s", then_name))
       case (then_name)
         "fill": run_named(8);
+        "discard": run_named(16);
         default: fail($sformatf("no run named %s to follow %s", then_name, test_name));
       endcase
 `ifdef BENCH_PROBES
