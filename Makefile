@@ -341,9 +341,10 @@ ci:
 # bench runs outside the sign-off command: the meet run, whose probes into the
 # RTL no netlist has, with the faults it must catch, the read budget measured
 # by such probes, with its faulty copy, one full frame, and the faulty designs
-# that the polarity, rst_dsi, errors and one_lane runs must fail on, and the memory test against
+# that the polarity, rst_dsi, errors, one_lane and discard runs must fail on, and the memory test against
 # the faulty macro model
-.PHONY: bench-meet read-budget full-frame polarity-faults reset-faults count-faults hold-faults mbist-faults mbist-faults-wrong
+.PHONY: bench-meet read-budget full-frame polarity-faults reset-faults count-faults hold-faults idle-faults \
+  skip-faults mbist-faults mbist-faults-wrong
 bench-meet:
 	bash tests/regress/run_meet.sh --faults
 
@@ -358,6 +359,12 @@ count-faults:
 
 hold-faults:
 	bash tests/regress/run_bench_faults.sh one_lane tests/cases/hold_faults
+
+idle-faults:
+	bash tests/regress/run_bench_faults.sh one_lane tests/cases/idle_faults
+
+skip-faults:
+	bash tests/regress/run_bench_faults.sh discard tests/cases/skip_faults
 
 read-budget:
 	bash tests/regress/run_read_budget.sh --faults
@@ -419,7 +426,8 @@ signoff-own: $(B)/6_final.odb
 	$(PYTHON) scripts/check_trunks.py $(B)/6_final.def | tee $(B)/reports/trunks.txt
 	$(PYTHON) flow/route_overflow.py $(B)/reports/5_route_overflow.tsv
 	$(MAKE) -j 1 scan-shift fourstate gating-report check-placed bench-meet read-budget gate-equivalence polarity-faults \
-	  reset-faults count-faults hold-faults mbist-faults mbist-faults-wrong check-overflow-variants clock-report-variants
+	  reset-faults count-faults hold-faults idle-faults skip-faults mbist-faults mbist-faults-wrong check-overflow-variants \
+	  clock-report-variants
 
 # the layout and its views, then the project's checks beside the sign-off run, since both only read the
 # routed build; SIGNOFF_RECORD=--record renews the run's figures in runs/signoff.csv
