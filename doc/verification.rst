@@ -42,19 +42,21 @@ underflowed row) or a stated exception. After ``rst_dsi_n`` the row in
 progress may carry only zeros or its own bytes at their own places, and every
 later row of the frame must be zeros. When the reset falls in horizontal
 blanking, the next row counts as the row in progress, because its line may
-have started. Every MSA must be whole on each lane in use (SS SS, nine bytes
-and SE, in each of its 4 / L rows) before the next BS or BE. At the end of
-each run it reads every counter and STATUS over the ring and compares them,
-and the status pins, with what the run caused. A run ends with ``BENCH
-PASS`` or ``BENCH FAIL``, and a watchdog ends a run that hangs.
+have started. After every BS or SR sequence, VB-ID, Mvid[7:0] and Maud[7:0]
+must come on each lane before any BS, SR or BE sequence, and every MSA must
+be whole on each lane in use (SS SS, nine bytes and SE, in each of its 4 / L
+rows) before the next BS or BE. At the end of each run it reads every counter
+and STATUS over the ring and compares them, and the status pins, with what
+the run caused. A run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a
+watchdog ends a run that hangs.
 
 The bench has at most 12 runs, which together must take under 40 seconds,
 and it does not override parameters. Each run is selected by
-``+test=NAME``. The twelve runs of ``design.json`` took 14.9, 16.9 and
-18.0 s together (figure ``rtl_simulation_s``) in three sign-off ``bench``
-checks on one machine under changing load, the last with the bench of commit
-e59affe, where single runs took 0.7 s (``polarity``) to 2.3 s (``flow``).
-``design.json`` states the largest, 18 s.
+``+test=NAME``. The twelve runs of ``design.json`` took 18.0 s together
+(figure ``rtl_simulation_s``) in a sign-off ``bench`` check with the bench of
+commit 81b09cf, where single runs took 0.5 s (``polarity``) to 2.4 s
+(``window`` with ``discard``). Earlier checks on one machine under changing
+load gave 14.9 to 18.0 s. ``design.json`` states the largest, 18 s.
 
 .. list-table::
    :header-rows: 1
@@ -81,11 +83,18 @@ e59affe, where single runs took 0.7 s (``polarity``) to 2.3 s (``flow``).
        follows on two and four lanes (64-pixel formats after one frame, 7 and
        4 clocks), aimed at 2 and 5 and at 1, 2 and 3 clocks. A first load
        measures the delay from the APPLY write to its BS, and each later
-       write is aimed by stretching one low phase of ``rclk``.
+       write is aimed by stretching one low phase of ``rclk``. After the
+       loads of each lane count, one more frame in whose active lines CTRL
+       is written with pattern 3 and APPLY, so that the idle pattern loads
+       at the BS that ends the last active line.
      - Rows exact, MSA order, unused lanes send D10.2 with ``edp_en_lN``
        low. Every MSA of a load whole and carrying the new ``MISC1``. The run
        prints how many loads on each lane count fell within one MSA before
-       the held line's BS, and fails if none did.
+       the held line's BS, and fails if none did. After the idle load, the
+       VB-ID and any MSA of that BS come whole before the first idle BS, and
+       the next two idle BSes follow 2048 link clocks apart. The run prints
+       the VB-ID, the clock of the MSA's last SE and those of the idle
+       BSes.
    * - ``errors``
      - ECC single and double errors, a CRC error, an early end of
        transmission in mid-frame, a packet on another virtual channel, lane
@@ -162,11 +171,26 @@ e59affe, where single runs took 0.7 s (``polarity``) to 2.3 s (``flow``).
        write pointer with the next word up to 14 link clocks away. The rows
        take 1.4 rounds of the buffer, so older lines lie beyond the write.
        Then two frames of four 106-pixel rows (``line_end``), whose zero
-       pixels end 4 bytes past the last word of each line.
+       pixels end 4 bytes past the last word of each line. ``discard``
+       follows in the same simulation (``+test=window +then=discard``).
      - ``chase`` rows exact except for zero bytes, so a column read before it
        is written or a window byte left from an older read shows as a wrong
        byte. The read outruns the host once in each row, which counts in
        ``UNDERFLOW``. ``line_end`` rows exact, with no further underflow.
+   * - ``discard``
+     - Records that the hold discards, with more words than the buffer
+       holds. On two lanes with 1393-pixel lines (262 words), ``V_START`` 1,
+       ``V_ACTIVE`` 7, ``V_TOTAL`` 10 and ``WATERMARK`` 970, the host sends
+       nine frames of 11 lines, and the VSS of frame 3 has two header bits
+       inverted. After a DSI reset that empties the buffer, video restarts
+       on four lanes with 1920-pixel lines, ``V_START`` 2 and ``WATERMARK``
+       3200, and the host sends a pixel packet on back porch line 1 of each
+       of three frames (360 words, with the 200 of the watermark more than
+       the 512 of the buffer). The first of these lines is discarded before
+       the first frame lock, the others in the hold.
+     - Frames 1 and 2 and 4 to 9 exact, frame 3 not shown, and
+       ``ECC_DOUBLE`` 1. All three frames with back porch pixels exact. No
+       overflow in either case.
    * - ``polarity``
      - ``LANE_POLARITY`` changes on one, two and four lanes: each lane
        inverted alone and all four together in TPS1, TPS2, the idle pattern
@@ -177,7 +201,7 @@ e59affe, where single runs took 0.7 s (``polarity``) to 2.3 s (``flow``).
        0, and every word in the polarity loaded at its load point (see
        "Polarity run").
 
-Three runs also have faulty designs that they must fail on, each a patch of
+Four runs also have faulty designs that they must fail on, each a patch of
 the RTL in ``tests/cases``. ``make count-faults`` runs ``errors`` on the
 counters that take one event a clock and keep the rest in a backlog of at
 most three (``count_faults``). ``make reset-faults`` runs ``rst_dsi`` on the
@@ -185,7 +209,12 @@ DSI reset synchronizer bypassed in test mode and on ``rb_read`` offering, in
 the first clock of the link side's clear, the columns and the record head
 registered before it (``reset_faults``). ``make hold-faults`` runs
 ``one_lane`` on a raster whose held line's BS does not wait for an MSA of the
-hold (``hold_faults``). Each also runs the RTL, which must pass.
+hold (``hold_faults``), and ``make idle-faults`` runs it on a raster whose
+first idle BS after a load of pattern 3 takes the place of the VB-ID of the
+BS before it (``idle_faults``). ``make skip-faults`` runs ``discard`` on an
+``rb_read`` that pops discarded records without moving its read address, so
+that their words are never released (``skip_faults``). Each also runs the
+RTL, which must pass.
 
 Figures and goals
 -----------------
