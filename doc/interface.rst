@@ -116,7 +116,8 @@ lower. Each later row then shows the line after its own, and the last row
 goes out as zeros and is counted in ``MISSING``. A lost VSS leaves the frame
 parity and the line count of the frame before, so the hold discards the
 records of that frame as records of the frame just sent, and the frame is
-not shown.
+not shown. Its words are released as its records are discarded, and the next
+frame that starts with a VSS is shown.
 
 eDP output
 ----------
@@ -181,10 +182,12 @@ After each BS sequence, each lane sends VB-ID, Mvid[7:0] and Maud[7:0] (0x00)
 as the first three symbols of the next link clock. VB-ID is 0x08 (bit 3 only)
 while no video is sent. While video is sent, VB-ID is 0x00 after a BS that is
 followed by an active line (the BS that ends an active line other than the
-last, and the BS that ends the hold), and 0x01 after every other BS. When an
-apply of pattern 3 loads at the BS that starts vertical blanking, a second BS
-sequence follows in the next link clock, with VB-ID 0x08 and the MSA of the
-new setting.
+last, and the BS that ends the hold), and 0x01 after every other BS. No BS
+sequence starts before the VB-ID, Mvid, Maud and MSA of the BS before it are
+sent. When an apply of pattern 3 loads at the BS that starts vertical
+blanking, that BS carries VB-ID 0x01 and the MSA of the new setting, and the
+first BS sequence of the idle pattern follows in the link clock after the one
+that holds the MSA's SE.
 Vertical blanking starts at the BS that ends the last active line of a frame.
 The MSA follows that BS, the BS that starts video after the first frame lock,
 and the BS sent for a load during the hold (see "Raster and pacing" and
@@ -280,7 +283,9 @@ lines below ``V_START`` are discarded during the hold. A held raster repeats
 that line, with a BS sequence at ``H_START + H_ACTIVE`` every ``H_TOTAL``
 pixels. Line ``V_START`` starts as every line does, with the pixel count less
 ``H_TOTAL`` (0 to 5 pixels). If the condition is met when the line ends, line
-``V_START`` follows without a hold. After a reset or a clear of the buffer, the first
+``V_START`` follows without a hold. The words of discarded records are
+released, so while the raster holds or waits for its first lock, the buffer
+holds only the words from the first record still queued on. After a reset or a clear of the buffer, the first
 record of either parity with a line of ``V_START`` or more ends the hold, and
 the DSI side writes nothing until its first VSS. A first line whose pixel
 packet is lost therefore ends the hold with the record of the next line, and

@@ -187,6 +187,15 @@ towards the read address, so its Gray code changes one bit at a time. A word
 is released only when the read column has passed all of it. The write side counts as free
 ``512 - (wr_ptr - rel_ptr)`` words.
 
+A discarded record is popped without a read, so its words are passed over
+instead. At a discard the line address takes the discarded record's address,
+and until the next record is used it follows the record at the head of the
+queue, with the read address one clock behind. The release pointer therefore
+frees every word ahead of the first record still queued, and still stops at
+the write pointer when that record's words are not yet written. While the
+raster holds or waits for its first lock, line ``V_START`` can then always
+get ``WATERMARK`` bytes.
+
 The packer reads up to four columns per clock (``read_columns``).
 ``rb_read`` offers as many as are written and inside the line
 (``ready_columns``): four when the word after the read address is also
@@ -253,8 +262,10 @@ those 2 clocks. Lane code 3 is taken as four lanes throughout. The raster
 gives ``tu_pack`` one registered ``link_cmd_t`` per clock, which names the
 kind of the clock's symbols (off, TPS1, TPS2, blank, BS, tail, BE or data),
 the step of the tail after BS, the MSA and VB-ID flags, and a row start with
-whether the row has a record. During the hold, the BS of the held line waits
-until an MSA that the hold has started is sent whole.
+whether the row has a record. No BS starts while the tail of the BS before it
+(VB-ID, Mvid, Maud and any MSA) is still being sent. A line's BS waits for the
+tail, and the idle cadence's first BS waits with its count at 0 and follows
+the tail in the next clock.
 
 ``tu_pack`` gives each ``lane_enc`` one registered word per clock:
 

@@ -208,12 +208,14 @@ most three (``count_faults``). ``make reset-faults`` runs ``rst_dsi`` on the
 DSI reset synchronizer bypassed in test mode and on ``rb_read`` offering, in
 the first clock of the link side's clear, the columns and the record head
 registered before it (``reset_faults``). ``make hold-faults`` runs
-``one_lane`` on a raster whose held line's BS does not wait for an MSA of the
-hold (``hold_faults``), and ``make idle-faults`` runs it on a raster whose
+``one_lane`` on a raster whose line BS does not wait for the VB-ID and MSA of
+the BS before it (``hold_faults``), and ``make idle-faults`` runs it on a raster whose
 first idle BS after a load of pattern 3 takes the place of the VB-ID of the
 BS before it (``idle_faults``). ``make skip-faults`` runs ``discard`` on an
 ``rb_read`` that pops discarded records without moving its read address, so
-that their words are never released (``skip_faults``). Each also runs the
+that their words are never released, and on one that moves it only to each
+discarded record's own address, so that the last discarded line before the
+lock keeps its words (``skip_faults``). Each also runs the
 RTL, which must pass.
 
 Figures and goals
