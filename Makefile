@@ -126,9 +126,8 @@ $(B)/2_3_pdn.odb: $(B)/stamps/2_3_pdn.sha
 	$(call layout,pdn,2_2_scan,2_3_pdn)
 
 # global placement and scan stitching by location
-# PLACE_SEED draws another global placement; empty keeps the placer's default draw. Draw 2: on the
-# netlist with the two-event counters, the default draw leaves the east band 4 tracks over before
-# detailed routing, and draw 3 takes lclk to 2.90 ns at the clock tree stage
+# PLACE_SEED draws another global placement; empty keeps the placer's default draw. On the current
+# netlist all three draws route with 0 tracks over, and draw 2 has the most setup slack after routing
 PLACE_SEED ?= 2
 export PLACE_SEED
 
