@@ -1008,8 +1008,9 @@ module brg_vcore_tb;
   endtask
 
   // The idle pattern applied in the active lines loads at the BS that ends
-  // the last one. Its VB-ID and any MSA must follow that BS whole before the
-  // first idle BS, and idle BSes then repeat every 2048 link clocks.
+  // the last one. That BS must carry VB-ID 0x01 and a whole MSA, the first
+  // idle BS must start in the link clock after the one holding the MSA's
+  // last SE, and idle BSes then repeat every 2048 link clocks.
   task automatic idle_load(int cfg, int line_clocks);
     int         lanes = monitor.cfg_lanes(cfg);
     int         seen;
@@ -1054,9 +1055,14 @@ module brg_vcore_tb;
     // link clocks of the BS, the last SE of its MSA and the idle BSes
     vblank_at = monitor.vblank_bs_at / 4;
     msa_end_at = monitor.vblank_msa_end_at / 4;
-    if (idle_at[0] <= (monitor.vblank_msa_end_at >= 0 ? msa_end_at : vblank_at + 1))
-      fail($sformatf("idle pattern on %0d lanes: first idle BS in link clock %0d, before the VB-ID or MSA of the BS in clock %0d",
-                     lanes, idle_at[0], vblank_at));
+    if (monitor.vblank_vbid !== 8'h01)
+      fail($sformatf("idle pattern on %0d lanes: VB-ID %02x after the BS in link clock %0d, expected 01",
+                     lanes, monitor.vblank_vbid, vblank_at));
+    if (monitor.vblank_msa_end_at < 0)
+      fail($sformatf("idle pattern on %0d lanes: no whole MSA after the BS in link clock %0d", lanes, vblank_at));
+    else if (idle_at[0] != msa_end_at + 1)
+      fail($sformatf("idle pattern on %0d lanes: first idle BS in link clock %0d, expected %0d, the clock after the MSA's last SE",
+                     lanes, idle_at[0], msa_end_at + 1));
     for (int count = 1; count < 3; count++)
       if (idle_at[count] - idle_at[count - 1] != 2048)
         fail($sformatf("idle pattern on %0d lanes: idle BS %0d link clocks after the one before, expected 2048",
