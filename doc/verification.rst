@@ -90,11 +90,11 @@ load gave 14.9 to 18.0 s. ``design.json`` states the largest, 18 s.
      - Rows exact, MSA order, unused lanes send D10.2 with ``edp_en_lN``
        low. Every MSA of a load whole and carrying the new ``MISC1``. The run
        prints how many loads on each lane count fell within one MSA before
-       the held line's BS, and fails if none did. After the idle load, the
-       VB-ID and any MSA of that BS come whole before the first idle BS, and
-       the next two idle BSes follow 2048 link clocks apart. The run prints
-       the VB-ID, the clock of the MSA's last SE and those of the idle
-       BSes.
+       the held line's BS, and fails if none did. After the idle load, that
+       BS carries VB-ID 0x01 and a whole MSA, the first idle BS starts in the
+       link clock after the one holding the MSA's last SE, and the next two
+       idle BSes follow 2048 link clocks apart. The run prints the VB-ID, the
+       clock of the MSA's last SE and those of the idle BSes.
    * - ``errors``
      - ECC single and double errors, a CRC error, an early end of
        transmission in mid-frame, a packet on another virtual channel, lane
@@ -209,13 +209,15 @@ DSI reset synchronizer bypassed in test mode and on ``rb_read`` offering, in
 the first clock of the link side's clear, the columns and the record head
 registered before it (``reset_faults``). ``make hold-faults`` runs
 ``one_lane`` on a raster whose line BS does not wait for the VB-ID and MSA of
-the BS before it (``hold_faults``), and ``make idle-faults`` runs it on a raster whose
-first idle BS after a load of pattern 3 takes the place of the VB-ID of the
-BS before it (``idle_faults``). ``make skip-faults`` runs ``discard`` on an
-``rb_read`` that pops discarded records without moving its read address, so
-that their words are never released, and on one that moves it only to each
-discarded record's own address, so that the last discarded line before the
-lock keeps its words (``skip_faults``). Each also runs the
+the BS before it (``hold_faults``), and ``make idle-faults`` runs it on two
+rasters (``idle_faults``). In the first, the first idle BS after a load of
+pattern 3 takes the place of the VB-ID of the BS before it. In the second, the
+idle cadence counter also counts while video is sent, so that the first idle
+BS falls at any point of its 2048-clock cadence. ``make skip-faults`` runs
+``discard`` on an ``rb_read`` that pops discarded records without moving its
+read address, so that their words are never released, and on one that moves
+it only to each discarded record's own address, so that the last discarded
+line before the lock keeps its words (``skip_faults``). Each also runs the
 RTL, which must pass.
 
 Figures and goals
