@@ -716,6 +716,50 @@ clock figures from its clock report, the power figures from its sign-off
 run and ``make bist-power``, and the IR drop at the 400 and 800 um feeds from
 ``make ir-feed`` on the same build, with the straps of the table in "Supplies and power grid".
 
+Release 3.2
+-----------
+
+Release 3.2 mends two faults of release 3.1 in the RTL and is laid out
+again. Its views are built by ``make views`` from commit 7b6aa87 in the
+``make signoff`` of run r30. What the chip sees change from release 3.1:
+
+* An apply of pattern 3 that loads at the BS starting vertical blanking
+  keeps that BS's VB-ID 0x01 and its MSA, and the idle pattern's first BS
+  follows one link clock after the MSA's SE. In release 3.1 a second BS took
+  the place of the VB-ID, Mvid and Maud.
+* The frame after a lost VSS is shown. In release 3.1 a frame larger than
+  the rate buffer whose VSS was lost stopped the video until a reset.
+* Outline, pins, pin order, supply straps, macro places, registers and
+  ``VERSION`` (0x04) are those of release 3.0. The scan chains hold 794, 793,
+  794, 793, 638, 638, 637 and 815 flops (5,902 in all), so the chip's
+  patterns must be generated again.
+
+==================================  ===============================
+item                                release 3.2
+==================================  ===============================
+registers, all scan flops           5,902
+chain lengths 0 to 7                794 793 794 793 638 638 637 815
+full scan load                      815 shift clocks
+``lclk`` insertion delay, flops     2.278 ns
+``lclk`` insertion delay, SRAMs     2.043 ns (``B_CLK`` and both BIST clock pins)
+``dsi_byteclk`` insertion, flops    1.636 ns
+``edp_*`` port slack, setup slow    +3.085 ns
+``edp_*`` port slack, hold fast     +0.228 ns
+``ppi_*`` port slack, hold fast     +0.172 ns
+worst endpoint, setup slow (views)  +0.616 ns
+worst endpoint, hold fast (views)   +0.146 ns
+power, workload, slow corner        28.1 mW
+power over the memory test          32.6 mW, static IR drop 1.87 mV
+IR drop, 200 um feed, VDD / VSS     1.46 / 1.15 mV
+IR drop, 400 um feed, VDD / VSS     1.51 / 1.25 mV
+IR drop, 800 um feed, VDD / VSS     2.07 / 2.58 mV
+==================================  ===============================
+
+The port figures come from ``make port-slack`` on the layout of run r30, the
+clock figures from its clock report, the power figures from its sign-off
+run and ``make bist-power``, and the IR drop at the 400 and 800 um feeds from
+``make ir-feed`` on the same build, with the straps of the table in "Supplies and power grid".
+
 All views are built by the Makefile from the repository and the installed
 tools. The README states whether the block is signed off and lists every open
 item with its figure.

@@ -359,13 +359,16 @@ Results
 ^^^^^^^
 
 The sign-off command's ``bench``, ``coverage`` and ``mutants`` checks ran on
-commit a744552 in the ``make signoff`` of a clean clone (run r29). All twelve
-runs of ``design.json`` pass in 18.3 s of simulation together
-(``rtl_simulation_s``, against the bound of 40 s), ``wuxga2`` prints
+commit 7b6aa87 in the ``make signoff`` of a clean clone (run r30). All twelve
+runs of ``design.json`` pass in 21.9 s of simulation together on a shared
+machine (``rtl_simulation_s``, against the bound of 40 s), ``wuxga2`` prints
 ``FIGURE mbist_cycles 5657``, and the throughput and underflow figures are
-those of release 2.1. Coverage is 97.2% of lines and 95.5% of branches, and
-the benches catch 30 of 30 mutants over all modules and 20 of 20 in control
-logic.
+those of release 2.1. Coverage is 97.2% of lines and 95.6% of branches, and
+the benches catch 29 of 30 mutants over all modules and 20 of 20 in control
+logic. The survivor holds ``!done_q`` at 1 in the column reads of
+``rb_read``. The read register never sets a ready flag while ``done_q`` is
+set, so no column is read then in either design, and the mutant is argued
+equivalent. The sign-off's proof did not settle it.
 
 ``make mbist-faults`` passes on the RTL of commit 698beaa, and with its
 fifteen rows on that of commit ef6d64c: every BIST enable
@@ -382,8 +385,8 @@ r26), passed all nine fault entries: each of the seven classes fails the
 ``bench`` check, and the stuck cell and the decoder fault fail ``gatesim`` on
 the synthesized netlist, from three random starts and from all ones, with
 the memory test reporting macro 6 and the first failure of ``expected.txt``.
-In the ``make signoff`` of run r29 (release 3.1) it passed all nine again
-(2,415 s), with ``gatesim`` passing every run on the synthesized and the
+In the ``make signoff`` of run r30 (release 3.2) it passed all nine again
+(2,543 s), with ``gatesim`` passing every run on the synthesized and the
 final netlist.
 
 The bench accepts done and fail together with busy once the march can have
@@ -712,7 +715,10 @@ On release 3.1, whose ``evt_count`` adds up to two events in a clock, the
 ``make signoff`` of run r29 proved ``tu_pack`` at 24 bytes in 694 s (frame
 40) beside the sign-off run, and both ``evt_count`` proofs in 1 s or less
 (frames 17 and 18), with every faulty copy refuted; the ``loop_keep`` attempt
-stayed undecided at 1,201 s.
+stayed undecided at 1,201 s. On release 3.2 the ``make signoff`` of commit
+c7d959a proved ``tu_pack`` in 1,079 s, and that of commit 7b6aa87 (run r30),
+on the same RTL, stopped it undecided at 1,201 s, with every faulty copy
+refuted in both.
 
 ====================================  =========  ======  ==========  ==============================
 job                                   method     frames  time        result

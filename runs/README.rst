@@ -99,6 +99,10 @@ r29    release 3.1, three RTL      +0.887 ns    +0.053 ns     0      0 before   
        faults mended, draw 2,      (sign-off)   (sign-off)           detailed
        one make signoff: SIGNOFF                                     routing (4 on
        PASS                                                          draw 1)
+r30    release 3.2, two RTL        +0.587 ns    +0.106 ns     0      0 before        0    2.394 mm2
+       faults mended, draw 2,      (sign-off)   (sign-off)           detailed
+       one make signoff: SIGNOFF                                     routing, draws
+       PASS                                                          1 to 3
 =====  ==========================  ===========  ============  =====  ==============  ===  ==========
 
 Releases
@@ -117,6 +121,7 @@ release  commit                                                                 
 2.1      fe33476 (area recovery: shared tie cells, 24-byte window, new layout)           ``brg_vcore`` (r23)       SIGNOFF PASS
 3.0      57b662a (memory self-test, wider SRAM array, new layout)                        ``brg_vcore`` (r28)       open
 3.1      a744552 (release 3.0 with three RTL faults mended, new layout)                  ``brg_vcore`` (r29)       SIGNOFF PASS
+3.2      7b6aa87 (release 3.1 with two RTL faults mended, new layout)                    ``brg_vcore`` (r30)       SIGNOFF PASS
 =======  ==============================================================================  ========================  ============
 
 Records
@@ -165,3 +170,5 @@ Records
 * ``r29_release_3_1.rst``: release 3.1, the error counts, the rows after ``rst_dsi_n`` and the MSA in the
   hold mended, laid out on placement draw 2 with a routed hold margin of 0.15 ns, signed off from one
   clean ``make signoff``.
+* ``r30_release_3_2.rst``: release 3.2, the BS that took the place of a VB-ID and the words of discarded
+  records mended, laid out on placement draw 2, signed off from one clean ``make signoff``.
