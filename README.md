@@ -310,6 +310,14 @@ Open for release 3.2, with the cause where it is known:
   not held back in the same way. It can meet an MSA only with `V_START` 0,
   where no line of vertical blanking follows the last active line, and no
   setting of the bench has `V_START` 0.
+* The MSA takes its bytes from the active settings in each clock, so a load
+  while an MSA runs would change its later bytes. No apply was found that
+  loads during an MSA (see the bench item above); this follows from the RTL.
+* After a discard the read side follows the head of the record queue until
+  the next use. A discard between a use and its line start would need
+  records queued out of line order, which the DSI side does not produce
+  (line numbers that wrap after many lost VSS would); the row would then be
+  read from the wrong address. Not simulated.
 
 Release 2.1 ended in **SIGNOFF PASS** (run r23) from one `make signoff` in a
 clean clone, and every project script of that run passed.
