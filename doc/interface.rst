@@ -112,12 +112,16 @@ ends before its first payload byte, makes no line and no line record.
 
 Line numbers come only from sync packets. An HSS lost to a double-bit error,
 which drops the rest of its burst, numbers the later lines of its frame one
-lower. Each later row then shows the line after its own, and the last row
-goes out as zeros and is counted in ``MISSING``. A lost VSS leaves the frame
-parity and the line count of the frame before, so the hold discards the
-records of that frame as records of the frame just sent, and the frame is
-not shown. Its words are released as its records are discarded, and the next
-frame that starts with a VSS is shown.
+lower. If it is the HSS of line ``V_START`` or of a line before it, the hold
+locks on the next line's record: each row shows the line after its own, and the
+last row goes out as zeros and is counted in ``MISSING``. After the lost HSS of
+a later line, each row from that line to the end of the frame may go out as
+zeros, counted in ``MISSING``, or as the bytes of the next line with zeros
+where they are not yet written, counted in ``UNDERFLOW``. A lost VSS leaves the
+frame parity and the line count of the frame before, so the hold discards the
+records of that frame as records of the frame just sent, and the frame is not
+shown. Its words are released as its records are discarded, and the next frame
+that starts with a VSS is shown.
 
 eDP output
 ----------
@@ -281,8 +285,10 @@ that record's line is exactly ``V_START``, it also waits until ``WATERMARK``
 bytes of that line are written. Records of the frame just sent and records of
 lines below ``V_START`` are discarded during the hold. A held raster repeats
 that line, with a BS sequence at ``H_START + H_ACTIVE`` every ``H_TOTAL``
-pixels. Line ``V_START`` starts as every line does, with the pixel count less
-``H_TOTAL`` (0 to 5 pixels). If the condition is met when the line ends, line
+pixels, except that a BS falling inside the MSA of a load is sent when that
+MSA ends, or not at all if the line ends first. Line ``V_START`` starts as
+every line does, with the pixel count less ``H_TOTAL`` (0 to 5 pixels). If
+the condition is met when the line ends, line
 ``V_START`` follows without a hold. The words of discarded records are
 released, so while the raster holds or waits for its first lock, the buffer
 holds only the words from the first record still queued on. After a reset or a clear of the buffer, the first
@@ -567,8 +573,11 @@ rst_dsi_n      The DSI side stops taking bursts and drops the burst in progress.
                synchronizers clear in both domains. The link side sees an empty
                buffer: the current row and those after it go out as zeros until
                the next frame lock. Ring registers and link settings are kept.
-               ``ECC_SINGLE``, ``ECC_DOUBLE``, ``CRC_ERROR`` and ``OVERFLOW``
-               clear.
+               The DSI settings (DSI enable and ``DSI_VC``) return to their
+               reset values; the ring side applies them again once the
+               crossing is ready, if an apply has been made since the last
+               ``rst_ring_n``. ``ECC_SINGLE``, ``ECC_DOUBLE``, ``CRC_ERROR``
+               and ``OVERFLOW`` clear.
 rst_link_n     The lanes send D10.2 with ``edp_en_lN`` low. The link settings
                return to their reset values, the rate buffer and record queue
                clear in both domains, and the DSI side drops data until the next
@@ -625,7 +634,7 @@ STATUS write of 1 and the flag's event in the same clock     flag stays set
 apply arriving in the clock of a frame start                 the frame starts with the old settings; the new ones load at the next load point
 apply written while an apply is in flight                    taken after the first completes
 PPI data while rst_dsi_n is low                              ignored
-a burst starting within 2 byte clocks of rst_dsi_n rising    ignored, and nothing in it is counted
+a burst after rst_dsi_n, before the DSI settings return      ignored, and nothing in it is counted; the settings return about 36 ring clocks after rst_dsi_n rises
 ring bytes while rst_ring_n is low                           lost, ``ring_out_valid`` stays 0
 a word written and read on one rate buffer address           cannot happen: a word is read at least two link clocks after its write completes
 two corrected headers or sync packets in one 8-byte word     both take effect, and both corrections are counted

@@ -285,10 +285,6 @@ Open for release 3.2, with the cause where it is known:
   rows did not match the host's, on the RTL of ff0467c and on that of
   release 3.1 alike. It was not traced, and the bench's four-lane reset
   case is the older one of the `rst_dsi` run.
-* The interface gives 2 byte clocks after `rst_dsi_n` rises for a burst to be
-  ignored, but says nothing of later bursts; a VSS burst 45 byte clocks after
-  the release was not taken in the bench, which therefore sends its next VSS
-  about 5 us after the release.
 * The bench does not reset during vertical blanking between the hold and the
   first active row, does not start a host frame in the clock of a load in the
   hold, and checks the first lock's MSA only by the monitor's rule for every
@@ -303,13 +299,10 @@ Open for release 3.2, with the cause where it is known:
   counter allows a start 7 byte clocks late while the alignment buffer
   overruns at 7 words, so with continuous data the block accepts up to 6
   (*Interface of brg_vcore*, "DSI input").
-* A BS waits while the tail of the BS before it runs. If a line were shorter
-  than that tail (13 link clocks with an MSA on one lane), its BS would fall
-  past the line's end and the line would send no BS. No setting of the bench
-  is that short; this follows from the RTL and was not simulated. A BE is
-  not held back in the same way. It can meet an MSA only with `V_START` 0,
-  where no line of vertical blanking follows the last active line, and no
-  setting of the bench has `V_START` 0.
+* A BE is not held back while the tail of the BS before it runs, as a BS
+  is. It can meet an MSA only with `V_START` 0, where no line of vertical
+  blanking follows the last active line, and no setting of the bench has
+  `V_START` 0; this follows from the RTL and was not simulated.
 * The MSA takes its bytes from the active settings in each clock, so a load
   while an MSA runs would change its later bytes. No apply was found that
   loads during an MSA (see the bench item above); this follows from the RTL.
